@@ -1,0 +1,306 @@
+==========================================
+Razorbill acquisition engine specification
+==========================================
+
+1 Design
+========
+
+The acquisition engine (``razorbill_acq``) finds the satellite beacon for the
+Ku-band user terminal. It steers the four analog subarrays through 16 wide
+beams, then through the 16 narrow beams inside the best wide beam, and holds
+the best narrow beam for one confirmation dwell. The confirmation dwell is
+captured and replayed under finer frequency hypotheses. For every beam, each
+subarray's samples are correlated against the 32-symbol pi/2-BPSK beacon
+header under eight frequency hypotheses, the four subarray metrics are summed,
+and a running-best register keeps the strongest candidate.
+
+The block is one flat IHP SG13G2 macro of about 32,000 standard cells and
+eight single-port SRAMs. The core clock ``clk`` runs at 133 MHz (7.52 ns) and
+the register ring clock ``ring_clk`` at 40 MHz, asynchronous to the core.
+Ports, registers and the behaviour seen at them are given in the interface
+specification (Razorbill acquisition engine interface).
+
+2 Units
+=======
+
+The units and their instance names are listed below. The floorplan scripts
+find them by these names.
+
+==========================  =========================  ==========================================
+Instance                    Module                     Contents
+==========================  =========================  ==========================================
+``u_corr0`` .. ``u_corr3``  ``acq_corr``               lane holding register, 64 x 12-bit delay
+                                                       line, time-shared partial correlator,
+                                                       combiner input register, segment combiner
+``u_sum``                   ``acq_sum``                pair adders, saturating final adder
+``u_sched``                 ``acq_sched``              lane join, slot timing, sweep state
+                                                       machine, running best, results, beam
+                                                       command register, status outputs
+``u_capture0`` .. ``3``     ``acq_capture``            sample packing, write and replay
+                                                       addressing, one 256 x 48 SRAM
+``u_metric0`` .. ``3``      ``acq_metric``             eight peak registers, bank writes,
+                                                       firmware read port, one 256 x 32 SRAM
+``u_ring``                  ``acq_ring``               ring stages, node decoder, registers,
+                                                       clock-domain crossings
+==========================  =========================  ==========================================
+
+The segment count ``SEGMENTS`` (S) is a parameter of the top with the values
+2, 4 or 8. It is chosen from the first synthesis as the value that gives the
+cell count nearest 32,000 (section 9).
+
+3 Correlation
+=============
+
+3.1 Samples and slots
+---------------------
+
+Lane N carries subarray N. A sample is ``{Q[5:0], I[5:0]}``, both two's
+complement (-32 to 31). One sample of each subarray arrives every 8 cycles.
+The four samples of one instant are joined into a sample slot (interface
+specification, section 3). At each slot start every delay line shifts by one
+sample, so the window ``w[0..63]`` holds the 64 newest samples, ``w[0]`` the
+oldest and ``w[63]`` the newest.
+
+3.2 Partial correlation
+-----------------------
+
+Header symbol k (k = 0 to 31) is ``h_k = b_k * j^k``, where ``b_k`` is -1 when
+bit k of the HEADER registers is 1 and +1 otherwise. Symbol k meets window
+sample ``w[2k]``. The product of a sample with the conjugate symbol needs only
+sign changes and swaps:
+
+=========  ==================  ==================
+k mod 4    real part           imaginary part
+=========  ==================  ==================
+0          ``b_k * I``         ``b_k * Q``
+1          ``b_k * Q``         ``-b_k * I``
+2          ``-b_k * I``        ``-b_k * Q``
+3          ``-b_k * Q``        ``b_k * I``
+=========  ==================  ==================
+
+Segment s (s = 0 to S-1) covers symbols ``s*L`` to ``s*L + L - 1`` with
+L = 32/S. Its sums ``X_s`` and ``Y_s`` are the exact sums of the real and
+imaginary parts over its symbols. Their magnitude is at most ``32 * L``, so
+they are 11, 10 and 9 bits wide for S = 2, 4 and 8.
+
+3.3 Phase table
+---------------
+
+The 16 phases are ``2*pi*p/16``. The coefficients are the signed 6-bit values
+``C[p] = round(31 * cos(2*pi*p/16))`` and ``S[p] = round(31 * sin(2*pi*p/16))``,
+rounded half away from zero. The table runs 31, 29, 22, 12, 0 and so on; no
+coefficient is -32.
+
+3.4 Hypotheses
+--------------
+
+Every slot is evaluated under eight hypotheses h = 0 to 7. Hypothesis h
+rotates segment s by phase index ``p(h, s)``, taken about the centre of the
+header so that the common rotation of the total is the same for every
+hypothesis. With ``c = (S - 1) / 2``:
+
+- COARSE, FINE and CONFIRM dwells use the step ``d_h = 2h - 8`` phase indices
+  per segment, and ``p(h, s) = d_h * (s - c) mod 16``. Because ``d_h`` is even
+  this is an integer.
+- REPLAY uses the steps ``d* + e_h`` with ``e_h = (2h - 7) / 3``, that is
+  d* - 7/3 to d* + 7/3 in steps of 2/3, where ``d* = 2h* - 8`` is the step of
+  the FINE winner. ``p(h, s) = (d* * (s - c) + r(e_h * (s - c))) mod 16``,
+  where ``r`` rounds half away from zero.
+
+The REPLAY steps are chosen so that the eight rounded phase sets differ at
+S = 4 and S = 8. At S = 2 the sets of h = 3 and h = 4 round to the same
+phases (section 10).
+
+3.5 Rotation and metric
+-----------------------
+
+For hypothesis h the rotated segment is
+
+- ``U_s = (X_s * C[p] >>> 2) + (Y_s * S[p] >>> 2)``
+- ``V_s = (Y_s * C[p] >>> 2) - (X_s * S[p] >>> 2)``
+
+where ``>>>`` is an arithmetic shift right, which truncates towards minus
+infinity. Each of the four products is shifted on its own. The subarray
+metric is ``M = |sum U_s| + |sum V_s|``.
+
+One product is at most ``256 * 31 = 7,936`` before the shift (S = 4), and a
+rotated segment has ``|U_s| + |V_s|`` at most 3,968. The subarray metric is
+therefore at most 15,872 for every S, which fits in 14 bits.
+
+3.6 Cross-subarray sum
+----------------------
+
+For each slot and hypothesis the four subarray metrics are added and the sum
+saturates at 16 bits (65,535). The largest sum that lane samples can produce
+is 4 x 15,872 = 63,488, so the saturation limit is not reached by any input
+since the two-bit product shift (design review, case R2-1). The saturating
+adder is kept, because the limit is part of the arithmetic.
+
+3.7 Running best
+----------------
+
+A candidate is the tuple (sum, beam, hypothesis, offset). It replaces the
+running best when the best is empty, when its sum is greater, when the sums
+are equal and its beam index is lower, or when the sums and beams are equal
+and its hypothesis is lower. All other ties keep the best, so the earlier
+offset wins. The running best is emptied at the start of every sweep phase.
+The update is made in one cycle, with each candidate judged against the best
+written in the cycle before.
+
+The offset of a candidate is the index of its slot among the dwell's metric
+slots, 0 for the slot of the dwell's 64th sample.
+
+4 Sweep
+=======
+
+4.1 Phases
+----------
+
+The scheduler runs the phases below. ``stat_phase`` carries the code.
+
+====  ========  ============================================================
+Code  Phase     Action
+====  ========  ============================================================
+0     IDLE      after reset and after an abort
+1     COARSE    16 dwells on wide beams 0 to 15
+2     FINE      16 dwells on the narrow beams ``{w*, n}``, n = 0 to 15
+3     CONFIRM   one dwell on the FINE winner ``{w*, n*}``
+4     REPLAY    the captured CONFIRM dwell, replayed under the REPLAY steps
+5     DONE      results valid until the next start
+====  ========  ============================================================
+
+``w*`` is the beam of the COARSE winner, and ``n*`` and ``h*`` the beam and
+hypothesis of the FINE winner. ``stat_found`` is set at the end of CONFIRM
+when the CONFIRM winner's sum is at least THRESHOLD.
+
+4.2 Dwells
+----------
+
+Each COARSE, FINE and CONFIRM dwell begins with a beam command. Sample slots
+that start before the command's handshake belong to no dwell. The first
+SETTLE slots that start after the handshake are discarded, and the next DWELL
+slots form the dwell. A slot starts two cycles after the last lane transfer
+of its samples, so a slot whose last transfer is in cycle t belongs to the new
+beam when t is at least H - 1, where H is the handshake cycle.
+
+DWELL is 64 to 1,024 samples in steps of 4, and SETTLE 0 to 255 slots. A dwell
+of N samples gives N - 63 metric slots, from its 64th sample to its last,
+because the window then holds only that dwell's samples. Each metric slot
+gives 32 metrics (4 subarrays x 8 hypotheses) and 8 candidates.
+
+REPLAY needs no command. Its slots are generated by the engine every 8 cycles
+from the capture buffers, and it gives DWELL - 63 metric slots.
+
+4.3 Beam commands
+-----------------
+
+The beam command word is listed below.
+
+=======  ===========  ===================================================
+Bits     Field        Value
+=======  ===========  ===================================================
+15:14    kind         1 coarse, 2 fine, 3 track (CONFIRM)
+13:8     sweep tag    the tag of the sweep (section 4.4)
+7:0      index        coarse: ``{0000, wide[3:0]}``; fine and track:
+                      ``{wide[3:0], narrow[3:0]}``
+=======  ===========  ===================================================
+
+4.4 Start, abort and results
+----------------------------
+
+A start copies DWELL, SETTLE, THRESHOLD and HEADER from the register ring and
+increments the 6-bit sweep tag. A start is accepted in IDLE and DONE and
+ignored in every other phase. An abort in COARSE, FINE, CONFIRM or REPLAY ends
+the sweep once any pending command handshake has completed, and returns to
+IDLE with the aborted status bit set. An abort in IDLE or DONE does nothing.
+
+The winner of each phase is kept as a result (interface specification,
+section 5).
+
+5 Pipeline and latency
+======================
+
+Cycle 0 is the cycle in which the last of the four lanes transfers the final
+sample of a dwell. Each step below ends in a register.
+
+=====  ==================================================================
+Cycle  Step
+=====  ==================================================================
+0      lane transfer into the holding registers
+1      join (all holding registers full) registered at mid-length
+2      slot start broadcast; delay lines shift at the end of the cycle
+3-6    segment sums, one segment a cycle (two at S = 8; cycles 3-4 at S = 2)
+6      all S sums copied into the combiner input register
+7-14   hypotheses 0 to 7 enter the combiner (products registered)
+8-15   rotated segments added
+9-16   magnitude ``|U| + |V|`` registered (subarray metric)
+10-17  pair sums registered near the quarter points
+11-18  saturated sum registered at mid-length (the candidate)
+19     running best updated with hypothesis 7; next beam decided
+20     beam command register loaded
+21     ``beam_cmd_valid`` high; handshake with ``beam_cmd_ready`` high
+=====  ==================================================================
+
+The latency is therefore 21 cycles at S = 4 and S = 8, and 19 at S = 2,
+against the bound of 28.
+
+6 Memories
+==========
+
+6.1 Capture buffers
+-------------------
+
+Each capture buffer (256 x 48) holds one subarray's last dwell, four samples
+a word, sample ``4a + i`` of the dwell at bits ``12i + 11`` to ``12i`` of word
+a. Every COARSE, FINE and CONFIRM dwell is written from address 0, its DWELL
+samples only (no settle slots). REPLAY reads the words in order and feeds one
+sample a subarray every 8 cycles into the delay lines. Lane samples that
+arrive during REPLAY are accepted and discarded.
+
+6.2 Metric banks
+----------------
+
+Each metric bank (256 x 32) holds one subarray's peak for every beam and
+hypothesis of the last COARSE and FINE sweeps. The address is
+``{phase, beam[3:0], hypothesis[2:0]}`` with phase 0 for COARSE and 1 for
+FINE, beam being the wide index in COARSE and the narrow offset n in FINE. The
+entry is ``{tag[5:0], offset[9:0], peak[15:0]}``: the subarray's largest
+metric over the dwell's metric slots for that hypothesis, the offset of its
+first occurrence, and the sweep tag. The eight entries of a dwell are written
+in the eight cycles after its last metric. CONFIRM and REPLAY write nothing.
+
+7 Clocks, modes and resets
+==========================
+
+=============  =======  =======  ==================================
+Clock          func     shift    Uncertainty (hold, setup)
+=============  =======  =======  ==================================
+``clk``        7.52 ns  40 ns    0.05 ns, 0.23 ns
+``ring_clk``   25 ns    40 ns    0.05 ns, 0.23 ns
+=============  =======  =======  ==================================
+
+Mode ``func`` holds ``scan_en`` and ``scan_mode`` at 0, and mode ``shift``
+holds both at 1. Each domain has its own reset, asserted asynchronously and
+released through a two-stage reset synchronizer. In scan mode the
+synchronizer output is replaced by the reset port. Registers that drive
+output ports take the synchronized reset on a clock edge. Every clock-domain
+crossing is inside ``u_ring`` (interface specification, section 7).
+
+8 Implementation notes
+======================
+
+SRAMs, clock gates, synchronizers, reset synchronizers and scan-output gates
+sit behind wrapper modules. The SRAM read data is registered beside the macro
+with no logic in between. Clock gates are ``sg13g2_slgcp_1`` with the test
+enable driven by ``scan_mode``; the gated groups are the delay lines, the
+segment registers, the peak registers and the capture staging.
+
+9 Sizing
+========
+
+To be completed from the first synthesis.
+
+10 Known limits
+===============
+
+To be completed.
