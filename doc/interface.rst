@@ -92,7 +92,8 @@ specification, section 4.3. ``beam_cmd_data`` has no reset.
 The beam-command latency is counted from the cycle in which the last of the
 four lanes transfers the final sample of a dwell to the handshake cycle. With
 ``beam_cmd_ready`` held high it is 21 cycles at S = 4 and S = 8, and 19 at
-S = 2. It must be at most 28.
+S = 2, when the join has not delayed the dwell's last slot. A late sample adds
+its delay of at most three cycles. It must be at most 28.
 
 The status outputs are listed below. Each is a register.
 
@@ -222,7 +223,8 @@ as seen across the crossing, so a short reset is never missed.
 7.1 Core reset alone
 --------------------
 
-``rst_n`` low abandons the sweep. ``laneN_tready``, ``beam_cmd_valid`` and
+``rst_n`` low abandons the sweep and clears the sweep tag, so the first START
+accepted after it gives tag 1. ``laneN_tready``, ``beam_cmd_valid`` and
 the status outputs fall at the next ``clk`` edge. The ring domain sees
 core_ready low, its STATUS copy returns to the core's reset values, a START
 or bank read in flight is refused, and a pending snapshot is sent again once

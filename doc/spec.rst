@@ -108,8 +108,10 @@ hypothesis. With ``c = (S - 1) / 2``:
   where ``r`` rounds half away from zero.
 
 The REPLAY steps are chosen so that the eight rounded phase sets differ at
-S = 4 and S = 8. At S = 2 the sets of h = 3 and h = 4 round to the same
-phases (section 10).
+S = 4 and S = 8. At S = 2 only three sets differ (h = 0 to 2, 3 and 4, and
+5 to 7), so REPLAY can report only hypotheses 0, 3 and 5 there. At S = 4 the
+rounded steps are uneven, with effective slopes of about 0.6, 1.4, 2.0 and
+2.6 phase indices per segment on each side of d*.
 
 3.5 Rotation and metric
 -----------------------
@@ -124,17 +126,21 @@ infinity. Each of the four products is shifted on its own. The subarray
 metric is ``M = |sum U_s| + |sum V_s|``.
 
 One product is at most ``256 * 31 = 7,936`` before the shift (S = 4), and a
-rotated segment has ``|U_s| + |V_s|`` at most 3,968. The subarray metric is
-therefore at most 15,872 for every S, which fits in 14 bits.
+rotated segment has ``|U_s| + |V_s|`` at most 3,968. The combiner's bound on
+the subarray metric is therefore 15,872 for every S, which fits in 14 bits.
+The largest metric that lane samples can produce is lower, because a sample
+component cannot be +32: 15,750, 15,752 and 15,760 at S = 2, 4 and 8, found by
+exhaustive search in the reference model.
 
 3.6 Cross-subarray sum
 ----------------------
 
 For each slot and hypothesis the four subarray metrics are added and the sum
 saturates at 16 bits (65,535). The largest sum that lane samples can produce
-is 4 x 15,872 = 63,488, so the saturation limit is not reached by any input
-since the two-bit product shift (design review, case R2-1). The saturating
-adder is kept, because the limit is part of the arithmetic.
+is 63,008 at S = 4 (63,000 and 63,040 at S = 2 and 8), below the combiner's
+bound of 4 x 15,872 = 63,488. The saturation limit is therefore not reached by
+any input since the two-bit product shift (design review, case R2-1). The
+saturating adder is kept, because the limit is part of the arithmetic.
 
 3.7 Running best
 ----------------
@@ -179,9 +185,11 @@ when the CONFIRM winner's sum is at least THRESHOLD.
 Each COARSE, FINE and CONFIRM dwell begins with a beam command. Sample slots
 that start before the command's handshake belong to no dwell. The first
 SETTLE slots that start after the handshake are discarded, and the next DWELL
-slots form the dwell. A slot starts two cycles after the last lane transfer
-of its samples, so a slot whose last transfer is in cycle t belongs to the new
-beam when t is at least H - 1, where H is the handshake cycle.
+slots form the dwell. A slot belongs to the new beam when its slot start is
+in cycle H + 1 or later, where H is the handshake cycle. A slot that starts in
+cycle H belongs to no dwell. A slot starts two cycles after the last lane
+transfer of its samples, or 8 cycles after the previous slot start if that is
+later.
 
 DWELL is 64 to 1,024 samples in steps of 4, and SETTLE 0 to 255 slots. A dwell
 of N samples gives N - 63 metric slots, from its 64th sample to its last,
@@ -213,6 +221,9 @@ increments the 6-bit sweep tag. A start is accepted in IDLE and DONE and
 ignored in every other phase. An abort in COARSE, FINE, CONFIRM or REPLAY ends
 the sweep once any pending command handshake has completed, and returns to
 IDLE with the aborted status bit set. An abort in IDLE or DONE does nothing.
+A dwell cut short by an abort writes no bank entries, and the result
+registers keep whatever they held at the abort. The join keeps pairing lane
+samples in IDLE and DONE and across an abort.
 
 The winner of each phase is kept as a result (interface specification,
 section 5).
@@ -241,8 +252,11 @@ Cycle  Step
 21     ``beam_cmd_valid`` high; handshake with ``beam_cmd_ready`` high
 =====  ==================================================================
 
-The latency is therefore 21 cycles at S = 4 and S = 8, and 19 at S = 2,
-against the bound of 28.
+``beam_cmd_valid`` therefore rises 19 cycles after the slot start of the
+dwell's last slot (17 at S = 2). The latency is 21 cycles at S = 4 and S = 8,
+and 19 at S = 2, against the bound of 28. When the join delays a slot because
+of a late sample, the delay (at most three cycles) adds to the latency, and
+the following slots keep it until the lanes fall idle.
 
 6 Memories
 ==========
