@@ -75,8 +75,9 @@ the next one.
 
 After a core reset, and after REPLAY, the join accepts and discards lane
 samples until four consecutive cycles have passed with no transfer on any
-lane. A transfer in cycle t is paired when cycles t-4 to t-1 had no transfer,
-and pairing then continues. This keeps the samples of one instant together
+lane. The quiet cycles are counted from the release of the core reset and
+from the end of REPLAY. A transfer in cycle t is paired when cycles t-4 to
+t-1 had no transfer, and pairing then continues. This keeps the samples of one instant together
 when the reset ends in the middle of a skewed group. During REPLAY every lane
 transfer is discarded.
 
@@ -175,7 +176,8 @@ Bit   Name             Meaning
 0     busy             a sweep is running, or a START is on its way
 1     done             the last sweep reached DONE
 2     found            CONFIRM reached THRESHOLD
-3     refused          the last CONTROL write was refused
+3     refused          the last CONTROL or BANK_SELECT write was refused, or
+                       its command was withdrawn
 4     aborted          the last sweep ended by ABORT
 5     core_ready       the core is out of reset and answers the ring
 10:8  phase            the phase code
@@ -194,7 +196,11 @@ Bit   Name             Meaning
   because the START write sets the copy so at once. Snapshots requested before
   the core has answered the START are discarded.
 - A START or a bank read while core_ready is low is refused: START sets
-  refused and clears busy, and a bank read completes with error set.
+  refused and clears busy, and a bank read completes at once with error set.
+  BANK_DATA is meaningful only while valid is set.
+- An accepted CONTROL or BANK_SELECT write clears refused.
+- An accepted START clears the results, done, found and aborted. An ABORT
+  keeps found.
 - A firmware bank read that reaches the core while that bank is being written
   waits for the write burst to finish (at most eight cycles) and returns the
   entry as written. A read that reaches the core first is performed before
@@ -218,12 +224,22 @@ uses the copy only if the synchronized request is still high. A reset of the
 sending domain in the meantime therefore discards the copy.
 
 Each domain's reset is stretched to at least two periods of the other clock
-as seen across the crossing, so a short reset is never missed.
+as seen across the crossing, so a short reset is never missed. The core
+holds its crossing signals at their reset values for 7 cycles after its reset
+is released. The ring's two-stage release already holds its signals for more
+than three core periods.
+
+Snapshots run continuously, one about every 10 ring cycles. The ring ignores
+snapshots while a command is crossing, and afterwards uses a snapshot only
+when its answer flag matches the command just answered. The core changes that
+flag two cycles after it answers a command, when its status outputs already
+show the command's effect.
 
 7.1 Core reset alone
 --------------------
 
-``rst_n`` low abandons the sweep and clears the sweep tag, so the first START
+The output-port registers take the reset at the first clock edge after it is
+asserted, not at once. ``rst_n`` low abandons the sweep and clears the sweep tag, so the first START
 accepted after it gives tag 1. ``laneN_tready``, ``beam_cmd_valid`` and
 the status outputs fall at the next ``clk`` edge. The ring domain sees
 core_ready low, its STATUS copy returns to the core's reset values, a START
@@ -239,5 +255,7 @@ place in the first cycle in which ``tready`` is high, and alignment
 ``ring_out_valid`` low and ignores ``ring_in_*``. A running sweep continues on
 the settings it copied at its start, and status snapshots resume after the
 reset. A START whose request was in flight is discarded by the core's
-three-cycle check. A packet that enters in the first ring cycle after the
+three-cycle check when the reset reaches the core's synchronizer before the
+third check cycle, about two core cycles after the copy. A later reset finds
+the START already answered, and the sweep runs on the copied settings. A packet that enters in the first ring cycle after the
 reset ends is handled normally.
