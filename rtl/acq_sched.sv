@@ -513,9 +513,14 @@ module acq_sched #(
 
   logic confirm_end;
   logic replay_end;
+  logic busy_next;
 
   assign confirm_end = phase_end & (phase == PHASE_CONFIRM);
   assign replay_end  = phase_end & (phase == PHASE_REPLAY);
+  assign busy_next   = (phase_next != PHASE_IDLE) & (phase_next != PHASE_DONE);
+
+  // The outputs follow the next phase, so that busy, done, found and the
+  // phase code change in the same cycle.
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -525,8 +530,8 @@ module acq_sched #(
       stat_phase   <= PHASE_IDLE;
       stat_aborted <= 1'b0;
     end else begin
-      stat_busy  <= busy;
-      stat_phase <= phase;
+      stat_busy  <= busy_next;
+      stat_phase <= phase_next;
       if (start) begin
         stat_done    <= 1'b0;
         stat_found   <= 1'b0;
