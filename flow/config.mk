@@ -1,0 +1,88 @@
+# ----------------------------------------------------------------------------
+# config.mk  Layout flow settings of razorbill_acq
+# ----------------------------------------------------------------------------
+
+export FLOW_DIR    := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+export PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+
+# ---------------------------------------------------------------- design
+
+export DESIGN_NAME          = razorbill_acq
+export DESIGN_NICKNAME      = razorbill_acq
+export PLATFORM             = ihp-sg13g2
+
+# Synthesis runs ahead of the flow, which takes its netlist as it is.
+export SYNTH_NETLIST_FILES ?= $(RESULTS_DIR)/1_synth.v
+export VERILOG_FILES        = $(SYNTH_NETLIST_FILES)
+export SDC_FILE            ?= $(PROJECT_DIR)/constraints/layout.sdc
+export LAYOUT_SDC           = $(SDC_FILE)
+
+export NUM_CORES            = 8
+
+# ---------------------------------------------------------------- libraries and corners
+
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAMS    = RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
+
+export ADDITIONAL_LEFS      = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lef/$(sram).lef)
+export ADDITIONAL_SLOW_LIBS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_fast_1p32V_m55C.lib)
+export ADDITIONAL_LIBS      = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_typ_1p20V_25C.lib)
+export CORNERS              = slow fast
+
+# ---------------------------------------------------------------- floorplan
+
+# Die and core from the first synthesis at SEGMENTS = 4: 1,119,732 um2 of
+# cells and SRAMs, and 109,633 um2 more once the 7,553 flip-flops take their
+# scan twins, fill 52.9% of a core of 6,468 sites by 198 rows
+# (3104.64 x 748.44 um). The margins are 42 sites and 5 rows, and the die is
+# four times as wide as it is tall.
+export DIE_AREA             = 0 0 3144.96 786.24
+export CORE_AREA            = 20.16 18.9 3124.80 767.34
+
+export MAKE_TRACKS          = $(FLOW_DIR)/tracks.tcl
+export FASTROUTE_TCL        = $(FLOW_DIR)/fastroute.tcl
+export MIN_ROUTING_LAYER    = Metal2
+export MAX_ROUTING_LAYER    = Metal5
+
+export POST_FLOORPLAN_TCL   = $(FLOW_DIR)/scan_replace.tcl
+export MACRO_PLACEMENT_TCL  = $(FLOW_DIR)/macro_place.tcl
+export SRAM_HALO            = 35
+export MACRO_PLACE_HALO     = $(SRAM_HALO) $(SRAM_HALO)
+export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/pins.tcl
+export TAPCELL_TCL          = $(FLOW_DIR)/rows.tcl
+export PDN_TCL              = $(FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL         = $(FLOW_DIR)/pdn_check.tcl
+
+# ---------------------------------------------------------------- placement
+
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export PRE_GLOBAL_PLACE_TCL          = $(FLOW_DIR)/place.tcl
+export POST_DETAIL_PLACE_TCL         = $(FLOW_DIR)/place_check.tcl
+
+
+# Synthesis leaves its buffer trees to layout, which builds them anew on the
+# cells' places. Placement is not timing-driven, as usual for this kit with
+# scan flip-flops; timing is repaired on the placed cells.
+export REMOVE_ABC_BUFFERS     = 1
+export PLACE_DENSITY          = 0.60
+export GPL_TIMING_DRIVEN      = 0
+export GPL_ROUTABILITY_DRIVEN = 1
+
+# Stages start again when their own scripts change.
+$(RESULTS_DIR)/2_1_floorplan.odb: $(FLOW_DIR)/scan_replace.tcl $(FLOW_DIR)/tracks.tcl $(FLOW_DIR)/fastroute.tcl
+$(RESULTS_DIR)/2_2_floorplan_macro.odb: $(FLOW_DIR)/pins.tcl
+$(RESULTS_DIR)/2_4_floorplan_pdn.odb: $(FLOW_DIR)/pdn_check.tcl $(FLOW_DIR)/supply_check.tcl
+$(RESULTS_DIR)/3_1_place_gp_skip_io.odb: $(FLOW_DIR)/scan_stitch.tcl $(FLOW_DIR)/netlist.tcl
+$(RESULTS_DIR)/3_3_place_gp.odb: $(FLOW_DIR)/place.tcl $(FLOW_DIR)/clock_gates.tcl
+$(RESULTS_DIR)/3_5_place_dp.odb: $(FLOW_DIR)/place_check.tcl
+
+# ---------------------------------------------------------------- clock tree and repair
+
+# The library's fan-out limit of 8 binds the clock tree too. Hold into the
+# SRAMs needs a margin of 0.1 ns.
+export CTS_CLUSTER_SIZE       = 8
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(FLOW_DIR)/post_cts.tcl
+export HOLD_SLACK_MARGIN      = 0.1
+export SETUP_SLACK_MARGIN     = 0.0

@@ -1,0 +1,97 @@
+# ----------------------------------------------------------------------------
+# flow.mk  Synthesis, floorplan, placement and their checks
+# ----------------------------------------------------------------------------
+
+include tools/tools.mk
+
+# Run folder under build/flow/, threads, parameter override, constraints
+FLOW_RUN     ?= main
+FLOW_THREADS ?= 8
+SEGMENTS     ?=
+FLOW_SDC     ?= constraints/layout.sdc
+
+# The equivalence check refuses paths through links, and build/ may be one.
+FLOW_BUILD   := build/flow/$(FLOW_RUN)
+FLOW_ROOT    := $(shell mkdir -p build && realpath build)/flow/$(FLOW_RUN)
+FLOW_RESULTS := $(FLOW_ROOT)/results
+FLOW_PARAMS  := $(if $(SEGMENTS),SEGMENTS=$(SEGMENTS))
+
+RTL_FILES = $(wildcard rtl/*.sv)
+SDC_FILES = $(wildcard constraints/*.sdc)
+KIT_LEFS  = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
+SRAM_LEFS = $(wildcard $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_256x*_c2_bm_bist.lef)
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+  FLOW_HOME=$(FLOW_HOME) \
+  WORK_HOME=$(FLOW_ROOT) \
+  RESULTS_DIR=$(FLOW_RESULTS) \
+  LOG_DIR=$(FLOW_ROOT)/logs \
+  REPORTS_DIR=$(FLOW_ROOT)/reports \
+  OBJECTS_DIR=$(FLOW_ROOT)/objects \
+  OPENROAD_EXE=$(PNR_EXE) \
+  NUM_CORES=$(FLOW_THREADS) \
+  SDC_FILE=$(abspath $(FLOW_SDC))
+
+# The synthesized netlist stands in for the flow's own synthesis, so its
+# first two results are never remade by the flow.
+ORFS_STAGES = $(ORFS) -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
+
+.PHONY: synth floorplan place place-report placed-def place-picture check-floorplan equivalence flow-ci flow-restart
+
+# ---------------------------------------------------------------- synthesis
+
+synth: $(FLOW_BUILD)/results/1_synth.odb
+
+$(FLOW_BUILD)/results/1_synth.v: $(RTL_FILES) $(SDC_FILES) $(FLOW_SDC) tools/synth.tcl
+	@test -n "$(RTL_FILES)" || { echo "No RTL in rtl/"; exit 1; }
+	$(call run_synthesis,$(FLOW_BUILD)/synth,$(FLOW_PARAMS),$(FLOW_SDC))
+	mkdir -p $(FLOW_BUILD)/results
+	cp $(FLOW_BUILD)/synth/razorbill_acq.v $@
+
+$(FLOW_BUILD)/results/1_synth.odb: $(FLOW_BUILD)/results/1_synth.v
+	cp $(FLOW_BUILD)/results/1_synth.v $(FLOW_RESULTS)/1_2_yosys.v
+	cp $(FLOW_SDC) $(FLOW_RESULTS)/1_2_yosys.sdc
+	$(ORFS_STAGES) do-1_synth
+	$(call check_sdc_log,$(FLOW_BUILD)/logs/1_synth.log)
+
+# ---------------------------------------------------------------- layout
+
+# FLOW_FROM names an ORFS stage (2_4_floorplan_pdn, say) to start again from.
+flow-restart:
+	@test -n "$(FLOW_FROM)" || { echo "Name the stage: FLOW_FROM=2_4_floorplan_pdn"; exit 1; }
+	rm -f $(FLOW_RESULTS)/$(FLOW_FROM).odb
+
+floorplan: synth $(if $(FLOW_FROM),flow-restart)
+	$(ORFS_STAGES) floorplan
+
+place: floorplan
+	$(ORFS_STAGES) place
+
+# Reports on the placed design, and on a copy that the flow's post-placement
+# timing repair has worked on; the clock tree starts from the former.
+place-report: place
+	$(ORFS_STAGES) 3_6_place_repair_timing
+	$(ORFS_STAGES) run RUN_SCRIPT=$(CURDIR)/flow/report_place.tcl RUN_LOG_NAME_STEM=report_3_place REPORT_STAGE=3_place
+	$(ORFS_STAGES) run RUN_SCRIPT=$(CURDIR)/flow/report_place.tcl RUN_LOG_NAME_STEM=report_3_6 REPORT_STAGE=3_6_place_repair_timing
+
+placed-def: place
+	DEF_OUT=$(FLOW_ROOT)/placed.def VERILOG_OUT=$(FLOW_ROOT)/placed.v ODB_IN=$(FLOW_RESULTS)/3_place.odb \
+	  $(call run_pnr_script,flow/write_views.tcl)
+
+place-picture: placed-def
+	LEF_FILES="$(KIT_LEFS) $(SRAM_LEFS)" DEF_IN=$(FLOW_ROOT)/placed.def \
+	  IMAGE_OUT=$(realpath build)/razorbill_acq_placed.png \
+	  $(call run_picture_script,flow/picture.tcl)
+
+# ---------------------------------------------------------------- checks
+
+check-floorplan: placed-def
+	python3 scripts/check_floorplan.py --def $(FLOW_ROOT)/placed.def \
+	  --config flow/config.mk --fastroute flow/fastroute.tcl --synth $(FLOW_ROOT)/synth/synth_cells.txt \
+	  --lef $(KIT_LEFS) $(SRAM_LEFS)
+
+equivalence: placed-def
+	$(call run_equivalence,$(FLOW_ROOT)/equivalence,$(FLOW_ROOT)/placed.v,$(FLOW_PARAMS))
+
+flow-ci: check-floorplan equivalence

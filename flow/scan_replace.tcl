@@ -1,0 +1,60 @@
+# ----------------------------------------------------------------------------
+# scan_replace.tcl  Scan flip-flops in place of the plain ones
+# ----------------------------------------------------------------------------
+set block [ord::get_db_block]
+set db    [ord::get_db]
+
+set scan_twin {
+  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+  sg13g2_dfrbp_1  sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2  sg13g2_sdfrbp_2
+}
+
+# Scan enable net
+set scan_enable [$block findNet scan_en]
+if { $scan_enable eq "NULL" } {
+  set scan_enable [odb::dbNet_create $block scan_en]
+  [$block findBTerm scan_en] connect $scan_enable
+}
+
+# Each flip-flop keeps its name and nets. Its scan input reads the data net
+# until the chains are stitched after the first placement.
+set swapped 0
+set left    0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if { ![dict exists $scan_twin [$master getName]] } {
+    if { [$master isSequential] && ![$master isBlock] && [$master getName] ne "sg13g2_slgcp_1" } {
+      incr left
+      utl::warn FLW 801 "[$inst getName] ([$master getName]) has no scan twin."
+    }
+    continue
+  }
+
+  set name [$inst getName]
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net ne "NULL" } {
+      dict set nets [[$iterm getMTerm] getName] $net
+    }
+  }
+  set data_net [dict get $nets D]
+
+  odb::dbInst_destroy $inst
+  set scan_inst [odb::dbInst_create $block [$db findMaster [dict get $scan_twin [$master getName]]] $name]
+  dict for {pin net} $nets {
+    [$scan_inst findITerm $pin] connect $net
+  }
+  [$scan_inst findITerm SCE] connect $scan_enable
+  [$scan_inst findITerm SCD] connect $data_net
+  incr swapped
+}
+
+global_connect
+
+utl::info FLW 802 "Scan flip-flops: $swapped swapped, $left without a scan twin."
+if { $left > 0 } {
+  utl::error FLW 803 "Every flip-flop of the design must have a scan twin."
+}
