@@ -1,0 +1,45 @@
+#!/usr/bin/env bash
+# ----------------------------------------------------------------------------
+# eqcheck.sh  Placed netlist proved against the RTL
+# ----------------------------------------------------------------------------
+set -euo pipefail
+
+# Job folder, placed netlist, then parameters of the top as NAME=VALUE.
+# eqcheck refuses a path through a link and inputs in its working folder, so
+# the job folder is a real path and the inputs lie one folder below it.
+job_dir=$1
+netlist=$2
+shift 2
+
+platform=$FLOW_HOME/platforms/ihp-sg13g2
+sram_dir=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram
+libs=(
+  "$platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib"
+  "$sram_dir/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_slow_1p08V_125C.lib"
+  "$sram_dir/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib"
+)
+parameters=()
+for parameter in "$@"; do
+  parameters+=(-G "$parameter")
+done
+lib_words=()
+for lib in "${libs[@]}"; do
+  lib_words+=(--lib "$lib")
+done
+
+rm -rf "$job_dir"
+mkdir -p "$job_dir/in"
+
+# Scan outputs differ by design: the RTL gates the scan input, the netlist
+# the chain's tail. Both come off, and scan_en is held at 0.
+gatesyn ref --top razorbill_acq "${lib_words[@]}" "${parameters[@]}" --remove-port scan_out \
+  --findings "$job_dir/in/ref.findings" -o "$job_dir/in/ref.v" rtl/*.sv > "$job_dir/ref.log" 2>&1 \
+  || { tail -20 "$job_dir/ref.log"; exit 1; }
+python3 tools/drop_output.py "$netlist" scan_out > "$job_dir/in/net.v"
+cp -r "$(dirname "$netlist")/synth/stages" "$job_dir/in/stages"
+
+lib_list=$(printf "'%s', " "${libs[@]}")
+sed -e "s|@LIBS@|${lib_list%, }|" tools/eqcheck_job.yaml > "$job_dir/job.yaml"
+
+cd "$job_dir"
+eqcheck --config job.yaml
