@@ -1,0 +1,48 @@
+# ----------------------------------------------------------------------------
+# Makefile  Build, test and sign-off targets of razorbill_acq
+# ----------------------------------------------------------------------------
+
+SHELL   := /bin/bash
+DESIGN  := razorbill_acq
+CONFIG  := signoff/$(DESIGN).toml
+THREADS ?= 8
+
+FLOW_THREADS ?= $(THREADS)
+
+include flow/flow.mk
+include tools/xcheck.mk
+
+.PHONY: all model cases cases-check bench function early ci
+
+all: place
+
+# ---------------------------------------------------------------- model and cases
+
+model:
+	python3 model/selftest.py
+
+cases:
+	python3 model/gen_cases.py
+
+# The committed cases must equal a fresh generation.
+cases-check:
+	rm -rf build/cases
+	python3 model/gen_cases.py --out build/cases
+	diff -r tests/cases build/cases
+
+# ---------------------------------------------------------------- function
+
+bench:
+	signoff run $(CONFIG) --only lock,design,bench --out build/signoff/bench
+
+function:
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/function
+
+# ---------------------------------------------------------------- constraints on the placed design
+
+early: placed-def
+	signoff run $(CONFIG) --early $(FLOW_BUILD)/placed.def --out build/signoff/early
+
+# ---------------------------------------------------------------- continuous integration
+
+ci: model cases-check function flow-ci early xcheck xcheck-unreset
