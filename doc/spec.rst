@@ -313,9 +313,113 @@ segment registers, the peak registers and the capture staging.
 9 Sizing
 ========
 
-To be completed from the first synthesis.
+The first synthesis of the full design gave 28,026 cells at S = 2, 34,543 at
+S = 4 and 49,978 at S = 8 (estimates, before scan flip-flops and layout
+buffering). S = 4 is nearest to 32,000 and is the value of ``SEGMENTS``. The
+counts and the run are given in the run records (R01).
 
-10 Known limits
+10 Floorplan
+============
+
+10.1 Outline
+------------
+
+The outline is a 4:1 rectangle sized for a starting utilization of 53%. At
+S = 4 the standard cells and SRAMs cover 1,119,732 um2 and the scan
+flip-flops add 109,633 um2, which gives a core of 6,468 sites by 198 rows.
+The sizes are listed below.
+
+=========  =====================  ====================
+Item       Size (um)              Note
+=========  =====================  ====================
+die        3,144.96 x 786.24      exactly 4:1
+core       3,104.64 x 748.44      origin (20.16, 18.90)
+column     776.16 wide            one per subarray
+halo       35 around each SRAM    30 to 40 planned
+=========  =====================  ====================
+
+The margins of 20.16 um (42 sites) and 18.9 um (5 rows) leave room for the
+supply ring that the kit's grid expects 20 um inside the die.
+
+10.2 Columns and macros
+-----------------------
+
+The strip is cut into four columns of equal width, one for each subarray in
+lane order from west to east. The data flow runs north to south in each
+column. Capture buffer N (596.48 x 118.78 um) is placed in R0 at the east
+end of the top of column N, with its pins facing south, so the lane's pins
+and holding registers use the gap of about 180 um to its west. Metric bank N
+(416.64 x 118.78 um) is placed in MX at the bottom of column N with its pins
+facing north. Banks 0 and 3 are centred in their columns, while banks 1 and 2
+stand 320 um apart, which leaves the centre of the south edge to the beam
+command and status pins and the scheduler above them. The middle band of
+about 440 um between the halos holds the correlators, with the sum running
+east to west along its south side and the scheduler and ring at mid-length.
+The SRAM read-data registers are kept in a 30 um band just outside each halo
+on the pin side.
+
+10.3 Pins
+---------
+
+The lane pins sit on the north edge in lane order, each lane in the gap west
+of its capture buffer. ``beam_*``, ``stat_*``, ``clk``, ``rst_n`` and the scan
+ports sit at the centre of the south edge, ``ring_in_*``, ``ring_clk`` and
+``ring_rst_n`` on the west edge, and ``ring_out_*`` on the east edge. Signal
+pins are on Metal2 (north and south) and Metal3 (west and east).
+
+11 Power grid
+=============
+
+Signals route on Metal1 to Metal5. The grid is Metal1 rails, Metal5
+horizontal straps and TopMetal1 vertical straps, and TopMetal1 carries the
+block's supply pins. TopMetal2 is left to the chip.
+
+The straps are sized for a static drop of at most 3% per rail (32 mV at
+1.08 V). The placed design draws 175 mW at the slow corner with default
+activity, and 200 mW is taken, so about 185 mA flows in each rail. The
+figures below use sheet resistances of 0.135 ohm/sq for Metal1 and
+0.021 ohm/sq for TopMetal1.
+
+===========================  ===========================  ========
+Element                      Size                         Drop
+===========================  ===========================  ========
+Metal1 rail between straps   0.44 um wide, 75.6 um span   0.13 mV
+via stack at a crossing      Via1 to TopVia1              0.6 mV
+TopMetal1 strap, fed at ends 4 um wide, 75.6 um pitch     2.2 mV
+===========================  ===========================  ========
+
+The block's own drop is therefore about 3 mV (0.3%), and the rest of the 3%
+is left to the chip's grid, whose drop adds to the block's. Metal5 straps of
+2 um at the same pitch tie the TopMetal1 straps together between the rails.
+
+Each SRAM has its supply pins upright on Metal4. ``VDD!`` covers only the
+band on the pin side and ``VDDARRAY!`` the rest of the height, while ``VSS!``
+runs the full height. Each SRAM therefore gets Metal5 straps of its own,
+placed from its origin and orientation by the bands of its master's pins: one
+VDD strap in the ``VDD!`` band, two in the ``VDDARRAY!`` band and VSS straps
+between them.
+
+12 Clock tree, scan and clock gating
+====================================
+
+The ``clk`` tree is rooted at the core's centre with a trunk along the
+strip's long axis and a tap in each column. Leaf clusters hold at most 8
+sinks, the library's fanout limit. SRAM clock pins are balanced against the
+flip-flops, and skew within the ``clk`` domain is at most 0.6 ns at every
+corner. The ``ring_clk`` tree is separate.
+
+Every flip-flop is a scan flip-flop, swapped in after the floorplan. The
+chains are stitched by location after the first global placement, eight on
+``clk`` (873 or 874 flip-flops each) and one on ``ring_clk`` (417), so no
+lockup latch is needed. No chain ends on a synchronizer's first stage, and
+the SRAMs are not in the chains. ``scan_en`` is distributed by a buffer tree.
+The 68 clock gates are ``sg13g2_slgcp_1`` behind a wrapper, with the test
+enable driven by ``scan_mode``.
+
+13 Known limits
 ===============
 
-To be completed.
+The 16-bit saturation of the cross-subarray sum cannot be reached by any
+lane input since the two-bit product shift (section 3.6). The bench drives
+the largest reachable sum instead, and the miss is listed among the open
+items.
