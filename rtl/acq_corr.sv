@@ -72,7 +72,6 @@ module acq_corr #(
 
   logic        window_clk;
   logic [11:0] window [64];
-  logic [11:0] symbol_sample [32];
 
   acq_clock_gate u_window_gate (
     .clk         (clk),
@@ -86,13 +85,6 @@ module acq_corr #(
       window[i] <= window[i + 1];
     end
     window[63] <= replay_select ? replay_sample : hold_data;
-  end
-
-  // Symbol k meets window sample 2k
-  always_comb begin
-    for (int k = 0; k < 32; k++) begin
-      symbol_sample[k] = window[2 * k];
-    end
   end
 
   // ------------------------------------------------------------------------
@@ -110,7 +102,7 @@ module acq_corr #(
     .rst_n         (rst_n),
     .scan_mode     (scan_mode),
     .slot_start    (slot_start),
-    .symbol_sample (symbol_sample),
+    .window        (window),
     .header        (header),
     .sums_load     (sums_load),
     .segment_x     (segment_x),

@@ -55,47 +55,72 @@ module acq_corr_combiner #(
   // Coefficients
   // ------------------------------------------------------------------------
 
-  // The coefficients of a hypothesis are registered one cycle ahead of its
-  // products, so the table lookup stays out of the multiply cycle. Segments s and S - 1 - s
-  // lie at opposite distances from the centre, so their phases are opposite
-  // and they share one cosine.
+  // The phases of a hypothesis are registered one cycle ahead of its
+  // coefficients, and the coefficients one cycle ahead of its products, so
+  // the phase sum, the table lookup and the multiply each take a cycle.
+  // Between slots the phases rest at hypothesis 0, so its coefficients are
+  // taken in the cycle that the sums are loaded.
   localparam int HALF = SEGMENTS / 2;
 
-  logic              coef_valid;
-  logic [2:0]        coef_hyp;
-  logic [2:0]        next_hyp;
-  logic signed [5:0] coef_cos [HALF];
-  logic signed [5:0] coef_sin [HALF];
+  logic       coef_valid;
+  logic [2:0] phase_hyp;
+  logic [2:0] next_hyp;
 
-  assign next_hyp = coef_valid ? coef_hyp + 3'd1 : 3'd0;
+  assign next_hyp = (sums_load || phase_hyp != 3'd0) ? phase_hyp + 3'd1 : 3'd0;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      phase_hyp  <= 3'd0;
       coef_valid <= 1'b0;
-      coef_hyp   <= 3'd0;
     end else begin
-      coef_valid <= sums_load | (coef_valid & (coef_hyp != 3'd7));
-      coef_hyp   <= next_hyp;
+      phase_hyp  <= next_hyp;
+      coef_valid <= sums_load | (phase_hyp != 3'd0);
     end
   end
 
+  // The sweep settings come from the middle of the block. They change only
+  // between phases and settle eight cycles before the first REPLAY slot
+  // starts, so the phases are formed from a local copy one cycle late.
+  logic       replay_local;
+  logic [2:0] fine_hyp_local;
+
   always_ff @(posedge clk) begin
-    logic [3:0] fine_phase;
+    replay_local   <= replay_mode;
+    fine_hyp_local <= fine_hyp;
+  end
+
+  // Phases
+  logic [3:0] coef_phase [HALF];
+
+  always_ff @(posedge clk) begin
     logic [3:0] phase;
+    logic [3:0] fine_phase;
 
     for (int s = 0; s < HALF; s++) begin
-      fine_phase = replay_mode ? 4'(({1'b0, fine_hyp} - 4'd4) * 4'(segment_distance(s))) : 4'd0;
+      fine_phase = replay_local ? 4'(({1'b0, fine_hyp_local} - 4'd4) * 4'(segment_distance(s))) : 4'd0;
 
       phase = 4'd0;
       for (int h = 0; h < 8; h++) begin
         if (next_hyp == 3'(h)) begin
-          phase = replay_mode ? hypothesis_phase(s, h, 1'b1) : hypothesis_phase(s, h, 1'b0);
+          phase = replay_local ? hypothesis_phase(s, h, 1'b1) : hypothesis_phase(s, h, 1'b0);
         end
       end
-      phase = phase + fine_phase;
+      coef_phase[s] <= phase + fine_phase;
+    end
+  end
 
-      coef_cos[s] <= COSINE[phase];
-      coef_sin[s] <= COSINE[phase - 4'd4];
+  // Segments s and S - 1 - s lie at opposite distances from the centre, so
+  // their phases are opposite: they share one cosine, and the mirror segment
+  // takes the sine of the phase a quarter turn on, which is the negated sine.
+  logic signed [5:0] coef_cos [HALF];
+  logic signed [5:0] coef_sin [HALF];
+  logic signed [5:0] coef_sin_mirror [HALF];
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < HALF; s++) begin
+      coef_cos[s]        <= COSINE[coef_phase[s]];
+      coef_sin[s]        <= COSINE[coef_phase[s] - 4'd4];
+      coef_sin_mirror[s] <= COSINE[coef_phase[s] + 4'd4];
     end
   end
 
@@ -131,9 +156,9 @@ module acq_corr_combiner #(
     // Mirror segments
     for (int s = 0; s < HALF; s++) begin
       product_xc[SEGMENTS - 1 - s] <= scaled_product(segment_x[SEGMENTS - 1 - s], coef_cos[s]);
-      product_ys[SEGMENTS - 1 - s] <= scaled_product(segment_y[SEGMENTS - 1 - s], -coef_sin[s]);
+      product_ys[SEGMENTS - 1 - s] <= scaled_product(segment_y[SEGMENTS - 1 - s], coef_sin_mirror[s]);
       product_yc[SEGMENTS - 1 - s] <= scaled_product(segment_y[SEGMENTS - 1 - s], coef_cos[s]);
-      product_xs[SEGMENTS - 1 - s] <= scaled_product(segment_x[SEGMENTS - 1 - s], -coef_sin[s]);
+      product_xs[SEGMENTS - 1 - s] <= scaled_product(segment_x[SEGMENTS - 1 - s], coef_sin_mirror[s]);
     end
   end
 

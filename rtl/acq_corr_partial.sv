@@ -10,7 +10,7 @@ module acq_corr_partial #(
   input  logic                        rst_n,
   input  logic                        scan_mode,
   input  logic                        slot_start,
-  input  logic [11:0]                 symbol_sample [32],
+  input  logic [11:0]                 window [64],
   input  logic [31:0]                 header,
   output logic                        sums_load,
   output logic signed [SUM_WIDTH-1:0] segment_x [SEGMENTS],
@@ -23,114 +23,173 @@ module acq_corr_partial #(
 
   // At eight segments two half trees work side by side, so the sums still
   // take four cycles.
-  localparam int SYMBOLS    = 32 / SEGMENTS;
-  localparam int TREES      = (SEGMENTS == 8) ? 2 : 1;
-  localparam int STEPS      = SEGMENTS / TREES;
-  localparam int STEP_WIDTH = $clog2(STEPS);
+  localparam int SYMBOLS = 32 / SEGMENTS;
+  localparam int TREES   = (SEGMENTS == 8) ? 2 : 1;
+  localparam int STEPS   = SEGMENTS / TREES;
 
   // ------------------------------------------------------------------------
-  // Step sequence
+  // Segment sequence
   // ------------------------------------------------------------------------
 
-  logic                  step_active;
-  logic [STEP_WIDTH-1:0] step;
-  logic                  step_last;
+  // One-hot choice of the segment that the term registers take, one cycle
+  // ahead of its sum. Choice 0 rests between slots and is taken in the
+  // slot-start cycle, before the window shifts.
+  logic [STEPS-1:0] choice_next;
+  logic [STEPS-1:0] segment_choice;
 
-  assign step_last = step_active & (step == STEP_WIDTH'(STEPS - 1));
-  assign sums_load = step_last;
+  always_comb begin
+    if (slot_start) begin
+      choice_next = STEPS'(2);
+    end else if (!segment_choice[0]) begin
+      choice_next = {segment_choice[STEPS-2:0], segment_choice[STEPS-1]};
+    end else begin
+      choice_next = segment_choice;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      step_active <= 1'b0;
-      step        <= '0;
+      segment_choice <= STEPS'(1);
+      sums_load      <= 1'b0;
     end else begin
-      step_active <= slot_start | (step_active & ~step_last);
-      step        <= step_active ? step + 1'b1 : '0;
+      segment_choice <= choice_next;
+      sums_load      <= segment_choice[STEPS-1];
     end
   end
 
   // ------------------------------------------------------------------------
-  // Tree inputs
+  // Segment select and signs
   // ------------------------------------------------------------------------
 
-  // Tree t sums segment t * STEPS + step. Segments hold a whole number of
-  // symbol groups of four, so input j always meets k mod 4 = j mod 4 and
-  // the I/Q swap is fixed wiring; only the signs follow the header.
+  // Tree t sums segment t * STEPS + c for choice c. Symbol k meets window
+  // sample 2k once the window has shifted, which is sample 2k + 1 in the
+  // slot-start cycle when choice 0 is taken. Segments hold a whole number of
+  // symbol groups of four, so input j always meets k mod 4 = j mod 4 and the
+  // I/Q swap is fixed wiring; only the signs follow the header.
   logic [11:0] tree_sample [TREES][SYMBOLS];
   logic        tree_header [TREES][SYMBOLS];
 
   always_comb begin
-    logic [11:0]      sample_choice [STEPS];
-    logic [STEPS-1:0] header_choice;
+    int position;
 
     for (int t = 0; t < TREES; t++) begin
       for (int j = 0; j < SYMBOLS; j++) begin
+        tree_sample[t][j] = '0;
         for (int c = 0; c < STEPS; c++) begin
-          sample_choice[c] = symbol_sample[(t * STEPS + c) * SYMBOLS + j];
-          header_choice[c] = header[(t * STEPS + c) * SYMBOLS + j];
+          position = 2 * ((t * STEPS + c) * SYMBOLS + j) + ((c == 0) ? 1 : 0);
+
+          tree_sample[t][j] = tree_sample[t][j] | (window[position] & {12{segment_choice[c]}});
         end
-        tree_sample[t][j] = sample_choice[step];
-        tree_header[t][j] = header_choice[step];
+      end
+    end
+  end
+
+  // The header bits of the chosen segment are registered with the choice,
+  // so the signs and their count start from registers beside the terms. The
+  // header changes only at a start, long before the first counted slot.
+  always_ff @(posedge clk) begin
+    logic header_bit;
+
+    for (int t = 0; t < TREES; t++) begin
+      for (int j = 0; j < SYMBOLS; j++) begin
+        header_bit = 1'b0;
+        for (int c = 0; c < STEPS; c++) begin
+          header_bit = header_bit | (header[(t * STEPS + c) * SYMBOLS + j] & choice_next[c]);
+        end
+        tree_header[t][j] <= header_bit;
       end
     end
   end
 
   // ------------------------------------------------------------------------
-  // Adder trees
+  // Term registers
   // ------------------------------------------------------------------------
 
-  // A negated term is added as its complement plus one, and the ones go in
-  // as single-bit operands of the same tree.
+  // The selected terms are registered with their signs applied, so the long
+  // select wires and the adder tree take a cycle each. A negated term is
+  // added as its complement plus one, and the ones of a segment are counted
+  // before the register.
+  localparam int COUNT_WIDTH = $clog2(SYMBOLS + 1);
+
+  logic                   term_clk;
+  logic signed [5:0]      term_x [TREES][SYMBOLS];
+  logic signed [5:0]      term_y [TREES][SYMBOLS];
+  logic [COUNT_WIDTH-1:0] negated_x [TREES];
+  logic [COUNT_WIDTH-1:0] negated_y [TREES];
+
+  acq_clock_gate u_term_gate (
+    .clk         (clk),
+    .enable      (slot_start | ~segment_choice[0]),
+    .test_enable (scan_mode),
+    .gated_clk   (term_clk)
+  );
+
+  always_ff @(posedge term_clk) begin
+    logic                   sign_x;
+    logic                   sign_y;
+    logic [COUNT_WIDTH-1:0] count_x;
+    logic [COUNT_WIDTH-1:0] count_y;
+
+    for (int t = 0; t < TREES; t++) begin
+      count_x = '0;
+      count_y = '0;
+      for (int j = 0; j < SYMBOLS; j++) begin
+        sign_x  = tree_header[t][j] ^ (j % 4 >= 2);
+        sign_y  = tree_header[t][j] ^ (j % 4 == 1 || j % 4 == 2);
+        count_x = count_x + COUNT_WIDTH'(sign_x);
+        count_y = count_y + COUNT_WIDTH'(sign_y);
+
+        term_x[t][j] <= ((j % 2 == 0) ? tree_sample[t][j][5:0] : tree_sample[t][j][11:6]) ^ {6{sign_x}};
+        term_y[t][j] <= ((j % 2 == 0) ? tree_sample[t][j][11:6] : tree_sample[t][j][5:0]) ^ {6{sign_y}};
+      end
+      negated_x[t] <= count_x;
+      negated_y[t] <= count_y;
+    end
+  end
+
+  // ------------------------------------------------------------------------
+  // Segment sums
+  // ------------------------------------------------------------------------
+
   logic signed [SUM_WIDTH-1:0] tree_x [TREES];
   logic signed [SUM_WIDTH-1:0] tree_y [TREES];
 
   always_comb begin
-    logic signed [5:0] term_x;
-    logic signed [5:0] term_y;
-    logic              negate_x;
-    logic              negate_y;
-
     for (int t = 0; t < TREES; t++) begin
-      tree_x[t] = '0;
-      tree_y[t] = '0;
+      tree_x[t] = SUM_WIDTH'(negated_x[t]);
+      tree_y[t] = SUM_WIDTH'(negated_y[t]);
       for (int j = 0; j < SYMBOLS; j++) begin
-        term_x   = (j % 2 == 0) ? tree_sample[t][j][5:0] : tree_sample[t][j][11:6];
-        term_y   = (j % 2 == 0) ? tree_sample[t][j][11:6] : tree_sample[t][j][5:0];
-        negate_x = tree_header[t][j] ^ (j % 4 >= 2);
-        negate_y = tree_header[t][j] ^ (j % 4 == 1 || j % 4 == 2);
-
-        tree_x[t] = tree_x[t] + SUM_WIDTH'(signed'(term_x ^ {6{negate_x}})) + SUM_WIDTH'(negate_x);
-        tree_y[t] = tree_y[t] + SUM_WIDTH'(signed'(term_y ^ {6{negate_y}})) + SUM_WIDTH'(negate_y);
+        tree_x[t] = tree_x[t] + SUM_WIDTH'(term_x[t][j]);
+        tree_y[t] = tree_y[t] + SUM_WIDTH'(term_y[t][j]);
       end
     end
   end
 
   // ------------------------------------------------------------------------
-  // Segment registers
+  // Held segment sums
   // ------------------------------------------------------------------------
 
+  // The sums of all segments but the last enter at the top of a shift
+  // register, so each sum drives one held register and the combiner input
+  // register.
+  logic                        held_clk;
   logic signed [SUM_WIDTH-1:0] held_x [STEPS-1][TREES];
   logic signed [SUM_WIDTH-1:0] held_y [STEPS-1][TREES];
 
-  for (genvar c = 0; c < STEPS - 1; c++) begin : g_held
-    logic                        held_clk;
-    logic signed [SUM_WIDTH-1:0] sum_x [TREES];
-    logic signed [SUM_WIDTH-1:0] sum_y [TREES];
+  acq_clock_gate u_held_gate (
+    .clk         (clk),
+    .enable      (~segment_choice[0]),
+    .test_enable (scan_mode),
+    .gated_clk   (held_clk)
+  );
 
-    acq_clock_gate u_gate (
-      .clk         (clk),
-      .enable      (step_active & (step == STEP_WIDTH'(c))),
-      .test_enable (scan_mode),
-      .gated_clk   (held_clk)
-    );
-
-    always_ff @(posedge held_clk) begin
-      sum_x <= tree_x;
-      sum_y <= tree_y;
+  always_ff @(posedge held_clk) begin
+    for (int c = 0; c < STEPS - 2; c++) begin
+      held_x[c] <= held_x[c + 1];
+      held_y[c] <= held_y[c + 1];
     end
-
-    assign held_x[c] = sum_x;
-    assign held_y[c] = sum_y;
+    held_x[STEPS - 2] <= tree_x;
+    held_y[STEPS - 2] <= tree_y;
   end
 
   // ------------------------------------------------------------------------
@@ -144,7 +203,7 @@ module acq_corr_partial #(
 
   acq_clock_gate u_sums_gate (
     .clk         (clk),
-    .enable      (step_last),
+    .enable      (sums_load),
     .test_enable (scan_mode),
     .gated_clk   (sums_clk)
   );
