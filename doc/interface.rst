@@ -131,7 +131,8 @@ writes the data word into the register and leaves unchanged. A packet whose
 node matches and whose op is read leaves with op 2 and its data word replaced
 by the register contents at the time the data word passes. All other packets,
 and a header that is not followed in the next cycle by a data word, pass
-unchanged and perform nothing.
+unchanged and perform nothing. ``ring_out_data`` and ``ring_out_sop`` are
+undefined while ``ring_out_valid`` is low.
 
 5.2 Registers
 -------------
@@ -195,9 +196,11 @@ Bit   Name             Meaning
 - A STATUS read after a START write shows busy set and done and found clear,
   because the START write sets the copy so at once. Snapshots requested before
   the core has answered the START are discarded.
-- A START or a bank read while core_ready is low is refused: START sets
-  refused and clears busy, and a bank read completes at once with error set.
-  BANK_DATA is meaningful only while valid is set.
+- A START while core_ready is low is refused: it sets refused and clears
+  busy. A bank read while core_ready is low is accepted and completes at once
+  with error set. BANK_DATA is meaningful only while valid is set.
+- A CONTROL write with neither bit set does nothing and leaves refused as it
+  was.
 - An accepted CONTROL or BANK_SELECT write clears refused.
 - An accepted START clears the results, done, found and aborted. An ABORT
   keeps found.

@@ -80,7 +80,9 @@ module acq_tb_beam (
     if (beam_cmd_valid === 1'b1 && !was_valid) valid_since = cycle;
     if (beam_cmd_valid !== 1'b1) valid_since = -1;
 
-    handshake = (beam_cmd_valid === 1'b1) && (beam_cmd_ready === 1'b1);
+    // Before the first reset and while rst_n is low the link carries no
+    // transfer, and valid may still hold its power-up value at the first edge.
+    handshake = core_seen_reset && (rst_n === 1'b1) && (beam_cmd_valid === 1'b1) && (beam_cmd_ready === 1'b1);
     if (handshake) begin
       handshake_cycle[handshakes % LOG]  = cycle;
       handshake_word[handshakes % LOG]   = beam_cmd_data;

@@ -159,6 +159,18 @@ module razorbill_acq_tb;
   longint metric_span   = 0;
   int     cases_run     = 0;
 
+  // Entries of the earlier sweeps that cases played, kept for the rows that
+  // an aborted sweep must leave as they were. A sweep that no case lists,
+  // or a core reset, makes them unknown.
+  logic [31:0] previous_entry[1024];
+  bit          previous_known[1024];
+
+  function automatic void forget_entries();
+    foreach (previous_known[i]) previous_known[i] = 1'b0;
+  endfunction
+
+  always @(negedge rst_n) forget_entries();
+
   // ------------------------------------------------------------------ sweep follower
 
   // Every handshake belongs to a sweep started by the bench, carries the
@@ -169,6 +181,7 @@ module razorbill_acq_tb;
   int         sweep_count     = 0;
   logic [5:0] sweep_tag       = 6'd0;
   bit         tag_known       = 1'b0;
+  bit         tag_cleared     = 1'b0;
   logic [3:0] fine_wide       = 4'd0;
   logic [2:0] phase_due       = 3'd0;
   longint     phase_deadline  = -1;
@@ -188,6 +201,10 @@ module razorbill_acq_tb;
     if (follower_expect && kind == 2'd1 && index == 8'd0) begin
       if (tag_known && tag != sweep_tag + 6'd1)
         fail("sweep", $sformatf("new sweep has tag %0d after tag %0d", tag, sweep_tag));
+      if (tag_cleared && tag != 6'd1)
+        fail("sweep", $sformatf("first sweep after a core reset has tag %0d, not 1", tag));
+      tag_cleared     = 1'b0;
+      if (u_lanes.case_finished()) forget_entries();
       sweep_tag       = tag;
       tag_known       = 1'b1;
       sweep_active    = 1'b1;
@@ -240,7 +257,12 @@ module razorbill_acq_tb;
     if (stat_phase == PHASE_IDLE || stat_phase == PHASE_DONE || !rst_n) sweep_active = 1'b0;
   end
 
-  always @(negedge rst_n) tag_known = 1'b0;
+  // A command can still be transferred at the first clock edge after rst_n
+  // falls, so the sweep before the reset ends only at its release.
+  always @(posedge rst_n) begin
+    tag_known   = 1'b0;
+    tag_cleared = 1'b1;
+  end
   always @(negedge ring_rst_n) tag_known = 1'b0;
 
   // ------------------------------------------------------------------ resets
@@ -263,6 +285,18 @@ module razorbill_acq_tb;
     @(posedge ring_clk);
     #(2.0);
     ring_rst_n = 1'b1;
+  endtask
+
+  // A ring reset asserted now, between clock edges; returns in the first
+  // ring cycle after the release.
+  task automatic ring_reset_pulse();
+    ring_rst_n = 1'b0;
+    repeat (2) @(negedge ring_clk);
+    @(posedge ring_clk);
+    #(2.0);
+    ring_rst_n = 1'b1;
+    @(posedge ring_clk);
+    @(negedge ring_clk);
   endtask
 
   task automatic wait_core_ready();
@@ -491,6 +525,7 @@ module razorbill_acq_tb;
     check_commands(base);
     check_results();
     if (bank_reads > 0) check_banks(bank_reads == 2);
+    keep_entries();
     cases_run++;
     u_beam.set_ready(READY_HIGH);
   endtask
@@ -701,11 +736,50 @@ module razorbill_acq_tb;
     return word[address % 32];
   endfunction
 
+  function automatic void keep_entries();
+    for (int bank = 0; bank < 4; bank++)
+      for (int address = 0; address < 256; address++)
+        if (bank_listed(bank, address)) begin
+          previous_entry[256 * bank + address] = with_tag_entry(case_word(CASE_BANK_BASE + 256 * bank + address));
+          previous_known[256 * bank + address] = 1'b1;
+        end
+  endfunction
+
+  // The dwell that an abort cut short writes no entry: its row keeps the
+  // entries of the earlier sweep, or at least none with this sweep's tag.
+  task automatic check_cut_row(output int reads);
+    logic [15:0] word;
+    int          row;
+    int          address;
+    logic [31:0] entry;
+    logic [15:0] bank_status;
+    reads = 0;
+    word  = case_word(CASE_COMMAND_BASE + 4 * (int'(case_word(CASE_COMMANDS)) - 1))[15:0];
+    if (word[15:14] != 2'd1 && word[15:14] != 2'd2) return;
+    row = {(word[15:14] == 2'd2), word[3:0]};
+    for (int bank = 0; bank < 4; bank++) begin
+      for (int hypothesis = 0; hypothesis < 8; hypothesis++) begin
+        address = row * 8 + hypothesis;
+        if (bank_listed(bank, address)) continue;
+        bank_read_burst(bank, address, entry, bank_status);
+        reads++;
+        if (!bank_status[BANK_VALID] || bank_status[BANK_ERROR])
+          fail("bank", $sformatf("%s: read of bank %0d entry %0d ended with BANK_STATUS %h", case_name, bank,
+                                 address, bank_status));
+        else if (previous_known[256 * bank + address] ? entry !== previous_entry[256 * bank + address] :
+                 entry[31:26] === sweep_tag)
+          fail("bank", $sformatf("%s: bank %0d entry %0d of the dwell cut short by the abort is %h", case_name,
+                                 bank, address, entry));
+      end
+    end
+  endtask
+
   // every: each listed entry; otherwise the fine row of the winning beam
   // and a spread of the others
   task automatic check_banks(input bit every);
     int narrow;
     int reads;
+    int cut_reads;
     narrow = int'(case_word(CASE_RESULTS + 2) & 32'hF);
     reads  = 0;
     if ($test$plusargs("all_banks")) every = 1'b1;
@@ -718,7 +792,10 @@ module razorbill_acq_tb;
         end
       end
     end
-    $display("BENCH %s: %0d bank entries read, %0d of them polled again", case_name, reads, bank_bursts_repeated);
+    cut_reads = 0;
+    if (!case_word(CASE_FLAGS)[0]) check_cut_row(cut_reads);
+    $display("BENCH %s: %0d bank entries read, %0d of them polled again, %0d of the dwell cut short", case_name,
+             reads, bank_bursts_repeated, cut_reads);
     bank_bursts_repeated = 0;
   endtask
 
@@ -789,6 +866,32 @@ module razorbill_acq_tb;
       fail("status", $sformatf("%s: STATUS %h right after START, expected busy without done or found", what,
                                status));
     wait_commands(previous_count + 1, 400);
+  endtask
+
+  // STATUS read in back-to-back packets until the copy changes to hold the
+  // given bits, which shows that a snapshot has just been used. Gives the
+  // core cycle in which the data word of the first such read entered.
+  task automatic wait_snapshot_shows(input logic [15:0] mask, input logic [15:0] expected, input string what,
+                                     output longint seen);
+    int          tags[4];
+    logic [15:0] status;
+    bit          delivered;
+    int          reads;
+    seen  = -1;
+    reads = 0;
+    while (seen < 0 && reads < 160) begin
+      foreach (tags[i]) tags[i] = u_ring.push_packet(OP_READ, REG_STATUS, 16'h0000);
+      foreach (tags[i]) begin
+        u_ring.wait_response(tags[i], status, delivered);
+        if (seen < 0 && delivered && (status & mask) == expected) begin
+          if (reads == 0) fail("status", $sformatf("%s: STATUS %h already at the first read", what, status));
+          seen = longint'(u_ring.sample_time[int'((u_ring.tag_enter[tags[i] % u_ring.TAGS] + 1) % u_ring.HISTORY)] /
+                          period_ns + 0.5);
+        end
+        reads++;
+      end
+    end
+    if (seen < 0) fail("status", $sformatf("%s: STATUS never showed %h under mask %h", what, expected, mask));
   endtask
 
   // ------------------------------------------------------------------ register rules
@@ -898,19 +1001,19 @@ module razorbill_acq_tb;
 
   task automatic test_full_scale();
     run_case("full_scale", 2);
-    run_case("wide_beams", 1);
+    run_case("wide_beams", 2);
     print_latency();
   endtask
 
   task automatic test_lane_jitter();
     run_case("lane_jitter", 2);
-    run_case("between_steps", 1);
+    run_case("between_steps", 2);
     print_latency();
   endtask
 
   task automatic test_ready_low();
     u_ring.traffic_rate = 20;
-    run_case("ready_low", 1);
+    run_case("ready_low", 2);
     u_ring.traffic_rate = 0;
     print_latency();
   endtask
@@ -925,6 +1028,14 @@ module razorbill_acq_tb;
 
     u_lanes.start_free(2, seed);
     configure(64, 0, 0, 32'h3C5A_96E1);
+
+    // CONTROL without START or ABORT in IDLE
+    u_ring.write(REG_CONTROL, 16'h0000);
+    u_ring.write(REG_CONTROL, 16'hFFFC);
+    expect_no_command(300, "CONTROL without START or ABORT in IDLE");
+    if (stat_phase !== PHASE_IDLE) fail("control", "CONTROL without START or ABORT left IDLE");
+    expect_status(16'h0717, 16'h0000, "CONTROL without START or ABORT in IDLE");
+    expect_register(REG_SWEEP_TAG, 16'h0000, "CONTROL without START or ABORT in IDLE");
 
     // START while busy is ignored
     start_free_sweep("START from IDLE");
@@ -991,11 +1102,21 @@ module razorbill_acq_tb;
     wait_status(STATUS_DONE, 1'b1, 60, status);
     if (!status[STATUS_FOUND] || status[STATUS_ABORTED])
       fail("control", $sformatf("sweep with THRESHOLD 0 ended with STATUS %h", status));
+
+    // CONTROL without START or ABORT in DONE
+    u_ring.read_checked(REG_SWEEP_TAG, tag_before);
+    u_ring.write(REG_CONTROL, 16'h0000);
+    expect_no_command(300, "CONTROL without START or ABORT in DONE");
+    if (stat_phase !== PHASE_DONE || stat_done !== 1'b1)
+      fail("control", "CONTROL without START or ABORT left DONE");
+    expect_status(16'h0717, 16'h0506, "CONTROL without START or ABORT in DONE");
+    expect_register(REG_SWEEP_TAG, tag_before, "CONTROL without START or ABORT in DONE");
+
     start_free_sweep("START from DONE");
     abort_sweep("ABORT after START from DONE");
     u_lanes.stop_free();
 
-    run_case("after_abort", 1);
+    run_case("after_abort", 2);
     print_latency();
   endtask
 
@@ -1128,6 +1249,10 @@ module razorbill_acq_tb;
       fail("reset", $sformatf("%s: STATUS %h once the core was ready", what, status));
   endtask
 
+  // A batch of STATUS reads ends up to 40 core cycles after the read that
+  // first shows a snapshot, and snapshots follow about every 33 cycles.
+  localparam int SNAPSHOT_LEAD = 48;
+
   bit          held_read_done = 1'b0;
   logic [15:0] held_status    = 16'h0000;
 
@@ -1136,6 +1261,9 @@ module razorbill_acq_tb;
     logic [15:0] bank_status;
     int          tag;
     bit          delivered;
+    longint      seen;
+    int          kept;
+    int          refused;
 
     u_lanes.start_free(1, seed);
     configure(64, 0, 0, 32'h5A3C_96E1);
@@ -1151,10 +1279,19 @@ module razorbill_acq_tb;
         if (held_status[STATUS_BUSY] || held_status[STATUS_DONE] || held_status[STATUS_FOUND] ||
             held_status[10:8] != PHASE_IDLE)
           fail("reset", $sformatf("STATUS %h while the core is in reset", held_status));
+        u_ring.write(REG_BANK_SELECT, 16'h0122);
+        u_ring.read_checked(REG_BANK_STATUS, bank_status);
+        if (bank_status !== 16'h0002)
+          fail("reset", $sformatf("bank read while the core is in reset: BANK_STATUS %h, not at once with error",
+                                  bank_status));
+        u_ring.write(REG_CONTROL, CONTROL_START);
+        u_ring.read_checked(REG_STATUS, held_status);
+        if (!held_status[STATUS_REFUSED] || held_status[STATUS_BUSY] || held_status[STATUS_CORE_READY])
+          fail("reset", $sformatf("START while the core is in reset: STATUS %h, not refused", held_status));
         held_read_done = 1'b1;
       end
     join_none
-    core_reset_checked(60, "core reset in COARSE");
+    core_reset_checked(200, "core reset in COARSE");
     wait (held_read_done);
     expect_no_command(600, "after the core reset in COARSE");
 
@@ -1166,6 +1303,18 @@ module razorbill_acq_tb;
     core_reset_checked(30, "core reset with START in flight");
     expect_status(16'h070F, 16'h0008, "START in flight at a core reset");
     expect_no_command(300, "START in flight at a core reset");
+
+    // One-cycle resets stepped across a START's crossing: whether the core
+    // answered before the reset or not, no sweep runs after it
+    for (int offset = 0; offset < 32; offset++) begin
+      follow_start();
+      tag = u_ring.push_packet(OP_WRITE, REG_CONTROL, CONTROL_START);
+      wait_packet_entered(tag, -1);
+      repeat (offset) @(negedge clk);
+      core_reset_checked(1, $sformatf("one-cycle core reset %0d cycles after START", offset));
+      follower_expect = 1'b0;
+      expect_no_command(300, $sformatf("one-cycle core reset %0d cycles after START", offset));
+    end
 
     // bank read in flight
     tag = u_ring.push_packet(OP_WRITE, REG_BANK_SELECT, 16'h0033);
@@ -1184,6 +1333,23 @@ module razorbill_acq_tb;
       expect_no_command(200, "after a short core reset");
     end
 
+    // Short resets stepped one cycle at a time across the snapshot that
+    // follows the first one showing the sweep, so every step of its
+    // handshake meets a reset once. No snapshot from before a reset may
+    // reach the copy after it.
+    for (int offset = 0; offset < 40; offset++) begin
+      start_free_sweep("START before a reset near a snapshot");
+      wait_snapshot_shows(16'h0701, 16'h0101, "sweep before a reset near a snapshot", seen);
+      while (cycle < seen + SNAPSHOT_LEAD + offset) @(negedge clk);
+      core_reset_checked(2, $sformatf("core reset %0d cycles after a snapshot", SNAPSHOT_LEAD + offset));
+      repeat (3) begin
+        u_ring.idle(10);
+        expect_status(16'h0737, 16'h0020, $sformatf("core reset %0d cycles after a snapshot",
+                                                    SNAPSHOT_LEAD + offset));
+      end
+      expect_register(REG_SWEEP_TAG, 16'h0000, "core reset near a snapshot");
+    end
+
     // a reset that ends inside a skewed group: lanes 0 and 1 transfer
     // before it, lanes 2 and 3 after it
     while (!(lane_tvalid[1:0] == 2'b11 && lane_tready[1:0] == 2'b11 && lane_tvalid[3:2] == 2'b00)) @(negedge clk);
@@ -1196,6 +1362,36 @@ module razorbill_acq_tb;
     u_lanes.stop_free();
 
     run_case("after_reset", 2);
+
+    // Core resets stepped one cycle at a time across a bank read of the
+    // entries just checked: the read ends with the entry or with error set.
+    kept    = 0;
+    refused = 0;
+    for (int offset = 0; offset < 64; offset++) begin
+      int          bank;
+      int          address;
+      logic [31:0] entry;
+      bank    = offset % 4;
+      address = (offset * 37 + 5) % 256;
+      tag     = u_ring.push_packet(OP_WRITE, REG_BANK_SELECT, {6'd0, 2'(bank), 8'(address)});
+      wait_packet_entered(tag, -1);
+      repeat (offset) @(negedge clk);
+      core_reset_checked(2, $sformatf("core reset %0d cycles into a bank read", offset));
+      do u_ring.read_checked(REG_BANK_STATUS, bank_status); while (bank_status[BANK_PENDING]);
+      entry = 32'h0;
+      if (bank_status == 16'h0001) begin
+        u_ring.read_checked(REG_BANK_DATA0, entry[15:0]);
+        u_ring.read_checked(REG_BANK_DATA1, entry[31:16]);
+      end
+      if (bank_status == 16'h0002)
+        refused++;
+      else if (bank_status != 16'h0001 || entry !== with_tag_entry(case_word(CASE_BANK_BASE + 256 * bank + address)))
+        fail("reset", $sformatf("core reset %0d cycles into a read of bank %0d entry %0d: BANK_STATUS %h, entry %h",
+                                offset, bank, address, bank_status, entry));
+      else
+        kept++;
+    end
+    $display("BENCH bank reads met by a core reset: %0d completed, %0d ended with error", kept, refused);
     print_latency();
   endtask
 
@@ -1230,6 +1426,7 @@ module razorbill_acq_tb;
     int          tag;
     int          offsets[5] = '{0, 1, 2, 4, 9};
     logic [2:0]  phase_before;
+    longint      seen;
 
     // mid-sweep: the sweep goes on with its settings
     u_ring.traffic_rate = 25;
@@ -1241,18 +1438,52 @@ module razorbill_acq_tb;
     wait_status(STATUS_BUSY, 1'b1, 60, status);
     if (status[10:8] != PHASE_FINE || !status[STATUS_CORE_READY])
       fail("reset", $sformatf("STATUS %h after a ring reset in FINE", status));
+
+    // Ring resets stepped one core cycle at a time across the snapshot
+    // after the first one that shows the sweep again; the sweep goes on.
+    // The first reset only gives the reference for the second.
+    for (int offset = -1; offset < 40; offset++) begin
+      if (offset >= 0) begin
+        while (cycle < seen + SNAPSHOT_LEAD + offset) @(negedge clk);
+        #(period_ns / 4.0);
+      end
+      ring_reset_pulse();
+      wait_snapshot_shows(16'h0021, 16'h0021, $sformatf("ring reset %0d cycles after a snapshot",
+                                                        SNAPSHOT_LEAD + offset), seen);
+    end
+    expect_register(REG_DWELL, 16'd256, "ring resets near snapshots");
+    wait_status(STATUS_BUSY, 1'b1, 60, status);
+    if (status[10:8] < PHASE_FINE || status[10:8] > PHASE_REPLAY || !status[STATUS_CORE_READY])
+      fail("reset", $sformatf("STATUS %h after ring resets near snapshots", status));
     finish_case(base, 1);
 
-    // bank read in flight
-    tag = u_ring.push_packet(OP_WRITE, REG_BANK_SELECT, 16'h0011);
-    wait_packet_entered(tag, 0);
-    ring_reset_checked(2, "ring reset with a bank read in flight");
-    repeat (10) begin
-      u_ring.read_checked(REG_BANK_STATUS, bank_status);
-      if (bank_status !== 16'h0000)
-        fail("reset", $sformatf("BANK_STATUS %h after a ring reset took the read", bank_status));
+    // Ring resets stepped one core cycle at a time across a bank read; a
+    // packet enters in the first ring cycle after each, the read is gone
+    // and the next one returns its own entry.
+    for (int offset = 0; offset < 24; offset++) begin
+      logic [15:0] value;
+      bit          delivered;
+      u_ring.traffic_rate = 0;
+      tag = u_ring.push_packet(OP_WRITE, REG_BANK_SELECT, {6'd0, 2'(offset % 4), 8'(offset * 11)});
+      wait_packet_entered(tag, -1);
+      repeat (offset) @(negedge clk);
+      #(period_ns / 4.0);
+      ring_reset_pulse();
+      tag = u_ring.push_packet(OP_READ, REG_ID, 16'h0000);
+      u_ring.wait_response(tag, value, delivered);
+      if (!delivered)
+        fail("reset", $sformatf("ring reset %0d cycles into a bank read: no response in the first ring cycle after it",
+                                offset));
+      repeat (4) begin
+        u_ring.idle(4);
+        u_ring.read_checked(REG_BANK_STATUS, bank_status);
+        if (bank_status !== 16'h0000)
+          fail("reset", $sformatf("BANK_STATUS %h after a ring reset %0d cycles into a bank read", bank_status,
+                                  offset));
+      end
+      u_ring.traffic_rate = 25;
+      check_bank_entry((offset + 1) % 4, offset * 7 + 3);
     end
-    check_bank_entry(0, 17);
 
     // START crossing when the ring resets: a sweep on the settings written
     // before, or none
