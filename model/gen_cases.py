@@ -15,8 +15,8 @@ import numpy as np
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from acq_model import (KIND_COARSE, PRODUCT_SHIFT, SEGMENT_CHOICES, SYMBOLS, Engine,
-                       RunningBest, Settings, dwell_metrics, replay_phases)
+from acq_model import (KIND_COARSE, PRODUCT_SHIFT, SEGMENT_CHOICES, SYMBOLS, WINDOW,
+                       Engine, RunningBest, Settings, dwell_metrics, replay_phases)
 from channel import (PatternScene, SkyScene, aligned_header, beam_direction,
                      conjugate_products, products_to_samples)
 from full_scale import largest_metric
@@ -44,7 +44,7 @@ BANK_BASE     = 0x0400
 LANE_BASE     = 0x0800
 
 RECORD_LIMIT  = 64
-LANE_LIMIT    = 0x8000 - LANE_BASE
+LANE_LIMIT    = 0x20000 - LANE_BASE
 EXTRA_INSTANTS = 16
 NOT_APPLICABLE = 0xFFFFFFFF
 
@@ -197,6 +197,33 @@ def between_steps_check(run):
     assert run.replay_with_confirm_step != engine.replay_best.hypothesis
 
 
+# Long sweep: the CONFIRM header spans capture words 127 and 128
+
+LONG_SWEEP_HEADER_START = 480
+
+
+def long_sweep_scene(segments, settings):
+    return SkyScene(settings.header, 1111, amplitude=20.0, noise=3.0,
+                    frequency=frequency_for(-1.3, segments), direction=(0.16, -0.09),
+                    timing="dwell", frame_symbols=512, frame_start=LONG_SWEEP_HEADER_START)
+
+
+def long_sweep_check(run):
+    engine = run.engine
+    half = run.settings.dwell // 2
+    replay = engine.replay_best
+    assert replay.offset < half < replay.offset + WINDOW, replay
+
+    # Either half of one lane's capture read in place of the other must change REPLAY
+    samples = engine.dwells[-1].samples
+    for lane in range(4):
+        for source, target in ((half, 0), (0, half)):
+            damaged = samples.copy()
+            damaged[lane, target:target + half] = samples[lane, source:source + half]
+            other = replay_best(run, damaged, engine.fine_best.hypothesis)
+            assert (other.total, other.hypothesis) != (replay.total, replay.hypothesis), (lane, target)
+
+
 CASES = [
     Case("workload", 1,
          "sustained workload: full sweep, DWELL 256, SETTLE 2, one satellite between beams",
@@ -266,6 +293,10 @@ CASES = [
                                              direction=(-0.36, -0.3), frame_symbols=40,
                                              frame_start=13),
          threshold_from_confirm=0, lane_start=7),
+    Case("long_sweep", 11,
+         "full sweep at DWELL 1024, SETTLE 0; the CONFIRM header spans capture words 127 and 128",
+         fixed(Settings(dwell=1024, settle=0, threshold=20000, header=0x3A6C_D5B1)),
+         long_sweep_scene, check=long_sweep_check, lane_start=3),
 ]
 
 
@@ -335,13 +366,16 @@ def complete_run(case, segments):
 
 def replay_around(run, hypothesis):
     """REPLAY winner's hypothesis if REPLAY were centred on the step of hypothesis."""
-    engine = run.engine
-    samples = engine.dwells[-1].samples
+    return replay_best(run, run.engine.dwells[-1].samples, hypothesis).hypothesis
+
+
+def replay_best(run, samples, hypothesis):
+    """REPLAY winner of the captured samples, centred on the step of hypothesis."""
     phases = replay_phases(run.segments, hypothesis)
     _, sums = dwell_metrics(samples, run.settings.header, run.segments, phases)
     best = RunningBest()
     best.offer_dwell(sums, 0)
-    return best.best.hypothesis
+    return best.best
 
 
 # ----------------------------------------------------------------------------

@@ -996,6 +996,7 @@ module razorbill_acq_tb;
 
     run_case("short_dwell", 2);
     run_case("long_dwell", 2);
+    run_case("long_sweep", 2);
     print_latency();
   endtask
 
