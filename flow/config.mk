@@ -79,10 +79,48 @@ $(RESULTS_DIR)/3_5_place_dp.odb: $(FLOW_DIR)/place_check.tcl
 
 # ---------------------------------------------------------------- clock tree and repair
 
-# The library's fan-out limit of 8 binds the clock tree too. Hold into the
-# SRAMs needs a margin of 0.1 ns.
+# Before the tree: buffers at the scan outputs, balanced reset trees, then
+# the clk trunk and its taps, which hand the tree builder its nets. The
+# library's fan-out limit of 8 binds the leaves of the tree too;
+# CTS_MAX_SKEW bounds the skew of each tree as built, the routing's share
+# included, against the specification's 0.6 ns at every corner. Port
+# budgets follow the built tree, so the constraints are read again after it
+# and repair runs in POST_CTS_TCL.
+export PRE_CTS_TCL            = $(FLOW_DIR)/pre_cts.tcl
 export CTS_CLUSTER_SIZE       = 8
+export CTS_MAX_SKEW           = 0.3
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_DIR)/post_cts.tcl
+
+# Hold into the SRAMs needs a margin of 0.1 ns at the fast corner.
 export HOLD_SLACK_MARGIN      = 0.1
 export SETUP_SLACK_MARGIN     = 0.0
+
+$(RESULTS_DIR)/4_1_cts.odb: $(FLOW_DIR)/pre_cts.tcl $(FLOW_DIR)/port_buffers.tcl $(FLOW_DIR)/reset_tree.tcl $(FLOW_DIR)/clock_trunk.tcl $(FLOW_DIR)/clock_balance.tcl $(FLOW_DIR)/post_cts.tcl
+
+# ---------------------------------------------------------------- routing
+
+# Antenna repair runs after global routing and again after detailed
+# routing (the flow's defaults). The rows are filled with plain fill cells
+# alone: the kit's decap cells break rule M1.b.
+export FILL_CELLS           = sg13g2_fill_1 sg13g2_fill_2
+
+# Detailed routing starts only if setup is met within 2% of the period on
+# the global routes, after the repair there.
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/post_grt.tcl
+export GRT_SLACK_FLOOR       = -0.15
+
+# The routed design's timing is repaired on extracted wires, with the same
+# margins under names that the routing stage keeps.
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/post_route.tcl
+export ROUTED_SETUP_MARGIN   = $(SETUP_SLACK_MARGIN)
+export ROUTED_HOLD_MARGIN    = $(HOLD_SLACK_MARGIN)
+
+$(RESULTS_DIR)/5_1_grt.odb: $(FLOW_DIR)/fastroute.tcl $(FLOW_DIR)/post_grt.tcl
+$(RESULTS_DIR)/5_2_route.odb: $(FLOW_DIR)/post_route.tcl
+
+# ---------------------------------------------------------------- final
+
+# The SRAMs' layouts join the GDS. The kit's decks read pins on datatype 2,
+# where the flow's layer map puts them.
+export ADDITIONAL_GDS       = $(foreach sram,$(SRAMS),$(SRAM_DIR)/gds/$(sram).gds)

@@ -38,6 +38,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 ORFS_STAGES = $(ORFS) -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
 .PHONY: synth floorplan place place-report placed-def place-picture check-floorplan equivalence flow-ci flow-restart
+.PHONY: cts route final route-report clock-skew utilization layout-picture signoff signoff-timing
 
 # ---------------------------------------------------------------- synthesis
 
@@ -83,6 +84,83 @@ place-picture: placed-def
 	LEF_FILES="$(KIT_LEFS) $(SRAM_LEFS)" DEF_IN=$(FLOW_ROOT)/placed.def \
 	  IMAGE_OUT=$(realpath build)/razorbill_acq_placed.png \
 	  $(call run_picture_script,flow/picture.tcl)
+
+# ---------------------------------------------------------------- clock tree, routing, final
+
+cts: place
+	$(ORFS_STAGES) cts
+
+route: cts
+	$(ORFS_STAGES) route
+
+# 6_final.odb, .def, .v and .gds
+final: route
+	$(ORFS_STAGES) finish
+
+# Slack by corner on extracted wires, the running-best loop, congestion,
+# router violations and area of the routed design
+route-report: final
+	$(ORFS_STAGES) run RUN_SCRIPT=$(CURDIR)/flow/report_final.tcl RUN_LOG_NAME_STEM=report_6_final
+
+# ---------------------------------------------------------------- own layout checks
+
+# clk skew over every flip-flop and SRAM clock pin, one corner a session,
+# against the specification's 0.6 ns
+SKEW_LIMIT   = 0.6
+SKEW_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+PLATFORM_LIB = $(FLOW_HOME)/platforms/ihp-sg13g2/lib
+SRAM_LIB     = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+SRAM_CELLS   = RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
+SKEW_DB     ?= $(FLOW_RESULTS)/6_final.odb
+
+# One corner's Liberty files; the SRAMs' fast view is characterized at
+# -55 C, the cells' at -40 C.
+skew_libs = $(PLATFORM_LIB)/sg13g2_stdcell_$(1).lib $(foreach sram,$(SRAM_CELLS),$(SRAM_LIB)/$(sram)_$(subst m40C,m55C,$(1)).lib)
+
+define skew_corner
+SKEW_CORNER=$(1) SKEW_LIBS="$(call skew_libs,$(1))" SKEW_DB=$(SKEW_DB) SKEW_SDC=constraints/func.sdc \
+  SKEW_LIMIT=$(SKEW_LIMIT) SKEW_RC=$(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl \
+  SKEW_RULES=$(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules SKEW_OUT=$(FLOW_ROOT)/reports/clock_skew_$(1).txt \
+  $(call run_pnr_script,scripts/clock_skew.tcl) > $(FLOW_ROOT)/logs/clock_skew_$(1).log 2>&1 || status=1; \
+  cat $(FLOW_ROOT)/reports/clock_skew_$(1).txt 2>/dev/null || tail -2 $(FLOW_ROOT)/logs/clock_skew_$(1).log;
+endef
+
+clock-skew:
+	@test -f $(SKEW_DB) || { echo "No layout at $(SKEW_DB)"; exit 1; }
+	@mkdir -p $(FLOW_ROOT)/reports $(FLOW_ROOT)/logs
+	@status=0; \
+	$(foreach corner,$(SKEW_CORNERS),$(call skew_corner,$(corner))) \
+	exit $$status
+
+# Utilization of the routed layout inside the frozen outline
+utilization:
+	python3 scripts/utilization.py --def $(FLOW_RESULTS)/6_final.def --config flow/config.mk \
+	  --lef $(KIT_LEFS) $(SRAM_LEFS) --out $(FLOW_ROOT)/reports/utilization.txt
+
+# Picture of the routed layout for the documents
+layout-picture:
+	LEF_FILES="$(KIT_LEFS) $(SRAM_LEFS)" DEF_IN=$(FLOW_RESULTS)/6_final.def \
+	  IMAGE_OUT=$(FLOW_ROOT)/reports/layout.png \
+	  $(call run_picture_script,flow/layout_picture.tcl)
+
+# ---------------------------------------------------------------- sign-off
+
+# From a clean checkout: the flow to GDS and its reports, the sign-off
+# command on its files in both modes at every corner, then the project's own
+# layout checks. Every check runs, and the target fails if any of them failed.
+SIGNOFF_OUT ?= build/signoff/$(FLOW_RUN)
+
+signoff:
+	status=0; \
+	$(MAKE) -f flow/flow.mk FLOW_RUN=$(FLOW_RUN) route-report || exit 1; \
+	signoff run signoff/razorbill_acq.toml -D flow_run=$(FLOW_RUN) --out $(SIGNOFF_OUT) || status=1; \
+	$(MAKE) -f flow/flow.mk FLOW_RUN=$(FLOW_RUN) clock-skew || status=1; \
+	$(MAKE) -f flow/flow.mk FLOW_RUN=$(FLOW_RUN) utilization || status=1; \
+	exit $$status
+
+# Slack and limits alone, between layouts
+signoff-timing:
+	signoff run signoff/razorbill_acq.toml -D flow_run=$(FLOW_RUN) --only slack,electrical --out $(SIGNOFF_OUT)-timing
 
 # ---------------------------------------------------------------- checks
 

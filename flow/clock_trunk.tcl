@@ -1,0 +1,114 @@
+# ----------------------------------------------------------------------------
+# clock_trunk.tcl  clk trunk along the strip with a tap per column
+# ----------------------------------------------------------------------------
+# The clk pin sits at the centre of the south edge. A buffer beside the pin
+# drives the trunk root at the core's centre, and the trunk runs east and
+# west along the strip's middle as a balanced binary tree: every column's tap
+# lies one and a half column widths of trunk from the root, with a buffer
+# every half column. Each sink of clk is moved to the tap of its column, and
+# the tree builder then builds the leaf trees below the taps and below the
+# clock gates. ring_clk keeps a tree of its own.
+
+set block [ord::get_db_block]
+set db    [ord::get_db]
+set core  [$block getCoreArea]
+
+set trunk_buffer [$db findMaster sg13g2_buf_16]
+set pin_buffer   [$db findMaster sg13g2_buf_8]
+set columns      4
+set column       [expr {([$core xMax] - [$core xMin]) / double($columns)}]
+set centre_x     [expr {([$core xMin] + [$core xMax]) / 2.0}]
+set centre_y     [expr {([$core yMin] + [$core yMax]) / 2.0}]
+
+proc trunk_cell {block master name x y in_net} {
+  set inst [odb::dbInst_create $block $master $name]
+  $inst setLocation [expr {round($x)}] [expr {round($y)}]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $in_net
+  set out [odb::dbNet_create $block "${name}_out"]
+  $out setSigType CLOCK
+  [$inst findITerm X] connect $out
+  return $out
+}
+
+# ---------------------------------------------------------------- sinks
+
+set clock_net [[$block findBTerm clk] getNet]
+set sinks {}
+foreach iterm [$clock_net getITerms] {
+  if { [$iterm isInputSignal] } {
+    lappend sinks $iterm
+  }
+}
+
+# ---------------------------------------------------------------- trunk
+
+# Pin buffer, root, then a buffer every half column out to the taps
+set pin_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+set pin_x   [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0}]
+set pin_net [trunk_cell $block $pin_buffer clk_trunk_pin $pin_x [$core yMin] $clock_net]
+set root    [trunk_cell $block $trunk_buffer clk_trunk_root $centre_x $centre_y $pin_net]
+
+set taps {}
+foreach {side sign} {west -1 east 1} {
+  set half   [trunk_cell $block $trunk_buffer clk_trunk_${side}_1 [expr {$centre_x + $sign * $column / 2.0}] $centre_y $root]
+  set branch [trunk_cell $block $trunk_buffer clk_trunk_${side}_2 [expr {$centre_x + $sign * $column}] $centre_y $half]
+  foreach offset {-0.5 0.5} {
+    set x     [expr {$centre_x + $sign * $column + $offset * $column}]
+    set index [expr {int(floor(($x - [$core xMin]) / $column))}]
+    dict set taps $index [trunk_cell $block $trunk_buffer clk_tap_$index $x $centre_y $branch]
+  }
+}
+
+# ---------------------------------------------------------------- sinks to taps
+
+# The clock gates are held against repair and are let go for the move alone.
+foreach iterm $sinks {
+  set box   [[$iterm getInst] getBBox]
+  set x     [expr {([$box xMin] + [$box xMax]) / 2.0}]
+  set index [expr {min($columns - 1, max(0, int(floor(($x - [$core xMin]) / $column))))}]
+  set held  [[$iterm getInst] isDoNotTouch]
+  [$iterm getInst] setDoNotTouch 0
+  $iterm disconnect
+  $iterm connect [dict get $taps $index]
+  [$iterm getInst] setDoNotTouch $held
+}
+
+# ---------------------------------------------------------------- held
+
+# The trunk keeps its cells, and its long nets stay on the upper layers.
+set trunk_nets {}
+foreach inst [$block getInsts] {
+  if { [string match clk_trunk_* [$inst getName]] || [string match clk_tap_* [$inst getName]] } {
+    $inst setDoNotTouch 1
+    lappend trunk_nets [[$inst findITerm A] getNet]
+  }
+}
+set_net_routing -layers Metal3-Metal5 [lmap net $trunk_nets { get_nets [$net getName] }]
+
+global_connect
+detailed_placement
+
+# ---------------------------------------------------------------- leaf trees
+
+# Trees behind the clock gates come first, each on its own. The tap trees
+# are built after them, so that the tree builder sees the time behind each
+# gate and reaches the gate that much earlier than the plain flip-flops; a
+# tap tree built first would reach gates and flip-flops alike, and every
+# gated register would lag by its gate's own tree. ring_clk gets its tree
+# with the taps, and a net left out of both lists gets no tree. The gated
+# trees are built of buffers alone: the flow's step that moves clock
+# inverters beside their registers runs before the second call and would
+# fold an inverting tree into fan-outs of 40.
+set gated_nets {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] eq "sg13g2_slgcp_1" } {
+    lappend gated_nets [[[$inst findITerm GCLK] getNet] getName]
+  }
+}
+clock_tree_synthesis -clk_nets $gated_nets -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -no_inverters
+
+set tap_nets [lmap index [lsort -integer [dict keys $taps]] { [dict get $taps $index] getName }]
+lappend tap_nets [[[$block findBTerm ring_clk] getNet] getName]
+set ::env(CTS_ARGS) [list -clk_nets $tap_nets -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -max_skew $::env(CTS_MAX_SKEW)]
+utl::info FLW 911 "clk trunk: [llength $sinks] sinks on [dict size $taps] taps, [llength $gated_nets] gated trees."
