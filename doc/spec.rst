@@ -240,8 +240,11 @@ Cycle  Step
 =====  ==================================================================
 0      lane transfer into the holding registers
 1      join (all holding registers full) registered at mid-length
-2      slot start broadcast; delay lines shift at the end of the cycle
-3-6    segment sums, one segment a cycle (two at S = 8; cycles 3-4 at S = 2)
+2      slot start broadcast; delay lines shift at the end of the cycle;
+       segment 0's signed terms registered from the window before the shift
+3-6    segment s summed into its register in cycle 3+s while the next
+       segment's terms are registered (two segments a cycle at S = 8;
+       cycles 3-4 at S = 2)
 6      all S sums copied into the combiner input register
 7-14   hypotheses 0 to 7 enter the combiner (products registered)
 8-15   rotated segments added
@@ -258,6 +261,10 @@ dwell's last slot (17 at S = 2). The latency is 21 cycles at S = 4 and S = 8,
 and 19 at S = 2, against the bound of 28. When the join delays a slot because
 of a late sample, the delay (at most three cycles) adds to the latency, and
 the following slots keep it until the lanes fall idle.
+
+HEADER, the REPLAY mode and h* are read by the correlators from cycle 1 to
+cycle 13 of every counted slot, so the scheduler changes them only at a start
+or a phase change.
 
 6 Memories
 ==========
@@ -402,21 +409,54 @@ between them.
 12 Clock tree, scan and clock gating
 ====================================
 
-The ``clk`` tree is rooted at the core's centre with a trunk along the
-strip's long axis and a tap in each column. Leaf clusters hold at most 8
-sinks, the library's fanout limit. SRAM clock pins are balanced against the
-flip-flops, and skew within the ``clk`` domain is at most 0.6 ns at every
-corner. The ``ring_clk`` tree is separate.
+12.1 Core clock
+---------------
+
+The ``clk`` tree starts with a buffer at the pin and a trunk to a root at
+the core's centre. From the root a balanced east-west trunk, held on Metal3
+to Metal5 with a buffer every half column, reaches one tap in each column at
+the same distance of 1.5 column widths. The 64 clock gates' own trees are
+built first, with buffers only, and the four column trees below the taps
+second, so each gate is reached early by the delay of its own tree. Leaf
+clusters hold at most 8 sinks, the library's fanout limit, and the tree
+builder works to a skew bound of 0.3 ns. Buffers ahead of the earlier taps
+then line up the taps' latencies. The SRAM clock pins are leaves of the
+column trees like the flip-flops. Skew over every ``clk`` flip-flop and SRAM
+clock pin must be at most 0.6 ns at every corner. The ``ring_clk`` tree is
+separate.
+
+12.2 Resets
+-----------
+
+The synchronized resets drive about 420 loads each. They are distributed by
+balanced buffer trees built by location, at most 8 loads a buffer, with a
+separate branch for loads that read the reset inverted, so the recovery and
+removal checks see short, even paths.
+
+12.3 Scan and clock gating
+--------------------------
 
 Every flip-flop is a scan flip-flop, swapped in after the floorplan. The
 chains are stitched by location after the first global placement, eight on
 ``clk`` (873 or 874 flip-flops each) and one on ``ring_clk`` (417), so no
 lockup latch is needed. No chain ends on a synchronizer's first stage, and
-the SRAMs are not in the chains. ``scan_en`` is distributed by a buffer tree.
-The 68 clock gates are ``sg13g2_slgcp_1`` behind a wrapper, with the test
-enable driven by ``scan_mode``.
+the SRAMs are not in the chains. ``scan_en`` is distributed by a buffer tree,
+and each ``scan_out`` port has its own buffer. The 64 clock gates are
+``sg13g2_slgcp_1`` behind a wrapper, with the test enable driven by
+``scan_mode``.
 
-13 Known limits
+13 RTL freeze
+=============
+
+The RTL is frozen at commit f4c867c, and the outline with it. The frozen die
+is 3,144.96 x 786.24 um (2,472,693 um2, aspect ratio 4.00), with a core of
+3,104.64 x 748.44 um. It was derived from the 53% starting utilization of the
+first synthesis, and the frozen RTL gives 53.7% at synthesis (cells, scan
+flip-flops and SRAMs over the core). The routed design of run be5 fills 58.0%
+of the core after clock-tree, hold and repair buffers. A later change of the
+RTL needs a reason from a report, a review or a failing test.
+
+14 Known limits
 ===============
 
 The 16-bit saturation of the cross-subarray sum cannot be reached by any

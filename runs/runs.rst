@@ -16,10 +16,22 @@ Run    Commit    Stage reached           WNS (ns)  TNS (ns)  Hold      Overflow 
 R01    58dc081   synthesis, S = 2, 4, 8  n/a       n/a       n/a       n/a       n/a    see record
 R02    154961d   detailed placement      -1.112    -51.05    -0.645    0.096     n/a    1,255,014
 R02a   154961d   placement repair copy   +0.947    0.00      +0.022    n/a       n/a    n/a
+R03    f4c867c   detailed placement      +0.815    0.00      -0.642    n/a       n/a    1,286,666
+be1    f4c867c   GDS                     +1.368    0.00      +0.112    0         0      1,435,356
+be2    f4c867c   GDS                     +1.504    0.00      +0.128    0         0      n/a
+be3    f4c867c   GDS                     +1.479    0.00      +0.129    0         0      n/a
+be4    f4c867c   GDS, sign-off           +1.398    0.00      +0.130    0         0      1,354,811
+be5    f4c867c   GDS, sign-off           +1.461    0.00      +0.129    1 edge    0      1,347,203
 =====  ========  ======================  ========  ========  ========  ========  =====  ==============
+
+The be runs report the flow's own slow-corner setup and fast-corner hold on
+extracted wires. The sign-off command's figures for be5 are +1.483 ns setup
+(slow) and +0.113 ns hold (fast). Area is cells plus SRAMs.
 
 2 Records
 =========
 
 - R01 sizing (r01_sizing.rst)
 - R02 first placement (r02_first_placement.rst)
+- R03 partial correlator timing (r03_partial_correlator.rst)
+- be1 to be5 clock tree, routing and first sign-off (r04_clock_tree_and_route.rst)
