@@ -69,13 +69,27 @@ export PLACE_DENSITY          = 0.60
 export GPL_TIMING_DRIVEN      = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 
-# Stages start again when their own scripts change.
-$(RESULTS_DIR)/2_1_floorplan.odb: $(FLOW_DIR)/scan_replace.tcl $(FLOW_DIR)/tracks.tcl $(FLOW_DIR)/fastroute.tcl
-$(RESULTS_DIR)/2_2_floorplan_macro.odb: $(FLOW_DIR)/pins.tcl
-$(RESULTS_DIR)/2_4_floorplan_pdn.odb: $(FLOW_DIR)/pdn_check.tcl $(FLOW_DIR)/supply_check.tcl
-$(RESULTS_DIR)/3_1_place_gp_skip_io.odb: $(FLOW_DIR)/scan_stitch.tcl $(FLOW_DIR)/netlist.tcl
-$(RESULTS_DIR)/3_3_place_gp.odb: $(FLOW_DIR)/place.tcl $(FLOW_DIR)/clock_gates.tcl
-$(RESULTS_DIR)/3_5_place_dp.odb: $(FLOW_DIR)/place_check.tcl
+# Stages start again when the content of their own scripts changes, not
+# their dates: each stage depends on a stamp of the scripts' checksums,
+# which is rewritten only when a checksum differs from the last run's.
+STAMP_DIR = $(WORK_HOME)/stamps
+
+.PHONY: stage-scripts
+define stage_scripts
+$(RESULTS_DIR)/$(1).odb: $(STAMP_DIR)/$(1).sha256
+$(STAMP_DIR)/$(1).sha256: stage-scripts
+	@mkdir -p $$(@D)
+	@sha256sum $(2) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+$(eval $(call stage_scripts,2_1_floorplan,$(FLOW_DIR)/scan_replace.tcl $(FLOW_DIR)/tracks.tcl $(FLOW_DIR)/fastroute.tcl))
+$(eval $(call stage_scripts,2_2_floorplan_macro,$(FLOW_DIR)/macro_place.tcl $(FLOW_DIR)/pins.tcl))
+$(eval $(call stage_scripts,2_3_floorplan_tapcell,$(FLOW_DIR)/rows.tcl))
+$(eval $(call stage_scripts,2_4_floorplan_pdn,$(FLOW_DIR)/pdn.tcl $(FLOW_DIR)/pdn_check.tcl $(FLOW_DIR)/supply_check.tcl))
+$(eval $(call stage_scripts,3_1_place_gp_skip_io,$(FLOW_DIR)/scan_stitch.tcl $(FLOW_DIR)/netlist.tcl))
+$(eval $(call stage_scripts,3_3_place_gp,$(FLOW_DIR)/place.tcl $(FLOW_DIR)/clock_gates.tcl))
+$(eval $(call stage_scripts,3_5_place_dp,$(FLOW_DIR)/place_check.tcl))
 
 # ---------------------------------------------------------------- clock tree and repair
 
@@ -96,7 +110,7 @@ export POST_CTS_TCL           = $(FLOW_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN      = 0.1
 export SETUP_SLACK_MARGIN     = 0.0
 
-$(RESULTS_DIR)/4_1_cts.odb: $(FLOW_DIR)/pre_cts.tcl $(FLOW_DIR)/port_buffers.tcl $(FLOW_DIR)/reset_tree.tcl $(FLOW_DIR)/clock_trunk.tcl $(FLOW_DIR)/clock_balance.tcl $(FLOW_DIR)/post_cts.tcl
+$(eval $(call stage_scripts,4_1_cts,$(FLOW_DIR)/pre_cts.tcl $(FLOW_DIR)/port_buffers.tcl $(FLOW_DIR)/reset_tree.tcl $(FLOW_DIR)/clock_trunk.tcl $(FLOW_DIR)/clock_balance.tcl $(FLOW_DIR)/post_cts.tcl))
 
 # ---------------------------------------------------------------- routing
 
@@ -116,8 +130,8 @@ export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/post_route.tcl
 export ROUTED_SETUP_MARGIN   = $(SETUP_SLACK_MARGIN)
 export ROUTED_HOLD_MARGIN    = $(HOLD_SLACK_MARGIN)
 
-$(RESULTS_DIR)/5_1_grt.odb: $(FLOW_DIR)/fastroute.tcl $(FLOW_DIR)/post_grt.tcl
-$(RESULTS_DIR)/5_2_route.odb: $(FLOW_DIR)/post_route.tcl
+$(eval $(call stage_scripts,5_1_grt,$(FLOW_DIR)/fastroute.tcl $(FLOW_DIR)/post_grt.tcl))
+$(eval $(call stage_scripts,5_2_route,$(FLOW_DIR)/post_route.tcl))
 
 # ---------------------------------------------------------------- final
 
