@@ -438,7 +438,8 @@ removal checks see short, even paths.
 
 Every flip-flop is a scan flip-flop, swapped in after the floorplan. The
 chains are stitched by location after the first global placement, eight on
-``clk`` (873 or 874 flip-flops each) and one on ``ring_clk`` (417), so no
+``clk`` (936 or 937 flip-flops each at the frozen RTL) and one on
+``ring_clk`` (417), so no
 lockup latch is needed. No chain ends on a synchronizer's first stage, and
 the SRAMs are not in the chains. ``scan_en`` is distributed by a buffer tree,
 and each ``scan_out`` port has its own buffer. The 64 clock gates are
