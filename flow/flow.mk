@@ -173,3 +173,64 @@ equivalence: placed-def
 	$(call run_equivalence,$(FLOW_ROOT)/equivalence,$(FLOW_ROOT)/placed.v,$(FLOW_PARAMS))
 
 flow-ci: check-floorplan equivalence
+
+# ---------------------------------------------------------------- hand-off views
+
+# The routed block for chip integration: its GDS, abstract, netlist, the
+# constraints of both modes, and a timing model and parasitics for each
+# corner. The views are read back and checked, and the target fails on a
+# missing or empty view or a failed check.
+VIEWS_DIR     = $(FLOW_BUILD)/views
+VIEWS_FINAL   = $(FLOW_BUILD)/results/6_final
+VIEWS_LOGS    = $(FLOW_BUILD)/logs
+VIEWS_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+VIEWS_RULES   = $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+VIEWS         = $(addprefix $(VIEWS_DIR)/razorbill_acq,.gds .lef .v _func.sdc _shift.sdc) \
+                $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/razorbill_acq_$(corner).lib $(VIEWS_DIR)/razorbill_acq_$(corner).spef)
+
+# A read-back check in OpenROAD or OpenSTA: $(1) the tool's command and its
+# settings, $(2) the log's name.
+define views_check
+VIEWS_DIR=$(VIEWS_DIR) $(1) -no_init -no_splash -exit flow/views_check.tcl > $(VIEWS_LOGS)/views_check_$(2).log 2>&1 \
+  || { status=1; tail -2 $(VIEWS_LOGS)/views_check_$(2).log; }; \
+grep -E '^(PASS|FAIL) |^      ' $(VIEWS_LOGS)/views_check_$(2).log;
+endef
+
+.PHONY: views
+
+views: $(VIEWS)
+	@for view in $(VIEWS); do test -s $$view || { echo "Missing or empty view: $$view"; exit 1; }; done
+	@mkdir -p $(FLOW_BUILD)/objects
+	@status=0; \
+	$(call views_check,VIEWS_CHECK=abstract VIEWS_TECH_LEF=$(firstword $(KIT_LEFS)) VIEWS_DEF=$(VIEWS_FINAL).def openroad,abstract) \
+	$(call views_check,VIEWS_CHECK=liberty VIEWS_CORNERS="$(VIEWS_CORNERS)" VIEWS_SCRATCH=$(FLOW_BUILD)/objects sta,liberty) \
+	$(foreach corner,$(VIEWS_CORNERS),$(call views_check,VIEWS_CHECK=parasitics VIEWS_CORNER=$(corner) VIEWS_LIBS="$(call skew_libs,$(corner))" sta,spef_$(corner))) \
+	exit $$status
+
+$(VIEWS_DIR)/razorbill_acq.gds: $(VIEWS_FINAL).gds
+	@mkdir -p $(VIEWS_DIR)
+	cp $< $@
+
+# Abstract and netlist
+$(VIEWS_DIR)/razorbill_acq.lef $(VIEWS_DIR)/razorbill_acq.v &: $(VIEWS_FINAL).odb flow/views.tcl
+	@mkdir -p $(VIEWS_DIR) $(VIEWS_LOGS)
+	VIEWS_DB=$(VIEWS_FINAL).odb VIEWS_LEF=$(VIEWS_DIR)/razorbill_acq.lef VIEWS_NETLIST=$(VIEWS_DIR)/razorbill_acq.v \
+	  $(call run_pnr_script,flow/views.tcl) > $(VIEWS_LOGS)/views_layout.log 2>&1 \
+	  || { tail -5 $(VIEWS_LOGS)/views_layout.log; rm -f $(VIEWS_DIR)/razorbill_acq.lef $(VIEWS_DIR)/razorbill_acq.v; exit 1; }
+
+# Timing model and parasitics of one corner, in a session with that corner's
+# Liberty files alone (as for the skew check)
+$(VIEWS_DIR)/razorbill_acq_%.lib $(VIEWS_DIR)/razorbill_acq_%.spef: $(VIEWS_FINAL).odb flow/views.tcl flow/views_sdc.tcl $(SDC_FILES)
+	@mkdir -p $(VIEWS_DIR) $(VIEWS_LOGS)
+	VIEWS_DB=$(VIEWS_FINAL).odb VIEWS_CORNER=$* VIEWS_LIBS="$(call skew_libs,$*)" VIEWS_SDC=flow/views_sdc.tcl \
+	  VIEWS_RULES=$(VIEWS_RULES) VIEWS_LIB=$(VIEWS_DIR)/razorbill_acq_$*.lib VIEWS_SPEF=$(VIEWS_DIR)/razorbill_acq_$*.spef \
+	  $(call run_pnr_script,flow/views.tcl) > $(VIEWS_LOGS)/views_$*.log 2>&1 \
+	  || { tail -5 $(VIEWS_LOGS)/views_$*.log; rm -f $(VIEWS_DIR)/razorbill_acq_$*.lib $(VIEWS_DIR)/razorbill_acq_$*.spef; exit 1; }
+
+# Each mode's constraints in one file, with the files that it sources from
+# constraints/ put in place of their source lines
+$(VIEWS_DIR)/razorbill_acq_%.sdc: constraints/%.sdc constraints/block.sdc
+	@mkdir -p $(VIEWS_DIR)
+	{ echo "# razorbill_acq_$*.sdc  Mode $* of razorbill_acq, written by make views from $<"; \
+	  awk '/^source constraints\//{ file = $$2; while ((status = (getline line < file)) > 0) print line; if (status < 0) exit 1; close(file); next } { print }' $<; \
+	} > $@ || { rm -f $@; exit 1; }
