@@ -11,8 +11,9 @@ FLOW_THREADS ?= $(THREADS)
 
 include flow/flow.mk
 include tools/xcheck.mk
+include tools/scan.mk
 
-.PHONY: all model cases cases-check bench function early ci
+.PHONY: all model cases cases-check bench function early scan-placed ci
 
 all: place
 
@@ -43,6 +44,11 @@ function:
 early: placed-def
 	signoff run $(CONFIG) --early $(FLOW_BUILD)/placed.def --out build/signoff/early
 
+# ---------------------------------------------------------------- scan chains of the placed design
+
+scan-placed: placed-def
+	$(MAKE) scan-shift scan-shift-broken SCAN_NETLIST=$(FLOW_BUILD)/placed.v SCAN_DIR=build/scan/placed
+
 # ---------------------------------------------------------------- continuous integration
 
-ci: model cases-check function flow-ci early xcheck xcheck-unreset
+ci: model cases-check function flow-ci early scan-placed xcheck xcheck-unreset

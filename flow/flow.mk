@@ -44,7 +44,16 @@ ORFS_STAGES = $(ORFS) -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosy
 
 synth: $(FLOW_BUILD)/results/1_synth.odb
 
-$(FLOW_BUILD)/results/1_synth.v: $(RTL_FILES) $(SDC_FILES) $(FLOW_SDC) tools/synth.tcl
+# Synthesis runs again when the content of its inputs changes, not their
+# dates: the stamp holds their checksums and the parameters, and is
+# rewritten only when these differ from the last run's.
+.PHONY: synth-inputs
+$(FLOW_BUILD)/stamps/synth.sha256: synth-inputs
+	@mkdir -p $(@D)
+	@{ sha256sum $(sort $(RTL_FILES) $(SDC_FILES) $(FLOW_SDC)) tools/synth.tcl; echo "$(FLOW_PARAMS)"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(FLOW_BUILD)/results/1_synth.v: $(FLOW_BUILD)/stamps/synth.sha256
 	@test -n "$(RTL_FILES)" || { echo "No RTL in rtl/"; exit 1; }
 	$(call run_synthesis,$(FLOW_BUILD)/synth,$(FLOW_PARAMS),$(FLOW_SDC))
 	mkdir -p $(FLOW_BUILD)/results
@@ -156,6 +165,9 @@ signoff:
 	signoff run signoff/razorbill_acq.toml -D flow_run=$(FLOW_RUN) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) -f flow/flow.mk FLOW_RUN=$(FLOW_RUN) clock-skew || status=1; \
 	$(MAKE) -f flow/flow.mk FLOW_RUN=$(FLOW_RUN) utilization || status=1; \
+	$(MAKE) -f tools/scan.mk FLOW_RUN=$(FLOW_RUN) scan-shift || status=1; \
+	$(MAKE) -f tools/xcheck.mk xcheck || status=1; \
+	$(MAKE) -f flow/flow.mk FLOW_RUN=$(FLOW_RUN) views || status=1; \
 	exit $$status
 
 # Slack and limits alone, between layouts
