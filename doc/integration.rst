@@ -64,7 +64,9 @@ Ports                       Budget     Outside
 =======
 
 The block has one supply, VDD and VSS, with its pins on TopMetal1 straps
-4 um wide at a 75.6 um pitch. TopMetal2 is free for the chip. The block's
+4 um wide at a 75.6 um pitch. The abstract obstructs Metal1 to Metal5 over
+the whole block and leaves TopMetal1 between the straps and all of TopMetal2
+free for the chip. The block's
 own static drop is about 0.3% by the grid derivation in the specification
 (section 11), which leaves the rest of the 3% per rail to the chip's grid.
 
@@ -78,3 +80,30 @@ selects shift. There are nine chains, eight on ``clk`` and one on
 gated by ``scan_mode`` and is low in functional mode. Both clocks run at
 25 MHz in mode ``shift``. The SRAMs are not in the chains, and their BIST
 inputs are tied inactive.
+
+8 Views
+=======
+
+``make views`` writes the hand-off views from the routed database into the
+run's ``views`` folder. They are listed below.
+
+===================================  ==========================================
+View                                 Contents
+===================================  ==========================================
+``razorbill_acq.gds``                layout with the SRAMs merged
+``razorbill_acq.lef``                abstract with signal and supply pins
+``razorbill_acq.v``                  final netlist without supply pins
+``razorbill_acq_<corner>.lib``       timing model of mode func, one a corner
+``razorbill_acq_<corner>.spef``      parasitics, one a corner
+``razorbill_acq_func.sdc``           constraints of mode func
+``razorbill_acq_shift.sdc``          constraints of mode shift
+===================================  ==========================================
+
+The three SPEF files come from one nominal extraction, because the flow's
+extraction rules have a single model. The sign-off timing scales the
+capacitance by 1.12 at the slow corner and 0.88 at the fast corner, so the
+slow views are slightly optimistic and the fast ones slightly pessimistic
+against it. The constraint files take their port delays from the mean clock
+arrival with a helper of the sign-off installation, which an integration
+elsewhere must provide or replace by fixed delays. ``scan_out`` has no
+timing arcs in mode func, where it is held low.

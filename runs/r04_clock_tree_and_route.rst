@@ -78,3 +78,14 @@ Three checks failed, none of them in the layout:
 
 In be5 global routing left one gcell edge one track over the adjusted
 capacity, with free tracks nearby, and detailed routing was clean.
+
+5 Sign-off after the fixes
+==========================
+
+With the bench counting transfers only after reset and the partial
+correlators' registers paired through the equivalence proof, the gatesim and
+rtl checks passed on be5 (18 of 18 and 7 of 7 items). The whole sign-off run
+on be5 with ``--record`` then ended in SIGNOFF PASS, 29 checks passed and
+frozen, rebuilt, levels, faults and record not applicable. The rtl check
+rests 954 of 25,452 compare points, all in the combiners' metric outputs, on
+20,000 random cycles rather than a full proof, and says so in a note.

@@ -24,6 +24,12 @@ be4    f4c867c   GDS, sign-off           +1.398    0.00      +0.130    0        
 be5    f4c867c   GDS, sign-off           +1.461    0.00      +0.129    1 edge    0      1,347,203
 =====  ========  ======================  ========  ========  ========  ========  =====  ==============
 
+The whole sign-off run with ``--record`` on be5 (after the bench fix at
+09a815d and the register pairing at 0b04189) ended in SIGNOFF PASS with 29
+checks passed, and wrote ``runs/signoff.csv``. Its summary lines are in
+``signoff_excerpt.txt`` and the running-best loop's routed path in
+``routed_best_loop.txt``.
+
 The be runs report the flow's own slow-corner setup and fast-corner hold on
 extracted wires. The sign-off command's figures for be5 are +1.483 ns setup
 (slow) and +0.113 ns hold (fast). Area is cells plus SRAMs.
