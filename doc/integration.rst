@@ -104,6 +104,6 @@ extraction rules have a single model. The sign-off timing scales the
 capacitance by 1.12 at the slow corner and 0.88 at the fast corner, so the
 slow views are slightly optimistic and the fast ones slightly pessimistic
 against it. The constraint files take their port delays from the mean clock
-arrival with a helper of the sign-off installation, which an integration
+arrival with a procedure of the sign-off installation, which an integration
 elsewhere must provide or replace by fixed delays. ``scan_out`` has no
 timing arcs in mode func, where it is held low.

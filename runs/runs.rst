@@ -26,9 +26,8 @@ be5    f4c867c   GDS, sign-off           +1.461    0.00      +0.129    1 edge   
 
 The whole sign-off run with ``--record`` on be5 (after the bench fix at
 09a815d and the register pairing at 0b04189) ended in SIGNOFF PASS with 29
-checks passed, and wrote ``runs/signoff.csv``. Its summary lines are in
-``signoff_excerpt.txt`` and the running-best loop's routed path in
-``routed_best_loop.txt``.
+checks passed, and wrote the record of figures in this folder, beside the
+excerpt of its summary lines and the running-best loop's routed path.
 
 The be runs report the flow's own slow-corner setup and fast-corner hold on
 extracted wires. The sign-off command's figures for be5 are +1.483 ns setup
@@ -37,7 +36,7 @@ extracted wires. The sign-off command's figures for be5 are +1.483 ns setup
 2 Records
 =========
 
-- R01 sizing (r01_sizing.rst)
-- R02 first placement (r02_first_placement.rst)
-- R03 partial correlator timing (r03_partial_correlator.rst)
-- be1 to be5 clock tree, routing and first sign-off (r04_clock_tree_and_route.rst)
+- R01 First synthesis and segment count
+- R02 First placement at 7.52 ns
+- R03 Partial correlator timing fix
+- be1 to be5 Clock tree, routing and sign-off
