@@ -382,8 +382,8 @@ horizontal straps and TopMetal1 vertical straps, and TopMetal1 carries the
 block's supply pins. TopMetal2 is left to the chip.
 
 The straps are sized for a static drop of at most 3% per rail (32 mV at
-1.08 V). The placed design draws 175 mW at the slow corner with default
-activity, and 200 mW is taken, so about 185 mA flows in each rail. The
+1.08 V). The placed design of run R02 draws 175 mW at the slow corner with
+default activity, and 200 mW is taken, so about 185 mA flows in each rail. The
 figures below use sheet resistances of 0.135 ohm/sq for Metal1 and
 0.021 ohm/sq for TopMetal1.
 
@@ -396,7 +396,10 @@ TopMetal1 strap, fed at ends 4 um wide, 75.6 um pitch     2.2 mV
 ===========================  ===========================  ========
 
 The block's own drop is therefore about 3 mV (0.3%), and the rest of the 3%
-is left to the chip's grid, whose drop adds to the block's. Metal5 straps of
+is left to the chip's grid, whose drop adds to the block's. The sign-off
+command measured 34.8 mW on the bench workload and a static drop of 0.09%
+(1.1 mV) on the routed design of run be5, fed at both ends of every TopMetal1
+strap. Metal5 straps of
 2 um at the same pitch tie the TopMetal1 straps together between the rails.
 
 Each SRAM has its supply pins upright on Metal4. ``VDD!`` covers only the

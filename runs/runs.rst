@@ -22,12 +22,20 @@ be2    f4c867c   GDS                     +1.504    0.00      +0.128    0        
 be3    f4c867c   GDS                     +1.479    0.00      +0.129    0         0      n/a
 be4    f4c867c   GDS, sign-off           +1.398    0.00      +0.130    0         0      1,354,811
 be5    f4c867c   GDS, sign-off           +1.461    0.00      +0.129    1 edge    0      1,347,203
+main   f31756a   make signoff, clean     +1.461    0.00      +0.129    1 edge    0      1,347,203
 =====  ========  ======================  ========  ========  ========  ========  =====  ==============
 
 The whole sign-off run with ``--record`` on be5 (after the bench fix at
 09a815d and the register pairing at 0b04189) ended in SIGNOFF PASS with 29
 checks passed, and wrote the record of figures in this folder, beside the
 excerpt of its summary lines and the running-best loop's routed path.
+
+``make signoff`` from a clean checkout of commit f31756a (run main) rebuilt
+the design in about 5 minutes on 8 threads, equal to be5 in every recorded
+figure, and ended in SIGNOFF PASS with 30 checks passed, the record check
+included. The project's own checks passed in the same run: clk skew 0.400,
+0.254 and 0.167 ns at the slow, typical and fast corners, utilization 58.0%,
+9 of 9 scan chains, the four-state check and all 16 view checks.
 
 The be runs report the flow's own slow-corner setup and fast-corner hold on
 extracted wires. The sign-off command's figures for be5 are +1.483 ns setup
