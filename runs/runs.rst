@@ -31,9 +31,9 @@ checks passed, and wrote the record of figures in this folder, beside the
 excerpt of its summary lines and the running-best loop's routed path.
 
 ``make signoff`` from a clean checkout of commit f31756a (run main) rebuilt
-the design in about 5 minutes on 8 threads, equal to be5 in every recorded
-figure, and ended in SIGNOFF PASS with 30 checks passed, the record check
-included. The project's own checks passed in the same run: clk skew 0.400,
+the design on 8 threads, equal to be5 in every recorded figure, and the
+whole target took about 21 minutes. It ended in SIGNOFF PASS with 30
+checks passed, the record check included. The project's own checks passed in the same run: clk skew 0.400,
 0.254 and 0.167 ns at the slow, typical and fast corners, utilization 58.0%,
 9 of 9 scan chains, the four-state check and all 16 view checks.
 
