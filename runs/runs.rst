@@ -33,9 +33,10 @@ excerpt of its summary lines and the running-best loop's routed path.
 ``make signoff`` from a clean checkout of commit f31756a (run main) rebuilt
 the design on 8 threads, equal to be5 in every recorded figure, and the
 whole target took about 21 minutes. It ended in SIGNOFF PASS with 30
-checks passed, the record check included. The project's own checks passed in the same run: clk skew 0.400,
-0.254 and 0.167 ns at the slow, typical and fast corners, utilization 58.0%,
-9 of 9 scan chains, the four-state check and all 16 view checks.
+checks passed, the record check included. The project's own checks passed
+in the same run: clk skew 0.400, 0.254 and 0.167 ns at the slow, typical and
+fast corners, utilization 58.0%, 9 of 9 scan chains, the four-state check
+and all 16 view checks.
 
 The be runs report the flow's own slow-corner setup and fast-corner hold on
 extracted wires. The sign-off command's figures for be5 are +1.483 ns setup
