@@ -114,3 +114,10 @@ figure = "die_aspect_ratio"
 value  = "die_width_um / die_height_um"
 min    = 3.99
 max    = 4.01
+
+# Outline frozen at RTL freeze: 3,144.96 x 786.24 um, from the 53% starting
+# utilization of the first synthesis
+[[goal]]
+figure = "die_area_um2"
+min    = 2472600
+max    = 2472700
