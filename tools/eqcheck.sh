@@ -4,12 +4,16 @@
 # ----------------------------------------------------------------------------
 set -euo pipefail
 
-# Job folder, placed netlist, then parameters of the top as NAME=VALUE.
+# Job folder, netlist, then parameters of the top as NAME=VALUE. The
+# reference is the RTL in rtl/ unless REFERENCE_RTL names another folder,
+# and the synthesis stages lie beside the netlist unless STAGES_DIR says.
 # eqcheck refuses a path through a link and inputs in its working folder, so
 # the job folder is a real path and the inputs lie one folder below it.
 job_dir=$1
 netlist=$2
 shift 2
+reference_rtl=${REFERENCE_RTL:-rtl}
+stages_dir=${STAGES_DIR:-$(dirname "$netlist")/synth/stages}
 
 platform=$FLOW_HOME/platforms/ihp-sg13g2
 sram_dir=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram
@@ -33,10 +37,10 @@ mkdir -p "$job_dir/in"
 # Scan outputs differ by design: the RTL gates the scan input, the netlist
 # the chain's tail. Both come off, and scan_en is held at 0.
 gatesyn ref --top razorbill_acq "${lib_words[@]}" "${parameters[@]}" --remove-port scan_out \
-  --findings "$job_dir/in/ref.findings" -o "$job_dir/in/ref.v" rtl/*.sv > "$job_dir/ref.log" 2>&1 \
+  --findings "$job_dir/in/ref.findings" -o "$job_dir/in/ref.v" "$reference_rtl"/*.sv > "$job_dir/ref.log" 2>&1 \
   || { tail -20 "$job_dir/ref.log"; exit 1; }
 python3 tools/drop_output.py "$netlist" scan_out > "$job_dir/in/net.v"
-cp -r "$(dirname "$netlist")/synth/stages" "$job_dir/in/stages"
+cp -r "$stages_dir" "$job_dir/in/stages"
 
 lib_list=$(printf "'%s', " "${libs[@]}")
 sed -e "s|@LIBS@|${lib_list%, }|" tools/eqcheck_job.yaml > "$job_dir/job.yaml"
