@@ -423,8 +423,10 @@ built first, with buffers only, and the four column trees below the taps
 second, so each gate is reached early by the delay of its own tree. Leaf
 clusters hold at most 8 sinks, the library's fanout limit, and the tree
 builder works to a skew bound of 0.3 ns. Buffers ahead of the earlier taps
-then line up the taps' latencies. The SRAM clock pins are leaves of the
-column trees like the flip-flops. Skew over every ``clk`` flip-flop and SRAM
+then line up the taps' latencies. Each flip-flop and clock gate is taken by
+the tap of its scan group (section 12.3), and each SRAM clock pin by the tap
+of most of the registers that drive its inputs, where it is a leaf like the
+flip-flops. Skew over every ``clk`` flip-flop and SRAM
 clock pin must be at most 0.6 ns at every corner. The ``ring_clk`` tree is
 separate.
 
@@ -441,9 +443,12 @@ removal checks see short, even paths.
 
 Every flip-flop is a scan flip-flop, swapped in after the floorplan. The
 chains are stitched by location after the first global placement, eight on
-``clk`` (936 or 937 flip-flops each at the frozen RTL) and one on
-``ring_clk`` (417), so no
-lockup latch is needed. No chain ends on a synchronizer's first stage, and
+``clk`` (936 or 937 flip-flops each) and one on ``ring_clk`` (417), so no
+lockup latch is needed. The ``clk`` flip-flops are shared into four groups
+of equal count, one for each column tap. A clock gate and its flip-flops go
+whole to the column of the flip-flops' centre, and the directly clocked
+flip-flops fill each group in order of x. Each group holds two chains, its
+west and east halves, so that every shift path lies inside one tap's tree. No chain ends on a synchronizer's first stage, and
 the SRAMs are not in the chains. ``scan_en`` is distributed by a buffer tree,
 and each ``scan_out`` port has its own buffer. The 64 clock gates are
 ``sg13g2_slgcp_1`` behind a wrapper, with the test enable driven by
@@ -459,6 +464,18 @@ first synthesis, and the frozen RTL gives 53.7% at synthesis (cells, scan
 flip-flops and SRAMs over the core). The routed design of run be5 fills 58.0%
 of the core after clock-tree, hold and repair buffers. A later change of the
 RTL needs a reason from a report, a review or a failing test.
+
+One change followed the freeze. The partial correlator kept its terms,
+header bits, negation counts and held sums in arrays with a dimension of one
+entry at S = 4 (one adder tree). Synthesis names such a register bit with
+the extra index and the sign-off's reading of the RTL without it, so 364
+registers of the partial correlators could not be paired by name and 954
+compare points of the register check rested on random simulation. The
+registers are now one-dimensional arrays indexed by tree and symbol, or
+plain vectors, at every segment count, with no change of function. The
+equivalence proof of the new RTL's synthesized netlist against the RTL of
+f4c867c passed (mode replace, registers free, scan_en held at 0), and the
+bench, coverage and mutant runs passed again on the new RTL.
 
 14 Known limits
 ===============

@@ -37,7 +37,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # first two results are never remade by the flow.
 ORFS_STAGES = $(ORFS) -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
-.PHONY: synth floorplan place place-report placed-def place-picture check-floorplan equivalence flow-ci flow-restart
+.PHONY: synth floorplan place place-report placed-def place-picture check-floorplan equivalence equivalence-freeze flow-ci flow-restart
 .PHONY: cts route final route-report clock-skew utilization layout-picture signoff signoff-timing
 
 # ---------------------------------------------------------------- synthesis
@@ -185,6 +185,17 @@ equivalence: placed-def
 	$(call run_equivalence,$(FLOW_ROOT)/equivalence,$(FLOW_ROOT)/placed.v,$(FLOW_PARAMS))
 
 flow-ci: check-floorplan equivalence
+
+# The synthesized netlist of the current RTL against the RTL of the freeze,
+# after a change that must keep the function
+FREEZE_COMMIT ?= f4c867c
+
+equivalence-freeze: synth
+	rm -rf $(FLOW_ROOT)/freeze_rtl
+	mkdir -p $(FLOW_ROOT)/freeze_rtl
+	git archive $(FREEZE_COMMIT) rtl | tar -x -C $(FLOW_ROOT)/freeze_rtl
+	REFERENCE_RTL=$(FLOW_ROOT)/freeze_rtl/rtl STAGES_DIR=$(FLOW_ROOT)/synth/stages \
+	  $(call run_equivalence,$(FLOW_ROOT)/equivalence_freeze,$(FLOW_RESULTS)/1_synth.v,$(FLOW_PARAMS))
 
 # ---------------------------------------------------------------- hand-off views
 

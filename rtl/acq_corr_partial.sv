@@ -65,20 +65,25 @@ module acq_corr_partial #(
   // sample 2k once the window has shifted, which is sample 2k + 1 in the
   // slot-start cycle when choice 0 is taken. Segments hold a whole number of
   // symbol groups of four, so input j always meets k mod 4 = j mod 4 and the
-  // I/Q swap is fixed wiring; only the signs follow the header.
-  logic [11:0] tree_sample [TREES][SYMBOLS];
-  logic        tree_header [TREES][SYMBOLS];
+  // I/Q swap is fixed wiring; only the signs follow the header. Term j of
+  // tree t sits at t * SYMBOLS + j, and the registers use no array
+  // dimension of one entry, so their bit names are the same in the netlist
+  // at every segment count.
+  localparam int TERMS = TREES * SYMBOLS;
+
+  logic [11:0] tree_sample [TERMS];
+  logic        tree_header [TERMS];
 
   always_comb begin
     int position;
 
     for (int t = 0; t < TREES; t++) begin
       for (int j = 0; j < SYMBOLS; j++) begin
-        tree_sample[t][j] = '0;
+        tree_sample[t * SYMBOLS + j] = '0;
         for (int c = 0; c < STEPS; c++) begin
           position = 2 * ((t * STEPS + c) * SYMBOLS + j) + ((c == 0) ? 1 : 0);
 
-          tree_sample[t][j] = tree_sample[t][j] | (window[position] & {12{segment_choice[c]}});
+          tree_sample[t * SYMBOLS + j] = tree_sample[t * SYMBOLS + j] | (window[position] & {12{segment_choice[c]}});
         end
       end
     end
@@ -96,7 +101,7 @@ module acq_corr_partial #(
         for (int c = 0; c < STEPS; c++) begin
           header_bit = header_bit | (header[(t * STEPS + c) * SYMBOLS + j] & choice_next[c]);
         end
-        tree_header[t][j] <= header_bit;
+        tree_header[t * SYMBOLS + j] <= header_bit;
       end
     end
   end
@@ -111,11 +116,11 @@ module acq_corr_partial #(
   // before the register.
   localparam int COUNT_WIDTH = $clog2(SYMBOLS + 1);
 
-  logic                   term_clk;
-  logic signed [5:0]      term_x [TREES][SYMBOLS];
-  logic signed [5:0]      term_y [TREES][SYMBOLS];
-  logic [COUNT_WIDTH-1:0] negated_x [TREES];
-  logic [COUNT_WIDTH-1:0] negated_y [TREES];
+  logic                           term_clk;
+  logic signed [5:0]              term_x [TERMS];
+  logic signed [5:0]              term_y [TERMS];
+  logic [TREES*COUNT_WIDTH-1:0]   negated_x;
+  logic [TREES*COUNT_WIDTH-1:0]   negated_y;
 
   acq_clock_gate u_term_gate (
     .clk         (clk),
@@ -134,16 +139,16 @@ module acq_corr_partial #(
       count_x = '0;
       count_y = '0;
       for (int j = 0; j < SYMBOLS; j++) begin
-        sign_x  = tree_header[t][j] ^ (j % 4 >= 2);
-        sign_y  = tree_header[t][j] ^ (j % 4 == 1 || j % 4 == 2);
+        sign_x  = tree_header[t * SYMBOLS + j] ^ (j % 4 >= 2);
+        sign_y  = tree_header[t * SYMBOLS + j] ^ (j % 4 == 1 || j % 4 == 2);
         count_x = count_x + COUNT_WIDTH'(sign_x);
         count_y = count_y + COUNT_WIDTH'(sign_y);
 
-        term_x[t][j] <= ((j % 2 == 0) ? tree_sample[t][j][5:0] : tree_sample[t][j][11:6]) ^ {6{sign_x}};
-        term_y[t][j] <= ((j % 2 == 0) ? tree_sample[t][j][11:6] : tree_sample[t][j][5:0]) ^ {6{sign_y}};
+        term_x[t * SYMBOLS + j] <= ((j % 2 == 0) ? tree_sample[t * SYMBOLS + j][5:0] : tree_sample[t * SYMBOLS + j][11:6]) ^ {6{sign_x}};
+        term_y[t * SYMBOLS + j] <= ((j % 2 == 0) ? tree_sample[t * SYMBOLS + j][11:6] : tree_sample[t * SYMBOLS + j][5:0]) ^ {6{sign_y}};
       end
-      negated_x[t] <= count_x;
-      negated_y[t] <= count_y;
+      negated_x[t * COUNT_WIDTH +: COUNT_WIDTH] <= count_x;
+      negated_y[t * COUNT_WIDTH +: COUNT_WIDTH] <= count_y;
     end
   end
 
@@ -156,11 +161,11 @@ module acq_corr_partial #(
 
   always_comb begin
     for (int t = 0; t < TREES; t++) begin
-      tree_x[t] = SUM_WIDTH'(negated_x[t]);
-      tree_y[t] = SUM_WIDTH'(negated_y[t]);
+      tree_x[t] = SUM_WIDTH'(negated_x[t * COUNT_WIDTH +: COUNT_WIDTH]);
+      tree_y[t] = SUM_WIDTH'(negated_y[t * COUNT_WIDTH +: COUNT_WIDTH]);
       for (int j = 0; j < SYMBOLS; j++) begin
-        tree_x[t] = tree_x[t] + SUM_WIDTH'(term_x[t][j]);
-        tree_y[t] = tree_y[t] + SUM_WIDTH'(term_y[t][j]);
+        tree_x[t] = tree_x[t] + SUM_WIDTH'(term_x[t * SYMBOLS + j]);
+        tree_y[t] = tree_y[t] + SUM_WIDTH'(term_y[t * SYMBOLS + j]);
       end
     end
   end
@@ -171,10 +176,22 @@ module acq_corr_partial #(
 
   // The sums of all segments but the last enter at the top of a shift
   // register, so each sum drives one held register and the combiner input
-  // register.
-  logic                        held_clk;
-  logic signed [SUM_WIDTH-1:0] held_x [STEPS-1][TREES];
-  logic signed [SUM_WIDTH-1:0] held_y [STEPS-1][TREES];
+  // register. Stage c of tree t sits at word c * TREES + t of a plain vector.
+  localparam int HELD_WIDTH = (STEPS - 1) * TREES * SUM_WIDTH;
+  localparam int WORD_WIDTH = TREES * SUM_WIDTH;
+
+  logic                  held_clk;
+  logic [HELD_WIDTH-1:0] held_x;
+  logic [HELD_WIDTH-1:0] held_y;
+  logic [WORD_WIDTH-1:0] tree_word_x;
+  logic [WORD_WIDTH-1:0] tree_word_y;
+
+  always_comb begin
+    for (int t = 0; t < TREES; t++) begin
+      tree_word_x[t * SUM_WIDTH +: SUM_WIDTH] = tree_x[t];
+      tree_word_y[t * SUM_WIDTH +: SUM_WIDTH] = tree_y[t];
+    end
+  end
 
   acq_clock_gate u_held_gate (
     .clk         (clk),
@@ -185,11 +202,11 @@ module acq_corr_partial #(
 
   always_ff @(posedge held_clk) begin
     for (int c = 0; c < STEPS - 2; c++) begin
-      held_x[c] <= held_x[c + 1];
-      held_y[c] <= held_y[c + 1];
+      held_x[c * WORD_WIDTH +: WORD_WIDTH] <= held_x[(c + 1) * WORD_WIDTH +: WORD_WIDTH];
+      held_y[c * WORD_WIDTH +: WORD_WIDTH] <= held_y[(c + 1) * WORD_WIDTH +: WORD_WIDTH];
     end
-    held_x[STEPS - 2] <= tree_x;
-    held_y[STEPS - 2] <= tree_y;
+    held_x[(STEPS - 2) * WORD_WIDTH +: WORD_WIDTH] <= tree_word_x;
+    held_y[(STEPS - 2) * WORD_WIDTH +: WORD_WIDTH] <= tree_word_y;
   end
 
   // ------------------------------------------------------------------------
@@ -211,8 +228,8 @@ module acq_corr_partial #(
   always_ff @(posedge sums_clk) begin
     for (int t = 0; t < TREES; t++) begin
       for (int c = 0; c < STEPS - 1; c++) begin
-        segment_x[t * STEPS + c] <= held_x[c][t];
-        segment_y[t * STEPS + c] <= held_y[c][t];
+        segment_x[t * STEPS + c] <= held_x[(c * TREES + t) * SUM_WIDTH +: SUM_WIDTH];
+        segment_y[t * STEPS + c] <= held_y[(c * TREES + t) * SUM_WIDTH +: SUM_WIDTH];
       end
       segment_x[t * STEPS + STEPS - 1] <= tree_x[t];
       segment_y[t * STEPS + STEPS - 1] <= tree_y[t];

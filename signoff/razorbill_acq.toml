@@ -45,18 +45,6 @@ ports  = ["scan_out*"]
 stage  = "layout"
 reason = "scan flip-flops and chains are added by the layout flow"
 
-# ---------------------------------------------------------------- register names
-
-# The partial correlators keep their term, header and held sums in arrays of
-# arrays. Synthesis writes these registers' bit names with one index more
-# than the check's own reading of the RTL when a dimension has one entry
-# (held_x[0][0][8] against held_x[0][8]), so the check cannot pair them.
-# The equivalence target proves the placed netlist equal to the RTL with
-# these registers free.
-[[retimed]]
-registers = ["u_corr*.u_partial.*"]
-reason    = "array register names differ between synthesis and the check's RTL reading; proved by the equivalence target"
-
 # ---------------------------------------------------------------- clock-domain crossings
 
 # Every crossing lies in the register ring. Single control bits pass the
