@@ -62,11 +62,48 @@ foreach {side sign} {west -1 east 1} {
 
 # ---------------------------------------------------------------- sinks to taps
 
-# The clock gates are held against repair and are let go for the move alone.
+# Flip-flops and clock gates go to the tap of the group that the scan
+# stitch gave them, so that every chain stays inside one tap's tree. An
+# SRAM goes to the tap of most of the registers that drive its inputs, so
+# that its hold checks see the skew within one tree; any other sink goes to
+# the tap of its column. The clock gates are held against repair and are
+# let go for the move alone.
+source $::env(FLOW_DIR)/netlist.tcl
+
+proc tap_group {inst} {
+  set property [odb::dbIntProperty_find $inst clock_group]
+  if { $property ne "NULL" } {
+    return [$property getValue]
+  }
+  if { ![[$inst getMaster] isBlock] } {
+    return ""
+  }
+  set votes [dict create]
+  foreach iterm [$inst getITerms] {
+    if { ![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "A_CLK" } continue
+    set driver [source_of $iterm]
+    if { $driver eq "" || [string match *dbBTerm* $driver] } continue
+    set property [odb::dbIntProperty_find [$driver getInst] clock_group]
+    if { $property ne "NULL" } {
+      dict incr votes [$property getValue]
+    }
+  }
+  if { [dict size $votes] == 0 } {
+    return ""
+  }
+  return [lindex [lsort -stride 2 -index 1 -integer -decreasing $votes] 0]
+}
+
+set grouped 0
 foreach iterm $sinks {
-  set box   [[$iterm getInst] getBBox]
-  set x     [expr {([$box xMin] + [$box xMax]) / 2.0}]
-  set index [expr {min($columns - 1, max(0, int(floor(($x - [$core xMin]) / $column))))}]
+  set index [tap_group [$iterm getInst]]
+  if { $index eq "" } {
+    set box   [[$iterm getInst] getBBox]
+    set x     [expr {([$box xMin] + [$box xMax]) / 2.0}]
+    set index [expr {min($columns - 1, max(0, int(floor(($x - [$core xMin]) / $column))))}]
+  } else {
+    incr grouped
+  }
   set held  [[$iterm getInst] isDoNotTouch]
   [$iterm getInst] setDoNotTouch 0
   $iterm disconnect
@@ -111,4 +148,4 @@ clock_tree_synthesis -clk_nets $gated_nets -sink_clustering_size $::env(CTS_CLUS
 set tap_nets [lmap index [lsort -integer [dict keys $taps]] { [dict get $taps $index] getName }]
 lappend tap_nets [[[$block findBTerm ring_clk] getNet] getName]
 set ::env(CTS_ARGS) [list -clk_nets $tap_nets -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -max_skew $::env(CTS_MAX_SKEW)]
-utl::info FLW 911 "clk trunk: [llength $sinks] sinks on [dict size $taps] taps, [llength $gated_nets] gated trees."
+utl::info FLW 911 "clk trunk: [llength $sinks] sinks on [dict size $taps] taps ($grouped by their scan group), [llength $gated_nets] gated trees."

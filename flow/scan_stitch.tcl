@@ -21,8 +21,12 @@ source $::env(FLOW_DIR)/netlist.tcl
 
 # ---------------------------------------------------------------- flip-flops by clock
 
+# A flip-flop on clk hangs on the clock tree either directly or behind one
+# of the clock gates, whose whole gated tree joins one column tap; such a
+# gate and its flip-flops are placed in the tap groups as one unit.
 set flops(clk)      {}
 set flops(ring_clk) {}
+set gate_members    [dict create]
 foreach inst [$block getInsts] {
   if { [[$inst getMaster] getName] ni $scan_cells } continue
   set clock [port_name [source_of [$inst findITerm CLK]]]
@@ -31,6 +35,14 @@ foreach inst [$block getInsts] {
   }
   lassign [$inst getLocation] x y
   lappend flops($clock) [list $inst [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+
+  set driver [net_driver [[$inst findITerm CLK] getNet]]
+  if { $clock eq "clk" && ![string match *dbBTerm* $driver] } {
+    if { [[[$driver getInst] getMaster] getName] ne "sg13g2_slgcp_1" } {
+      utl::error FLW 848 "Scan flip-flop [$inst getName] is clocked through [[$driver getInst] getName], which is no clock gate."
+    }
+    dict lappend gate_members [[$driver getInst] getName] $inst
+  }
 }
 
 # A flip-flop that samples a port, a constant or the other clock's flip-flop
@@ -51,12 +63,70 @@ proc first_stage {inst clock} {
   return 0
 }
 
+# ---------------------------------------------------------------- tap groups
+
+# The clk trunk has one tap for each of the four columns (clock_trunk.tcl).
+# The flip-flops are shared into four groups of equal count, one for each
+# tap, so that every chain stays inside one tap's tree and a shift path sees
+# only the skew within that tree. A gated tree goes whole to the column of
+# its flip-flops' centre; the directly clocked flip-flops then fill each
+# group to its count in order of x, so the groups follow the columns closely.
+# The group is kept on each flip-flop and clock gate for the clock trunk.
+set core       [$block getCoreArea]
+set columns    4
+set column     [expr {([$core xMax] - [$core xMin]) / double($dbu) / $columns}]
+set core_x     [expr {[$core xMin] / double($dbu)}]
+set group_size [expr {[llength $flops(clk)] / double($columns)}]
+
+for {set group 0} {$group < $columns} {incr group} {
+  set group_flops($group) {}
+}
+set placed [dict create]
+dict for {gate_name gated} $gate_members {
+  set sum 0.0
+  foreach inst $gated {
+    set sum [expr {$sum + [lindex [$inst getLocation] 0] / double($dbu)}]
+  }
+  set centre [expr {$sum / [llength $gated]}]
+  set group  [expr {min($columns - 1, max(0, int(floor(($centre - $core_x) / $column))))}]
+  foreach inst $gated {
+    dict set placed $inst $group
+  }
+  odb::dbIntProperty_create [$block findInst $gate_name] clock_group $group
+}
+set direct {}
+foreach flop $flops(clk) {
+  set inst [lindex $flop 0]
+  if { [dict exists $placed $inst] } {
+    lappend group_flops([dict get $placed $inst]) $flop
+  } else {
+    lappend direct $flop
+  }
+}
+
+set direct [lsort -real -index 1 $direct]
+set first  0
+for {set group 0} {$group < $columns} {incr group} {
+  set wanted [expr {round(($group + 1) * $group_size) - round($group * $group_size)}]
+  set count  [expr {$group == $columns - 1 ? [llength $direct] - $first : $wanted - [llength $group_flops($group)]}]
+  if { $count < 0 } {
+    utl::error FLW 847 "Tap group $group holds [llength $group_flops($group)] gated flip-flops, over its share of $wanted."
+  }
+  lappend group_flops($group) {*}[lrange $direct $first [expr {$first + $count - 1}]]
+  incr first $count
+}
+
+for {set group 0} {$group < $columns} {incr group} {
+  foreach flop $group_flops($group) {
+    odb::dbIntProperty_create [lindex $flop 0] clock_group $group
+  }
+}
+
 # ---------------------------------------------------------------- order
 
-# Eight chains on clk, cut from west to east into slices of equal count, and
-# one on ring_clk. Each chain climbs the west half of its flip-flops and comes
-# down the east half, so that both of its ends lie near the scan pins at the
-# centre of the south edge.
+# Two chains on clk in each tap group, its west and east halves, and one on
+# ring_clk. Each chain climbs the west half of its flip-flops and comes down
+# the east half.
 
 # Snake through bands of the given height, upwards or downwards.
 proc snake {flops band_height upward} {
@@ -83,12 +153,11 @@ proc chain_order {flops band_height} {
 }
 
 set chains {}
-set by_x   [lsort -real -index 1 $flops(clk)]
-set count  [llength $by_x]
-for {set chain 0} {$chain < $core_chains} {incr chain} {
-  set first [expr {$chain * $count / $core_chains}]
-  set last  [expr {($chain + 1) * $count / $core_chains - 1}]
-  lappend chains [list $chain clk [chain_order [lrange $by_x $first $last] $band_height]]
+for {set group 0} {$group < $columns} {incr group} {
+  set by_x [lsort -real -index 1 $group_flops($group)]
+  set half [expr {[llength $by_x] / 2}]
+  lappend chains [list [expr {2 * $group}] clk [chain_order [lrange $by_x 0 [expr {$half - 1}]] $band_height]]
+  lappend chains [list [expr {2 * $group + 1}] clk [chain_order [lrange $by_x $half end] $band_height]]
 }
 lappend chains [list $core_chains ring_clk [chain_order $flops(ring_clk) $band_height]]
 
