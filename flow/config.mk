@@ -106,8 +106,11 @@ export CTS_MAX_SKEW           = 0.3
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_DIR)/post_cts.tcl
 
-# Hold into the SRAMs needs a margin of 0.1 ns at the fast corner.
-export HOLD_SLACK_MARGIN      = 0.1
+# Hold is repaired to 0.05 ns beyond the uncertainty at the fast corner.
+# The SRAMs' inputs get 0.05 ns more through their clock pins' hold
+# uncertainty in the layout constraints; a margin of 0.1 ns everywhere had
+# put hold buffers on the shift paths of every chain.
+export HOLD_SLACK_MARGIN      = 0.05
 export SETUP_SLACK_MARGIN     = 0.0
 
 $(eval $(call stage_scripts,4_1_cts,$(FLOW_DIR)/pre_cts.tcl $(FLOW_DIR)/port_buffers.tcl $(FLOW_DIR)/reset_tree.tcl $(FLOW_DIR)/clock_trunk.tcl $(FLOW_DIR)/clock_balance.tcl $(FLOW_DIR)/post_cts.tcl))
