@@ -23,11 +23,12 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 #   Metal1 rail, 0.44 um: 0.31 ohm/um; about 100 VDD rails of 3,105 um carry
 #     0.6 uA/um, so between straps 75.6 um apart the drop is
 #     0.6e-6 * 0.31 * 75.6^2 / 8 = 0.13 mV.
-#   Via stack at each crossing: about 14 ohm and 45 uA, 0.6 mV.
+#   Via stack at each crossing, two cuts a level: about 42 ohm and 45 uA,
+#     1.9 mV.
 #   TopMetal1 straps, 4 um at a 75.6 um pitch: 41 a net, 4.5 mA each. Fed at
 #     their two ends alone, the drop at mid-height is
 #     4.5e-3 * 0.0053 * 748 / 8 = 2.2 mV.
-# About 3 mV in all, 0.3% of the supply: the rest of the 3% is left to the
+# About 4 mV in all, 0.4% of the supply: the rest of the 3% is left to the
 # chip's own grid, whose drop adds to the block's. Metal5 straps, 2 um at the
 # same pitch and placed between the rails, tie the TopMetal1 straps together
 # across each row of the grid.
@@ -38,7 +39,11 @@ add_pdn_stripe -grid core -layer Metal1    -width 0.44 -followpins
 add_pdn_stripe -grid core -layer Metal5    -width 2.0  -spacing 1.78 -pitch 75.6 -offset 39.69
 add_pdn_stripe -grid core -layer TopMetal1 -width 4.0  -spacing 4.0 -pitch 75.6 -offset 13.6
 
-add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+# The rail-to-strap stacks have two cuts a level. A stack as wide as the
+# strap takes 4 um of every Metal2 and Metal4 track under it at each rail,
+# which closed the vertical tracks under the straps where the combiners'
+# logic is densest (one Metal4 gcell edge over capacity in global routing).
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 2
 add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 
 # ---------------------------------------------------------------- SRAM crossings
