@@ -38,7 +38,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 ORFS_STAGES = $(ORFS) -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
 .PHONY: synth floorplan place place-report placed-def place-picture check-floorplan equivalence equivalence-freeze flow-ci flow-restart
-.PHONY: cts route final route-report clock-skew utilization layout-picture signoff signoff-timing
+.PHONY: cts route final route-report clock-skew utilization hold-classes sram-clock layout-picture signoff signoff-timing
 
 # ---------------------------------------------------------------- synthesis
 
@@ -145,6 +145,30 @@ clock-skew:
 utilization:
 	python3 scripts/utilization.py --def $(FLOW_RESULTS)/6_final.def --config flow/config.mk \
 	  --lef $(KIT_LEFS) $(SRAM_LEFS) --out $(FLOW_ROOT)/reports/utilization.txt
+
+# Hold buffers of the routed layout by endpoint and clock tap, with those
+# already added after the clock tree, and their workload power where the
+# sign-off run of the same layout is at hand
+HOLD_POWER ?= $(SIGNOFF_OUT)/power/instances.tsv
+
+hold-classes:
+	@mkdir -p $(FLOW_ROOT)/reports
+	HOLD_DB=$(FLOW_RESULTS)/6_final.odb HOLD_OUT=$(FLOW_ROOT)/reports/hold_buffers.tsv FLOW_DIR=$(CURDIR)/flow \
+	  $(call run_pnr_script,scripts/hold_classes.tcl) > $(FLOW_ROOT)/logs/hold_classes.log 2>&1
+	HOLD_DB=$(FLOW_RESULTS)/4_cts.odb HOLD_OUT=$(FLOW_ROOT)/reports/hold_buffers_cts.tsv FLOW_DIR=$(CURDIR)/flow \
+	  $(call run_pnr_script,scripts/hold_classes.tcl) > $(FLOW_ROOT)/logs/hold_classes_cts.log 2>&1
+	python3 scripts/hold_classes.py $(FLOW_ROOT)/reports/hold_buffers.tsv --before-route $(FLOW_ROOT)/reports/hold_buffers_cts.tsv \
+	  $(if $(wildcard $(HOLD_POWER)),--power $(HOLD_POWER)) --run $(FLOW_RUN) | tee $(FLOW_ROOT)/reports/hold_classes.txt
+
+# Clock arrival at each SRAM against the registers that launch its inputs,
+# at the fast corner, where hold binds
+sram-clock:
+	@mkdir -p $(FLOW_ROOT)/reports
+	SRAM_LIBS="$(call skew_libs,fast_1p32V_m40C)" SRAM_DB=$(FLOW_RESULTS)/6_final.odb SRAM_SDC=constraints/func.sdc \
+	  SRAM_RC=$(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl SRAM_RULES=$(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules \
+	  SRAM_OUT=$(FLOW_ROOT)/reports/sram_clock_fast.txt FLOW_DIR=$(CURDIR)/flow \
+	  $(call run_pnr_script,scripts/sram_clock_arrival.tcl) > $(FLOW_ROOT)/logs/sram_clock_fast.log 2>&1
+	cat $(FLOW_ROOT)/reports/sram_clock_fast.txt
 
 # Picture of the routed layout for the documents
 layout-picture:
