@@ -223,17 +223,24 @@ equivalence-freeze: synth
 
 # ---------------------------------------------------------------- hand-off views
 
-# The routed block for chip integration: its GDS, abstract, netlist, the
-# constraints of both modes, and a timing model and parasitics for each
-# corner. The views are read back and checked, and the target fails on a
-# missing or empty view or a failed check.
+# The routed block for chip integration: its GDS, abstract, netlist, and for
+# each corner parasitics, a timing model and the constraints of both modes.
+# The views are read back and checked, and the target fails on a missing or
+# empty view or a failed check.
 VIEWS_DIR     = $(FLOW_BUILD)/views
-VIEWS_FINAL   = $(FLOW_BUILD)/results/6_final
 VIEWS_LOGS    = $(FLOW_BUILD)/logs
+VIEWS_FINAL   = $(FLOW_BUILD)/results/6_final
 VIEWS_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
-VIEWS_RULES   = $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
-VIEWS         = $(addprefix $(VIEWS_DIR)/razorbill_acq,.gds .lef .v _func.sdc _shift.sdc) \
-                $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/razorbill_acq_$(corner).lib $(VIEWS_DIR)/razorbill_acq_$(corner).spef)
+VIEWS_MODES   = func shift
+VIEWS_RULES   = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+VIEWS_LEFS    = $(KIT_LEFS) $(SRAM_LEFS)
+VIEWS         = $(addprefix $(VIEWS_DIR)/razorbill_acq,.gds .lef .v) \
+                $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/razorbill_acq_$(corner).lib $(VIEWS_DIR)/razorbill_acq_$(corner).spef) \
+                $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/razorbill_acq_$(mode)_$(corner).sdc))
+
+# Capacitance of a corner against the nominal extraction, as in the sign-off's
+# timing: the kit's rules hold one model.
+views_cap_scale = $(if $(findstring slow,$(1)),1.12,$(if $(findstring fast,$(1)),0.88,1))
 
 # A read-back check in OpenROAD or OpenSTA: $(1) the tool's command and its
 # settings, $(2) the log's name.
@@ -243,15 +250,16 @@ VIEWS_DIR=$(VIEWS_DIR) $(1) -no_init -no_splash -exit flow/views_check.tcl > $(V
 grep -E '^(PASS|FAIL) |^      ' $(VIEWS_LOGS)/views_check_$(2).log;
 endef
 
-.PHONY: views
+.PHONY: views views-agreement
 
 views: $(VIEWS)
 	@for view in $(VIEWS); do test -s $$view || { echo "Missing or empty view: $$view"; exit 1; }; done
-	@mkdir -p $(FLOW_BUILD)/objects
+	@mkdir -p $(VIEWS_LOGS)
 	@status=0; \
 	$(call views_check,VIEWS_CHECK=abstract VIEWS_TECH_LEF=$(firstword $(KIT_LEFS)) VIEWS_DEF=$(VIEWS_FINAL).def openroad,abstract) \
-	$(call views_check,VIEWS_CHECK=liberty VIEWS_CORNERS="$(VIEWS_CORNERS)" VIEWS_SCRATCH=$(FLOW_BUILD)/objects sta,liberty) \
+	$(call views_check,VIEWS_CHECK=liberty VIEWS_CORNERS="$(VIEWS_CORNERS)" VIEWS_SCRATCH=$(VIEWS_LOGS) sta,liberty) \
 	$(foreach corner,$(VIEWS_CORNERS),$(call views_check,VIEWS_CHECK=parasitics VIEWS_CORNER=$(corner) VIEWS_LIBS="$(call skew_libs,$(corner))" sta,spef_$(corner))) \
+	$(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(call views_check,VIEWS_CHECK=sdc VIEWS_MODE=$(mode) VIEWS_CORNER=$(corner) VIEWS_LIBS="$(call skew_libs,$(corner))" sta,sdc_$(mode)_$(corner)))) \
 	exit $$status
 
 $(VIEWS_DIR)/razorbill_acq.gds: $(VIEWS_FINAL).gds
@@ -265,19 +273,91 @@ $(VIEWS_DIR)/razorbill_acq.lef $(VIEWS_DIR)/razorbill_acq.v &: $(VIEWS_FINAL).od
 	  $(call run_pnr_script,flow/views.tcl) > $(VIEWS_LOGS)/views_layout.log 2>&1 \
 	  || { tail -5 $(VIEWS_LOGS)/views_layout.log; rm -f $(VIEWS_DIR)/razorbill_acq.lef $(VIEWS_DIR)/razorbill_acq.v; exit 1; }
 
-# Timing model and parasitics of one corner, in a session with that corner's
-# Liberty files alone (as for the skew check)
-$(VIEWS_DIR)/razorbill_acq_%.lib $(VIEWS_DIR)/razorbill_acq_%.spef: $(VIEWS_FINAL).odb flow/views.tcl flow/views_sdc.tcl $(SDC_FILES)
+# Parasitics of one corner, extracted in OpenROAD from the DEF with the kit's
+# rules, as the sign-off's timing does. The router's own extraction gave
+# 4.5% more capacitance than the sign-off's on the same rules (run be5).
+$(VIEWS_DIR)/razorbill_acq_%.spef: $(VIEWS_FINAL).def scripts/views_parasitics.tcl
 	@mkdir -p $(VIEWS_DIR) $(VIEWS_LOGS)
-	VIEWS_DB=$(VIEWS_FINAL).odb VIEWS_CORNER=$* VIEWS_LIBS="$(call skew_libs,$*)" VIEWS_SDC=flow/views_sdc.tcl \
-	  VIEWS_RULES=$(VIEWS_RULES) VIEWS_LIB=$(VIEWS_DIR)/razorbill_acq_$*.lib VIEWS_SPEF=$(VIEWS_DIR)/razorbill_acq_$*.spef \
-	  $(call run_pnr_script,flow/views.tcl) > $(VIEWS_LOGS)/views_$*.log 2>&1 \
-	  || { tail -5 $(VIEWS_LOGS)/views_$*.log; rm -f $(VIEWS_DIR)/razorbill_acq_$*.lib $(VIEWS_DIR)/razorbill_acq_$*.spef; exit 1; }
+	VIEWS_LEFS="$(VIEWS_LEFS)" VIEWS_DEF=$(VIEWS_FINAL).def VIEWS_RULES=$(VIEWS_RULES) \
+	  VIEWS_CAP_SCALE=$(call views_cap_scale,$*) VIEWS_SPEF=$@ \
+	  openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit scripts/views_parasitics.tcl > $(VIEWS_LOGS)/views_spef_$*.log 2>&1 \
+	  || { tail -5 $(VIEWS_LOGS)/views_spef_$*.log; rm -f $@; exit 1; }
 
-# Each mode's constraints in one file, with the files that it sources from
-# constraints/ put in place of their source lines
-$(VIEWS_DIR)/razorbill_acq_%.sdc: constraints/%.sdc constraints/block.sdc
-	@mkdir -p $(VIEWS_DIR)
-	{ echo "# razorbill_acq_$*.sdc  Mode $* of razorbill_acq, written by make views from $<"; \
-	  awk '/^source constraints\//{ file = $$2; while ((status = (getline line < file)) > 0) print line; if (status < 0) exit 1; close(file); next } { print }' $<; \
-	} > $@ || { rm -f $@; exit 1; }
+# Timing model of one corner on that corner's parasitics, in a session with
+# that corner's Liberty files alone (as for the skew check)
+$(VIEWS_DIR)/razorbill_acq_%.lib: $(VIEWS_DIR)/razorbill_acq_%.spef $(VIEWS_FINAL).odb flow/views.tcl $(SDC_FILES)
+	@mkdir -p $(VIEWS_LOGS)
+	VIEWS_DB=$(VIEWS_FINAL).odb VIEWS_CORNER=$* VIEWS_LIBS="$(call skew_libs,$*)" VIEWS_MODEL_SDC=constraints/func.sdc \
+	  VIEWS_SPEF=$(VIEWS_DIR)/razorbill_acq_$*.spef VIEWS_LIB=$@ \
+	  $(call run_pnr_script,flow/views.tcl) > $(VIEWS_LOGS)/views_lib_$*.log 2>&1 \
+	  || { tail -5 $(VIEWS_LOGS)/views_lib_$*.log; rm -f $@; exit 1; }
+
+# Constraints of one mode and corner that stand alone: port delays fixed
+# from that corner's clock arrivals, with the comments of constraints/
+define views_sdc_rule
+$(VIEWS_DIR)/razorbill_acq_$(1)_$(2).sdc: $(VIEWS_DIR)/razorbill_acq_$(2).spef $(VIEWS_FINAL).odb flow/views_sdc.tcl $(SDC_FILES)
+	VIEWS_DB=$(VIEWS_FINAL).odb VIEWS_MODE=$(1) VIEWS_CORNER=$(2) VIEWS_LIBS="$(call skew_libs,$(2))" \
+	  VIEWS_SPEF=$(VIEWS_DIR)/razorbill_acq_$(2).spef VIEWS_HANDOFF_SDC=$$@ \
+	  $(call run_pnr_script,flow/views_sdc.tcl) > $(VIEWS_LOGS)/views_sdc_$(1)_$(2).log 2>&1 \
+	  || { tail -5 $(VIEWS_LOGS)/views_sdc_$(1)_$(2).log; rm -f $$@; exit 1; }
+endef
+$(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(eval $(call views_sdc_rule,$(mode),$(corner)))))
+
+# ---------------------------------------------------------------- agreement of the timing models
+
+# Each corner's model in a wrapper against the routed netlist timed flat with
+# the sign-off's own parasitics of that corner, written as a table into the
+# documents. One session a corner and kind.
+AGREEMENT_SIGNOFF = $(SIGNOFF_OUT)
+AGREEMENT_DIR     = $(VIEWS_LOGS)/agreement
+AGREEMENT_RST     = doc/views_agreement.rst
+
+define agreement_corner
+AGREEMENT_STEP=flat AGREEMENT_CORNER=$(1) AGREEMENT_LIBS="$(call skew_libs,$(1))" AGREEMENT_NETLIST=$(VIEWS_DIR)/razorbill_acq.v \
+  AGREEMENT_SPEF=$(AGREEMENT_SIGNOFF)/parasitics/$(1).spef AGREEMENT_SDC=constraints/func.sdc AGREEMENT_OUT=$(AGREEMENT_DIR)/flat_$(1).tsv \
+  sta -no_init -no_splash -exit scripts/views_agreement.tcl > $(AGREEMENT_DIR)/flat_$(1).log 2>&1 \
+  || { tail -5 $(AGREEMENT_DIR)/flat_$(1).log; exit 1; }; \
+AGREEMENT_STEP=model AGREEMENT_CORNER=$(1) AGREEMENT_LIBS="$(call skew_libs,$(1))" AGREEMENT_NETLIST=$(VIEWS_DIR)/razorbill_acq.v \
+  AGREEMENT_MODEL=$(VIEWS_DIR)/razorbill_acq_$(1).lib AGREEMENT_OUT=$(AGREEMENT_DIR)/model_$(1).tsv \
+  sta -no_init -no_splash -exit scripts/views_agreement.tcl > $(AGREEMENT_DIR)/model_$(1).log 2>&1 \
+  || { tail -5 $(AGREEMENT_DIR)/model_$(1).log; exit 1; };
+endef
+
+views-agreement: $(VIEWS_DIR)/razorbill_acq.v $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/razorbill_acq_$(corner).lib)
+	@for corner in $(VIEWS_CORNERS); do test -s $(AGREEMENT_SIGNOFF)/parasitics/$$corner.spef \
+	  || { echo "No sign-off parasitics at $(AGREEMENT_SIGNOFF)/parasitics/$$corner.spef"; exit 1; }; done
+	@mkdir -p $(AGREEMENT_DIR)
+	rm -f $(AGREEMENT_DIR)/*.tsv
+	$(foreach corner,$(VIEWS_CORNERS),$(call agreement_corner,$(corner))) true
+	AGREEMENT_STEP=table AGREEMENT_RUN=$(FLOW_RUN) AGREEMENT_CORNERS="$(VIEWS_CORNERS)" AGREEMENT_RST=$(AGREEMENT_RST) \
+	  AGREEMENT_FIGURES="$(foreach corner,$(VIEWS_CORNERS),$(AGREEMENT_DIR)/model_$(corner).tsv $(AGREEMENT_DIR)/flat_$(corner).tsv)" \
+	  tclsh scripts/views_agreement.tcl
+
+# ---------------------------------------------------------------- running-best loop slack
+
+# The loop's worst setup path at the slow corner and hold path at the fast
+# corner, with the sign-off's parasitics and timing set-up of the run,
+# written as an excerpt into runs/. One session a corner.
+LOOP_SIGNOFF = $(SIGNOFF_OUT)
+LOOP_DIR     = $(VIEWS_LOGS)/loop_slack
+LOOP_TEXT    = runs/loop_slack.txt
+
+define loop_corner
+LOOP_STEP=corner LOOP_CORNER=$(1) LOOP_CHECK=$(2) LOOP_LIBS="$(call skew_libs,$(1))" LOOP_LEFS="$(VIEWS_LEFS)" \
+  LOOP_DEF=$(VIEWS_FINAL).def LOOP_SPEF=$(LOOP_SIGNOFF)/parasitics/$(1).spef LOOP_SDC=constraints/func.sdc \
+  LOOP_OUT=$(LOOP_DIR)/$(1)_$(2).txt \
+  openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit scripts/loop_slack.tcl > $(LOOP_DIR)/$(1)_$(2).log 2>&1 \
+  || { tail -5 $(LOOP_DIR)/$(1)_$(2).log; exit 1; };
+endef
+
+.PHONY: loop-slack
+
+loop-slack:
+	@for file in $(LOOP_SIGNOFF)/report.json $(LOOP_SIGNOFF)/parasitics/slow_1p08V_125C.spef $(LOOP_SIGNOFF)/parasitics/fast_1p32V_m40C.spef; do \
+	  test -s $$file || { echo "No sign-off file $$file"; exit 1; }; done
+	@mkdir -p $(LOOP_DIR)
+	rm -f $(LOOP_DIR)/*.txt
+	$(call loop_corner,slow_1p08V_125C,setup) $(call loop_corner,fast_1p32V_m40C,hold) true
+	LOOP_STEP=excerpt LOOP_RUN=$(FLOW_RUN) LOOP_REPORT=$(LOOP_SIGNOFF)/report.json LOOP_TEXT=$(LOOP_TEXT) \
+	  LOOP_PARTS="$(LOOP_DIR)/slow_1p08V_125C_setup.txt $(LOOP_DIR)/fast_1p32V_m40C_hold.txt" \
+	  tclsh scripts/loop_slack.tcl

@@ -77,18 +77,24 @@ if { [info exists ::env(VIEWS_NETLIST)] } {
 # ---------------------------------------------------------------- timing model of one corner
 
 # Each corner is written in a session of its own: with several corners
-# loaded, every model takes the slow corner's clock-to-output delays.
+# loaded, every model takes the slow corner's clock-to-output delays. The
+# corner's own parasitics are read before and after the constraints, which
+# ask for clock arrivals.
 if { [info exists ::env(VIEWS_CORNER)] } {
   set corner $::env(VIEWS_CORNER)
-
+  read_spef $::env(VIEWS_SPEF)
   set ::clock_tree_built 1
-  read_sdc $::env(VIEWS_SDC)
-  set_propagated_clock [all_clocks]
 
-  # The flow's extraction rules hold one model, which serves every corner.
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(VIEWS_RULES)
-  write_spef $::env(VIEWS_SPEF)
+  # The mode's constraints are read without their input driver, which is
+  # left to the chip's own cells. A driving cell in the constraints of a
+  # timing model can enter every arc, clk's included.
+  rename set_driving_cell views_set_driving_cell
+  proc set_driving_cell {args} {}
+  source $::env(VIEWS_MODEL_SDC)
+  rename set_driving_cell {}
+  rename views_set_driving_cell set_driving_cell
+
+  set_propagated_clock [all_clocks]
   read_spef $::env(VIEWS_SPEF)
 
   write_timing_model -library_name razorbill_acq_$corner $::env(VIEWS_LIB)

@@ -9,9 +9,9 @@ set failed  0
 proc report_check {name passed text} {
   global failed
   if { $passed } {
-    puts [format "PASS  %-32s %s" $name $text]
+    puts [format "PASS  %-38s %s" $name $text]
   } else {
-    puts [format "FAIL  %-32s %s" $name $text]
+    puts [format "FAIL  %-38s %s" $name $text]
     incr failed
   }
 }
@@ -238,6 +238,58 @@ if { $::env(VIEWS_CHECK) eq "parasitics" } {
   regexp {Found (\d+) partially unannotated drivers} $annotation -> partial
   report_check spef/$corner [expr {$warnings == 0 && $missing == 0 && $partial == 0}] \
     "$missing unannotated and $partial partly annotated drivers, $warnings warnings"
+}
+
+# ---------------------------------------------------------------- hand-off constraints
+
+# One mode and corner a session, in a plain timer with the netlist and the
+# corner's cells alone. The file must stand alone, read without an error or
+# a warning (a name that matches nothing is one), and leave no port or
+# endpoint unconstrained.
+if { $::env(VIEWS_CHECK) eq "sdc" } {
+  set mode   $::env(VIEWS_MODE)
+  set corner $::env(VIEWS_CORNER)
+  set file   [expr {[info exists ::env(VIEWS_SDC_FILE)] ? $::env(VIEWS_SDC_FILE) : "$views/razorbill_acq_${mode}_${corner}.sdc"}]
+  set item   sdc/${mode}_$corner
+  foreach lib $::env(VIEWS_LIBS) {
+    read_liberty $lib
+  }
+  read_verilog $netlist
+  link_design razorbill_acq
+
+  set channel [open $file]
+  set text [read $channel]
+  close $channel
+  set outside [regexp -all -line -inline {^\s*source\s.*|^\s*[^#\s].*(?:mean_clock_arrival|at_mean_arrival|/opt/).*} $text]
+  report_check $item/alone [expr {![llength $outside]}] \
+    "[llength $outside] lines that read other files or procedures"
+  foreach line [lrange $outside 0 4] {
+    puts "      reads: [string trim $line]"
+  }
+
+  sta::redirect_string_begin
+  set status [catch {read_sdc $file} message]
+  set log [sta::redirect_string_end]
+  set warnings [regexp -all -line -inline {^Warning.*} $log]
+  report_check $item/read [expr {!$status && ![llength $warnings]}] \
+    "[expr {$status ? "stopped: $message" : "read"}], [llength $warnings] warnings"
+  foreach line [lrange $warnings 0 4] {
+    puts "      $line"
+  }
+  if { $status } {
+    puts "$failed checks failed"
+    exit 1
+  }
+
+  sta::redirect_string_begin
+  check_setup -verbose -no_input_delay -no_output_delay -unconstrained_endpoints \
+    -multiple_clock -no_clock -loops -generated_clocks
+  set findings [regexp -all -line -inline {^.*\S.*$} [sta::redirect_string_end]]
+  report_check $item/constrained [expr {![llength $findings]}] \
+    "check_setup: [expr {[llength $findings] ? [lindex $findings 0] : "clean"}]"
+  foreach line [lrange $findings 1 5] {
+    puts "      $line"
+  }
 }
 
 if { $failed } {
