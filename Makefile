@@ -12,6 +12,7 @@ FLOW_THREADS ?= $(THREADS)
 include flow/flow.mk
 include tools/xcheck.mk
 include tools/scan.mk
+include doc/doc.mk
 
 .PHONY: all model cases cases-check bench function early scan-placed ci
 

@@ -7,103 +7,242 @@ Razorbill acquisition engine integration
 
 ``razorbill_acq`` is delivered as one hard macro for the strip between the
 digital front end and the terminal control subsystem. The outline is
-3,144.96 x 786.24 um (4:1) and is fixed from RTL freeze on. Its sample lanes
-face the front end on the north edge, and its beam command and status ports
-face the control subsystem on the south edge. The register ring enters on the
-west edge and leaves on the east edge.
+3,144.96 x 786.24 um (4:1) and is fixed from RTL freeze on. The macro is
+placed in R0, so that its sample lanes face the front end on the north
+edge and its beam command and status ports face the control subsystem on
+the south edge. The register ring enters on the west edge and leaves on
+the east edge.
 
-2 Clocks and resets
-===================
+The abstract obstructs Metal1 to Metal5 over the whole block. TopMetal1
+carries the block's supply straps and is free between them, and TopMetal2
+is left to the chip. The figures and tables below come from the routed
+design of run be6 and its sign-off, and each names its run.
 
-``clk`` is the 133 MHz core clock and ``ring_clk`` the 40 MHz ring clock. The
-two are asynchronous, and every crossing between them is inside the block.
-Each reset is asserted asynchronously and released inside the block through a
-two-stage synchronizer, so either reset can be driven straight from the
-chip's reset controller. The registers that drive output ports take the
-reset at the first clock edge after it is asserted, so the outputs change
-only at clock edges and stay inside their budgets. ``beam_cmd_data`` has no
-reset and is meaningful only while ``beam_cmd_valid`` is high.
+2 Pins
+======
 
-A reset of one domain alone is allowed at any time. Its effects are given in
-the interface specification (section 7).
+Every signal pin sits on the die edge, on Metal2 on the long edges and on
+Metal3 on the short ones. The lanes sit in the front end's lane order from
+west to east, each in the gap west of its capture buffer. The budgets hold
+for a driver of ``sg13g2_buf_4`` strength at every input and 20 fF on every
+output. The ports are specified in the interface specification (Razorbill
+acquisition engine interface, section 2).
 
-3 Front end
-===========
+.. include:: integration_pins.rst
+
+3 Interfaces
+============
 
 The four lanes are AXI4-Stream sinks. The front end must deliver the four
 samples of one instant within four consecutive cycles (skew of at most three
 cycles, jitter included), and the first transfers of consecutive instants
 must be at least 8 cycles apart. A front end that drops a refused sample is
-allowed: after a core reset the block discards samples until the lanes have
+allowed. After a core reset the block discards samples until the lanes have
 been idle for four cycles, so samples of one instant are always combined.
-
-4 Control subsystem
-===================
 
 The beam command link is a valid/ready source whose word is held until the
 handshake. With ready held high the beam command leaves 21 cycles after the
 last sample of a dwell, against the beamformer bound of 28. The status
 outputs are registers and change together.
 
-5 Timing budgets
-================
+Every ring word leaves the block three ``ring_clk`` cycles after it enters.
+While ``ring_rst_n`` is low the block holds ``ring_out_valid`` low and
+ignores ``ring_in_*``, so the chip's ring passes nothing through this node
+during its reset.
 
-The port budgets below are those of the block's constraints. They count from
-the mean clock arrival at the block's registers.
+4 Clocks and resets
+===================
 
-==========================  =========  ======================================
-Ports                       Budget     Outside
-==========================  =========  ======================================
-``lane*``                   3.0 ns     the abutting front end
-``beam_*``, ``stat_*``      3.8 ns     the control subsystem's own registers
-``ring_in_*``, ``ring_out*``11.0 ns    the register ring
-``scan_*``                  25%        the test controller
-==========================  =========  ======================================
+4.1 Clocks
+----------
 
-6 Power
+``clk`` is the 133 MHz core clock and ``ring_clk`` the 40 MHz ring clock.
+The two are asynchronous, and every crossing between them is inside the
+block. In mode ``shift`` both run at 25 MHz. The block holds its own clock
+trees, and its port budgets count from the mean arrival at its registers.
+The mean arrivals from the clock pins, as measured by the sign-off on run
+be6 in mode ``func``, are listed below. The timing models hold them
+already, and the hand-off constraints turn them into fixed port delays.
+
+============  ========  ========  ========
+Clock         slow      typ       fast
+============  ========  ========  ========
+``clk``       1.824 ns  1.167 ns  0.798 ns
+``ring_clk``  0.771 ns  0.505 ns  0.356 ns
+============  ========  ========  ========
+
+4.2 Reset order
+---------------
+
+Each reset is asserted asynchronously and released inside the block through
+a two-stage synchronizer, so either can be driven straight from the chip's
+reset controller. The registers that drive output ports take the reset at
+the first clock edge after it is asserted, so the outputs change only at
+clock edges, and each clock should run while its reset is low.
+``beam_cmd_data`` has no reset and is meaningful only while
+``beam_cmd_valid`` is high.
+
+The two resets may be asserted and released in any order, and a reset of
+one domain alone is allowed at any time (interface specification,
+section 7). After both are released, firmware must wait for ``core_ready``
+(STATUS bit 5) before it writes START, because a START while
+``core_ready`` is low is refused. The front end may transfer in the first
+cycle in which ``laneN_tready`` is high.
+
+5 Power
 =======
 
-The block has one supply, VDD and VSS, with its pins on TopMetal1 straps
-4 um wide at a 75.6 um pitch. The abstract obstructs Metal1 to Metal5 over
-the whole block and leaves TopMetal1 between the straps and all of TopMetal2
-free for the chip. The block's
-own static drop is about 0.3% by the grid derivation in the specification
-(section 11), which leaves the rest of the 3% per rail to the chip's grid.
+5.1 Supply pins and the chip's grid
+-----------------------------------
 
-7 Test
+The block has one supply, VDD and VSS. Inside, Metal1 rails, Metal5 straps
+and the TopMetal1 straps form the grid, and each SRAM has Metal5 straps of
+its own.
+
+.. include:: integration_supply.rst
+
+The IR figure below assumes that the chip feeds every TopMetal1 strap of
+both nets through TopVia2 at both of its ends, inside the common span, and
+nowhere else. The chip's TopMetal2 grid must feed each strap at least as
+well, for example with straps across both ends of the block, or across the
+whole block at a pitch of 374 um or less (half a strap) with a via at every
+crossing of its own net.
+
+5.2 IR drop
+-----------
+
+The specification allows a static drop of 3% per rail (32 mV at 1.08 V) for
+the chip and the block together. The block takes 0.4% (4.3 mV), the drop
+derived for its grid in the specification (section 11), and leaves 2.6%
+(28 mV) to the chip's grid from its supply to the TopVia2 feeds.
+
+The sign-off measured the block's drop on run be6 with ideal sources at both
+ends of each TopMetal1 strap (y = 20.0 and 766.0 um), 82 for each net, as
+listed in the power sources of the sign-off configuration. The current is
+the workload's at the typical corner (35.3 mW at 1.20 V, section 5.3),
+spread over the cells by their own power. The worst drop is 2.93 mV on VDD
+and 1.99 mV on VSS, 0.24% and 0.17% of 1.20 V. By proportion to the current
+the drop is about 2.7 mV at the slow corner and 3.3 mV at the fast corner
+(estimates), within the share at every corner.
+
+5.3 Workload power
+------------------
+
+The sign-off reports the power of the bench's sustained workload (a full
+sweep at dwell 256 and settle 2, 1.16 ms of operation) at the typical
+corner only. ``make corner-power`` finds the power of the routed netlist
+with each corner's Liberty files and the sign-off's parasitics of that
+corner, under the activity that the sign-off counted on every pin over the
+workload. No clock is defined, so the clock nets behind the clock gates keep
+their counted activity. The SRAM models give the read data a clocked arc, on
+which the timer takes no activity, so a copy of each model gives that arc as
+combinational.
+
+.. include:: integration_power.rst
+
+At the typical corner (typ_1p20V_25C) the script's 35.28 mW equals the
+sign-off's 35.28 mW for run be6, so the sign-off's figure is the typical
+corner's. Per rail the block draws 26.7 mA at the slow corner, 29.4 mA at
+the typical corner and 32.7 mA at the fast corner. The eight SRAMs account
+for 0.03 mW by the kit's models, which is an estimate.
+
+6 Test
 ======
 
-Scan mode is entered with ``scan_mode`` high, which replaces both reset
-synchronizers by the reset ports and opens every clock gate. ``scan_en``
-selects shift. There are nine chains, eight on ``clk`` and one on
-``ring_clk``, from ``scan_in[i]`` to ``scan_out[i]``. Each ``scan_out`` is
-gated by ``scan_mode`` and is low in functional mode. Both clocks run at
-25 MHz in mode ``shift``. The SRAMs are not in the chains, and their BIST
-inputs are tied inactive.
+6.1 Scan
+--------
 
-8 Views
-=======
+``scan_mode`` high replaces both reset synchronizers by the reset ports,
+opens every clock gate and enables ``scan_out``, which is low in mode
+``func``. It is held high for the whole test. ``scan_en`` high shifts and
+low captures. While the chains shift, ``rst_n`` and ``ring_rst_n`` are held
+high and both clocks run at 25 MHz, with a quarter of the period as the
+budget at every scan port. A bit at ``scan_in[i]`` reaches ``scan_out[i]``
+after as many rising edges as the chain is long, and no chain inverts.
+Chains 0 to 7 shift on ``clk`` and chain 8 on ``ring_clk``. No chain crosses
+between the clocks, so they need no fixed phase in shift and the chains have
+no lockup latches.
 
-``make views`` writes the hand-off views from the routed database into the
-run's ``views`` folder. They are listed below.
+.. include:: integration_chains.rst
 
-===================================  ==========================================
-View                                 Contents
-===================================  ==========================================
-``razorbill_acq.gds``                layout with the SRAMs merged
-``razorbill_acq.lef``                abstract with signal and supply pins
-``razorbill_acq.v``                  final netlist without supply pins
-``razorbill_acq_<corner>.lib``       timing model of mode func, one a corner
-``razorbill_acq_<corner>.spef``      parasitics, one a corner
-``razorbill_acq_func.sdc``           constraints of mode func
-``razorbill_acq_shift.sdc``          constraints of mode shift
-===================================  ==========================================
+The 7,909 flip-flops are all on the chains, so a full load takes 937 shift
+cycles (37.5 us at 25 MHz). The shift was simulated on the routed netlist.
+Capture was not simulated, and no test patterns are delivered.
 
-The three SPEF files come from one nominal extraction, because the flow's
-extraction rules have a single model. The sign-off timing scales the
-capacitance by 1.12 at the slow corner and 0.88 at the fast corner, so the
-slow views are slightly optimistic and the fast ones slightly pessimistic
-against it. The constraint files take their port delays from the mean clock
-arrival with a procedure of the sign-off installation, which an integration
-elsewhere must provide or replace by fixed delays. ``scan_out`` has no
-timing arcs in mode func, where it is held low.
+6.2 SRAM BIST and test inputs
+-----------------------------
+
+The SRAM wrappers tie every BIST input inactive (``A_BIST_EN``,
+``A_BIST_CLK``, ``A_BIST_MEN``, ``A_BIST_WEN`` and ``A_BIST_REN`` low, and
+the BIST address, data and mask at 0), the byte mask ``A_BM`` to all ones and
+``A_DLY`` high. The block has no BIST controller and no test port to the
+SRAMs, and the SRAMs are not in the chains. In a capture cycle the
+registers beside each SRAM take its read data, which test pattern generation
+must treat as unknown unless the SRAM was written first. Firmware can read
+every metric bank entry through BANK_SELECT, while the capture buffers are
+read only by a REPLAY dwell.
+
+7 Timing views
+==============
+
+``make views`` writes the hand-off views of a run into its ``views``
+folder. What each view holds is listed below.
+
+=========================================  ==============================================
+View                                       Holds
+=========================================  ==============================================
+``razorbill_acq.gds``                      layout with the SRAMs merged
+``razorbill_acq.lef``                      abstract with signal and supply pins
+``razorbill_acq.v``                        routed netlist without supply pins
+``razorbill_acq_<corner>.lib``             mode ``func`` at one corner, as setup and
+                                           hold at the inputs and clock to output at
+                                           the outputs
+``razorbill_acq_<corner>.spef``            the block's wires at one corner, for flat
+                                           timing with the netlist
+``razorbill_acq_<mode>_<corner>.sdc``      constraints of mode ``func`` or ``shift``
+                                           at one corner, with fixed port delays
+=========================================  ==============================================
+
+Each SPEF is extracted with the kit's rules as in the sign-off's timing,
+with the capacitance scaled by 1.12 at the slow corner and 0.88 at the fast
+corner, and each model is written from its own corner's SPEF in a session
+of its own. The constraint files stand alone. Their port delays are fixed
+numbers from that corner's clock arrival at the register nearest the mean,
+and every exception keeps its reason as a comment. Each file is read back in
+a plain timer session with the views alone, and ``make views`` fails on an
+error, a warning or an unconstrained port.
+
+The timing models cover mode ``func`` only, and mode ``shift`` is timed flat
+with the netlist, the parasitics and the constraints of that mode. How
+closely each model agrees with the flat netlist is given at the end of this
+document (Timing models and the flat design).
+
+The running-best loop in the scheduler is the block's one-cycle
+compare-and-select path. In the sign-off's own timing of run be6 (its
+parasitics, 5% derates and uncertainty, mode ``func``) its worst path has
+2.072 ns of setup slack at the slow corner and 0.262 ns of hold slack at the
+fast corner. The paths are given in the running-best loop excerpt of the
+run records.
+
+8 Open items
+============
+
+The items below remain open on run be6.
+
+- The 16-bit saturation of the cross-subarray sum cannot be reached by any
+  lane input (specification, section 14). The bench drives the largest
+  reachable sum instead.
+- Eight mutants of the RTL survive the bench. Each is equivalent at the
+  ports or changes only a latency that the interface leaves free, such as
+  the cycle at which a firmware bank read meets a write burst. The scan
+  output's mutant shows only in scan mode, where the scan shift simulation
+  covers it.
+- Test covers the shift of every chain only. Capture, test patterns and the
+  SRAMs' own test are left to the chip (section 6).
+- The timing models cover mode ``func`` only (section 7).
+- The IR share holds up to a block current of about 43 mA. At the 185 mA
+  from which the grid was sized (specification, section 11) the same grid
+  would drop about 18 mV (1.7%) by proportion, which is an estimate and
+  more than the share. The workload draws at most 32.7 mA.
+
+.. include:: views_agreement.rst

@@ -1,0 +1,62 @@
+# ----------------------------------------------------------------------------
+# doc.mk  Generated tables and pictures of the documents
+# ----------------------------------------------------------------------------
+
+# The targets read a finished run as it stands: its routed DEF, its views
+# (make views), its scan chain trace (make scan-shift) and its sign-off
+# output (make signoff). They rebuild none of these.
+DOC_BUILD   = build/doc/$(FLOW_RUN)
+DOC_SIGNOFF = $(SIGNOFF_OUT)
+DOC_SCAN    = build/scan/$(FLOW_RUN)
+DOC_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
+
+DOC_LEF     = $(VIEWS_DIR)/razorbill_acq.lef
+DOC_NETLIST = $(VIEWS_DIR)/razorbill_acq.v
+DOC_DEF     = $(FLOW_BUILD)/results/6_final.def
+DOC_POWER   = $(foreach corner,$(VIEWS_CORNERS),$(DOC_BUILD)/power_$(corner).json)
+
+.PHONY: corner-power integration-tables unit-picture
+
+# Fails with the missing file's name, $(1) being a list of files.
+define doc_inputs
+@for file in $(1); do test -s $$file || { echo "Missing input $$file of run $(FLOW_RUN)"; exit 1; }; done
+endef
+
+# ---------------------------------------------------------------- workload power by corner
+
+# The routed netlist with one corner's Liberty files and the sign-off's
+# parasitics of that corner, under the activity that the sign-off counted
+# over the bench's workload. One session a corner; make -j runs them side by
+# side on one thread each.
+corner-power: $(DOC_POWER)
+	@grep -h '^POWER ' $(DOC_POWER:.json=.log)
+
+$(DOC_BUILD)/power_%.json: scripts/corner_power.tcl
+	$(call doc_inputs,$(DOC_NETLIST) $(DOC_SIGNOFF)/parasitics/$*.spef $(DOC_SIGNOFF)/activity/activity.tcl)
+	@mkdir -p $(DOC_BUILD)
+	POWER_CORNER=$* POWER_LIBS="$(call skew_libs,$*)" POWER_NETLIST=$(DOC_NETLIST) \
+	  POWER_SPEF=$(DOC_SIGNOFF)/parasitics/$*.spef POWER_ACTIVITY=$(DOC_SIGNOFF)/activity/activity.tcl \
+	  POWER_SCRATCH=$(DOC_BUILD)/power_libs POWER_OUT=$(DOC_BUILD)/power_$* \
+	  sta -threads 1 -no_init -no_splash -exit scripts/corner_power.tcl > $(DOC_BUILD)/power_$*.log 2>&1 \
+	  || { grep '^POWER' $(DOC_BUILD)/power_$*.log; tail -3 $(DOC_BUILD)/power_$*.log; rm -f $@; exit 1; }
+	@grep '^POWER $* ' $(DOC_BUILD)/power_$*.log || { tail -3 $(DOC_BUILD)/power_$*.log; rm -f $@; exit 1; }
+
+# ---------------------------------------------------------------- integration tables
+
+# Pins, supply pins, scan chains and workload power of the integration
+# notes, written into doc/ with the run's name
+integration-tables: $(DOC_POWER)
+	$(call doc_inputs,$(DOC_LEF) $(DOC_DEF) $(DOC_SCAN)/chains.txt $(DOC_SCAN)/shift.log)
+	python3 scripts/integration_tables.py --run $(FLOW_RUN) --lef $(DOC_LEF) --def $(DOC_DEF) \
+	  --sdc constraints/func.sdc constraints/shift.sdc --config signoff/razorbill_acq.toml \
+	  --chains $(DOC_SCAN)/chains.txt --shift-log $(DOC_SCAN)/shift.log \
+	  --power $(foreach corner,$(VIEWS_CORNERS),$(corner)=$(DOC_BUILD)/power_$(corner).json) --out doc
+
+# ---------------------------------------------------------------- floorplan picture
+
+# Cells coloured by unit, the SRAMs and the pins of the routed DEF
+unit-picture:
+	$(call doc_inputs,$(DOC_DEF))
+	@mkdir -p $(DOC_BUILD)
+	$(DOC_PYTHON) flow/unit_picture.py --def $(DOC_DEF) --lef $(KIT_LEFS) $(SRAM_LEFS) \
+	  --run $(FLOW_RUN) --out $(DOC_BUILD)/floorplan_units.png
