@@ -23,24 +23,29 @@ be3    f4c867c   GDS                     +1.479    0.00      +0.129    0        
 be4    f4c867c   GDS, sign-off           +1.398    0.00      +0.130    0         0      1,354,811
 be5    f4c867c   GDS, sign-off           +1.461    0.00      +0.129    1 edge    0      1,347,203
 main   f31756a   make signoff, clean     +1.461    0.00      +0.129    1 edge    0      1,347,203
+be6    d2c6c98   GDS, sign-off           +1.474    0.00      +0.082    0         0      1,342,225
 =====  ========  ======================  ========  ========  ========  ========  =====  ==============
 
-The whole sign-off run with ``--record`` on be5 (after the bench fix at
-09a815d and the register pairing at 0b04189) ended in SIGNOFF PASS with 29
-checks passed, and wrote the record of figures in this folder, beside the
-excerpt of its summary lines and the running-best loop's routed path.
+The whole sign-off run on be6 with ``--release``, the release bars, ended
+in SIGNOFF PASS with 30 checks passed, and its summary lines are kept in
+this folder as the sign-off excerpt. A run with ``--record`` on the same
+database wrote the record of figures. The running-best loop excerpt is
+written by ``make loop-slack`` from the sign-off's own timing set-up of be6.
 
-``make signoff`` from a clean checkout of commit f31756a (run main) rebuilt
-the design on 8 threads, equal to be5 in every recorded figure, and the
-whole target took about 21 minutes. It ended in SIGNOFF PASS with 30
-checks passed, the record check included. The project's own checks passed
-in the same run: clk skew 0.400, 0.254 and 0.167 ns at the slow, typical and
-fast corners, utilization 58.0%, 9 of 9 scan chains, the four-state check
-and all 16 view checks.
+``make signoff`` on be6 ended in SIGNOFF PASS with 30 checks passed, the
+record check included, and the project's own checks passed in the same
+run: clk skew 0.408, 0.263 and 0.192 ns at the slow, typical and fast
+corners, utilization 57.8%, 9 of 9 scan chains, the four-state check and
+all 34 view checks.
+
+Earlier, ``make signoff`` from a clean checkout of commit f31756a (run main)
+rebuilt be5 on 8 threads, equal to be5 in every recorded figure, in about
+21 minutes, and ended in SIGNOFF PASS.
 
 The be runs report the flow's own slow-corner setup and fast-corner hold on
-extracted wires. The sign-off command's figures for be5 are +1.483 ns setup
-(slow) and +0.113 ns hold (fast). Area is cells plus SRAMs.
+extracted wires. The sign-off command's figures are +1.483 ns setup (slow)
+and +0.113 ns hold (fast) for be5, and +1.455 ns and +0.075 ns for be6.
+Area is cells plus SRAMs.
 
 2 Records
 =========
@@ -49,3 +54,4 @@ extracted wires. The sign-off command's figures for be5 are +1.483 ns setup
 - R02 First placement at 7.52 ns
 - R03 Partial correlator timing fix
 - be1 to be5 Clock tree, routing and sign-off
+- be6 Register pairing, hold repair by class and routing
