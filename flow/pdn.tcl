@@ -23,8 +23,8 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 #   Metal1 rail, 0.44 um: 0.31 ohm/um; about 100 VDD rails of 3,105 um carry
 #     0.6 uA/um, so between straps 75.6 um apart the drop is
 #     0.6e-6 * 0.31 * 75.6^2 / 8 = 0.13 mV.
-#   Via stack at each crossing, two cuts a level: about 42 ohm and 45 uA,
-#     1.9 mV.
+#   Via stack at each crossing, three cuts a level: about 28 ohm and
+#     45 uA, 1.3 mV.
 #   TopMetal1 straps, 4 um at a 75.6 um pitch: 41 a net, 4.5 mA each. Fed at
 #     their two ends alone, the drop at mid-height is
 #     4.5e-3 * 0.0053 * 748 / 8 = 2.2 mV.
@@ -39,11 +39,13 @@ add_pdn_stripe -grid core -layer Metal1    -width 0.44 -followpins
 add_pdn_stripe -grid core -layer Metal5    -width 2.0  -spacing 1.78 -pitch 75.6 -offset 39.69
 add_pdn_stripe -grid core -layer TopMetal1 -width 4.0  -spacing 4.0 -pitch 75.6 -offset 13.6
 
-# The rail-to-strap stacks have two cuts a level. A stack as wide as the
+# The rail-to-strap stacks have three cuts a level. A stack as wide as the
 # strap takes 4 um of every Metal2 and Metal4 track under it at each rail,
 # which closed the vertical tracks under the straps where the combiners'
 # logic is densest (one Metal4 gcell edge over capacity in global routing).
-add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 2
+# With two cuts the Metal3 landing falls under the minimum area and gets a
+# fill patch at every stack.
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 3
 add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 
 # ---------------------------------------------------------------- SRAM crossings
