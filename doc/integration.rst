@@ -16,7 +16,7 @@ the east edge.
 The abstract obstructs Metal1 to Metal5 over the whole block. TopMetal1
 carries the block's supply straps and is free between them, and TopMetal2
 is left to the chip. The figures and tables below come from the routed
-design of run be6 and its sign-off, and each names its run.
+design of run be7 and its sign-off, and each names its run.
 
 2 Pins
 ======
@@ -61,14 +61,14 @@ The two are asynchronous, and every crossing between them is inside the
 block. In mode ``shift`` both run at 25 MHz. The block holds its own clock
 trees, and its port budgets count from the mean arrival at its registers.
 The mean arrivals from the clock pins, as measured by the sign-off on run
-be6 in mode ``func``, are listed below. The timing models hold them
+be7 in mode ``func``, are listed below. The timing models hold them
 already, and the hand-off constraints turn them into fixed port delays.
 
 ============  ========  ========  ========
 Clock         slow      typ       fast
 ============  ========  ========  ========
-``clk``       1.824 ns  1.167 ns  0.798 ns
-``ring_clk``  0.771 ns  0.505 ns  0.356 ns
+``clk``       1.985 ns  1.271 ns  0.873 ns
+``ring_clk``  0.821 ns  0.541 ns  0.377 ns
 ============  ========  ========  ========
 
 4.2 Reset order
@@ -116,13 +116,13 @@ the chip and the block together. The block takes 0.4% (4.3 mV), the drop
 derived for its grid in the specification (section 11), and leaves 2.6%
 (28 mV) to the chip's grid from its supply to the TopVia2 feeds.
 
-The sign-off measured the block's drop on run be6 with ideal sources at both
+The sign-off measured the block's drop on run be7 with ideal sources at both
 ends of each TopMetal1 strap (y = 20.0 and 766.0 um), 82 for each net, as
 listed in the power sources of the sign-off configuration. The current is
-the workload's at the typical corner (35.3 mW at 1.20 V, section 5.3),
-spread over the cells by their own power. The worst drop is 2.93 mV on VDD
-and 1.99 mV on VSS, 0.24% and 0.17% of 1.20 V. By proportion to the current
-the drop is about 2.7 mV at the slow corner and 3.3 mV at the fast corner
+the workload's at the typical corner (35.9 mW at 1.20 V, section 5.3),
+spread over the cells by their own power. The worst drop is 1.62 mV on VDD
+and 1.51 mV on VSS, 0.13% of 1.20 V on each. By proportion to the current
+the drop is about 1.5 mV at the slow corner and 1.8 mV at the fast corner
 (estimates), within the share at every corner.
 
 5.3 Workload power
@@ -140,10 +140,10 @@ combinational.
 
 .. include:: integration_power.rst
 
-At the typical corner (typ_1p20V_25C) the script's 35.28 mW equals the
-sign-off's 35.28 mW for run be6, so the sign-off's figure is the typical
-corner's. Per rail the block draws 26.7 mA at the slow corner, 29.4 mA at
-the typical corner and 32.7 mA at the fast corner. The eight SRAMs account
+At the typical corner (typ_1p20V_25C) the script's 35.87 mW equals the
+sign-off's 35.87 mW for run be7, so the sign-off's figure is the typical
+corner's. Per rail the block draws 27.1 mA at the slow corner, 29.9 mA at
+the typical corner and 33.2 mA at the fast corner. The eight SRAMs account
 for 0.03 mW by the kit's models, which is an estimate.
 
 6 Test
@@ -218,16 +218,16 @@ closely each model agrees with the flat netlist is given at the end of this
 document (Timing models and the flat design).
 
 The running-best loop in the scheduler is the block's one-cycle
-compare-and-select path. In the sign-off's own timing of run be6 (its
+compare-and-select path. In the sign-off's own timing of run be7 (its
 parasitics, 5% derates and uncertainty, mode ``func``) its worst path has
-2.072 ns of setup slack at the slow corner and 0.262 ns of hold slack at the
+1.826 ns of setup slack at the slow corner and 0.259 ns of hold slack at the
 fast corner. The paths are given in the running-best loop excerpt of the
 run records.
 
 8 Open items
 ============
 
-The items below remain open on run be6.
+The items below remain open on run be7.
 
 - The 16-bit saturation of the cross-subarray sum cannot be reached by any
   lane input (specification, section 14). The bench drives the largest
@@ -240,9 +240,9 @@ The items below remain open on run be6.
 - Test covers the shift of every chain only. Capture, test patterns and the
   SRAMs' own test are left to the chip (section 6).
 - The timing models cover mode ``func`` only (section 7).
-- The IR share holds up to a block current of about 43 mA. At the 185 mA
+- The IR share holds up to a block current of about 80 mA. At the 185 mA
   from which the grid was sized (specification, section 11) the same grid
-  would drop about 18 mV (1.7%) by proportion, which is an estimate and
-  more than the share. The workload draws at most 32.7 mA.
+  would drop about 10 mV (0.9%) by proportion, which is an estimate and
+  more than the share. The workload draws at most 33.2 mA.
 
 .. include:: views_agreement.rst

@@ -151,8 +151,8 @@ are equal and its beam index is lower, or when the sums and beams are equal
 and its hypothesis is lower. All other ties keep the best, so the earlier
 offset wins. The running best is emptied at the start of every sweep phase.
 The update is made in one cycle, with each candidate judged against the best
-written in the cycle before. On the routed design of run be6 the loop's
-worst path has 2.072 ns of setup slack at the slow corner and 0.262 ns of
+written in the cycle before. On the routed design of run be7 the loop's
+worst path has 1.826 ns of setup slack at the slow corner and 0.259 ns of
 hold slack at the fast corner in the sign-off's own timing, as given in the
 running-best loop excerpt of the run records.
 
@@ -394,20 +394,20 @@ figures below use sheet resistances of 0.135 ohm/sq for Metal1 and
 Element                         Size                         Drop
 ==============================  ===========================  ========
 Metal1 rail between straps      0.44 um wide, 75.6 um span   0.13 mV
-Via stack at a crossing         Via1 to TopVia1, two cuts    1.9 mV
+Via stack at a crossing         Via1 to TopVia1, 3 cuts      1.3 mV
 TopMetal1 strap, fed at ends    4 um wide, 75.6 um pitch     2.2 mV
 ==============================  ===========================  ========
 
 The block's own drop is therefore about 4 mV (0.4%), and the rest of the 3%
 is left to the chip's grid, whose drop adds to the block's. The via stacks
-between the rails and the TopMetal1 straps have two cuts a level, so that
-they leave the Metal2 and Metal4 tracks under the straps open (run record
-be6). The sign-off command measured 35.3 mW on the bench workload and a
-static drop of 0.24% (2.9 mV) on the routed design of run be6, fed at both
-ends of every TopMetal1 strap. That is about four times the drop per
-milliampere of the derivation above, which spreads the current evenly over
-the grid. Scaled to 185 mA, it would be about 18 mV (1.7%), still within the
-3%. Metal5 straps of
+between the rails and the TopMetal1 straps have three cuts a level, so that
+they leave most of the Metal2 and Metal4 tracks under the straps open (run
+record be6 and be7). The sign-off command measured 35.9 mW on the bench
+workload and a static drop of 0.13% (1.6 mV) on the routed design of run
+be7, fed at both ends of every TopMetal1 strap. That is about two and a half
+times the drop per milliampere of the derivation above, which spreads the
+current evenly over the grid. Scaled to 185 mA, it would be about 10 mV
+(0.9%), still within the 3%. Metal5 straps of
 2 um at the same pitch tie the TopMetal1 straps together between the rails.
 
 Each SRAM has its supply pins upright on Metal4. ``VDD!`` covers only the
@@ -469,7 +469,7 @@ The RTL is frozen at commit f4c867c, and the outline with it. The frozen die
 is 3,144.96 x 786.24 um (2,472,693 um2, aspect ratio 4.00), with a core of
 3,104.64 x 748.44 um. It was derived from the 53% starting utilization of the
 first synthesis, and the frozen RTL gives 53.7% at synthesis (cells, scan
-flip-flops and SRAMs over the core). The routed design of run be6 fills 57.8%
+flip-flops and SRAMs over the core). The routed design of run be7 fills 57.8%
 of the core after clock-tree, hold and repair buffers. A later change of the
 RTL needs a reason from a report, a review or a failing test.
 
