@@ -5,8 +5,10 @@ Razorbill acquisition engine release 1.0
 1 Release
 =========
 
-Release 1.0 of ``razorbill_acq`` is the routed block of run be7, rebuilt
-from a clean checkout. It holds the RTL at
+Release 1.0 of ``razorbill_acq`` is built from commit 62eb1ca, whose clean
+rebuild (run main) equals the routed block of run be7 in every recorded
+figure. Later commits of the release change only the documents that report
+its runs. It holds the RTL at
 SEGMENTS = 4 with the partial correlator change that followed the freeze
 (specification, section 13), the frozen outline of 3,144.96 x 786.24 um,
 and the layout flow with its scan, clock, power grid and repair scripts. The
@@ -69,6 +71,10 @@ Run                                             Result
 ``make signoff`` on run be7                     29 checks pass, the record fails (power)
 ``signoff run --record`` on run be7             SIGNOFF PASS, figures recorded
 ``.ci/run`` on a clean clone of 62ff84f         passed, 9 minutes on 6 threads
+``make signoff``, clean checkout of 62eb1ca     SIGNOFF PASS, 30 checks, 24 minutes
+Own checks in the same run                      skew, utilization, scan, four-state pass
+``make views`` in the same run                  34 of 34 view checks pass
+``signoff run --release`` on that database      SIGNOFF PASS, 30 checks
 ==============================================  ==========================================
 
 5 What was not run
@@ -94,7 +100,7 @@ in the integration notes (section 8). In short:
 - The 16-bit saturation of the cross-subarray sum cannot be reached.
 - Eight mutants survive the bench. Each is equivalent at the ports, changes
   only a latency that the interface leaves free, or shows only in scan mode.
-- The register check rests 949 of 25,260 compare points, the combiners'
-  metric outputs, on random cycles. The equivalence check of the placed
+- The register check rests about 950 of 25,260 compare points (949 in be7,
+  951 in the release run), the combiners' metric outputs, on random cycles. The equivalence check of the placed
   netlist proves them.
 - The SRAM inputs keep 696 hold buffers, which the macros' hold time needs.

@@ -25,11 +25,21 @@ be5    f4c867c   GDS, sign-off           +1.461    0.00      +0.129    1 edge   
 main   f31756a   make signoff, clean     +1.461    0.00      +0.129    1 edge    0      1,347,203
 be6    d2c6c98   GDS, sign-off           +1.474    0.00      +0.082    0         0      1,342,225
 be7    62ff84f   GDS, sign-off           +1.446    0.00      +0.082    0         0      1,343,357
+main   62eb1ca   make signoff, clean     +1.446    0.00      +0.082    0         0      1,343,357
 =====  ========  ======================  ========  ========  ========  ========  =====  ==============
 
-The whole sign-off run on be6 with ``--release``, the release bars, ended
-in SIGNOFF PASS with 30 checks passed. The same run on be7 failed only the
-record check, before the record was renewed.
+Release 1.0 is built from commit 62eb1ca. ``make signoff`` from a clean
+checkout of it (run main, ``build/`` empty, 8 threads) rebuilt the design
+equal to be7 in every recorded figure in 24 minutes, and ended in SIGNOFF
+PASS with 30 checks passed, the record check included. The project's own
+checks and the 34 view checks passed in the same run. The release bars,
+``signoff run --release``, on the same database ended in SIGNOFF PASS with
+30 checks passed, and its summary lines are kept in this folder as the
+sign-off excerpt.
+
+The whole sign-off run on be6 with ``--release`` ended in SIGNOFF PASS with
+30 checks passed. The same run on be7 failed only the record check, before
+the record was renewed.
 
 ``make signoff`` on be6 ended in SIGNOFF PASS with 30 checks passed, but its
 placed grid failed the floorplan check of continuous integration (Metal3
