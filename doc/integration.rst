@@ -35,7 +35,7 @@ input its gate area and every output its diffusion area. Fifteen ring inputs
 and ``scan_in[0]`` have an antenna diode inside the block as well, and their
 pins give its diffusion area too. The chip's antenna check and repair
 therefore see the block's side of each net that crosses the edge. The
-abstract of the clean rebuild of commit a58c953 (run main) gives 86 inputs
+abstract of the clean rebuild of commit 29e3be0 (run main) gives 86 inputs
 with a gate area and 54 outputs with a diffusion area.
 
 3 Interfaces

@@ -5,14 +5,14 @@ Razorbill acquisition engine release 1.0
 1 Release
 =========
 
-Release 1.0 of ``razorbill_acq`` is built from commit 62eb1ca, whose clean
-rebuild (run main) equals the routed block of run be7 in every recorded
-figure. Later commits of the release change only the documents that report
-its runs. It holds the RTL at
-SEGMENTS = 4 with the partial correlator change that followed the freeze
-(specification, section 13), the frozen outline of 3,144.96 x 786.24 um,
-and the layout flow with its scan, clock, power grid and repair scripts. The
-release commit and the runs behind each figure are named in the README.
+Release 1.0 of ``razorbill_acq`` is commit 29e3be0, whose clean rebuild (run
+main) equals the routed block of run be7 in every recorded figure. The
+commit after it changes only the documents that report its runs. It holds
+the RTL at SEGMENTS = 4 with the partial correlator change that followed the
+freeze (specification, section 13), the frozen outline of
+3,144.96 x 786.24 um, and the layout flow with its scan, clock, power grid
+and repair scripts.
+The release commit and the runs behind each figure are named in the README.
 
 2 Contents
 ==========
@@ -75,6 +75,13 @@ Run                                             Result
 Own checks in the same run                      skew, utilization, scan, four-state pass
 ``make views`` in the same run                  34 of 34 view checks pass
 ``signoff run --release`` on that database      SIGNOFF PASS, 30 checks
+``make signoff``, clean checkout of a58c953     SIGNOFF PASS, 30 checks, 16 minutes
+``signoff run --release`` on that database      SIGNOFF PASS, 30 checks
+``make signoff``, clean checkout of 29e3be0     SIGNOFF PASS, 30 checks, 17 minutes
+Own checks in the same run                      skew, utilization, scan, four-state pass
+``make views`` in the same run                  34 of 34 view checks pass
+``signoff run --release`` on that database      SIGNOFF PASS, 30 checks
+``.ci/run`` on a clean clone of 29e3be0         passed, 5 minutes on 6 threads
 ==============================================  ==========================================
 
 5 What was not run

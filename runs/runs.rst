@@ -26,16 +26,22 @@ main   f31756a   make signoff, clean     +1.461    0.00      +0.129    1 edge   
 be6    d2c6c98   GDS, sign-off           +1.474    0.00      +0.082    0         0      1,342,225
 be7    62ff84f   GDS, sign-off           +1.446    0.00      +0.082    0         0      1,343,357
 main   62eb1ca   make signoff, clean     +1.446    0.00      +0.082    0         0      1,343,357
+main   a58c953   make signoff, clean     +1.446    0.00      +0.082    0         0      1,343,357
+main   29e3be0   make signoff, clean     +1.446    0.00      +0.082    0         0      1,343,357
 =====  ========  ======================  ========  ========  ========  ========  =====  ==============
 
-Release 1.0 is built from commit 62eb1ca. ``make signoff`` from a clean
-checkout of it (run main, ``build/`` empty, 8 threads) rebuilt the design
-equal to be7 in every recorded figure in 24 minutes, and ended in SIGNOFF
-PASS with 30 checks passed, the record check included. The project's own
-checks and the 34 view checks passed in the same run. The release bars,
-``signoff run --release``, on the same database ended in SIGNOFF PASS with
-30 checks passed, and its summary lines are kept in this folder as the
-sign-off excerpt.
+Release 1.0 is commit 29e3be0. ``make signoff`` from a clean checkout of it
+(run main, ``build/`` empty, 8 threads) rebuilt the design equal to be7 in
+every recorded figure in 17 minutes, and ended in SIGNOFF PASS with 30
+checks passed, the record check included. The project's own checks and the
+34 view checks passed in the same run. The release bars, ``signoff run
+--release``, on the same database ended in SIGNOFF PASS with 30 checks
+passed, and its summary lines are kept in this folder as the sign-off
+excerpt. ``.ci/run`` passed on a clean clone of the commit with an empty
+``HOME`` in 5 minutes on 6 threads. Clean rebuilds of the earlier commits
+62eb1ca (24 minutes) and a58c953 (16 minutes), which differ from 29e3be0
+only in documents, gave the same figures and the same verdicts in both runs,
+and the routed DEF of 29e3be0 is byte for byte that of a58c953.
 
 The whole sign-off run on be6 with ``--release`` ended in SIGNOFF PASS with
 30 checks passed. The same run on be7 failed only the record check, before
