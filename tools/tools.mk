@@ -42,3 +42,13 @@ endef
 define run_equivalence
 tools/eqcheck.sh $(1) $(2) $(3)
 endef
+
+# gatesyn in another source folder (a patched copy): $(1) the folder,
+# $(2) the output folder as an absolute path, $(3) parameters, $(4) the
+# constraints as an absolute path.
+define run_synthesis_in
+mkdir -p $(2)
+cd $(1) && PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 NUM_CORES=$(FLOW_THREADS) LAYOUT_SDC=$(4) \
+  gatesyn $(CURDIR)/tools/synth.tcl $(2) $(3) > $(2)/synth.log 2>&1 || { tail -30 $(2)/synth.log; exit 1; }
+! grep -E 'SDC-002|Error' $(2)/synth.log
+endef
