@@ -6,10 +6,12 @@ Razorbill acquisition engine plan review
 =======
 
 The architecture plan was reviewed against the requirements before any
-design work, and a second review of the plan and requirements followed. Each
-finding below was shown with a concrete failing case. The fix is now part of
-the specification, and the named bench run, model self-check or flow run
-covers it. Bench runs are named by their ``+test`` argument.
+design work, and a second review of the plan and requirements followed. The
+change for release 1.1 had a review of its own before its RTL was written
+(section 4). Each finding below was shown with a concrete failing case. The
+fix is now part of the specification or the interface, and the named bench
+run, model self-check or flow run covers it. Bench runs are named by their
+``+test`` argument.
 
 2 First review
 ==============
@@ -22,7 +24,8 @@ Case   Failing case                                       Severity  Fix         
 DR-1   At S = 4 the next slot's segment sums overwrote    serious   Combiner input register loaded with all S sums      every bench run (all eight
        the sums that hypotheses 5 to 7 still read.                  when the last segment is written.                   hypotheses compared in banks)
 DR-2   A lane one cycle late fired the join early, so     serious   A slot starts when all four holding registers are   ``lane_jitter``
-       the next slot lasted 7 cycles.                               full and 8 cycles have passed since the last start.
+       the next slot lasted 7 cycles.                               full and 8 cycles have passed since the last
+                                                                    start.
 DR-3   A core reset during a pending bank read left the   serious   Ready levels, withdraw and record on ready low,     ``core_reset``, ``ring_reset``
        ring waiting for an acknowledge for ever.                    resets stretched across the crossing.
 DR-4   The latency at S = 8 was 25 cycles, and the count  minor     Latency counted from the last lane's final          ``workload`` (FIGURE
@@ -37,7 +40,7 @@ DR-8   REPLAY steps d* + h - 4 were off centre and        minor     Steps centre
        mostly repeated coarse steps.                                                                                    (``between_steps`` case)
 DR-9   Metrics per 8 cycles over whole dwells can never   minor     The figure counts slots with a full window and      ``workload`` (FIGURE
        reach 32 (30.0 at 1,024 samples).                            the cycles they span.                               metrics_per_8_cycles)
-DR-10  An asynchronous core reset changed               minor     Output-port registers take the synchronized reset   ``core_reset``, four-state
+DR-10  An asynchronous core reset changed                 minor     Output-port registers take the synchronized reset   ``core_reset``, four-state
        ``beam_cmd_valid`` at an untimed moment.                     on a clock edge; ``beam_cmd_data`` has no reset.    simulation
 DR-11  ``scan_out`` tied low in the RTL disagreed with    minor     ``scan_out`` is the chain tail ANDed with           equivalence check in CI, scan
        the stitched netlist.                                        ``scan_mode`` in a wrapper.                         shift simulation
@@ -67,4 +70,49 @@ R2-4   A ring reset during a START crossing let the       serious   The receiver
                                                                     request is still high, in both directions.
 R2-5   A STATUS read right after START returned the       minor     A START write sets busy and clears done and found   ``control``
        previous sweep's done and found.                             in the ring copy; older snapshots are discarded.
+=====  =================================================  ========  ==================================================  ==============================
+
+4 Review of the subarray mask
+=============================
+
+The change for release 1.1, the SUBARRAY_MASK register at address 0x007 and
+its gate in the cross-subarray sum, was reviewed against the requirements and
+the release 1.0 documents, RTL, bench and model before its RTL was written, by
+working concrete cases through the command crossing. The cases were mask
+writes during a sweep and during a START crossing, START and ABORT with mask
+0 in every phase, ring and core resets around a START, sums over one and two
+subarrays against THRESHOLD, equal sums, REPLAY, the metric banks and capture
+buffers, mask 0xF in both modes, the address decode and the register check,
+and those that failed are listed below.
+
+=====  =================================================  ========  ==================================================  ==============================
+Case   Failing case                                       Severity  Fix                                                 Covered by
+=====  =================================================  ========  ==================================================  ==============================
+R3-1   Mask 0x1 with THRESHOLD at its reset value of      serious   THRESHOLD is compared with the masked sum as it     ``mask_single`` (found with
+       16,384. The sum is subarray 0's metric alone, at             stands. The specification gives the largest sum,    THRESHOLD 16,384 and 15,000),
+       most 15,752 at S = 4 (15,750 and 15,760 at S = 2             k x 15,752 at S = 4 for k subarrays in the mask,    ``mask_pair``
+       and 8), so ``stat_found`` never rises for any                and the interface has firmware scale THRESHOLD
+       input.                                                       with k.
+R3-2   A sweep at mask 0x7 had no expected results. The   minor     The model sums only the subarrays in the mask       model self-check,
+       reference model and its generated cases knew no              and refuses a START with mask 0, and the case       ``mask_single``, ``mask_pair``
+       mask, so the sums, winners, found and banks of a             generator writes masked cases.
+       masked sweep could not be compared bit-exact.
+R3-3   The release 1.0 register check (run                minor     The bench's register check expects 0x000F at        ``workload``
+       ``workload``) expected address 0x007 to read 0 at            reset and after a write of 0xFFFF, and 0x0000
+       reset and after a write of 0xFFFF. Release 1.1               after a write of 0xFFF0. Address 0x007 has left
+       reads 0x000F both times, so the run failed at the            the unlisted addresses, and 0x014 and 0x3FF
+       reset value.                                                 remain the unlisted checks.
+R3-4   At mask 0xF the block was to behave as release     minor     Release 1.0 behaviour at mask 0xF is stated for     scan shift simulation, scan
+       1.0 at every port. The change adds 16 flip-flops             mode ``func``. The new flip-flops are scan          chain check of the ECO layout
+       (8 on ``ring_clk``, 8 on ``clk``). Scanned, chain            flip-flops, the ring ones in chain 8 (425) and
+       8 grows from 417 to 425 and ``scan_out`` in mode             the core ones in chains of their own tap group,
+       ``shift`` differs from release 1.0. Unscanned,               as the specification states.
+       full scan is lost.
+R3-5   Mask 0x7 written, START accepted, ring reset       minor     The interface's ring reset rule (section 7.2)       ``mask_ring_reset`` (reset
+       three core cycles after the core's copy. The                 states that SUBARRAY_MASK returns to 0xF, that a    before and after the third
+       sweep runs on 0x7 while SUBARRAY_MASK reads 0xF,             START the core has taken keeps its copied mask,     check cycle)
+       and no register shows the sweep's mask, so                   and that firmware rewrites SUBARRAY_MASK after a
+       CONFIRM_SUM and found cannot be matched to a                 ring reset and aborts a sweep that STATUS then
+       mask. A START without a rewrite sums the blocked             shows busy.
+       subarray again.
 =====  =================================================  ========  ==================================================  ==============================
