@@ -13,6 +13,7 @@ include flow/flow.mk
 include tools/xcheck.mk
 include tools/scan.mk
 include doc/doc.mk
+include flow/eco.mk
 
 .PHONY: all model cases cases-check bench function early scan-placed ci
 
@@ -52,4 +53,4 @@ scan-placed: placed-def
 
 # ---------------------------------------------------------------- continuous integration
 
-ci: model cases-check function flow-ci early scan-placed xcheck xcheck-unreset
+ci: model cases-check function flow-ci early scan-placed xcheck xcheck-unreset eco-ci

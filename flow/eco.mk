@@ -1,0 +1,144 @@
+# ----------------------------------------------------------------------------
+# eco.mk  ECO 1: patched sources, reference synthesis and layout
+# ----------------------------------------------------------------------------
+
+# Release 1.0 stays as committed. The patches in eco/ apply, in the order
+# below, to a copy of its sources under build/eco1/src, and the ECO's
+# layout starts from the routed database of the 1.0 run ECO_BASE.
+ECO_NAME     = eco1
+ECO_BASE     = main
+ECO_DIR      = build/$(ECO_NAME)
+ECO_SRC      = $(ECO_DIR)/src
+ECO_PATCHES  = eco/rtl.patch eco/model.patch eco/bench.patch eco/cases.patch eco/doc.patch
+ECO_SOURCES  = rtl model tb tests doc constraints design.json
+ECO_CONFIG   = signoff/razorbill_acq_eco1.toml
+ECO_FLOW     = build/flow/$(ECO_NAME)
+ECO_ROOT     = $(shell mkdir -p build && realpath build)/flow/$(ECO_NAME)
+ECO_START    = build/flow/$(ECO_BASE)/results
+ECO_OUT      = build/signoff/$(ECO_NAME)
+
+.PHONY: eco-source eco-inputs eco-model eco-cases-check eco-bench eco-function eco-synth eco-layout eco-signoff eco-ci
+
+# ---------------------------------------------------------------- patched copy
+
+# The copy is made again only when a patch or a 1.0 source changes.
+$(ECO_DIR)/stamps/source.sha256: eco-inputs
+	@mkdir -p $(@D)
+	@{ git ls-files -s $(ECO_SOURCES) 2>/dev/null || find $(ECO_SOURCES) -type f | sort | xargs sha256sum; \
+	   sha256sum $(ECO_PATCHES) scripts/eco_design.py; } > $@.new
+	@if cmp -s $@.new $@ && test -f $(ECO_DIR)/design.json; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO_DIR)/design.json: $(ECO_DIR)/stamps/source.sha256
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	tar -cf - $(ECO_SOURCES) | tar -xf - -C $(ECO_SRC)
+	for patch in $(ECO_PATCHES); do \
+	  test -s $$patch || { echo "Missing patch $$patch"; exit 1; }; \
+	  patch -p1 -s -N -d $(ECO_SRC) -i $(CURDIR)/$$patch || exit 1; \
+	done
+	find $(ECO_SRC) -name '*.orig' -o -name '*.rej' | grep . && exit 1 || true
+	python3 scripts/eco_design.py $(ECO_SRC) $@
+
+eco-source: $(ECO_DIR)/design.json
+
+# ---------------------------------------------------------------- model, cases and bench
+
+eco-model: eco-source
+	cd $(ECO_SRC) && python3 model/selftest.py
+
+eco-cases-check: eco-source
+	rm -rf $(ECO_DIR)/cases
+	cd $(ECO_SRC) && python3 model/gen_cases.py --out $(CURDIR)/$(ECO_DIR)/cases
+	diff -r $(ECO_SRC)/tests/cases $(ECO_DIR)/cases
+
+eco-bench: eco-source
+	signoff run $(ECO_CONFIG) --only lock,design,bench --out $(ECO_OUT)-bench
+
+eco-function: eco-source
+	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(ECO_OUT)-function
+
+# The cheap part of the ECO for continuous integration
+eco-ci: eco-model eco-cases-check eco-bench
+
+# ---------------------------------------------------------------- reference synthesis
+
+# The patched RTL, synthesized in full as the reference of the equivalence
+# check. The layout is not made from it.
+$(ECO_FLOW)/stamps/synth.sha256: eco-source
+	@mkdir -p $(@D)
+	@{ cd $(ECO_SRC) && sha256sum rtl/*.sv constraints/*.sdc; cd $(CURDIR); sha256sum tools/synth.tcl; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO_FLOW)/results/1_synth.v: $(ECO_FLOW)/stamps/synth.sha256
+	$(call run_synthesis_in,$(ECO_SRC),$(ECO_ROOT)/synth,,$(abspath $(ECO_SRC)/$(FLOW_SDC)))
+	mkdir -p $(ECO_FLOW)/results
+	cp $(ECO_FLOW)/synth/razorbill_acq.v $@
+
+eco-synth: $(ECO_FLOW)/results/1_synth.v
+
+# ---------------------------------------------------------------- ECO stage
+
+# The flow's stages in the ECO's run folder
+ORFS_ECO = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+  FLOW_HOME=$(FLOW_HOME) \
+  WORK_HOME=$(ECO_ROOT) \
+  RESULTS_DIR=$(ECO_ROOT)/results \
+  LOG_DIR=$(ECO_ROOT)/logs \
+  REPORTS_DIR=$(ECO_ROOT)/reports \
+  OBJECTS_DIR=$(ECO_ROOT)/objects \
+  OPENROAD_EXE=$(PNR_EXE) \
+  NUM_CORES=$(FLOW_THREADS) \
+  SDC_FILE=$(abspath $(FLOW_SDC))
+
+.PHONY: eco-layout-inputs
+
+# The stage runs again when its script or the 1.0 database changes.
+$(ECO_FLOW)/stamps/layout.sha256: eco-layout-inputs
+	@test -f $(ECO_START)/6_final.odb || { echo "No release 1.0 database at $(ECO_START)/6_final.odb"; exit 1; }
+	@mkdir -p $(@D)
+	@sha256sum flow/eco1.tcl flow/fastroute.tcl flow/config.mk $(ECO_START)/6_final.odb $(ECO_START)/6_final.sdc > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO_FLOW)/results/6_1_fill.odb: $(ECO_FLOW)/stamps/layout.sha256
+	mkdir -p $(ECO_FLOW)/results $(ECO_FLOW)/logs $(ECO_FLOW)/reports
+	rm -f $@
+	cp $(ECO_START)/6_final.odb $(ECO_FLOW)/results/eco1_start.odb
+	cp $(ECO_START)/6_final.sdc $(ECO_FLOW)/results/eco1_start.sdc
+	cp $(ECO_START)/6_final.sdc $(ECO_FLOW)/results/6_1_fill.sdc
+	cp $(ECO_START)/6_final.sdc $(ECO_FLOW)/results/6_final.sdc
+	$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco1.tcl RUN_LOG_NAME_STEM=6_eco1 > /dev/null
+	@test -f $@ || { grep -E 'Error|ERROR' $(ECO_FLOW)/logs/6_eco1.log | tail -5; exit 1; }
+	@! grep -E '^\[ERROR|^Error' $(ECO_FLOW)/logs/6_eco1.log
+
+# Final report, DEF, netlist, parasitics and the merged GDS, as in the flow
+$(ECO_FLOW)/results/6_final.gds: $(ECO_FLOW)/results/6_1_fill.odb
+	rm -f $(ECO_FLOW)/results/6_final.*
+	cp $(ECO_START)/6_final.sdc $(ECO_FLOW)/results/6_final.sdc
+	$(ORFS_ECO) do-6_report do-gds
+	@test -s $(ECO_FLOW)/results/6_final.def && test -s $(ECO_FLOW)/results/6_final.v && test -s $@
+
+eco-layout: $(ECO_FLOW)/results/6_final.gds
+
+# ---------------------------------------------------------------- sign-off
+
+# From a clean checkout: release 1.0's layout, the patched copy, its
+# reference synthesis and the ECO stage, then the sign-off command on the
+# ECO's files and the project's own checks on its layout, as for 1.0. Every
+# check runs, and the target fails if any of them failed.
+ECO_CHECKS = FLOW_RUN=$(ECO_NAME) SIGNOFF_OUT=$(ECO_OUT)
+ECO_XCHECK = XCHECK_DIR=build/tb/xcheck-$(ECO_NAME) \
+  XCHECK_FILES="$(ECO_SRC)/tb/xcheck_tb.sv $(sort $(wildcard $(ECO_SRC)/rtl/*.sv)) $(filter-out tb/% rtl/%,$(XCHECK_FILES))"
+
+eco-signoff:
+	status=0; \
+	$(MAKE) -f flow/flow.mk FLOW_RUN=$(ECO_BASE) route-report || exit 1; \
+	$(MAKE) eco-source eco-synth eco-layout || exit 1; \
+	signoff run $(ECO_CONFIG) --out $(ECO_OUT) || status=1; \
+	$(MAKE) -f flow/flow.mk $(ECO_CHECKS) clock-skew || status=1; \
+	$(MAKE) -f flow/flow.mk $(ECO_CHECKS) utilization || status=1; \
+	$(MAKE) -f tools/scan.mk $(ECO_CHECKS) scan-shift || status=1; \
+	$(MAKE) -f tools/xcheck.mk $(ECO_XCHECK) xcheck || status=1; \
+	$(MAKE) -f flow/flow.mk $(ECO_CHECKS) views || status=1; \
+	$(MAKE) -f flow/flow.mk $(ECO_CHECKS) views-agreement AGREEMENT_RST=$(ECO_DIR)/views_agreement.rst || status=1; \
+	exit $$status
