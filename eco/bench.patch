@@ -112,10 +112,58 @@ index 7cba2e3..94fdb8d 100644
    endfunction
  
 diff --git a/tb/razorbill_acq_tb.sv b/tb/razorbill_acq_tb.sv
-index 328d3da..2aa3fb3 100644
+index 328d3da..6d06571 100644
 --- a/tb/razorbill_acq_tb.sv
 +++ b/tb/razorbill_acq_tb.sv
-@@ -423,6 +423,11 @@ module razorbill_acq_tb;
+@@ -415,6 +415,47 @@ module razorbill_acq_tb;
+     return {sweep_tag, entry[25:0]};
+   endfunction
+ 
++  // Set while a START refused during the sweep is expected: refused then
++  // stays set until the next accepted CONTROL or BANK_SELECT write, so the
++  // STATUS watcher accepts it and the results expect it.
++  bit          refused_held     = 1'b0;
++
++  // With mask_after_start set, the START is followed in the next packet by
++  // a SUBARRAY_MASK write, which lands while the START is still crossing.
++  bit          mask_after_start = 1'b0;
++  logic [15:0] next_mask        = 16'h000F;
++
++  // START, the mask write, a second START and reads of the mask and STATUS
++  // in back-to-back packets. The second START finds the first still
++  // crossing and is refused, which shows that the write came in time.
++  // At the stated clocks the core copies the payload about 20 ns after the
++  // request rises, before the next packet can reach the register. The core
++  // clock therefore runs at a quarter of the ring clock's rate until the
++  // mask has been read back, so that the core copies after the write.
++  task automatic start_then_mask(input logic [15:0] mask);
++    int          tags[3];
++    logic [15:0] value;
++    bit          delivered;
++    real         stated_ns;
++    refused_held = 1'b1;
++    stated_ns    = period_ns;
++    period_ns    = 4.0 * ring_period_ns;
++    void'(u_ring.push_packet(OP_WRITE, REG_CONTROL, CONTROL_START));
++    void'(u_ring.push_packet(OP_WRITE, REG_SUBARRAY_MASK, mask));
++    void'(u_ring.push_packet(OP_WRITE, REG_CONTROL, CONTROL_START));
++    tags[0] = u_ring.push_packet(OP_READ, REG_SUBARRAY_MASK, 16'h0000);
++    tags[1] = u_ring.push_packet(OP_READ, REG_STATUS, 16'h0000);
++    u_ring.wait_response(tags[0], value, delivered);
++    period_ns = stated_ns;
++    if (!delivered || value !== (mask & 16'h000F))
++      fail("mask", $sformatf("%s: SUBARRAY_MASK read right after the write that follows START gave %h, expected %h",
++                             case_name, value, mask & 16'h000F));
++    u_ring.wait_response(tags[1], value, delivered);
++    if (!delivered || (value & 16'h001F) !== 16'h0009)
++      fail("mask", $sformatf("%s: STATUS %h after a second START behind the mask write, expected busy and refused",
++                             case_name, value));
++  endtask
++
+   // Starts the case's sweep; the first handshake is the case's cycle 0.
+   task automatic start_case_body(output bit started, output int base);
+     int waited;
+@@ -423,6 +464,11 @@ module razorbill_acq_tb;
      wait_lanes_quiet();
      configure(int'(case_word(CASE_DWELL)), int'(case_word(CASE_SETTLE)), int'(case_word(CASE_THRESHOLD)),
                case_word(CASE_HEADER));
@@ -127,7 +175,52 @@ index 328d3da..2aa3fb3 100644
      commands = int'(case_word(CASE_COMMANDS));
      base     = u_beam.handshakes;
      u_beam.script_base  = base;
-@@ -909,10 +914,10 @@ module razorbill_acq_tb;
+@@ -432,7 +478,9 @@ module razorbill_acq_tb;
+     u_beam.set_ready(READY_SCRIPT);
+     u_lanes.arm_case();
+     follow_start();
+-    u_ring.write(REG_CONTROL, CONTROL_START);
++    refused_held = 1'b0;
++    if (mask_after_start) start_then_mask(next_mask);
++    else u_ring.write(REG_CONTROL, CONTROL_START);
+     waited = 0;
+     while (u_beam.handshakes == base && waited < 2000) begin
+       @(negedge clk);
+@@ -450,10 +498,12 @@ module razorbill_acq_tb;
+   // Plays a started case to its end and checks everything it lists.
+   // bank_reads: 0 none, 1 a sample, 2 every listed entry.
+   // The ring's STATUS copy during a sweep: busy, never ahead of the phase
+-  // outputs, and quiet for a while after a ring reset.
++  // outputs, refused only where the test expects it, and quiet for a while
++  // after a ring reset.
+   bit watch_active  = 1'b0;
+   bit watch_running = 1'b0;
+   int watch_reads   = 0;
++  int watch_refused = 0;
+ 
+   task automatic watch_status();
+     logic [15:0] status;
+@@ -476,8 +526,9 @@ module razorbill_acq_tb;
+       watch_reads++;
+       phase = stat_phase;
+       if (!delivered || u_ring.reset_epoch != epoch || stat_busy !== 1'b1) continue;
+-      if (!status[STATUS_BUSY] || status[STATUS_DONE] || status[STATUS_REFUSED] || status[STATUS_ABORTED] ||
+-          !status[STATUS_CORE_READY] || status[10:8] < PHASE_COARSE || status[10:8] > phase ||
++      if (status[STATUS_REFUSED] && refused_held) watch_refused++;
++      if (!status[STATUS_BUSY] || status[STATUS_DONE] || (status[STATUS_REFUSED] && !refused_held) ||
++          status[STATUS_ABORTED] || !status[STATUS_CORE_READY] || status[10:8] < PHASE_COARSE || status[10:8] > phase ||
+           (status[STATUS_FOUND] && status[10:8] < PHASE_REPLAY))
+         fail("status", $sformatf("%s: STATUS %h during the sweep, with stat_phase %0d", case_name, status, phase));
+     end
+@@ -677,6 +728,7 @@ module razorbill_acq_tb;
+       if (!mask[n]) continue;
+       expected = case_word(CASE_RESULTS + n)[15:0];
+       if (n == 7) expected = {10'd0, sweep_tag};
++      if (n == 0 && refused_held) expected[STATUS_REFUSED] = 1'b1;
+       u_ring.read_checked(REG_STATUS + 10'(n), value);
+       if (value !== expected)
+         fail("results", $sformatf("%s: register %h reads %h, expected %h", case_name, REG_STATUS + 10'(n),
+@@ -909,10 +961,10 @@ module razorbill_acq_tb;
      expect_register(REG_THRESHOLD, 16'd16384, "reset value");
      expect_register(REG_HEADER0, 16'h0000, "reset value");
      expect_register(REG_HEADER1, 16'h0000, "reset value");
@@ -139,7 +232,7 @@ index 328d3da..2aa3fb3 100644
      expect_register(10'h014, 16'h0000, "unlisted address");
      expect_register(10'h3FF, 16'h0000, "unlisted address");
  
-@@ -922,6 +927,10 @@ module razorbill_acq_tb;
+@@ -922,6 +974,10 @@ module razorbill_acq_tb;
      u_ring.write(REG_THRESHOLD, 16'hA5C3);
      u_ring.write(REG_HEADER0, 16'h1234);
      u_ring.write(REG_HEADER1, 16'hFEDC);
@@ -150,7 +243,7 @@ index 328d3da..2aa3fb3 100644
      expect_register(REG_DWELL, 16'h07FC, "all ones written");
      expect_register(REG_SETTLE, 16'h00FF, "all ones written");
      expect_register(REG_THRESHOLD, 16'hA5C3, "written");
-@@ -930,7 +939,6 @@ module razorbill_acq_tb;
+@@ -930,7 +986,6 @@ module razorbill_acq_tb;
  
      // read-only and unlisted registers ignore writes
      u_ring.write(REG_ID, 16'h0000);
@@ -158,7 +251,7 @@ index 328d3da..2aa3fb3 100644
      u_ring.write(10'h014, 16'hFFFF);
      u_ring.write(10'h2A5, 16'hFFFF);
      for (int address = REG_STATUS; address <= REG_SWEEP_TAG; address++)
-@@ -939,7 +947,6 @@ module razorbill_acq_tb;
+@@ -939,7 +994,6 @@ module razorbill_acq_tb;
      u_ring.write(REG_BANK_DATA0, 16'hFFFF);
      u_ring.write(REG_BANK_DATA1, 16'hFFFF);
      expect_register(REG_ID, ID_VALUE, "after a write");
@@ -166,7 +259,7 @@ index 328d3da..2aa3fb3 100644
      expect_register(10'h014, 16'h0000, "after a write");
      expect_register(10'h2A5, 16'h0000, "after a write");
      expect_register(REG_STATUS, 16'h0020, "after a write");
-@@ -1521,6 +1528,210 @@ module razorbill_acq_tb;
+@@ -1521,6 +1575,235 @@ module razorbill_acq_tb;
      print_latency();
    endtask
  
@@ -264,10 +357,12 @@ index 328d3da..2aa3fb3 100644
 +
 +  // A mask written during a sweep reads back at once and takes effect only
 +  // at the next START that the core takes. A START during the sweep carries
-+  // the new mask across and is ignored by the core.
++  // the new mask across and is ignored by the core. A START with mask 0
++  // during the sweep is refused, and the sweep ends as its case lists.
 +  task automatic test_mask_during_sweep();
-+    bit started;
-+    int base;
++    bit          started;
++    int          base;
++    logic [15:0] status;
 +
 +    if (!load_case(case_folder, "mask_pair", segments)) return;
 +    start_case(started, base);
@@ -279,12 +374,35 @@ index 328d3da..2aa3fb3 100644
 +    expect_status(16'h070F, 16'h0101, "START in COARSE after a mask write");
 +    wait_phase(PHASE_FINE, 60000);
 +    write_read_back(REG_SUBARRAY_MASK, 16'h0000, 16'h0000, "mask written in FINE");
-+    wait_phase(PHASE_CONFIRM, 60000);
-+    write_read_back(REG_SUBARRAY_MASK, 16'hFFF5, 16'h0005, "mask written in CONFIRM");
-+    finish_case(base, 1);
 +
-+    // mask_swap is the sky of mask_pair under mask 0x5, already written
++    // START with mask 0 in FINE
++    refused_held = 1'b1;
++    u_ring.write(REG_CONTROL, CONTROL_START);
++    read_status(status);
++    if ((status & 16'h001F) !== 16'h0009 || status[10:8] < PHASE_COARSE || status[10:8] > stat_phase)
++      fail("mask", $sformatf("START with mask 0 in FINE: STATUS %h, expected busy and refused in the sweep",
++                             status));
++
++    // The case's end is awaited from FINE, so that the STATUS watcher reads
++    // in FINE too.
++    fork
++      begin
++        wait_phase(PHASE_CONFIRM, 60000);
++        write_read_back(REG_SUBARRAY_MASK, 16'hFFF5, 16'h0005, "mask written in CONFIRM");
++      end
++      finish_case(base, 1);
++    join
++    $display("BENCH %0d STATUS reads in the sweep showed the refused START", watch_refused);
++    if (watch_refused == 0) fail("mask", "no STATUS read in the sweep after the refused START");
++
++    // mask_swap is the sky of mask_pair under mask 0x5, already written.
++    // A write of 0xA follows its START while the START crosses, and the
++    // next START, that of mask_pair, takes 0xA.
++    mask_after_start = 1'b1;
++    next_mask        = 16'hFFFA;
 +    run_case("mask_swap", 1);
++    mask_after_start = 1'b0;
++    run_case("mask_pair", 0);
 +    print_latency();
 +  endtask
 +
@@ -377,7 +495,7 @@ index 328d3da..2aa3fb3 100644
    // ------------------------------------------------------------------ dispatch
  
    // Each run is a process of its own, which keeps every built function small.
-@@ -1530,6 +1741,30 @@ module razorbill_acq_tb;
+@@ -1530,6 +1813,30 @@ module razorbill_acq_tb;
    bit control_run    = 1'b0;
    bit core_reset_run = 1'b0;
    bit ring_reset_run = 1'b0;
@@ -408,7 +526,7 @@ index 328d3da..2aa3fb3 100644
  
    initial begin
      wait (run_started && case_run);
-@@ -1566,6 +1801,22 @@ module razorbill_acq_tb;
+@@ -1566,6 +1873,22 @@ module razorbill_acq_tb;
      run_finished = 1'b1;
    end
  
@@ -431,7 +549,7 @@ index 328d3da..2aa3fb3 100644
    // ------------------------------------------------------------------ main
  
    initial begin
-@@ -1585,8 +1836,10 @@ module razorbill_acq_tb;
+@@ -1585,8 +1908,10 @@ module razorbill_acq_tb;
      join_none
  
      $display("BENCH run %s, S = %0d, clk period %0.3f ns", test_name, segments, period_ns);
@@ -444,7 +562,7 @@ index 328d3da..2aa3fb3 100644
      case_run       = (test_name inside {"workload", "dwell_limits", "full_scale", "lane_jitter", "ready_low"});
      control_run    = (test_name inside {"control", "bank_collide"});
 diff --git a/design.json b/design.json
-index 18413c2..a6dc3ed 100644
+index 18413c2..68ddab1 100644
 --- a/design.json
 +++ b/design.json
 @@ -70,7 +70,10 @@
