@@ -170,6 +170,10 @@ proc by_distance {point a b} {
   return [expr {[distance $source_a $point] - [distance $source_b $point]}]
 }
 
+proc by_x {a b} {
+  return [expr {[lindex [center $a] 0] - [lindex [center $b] 0]}]
+}
+
 proc pin_distance {point a b} {
   return [expr {[distance [$a getInst] $point] - [distance [$b getInst] $point]}]
 }
@@ -730,6 +734,7 @@ for {set subarray 0} {$subarray < 4} {incr subarray} {
   lappend sweep_flops $flop
   set groups [expr {([llength $gates] + $max_fanout - 1) / $max_fanout}]
   set size   [expr {([llength $gates] + $groups - 1) / $groups}]
+  set gates  [lsort -command by_x $gates]
   for {set group 0} {$group < $groups} {incr group} {
     set members [lrange $gates [expr {$group * $size}] [expr {$group * $size + $size - 1}]]
     set copy [add_net "eco1_sweep_mask${subarray}_$group"]
@@ -742,14 +747,20 @@ for {set subarray 0} {$subarray < 4} {incr subarray} {
 }
 
 # The core's new registers join a chain of the tap group of their clock
-# leaf, those of one group in one run.
+# leaf: the copy bits, which sit together, in one run for each group, and
+# each sweep-mask bit on its own next to its gates, so that no scan wire
+# crosses the block.
 set tap_groups [dict create]
-foreach flop [concat $copy_flops $sweep_flops] {
+foreach flop $copy_flops {
   regsub {^clknet_leaf_[0-9]+_} [[pin_net $flop CLK] getName] {clknet_leaf_*_} leaves
   dict lappend tap_groups $leaves $flop
 }
-dict for {leaves flops} $tap_groups {
-  stitch $flops $leaves
+foreach flop $sweep_flops {
+  regsub {^clknet_leaf_[0-9]+_} [[pin_net $flop CLK] getName] {clknet_leaf_*_} leaves
+  dict lappend tap_groups "$leaves [$flop getName]" $flop
+}
+dict for {group flops} $tap_groups {
+  stitch $flops [lindex $group 0]
 }
 
 # ---------------------------------------------------------------- placement and routing
