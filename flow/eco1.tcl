@@ -808,6 +808,16 @@ proc route_changes {} {
     }
   }
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco1_congestion.rpt
+  set overflow 0
+  foreach category [$::block getMarkerCategories] {
+    if {[$category getName] eq "Global route"} {
+      incr overflow [$category getMarkerCount]
+    }
+  }
+  puts $::report "global routing of the changed nets: $overflow gcell edges over capacity"
+  if {$overflow > 0} {
+    error "ECO: global routing left $overflow gcell edges over capacity"
+  }
   detailed_route -output_drc $::env(REPORTS_DIR)/eco1_route_drc.rpt \
     -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
     -or_seed 1 -verbose 1
