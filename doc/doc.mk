@@ -15,7 +15,7 @@ DOC_NETLIST = $(VIEWS_DIR)/razorbill_acq.v
 DOC_DEF     = $(FLOW_BUILD)/results/6_final.def
 DOC_POWER   = $(foreach corner,$(VIEWS_CORNERS),$(DOC_BUILD)/power_$(corner).json)
 
-.PHONY: corner-power integration-tables unit-picture
+.PHONY: corner-power eco-picture integration-tables unit-picture
 
 # Fails with the missing file's name, $(1) being a list of files.
 define doc_inputs
@@ -60,3 +60,15 @@ unit-picture:
 	@mkdir -p $(DOC_BUILD)
 	$(DOC_PYTHON) flow/unit_picture.py --def $(DOC_DEF) --lef $(KIT_LEFS) $(SRAM_LEFS) \
 	  --run $(FLOW_RUN) --out $(DOC_BUILD)/floorplan_units.png
+
+# ---------------------------------------------------------------- ECO picture
+
+# Cells of the ECO's routed DEF that the 1.0 routed DEF lacks, marked by
+# group over the 1.0 cell density. The script fails on a missing DEF and
+# when it finds no added cell.
+DOC_ECO_BUILD = build/doc/$(ECO_NAME)
+
+eco-picture:
+	@mkdir -p $(DOC_ECO_BUILD)
+	$(DOC_PYTHON) scripts/eco_picture.py --base $(ECO_START)/6_final.def --eco $(ECO_FLOW)/results/6_final.def \
+	  --lef $(KIT_LEFS) $(SRAM_LEFS) --run $(ECO_NAME) --out $(DOC_ECO_BUILD)/eco_cells.png

@@ -142,3 +142,17 @@ eco-signoff:
 	$(MAKE) -f flow/flow.mk $(ECO_CHECKS) views || status=1; \
 	$(MAKE) -f flow/flow.mk $(ECO_CHECKS) views-agreement AGREEMENT_RST=$(ECO_DIR)/views_agreement.rst || status=1; \
 	exit $$status
+
+# ---------------------------------------------------------------- reports of release 1.1
+
+# The views agreement table and the running-best loop excerpt of the ECO's
+# layout, from its sign-off run, as make views-agreement and make
+# loop-slack write them for release 1.0
+.PHONY: eco-views-agreement eco-loop-slack
+
+eco-views-agreement:
+	AGREEMENT_TITLE="Timing models and the flat design, release 1.1" \
+	  $(MAKE) -f flow/flow.mk $(ECO_CHECKS) views-agreement AGREEMENT_RST=doc/views_agreement_eco1.rst
+
+eco-loop-slack:
+	$(MAKE) -f flow/flow.mk $(ECO_CHECKS) loop-slack LOOP_TEXT=runs/loop_slack_eco1.txt
