@@ -15,3 +15,19 @@ razorbill_acq,setup_slack_ns,1.45335
 razorbill_acq,synth_cells,35089
 razorbill_acq,timed_endpoints,33227
 razorbill_acq,wire_length_um,2.12116e+06
+razorbill_acq_eco1,bench_beam_latency_cycles,21
+razorbill_acq_eco1,bench_metrics_per_8_cycles,32
+razorbill_acq_eco1,cell_area_um2,864231
+razorbill_acq_eco1,core_area_um2,2.32364e+06
+razorbill_acq_eco1,die_area_um2,2.47269e+06
+razorbill_acq_eco1,die_aspect_ratio,4
+razorbill_acq_eco1,excepted_endpoints,796
+razorbill_acq_eco1,exceptions,9
+razorbill_acq_eco1,hold_slack_ns,0.080314
+razorbill_acq_eco1,max_delays_ns,7.52
+razorbill_acq_eco1,period_ns,7.52
+razorbill_acq_eco1,power_mw,35.9725
+razorbill_acq_eco1,setup_slack_ns,1.42911
+razorbill_acq_eco1,synth_cells,35165
+razorbill_acq_eco1,timed_endpoints,33295
+razorbill_acq_eco1,wire_length_um,2.13434e+06
