@@ -253,4 +253,36 @@ The items below remain open on run be7.
   would drop about 10 mV (0.9%) by proportion, which is an estimate and
   more than the share. The workload draws at most 33.2 mA.
 
+9 Release 1.1
+=============
+
+Release 1.1 adds the SUBARRAY_MASK register at address 0x007 (interface,
+section 5.4) as an ECO on the routed block of release 1.0 (run eco1, run
+record R06). Pins, outline, supply pins and grid, clocks, resets and the
+port budgets are unchanged, so sections 2 to 5.2 hold for both releases.
+What integration sees differently is listed below.
+
+- Register map. 0x007 now reads and writes the mask (reset 0xF). A driver
+  of release 1.0 that writes 0x007 changes the mask. THRESHOLD is compared
+  with the masked sum, so firmware scales it with the number of subarrays in
+  the mask, and writes the mask again after a ring reset.
+- Scan. The 16 new registers are on the chains. Chain 4 has 942 flip-flops,
+  chain 5 has 939 and chain 8 has 425, and the others are unchanged, so a
+  full load takes 942 shift cycles (37.7 us at 25 MHz). The 7,925
+  flip-flops are all on the chains.
+- Views. ``make eco-signoff`` writes the views of release 1.1 into
+  ``build/flow/eco1/views``, under the same names as those of release 1.0
+  and checked the same way. How closely each model agrees with the flat
+  netlist is given at the end of this document (Timing models and the flat
+  design, release 1.1).
+- Power and IR drop. The workload draws 35.97 mW at the typical corner
+  (35.87 mW in release 1.0), with a static drop of 0.135% (1.62 mV), so the
+  IR share of section 5.2 still holds.
+- Running-best loop. In the sign-off's own timing of run eco1 its worst path
+  has 1.824 ns of setup slack at the slow corner and 0.259 ns of hold slack
+  at the fast corner (running-best loop excerpt of release 1.1 in the run
+  records).
+
 .. include:: views_agreement.rst
+
+.. include:: views_agreement_eco1.rst

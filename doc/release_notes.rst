@@ -1,9 +1,81 @@
-=============================================
-Razorbill acquisition engine release 1.0
-=============================================
+===========================================
+Razorbill acquisition engine release notes
+===========================================
 
-1 Release
-=========
+1 Release 1.1
+=============
+
+1.1 Change
+----------
+
+Release 1.1 adds the SUBARRAY_MASK register at address 0x007 (interface,
+section 5.4). Bit n set keeps subarray n in the cross-subarray sum, and the
+reset value 0xF keeps all four. A START copies the mask with DWELL, SETTLE,
+THRESHOLD and HEADER, a START with mask 0 is refused, and in a sweep a
+masked subarray's metric enters the sum as 0 while its correlator, metric
+bank and capture buffer work as before. At mask 0xF the block behaves as
+release 1.0 at every port in mode ``func``, a read of 0x007 aside, and the
+beam-command latency stays 21 cycles (24 with late samples).
+
+A driver written for release 1.0 that writes address 0x007 now changes the
+mask. THRESHOLD is compared with the masked sum as it stands, so firmware
+scales it with the number of subarrays in the mask, and after a ring reset
+firmware writes the mask again (interface, section 7.2).
+
+1.2 How it is built
+-------------------
+
+The change is ECO 1 on the routed database of release 1.0, whose RTL and
+scripts are unchanged. The RTL, model, cases, bench, specification and
+interface of release 1.1 are the patches in ``eco/``, which make applies to
+a copy of the sources under ``build/eco1/src``. ``make eco-signoff`` rebuilds
+release 1.0's layout, applies the patches, synthesizes the patched RTL in
+full as the equivalence check's reference, runs the ECO stage
+(``flow/eco1.tcl``) on the 1.0 database, and then the sign-off command with
+``signoff/razorbill_acq_eco1.toml`` and the own checks. The hand-off views of
+release 1.1 are written into ``build/flow/eco1/views``, with the same names
+and contents as those of release 1.0 (section 2.3). How the ECO was made,
+and its figures before and after, are in run record R06.
+
+1.3 What changed in the layout
+------------------------------
+
+The ECO added 138 cells, moved none and removed none, and routed 291 nets
+again (run eco1). The new registers are scan flip-flops: chain 8 grows from
+417 to 425, chain 4 from 936 to 942 and chain 5 from 937 to 939. The pins,
+the outline and the supply grid are unchanged, so the abstract's pins and
+the integration notes' pin table still hold. The timing models of release
+1.1 agree with the flat netlist as closely as those of release 1.0 (Timing
+models and the flat design, release 1.1).
+
+1.4 What was run
+----------------
+
+The checks run for release 1.1, and their results, are listed below.
+
+==============================================  ==========================================
+Run                                             Result
+==============================================  ==========================================
+``signoff run`` with the ECO's configuration,   SIGNOFF PASS, 30 checks, record renewed
+run eco1, ``--record``
+Own checks on run eco1                          skew, utilization, scan, four-state pass
+``make views`` on run eco1                      all view checks pass
+==============================================  ==========================================
+
+1.5 What was not run
+--------------------
+
+- The bench runs at S = 4 only. The model checks the masked sums at S = 2
+  and 8.
+- No capture patterns were run on the new registers. The scan shift check
+  shifts every chain at its new length.
+- The items of section 2.5 hold for release 1.1 as well.
+
+2 Release 1.0
+=============
+
+2.1 Release
+-----------
 
 Release 1.0 of ``razorbill_acq`` is commit 29e3be0, whose clean rebuild (run
 main) equals the routed block of run be7 in every recorded figure. The
@@ -14,8 +86,8 @@ freeze (specification, section 13), the frozen outline of
 and repair scripts.
 The release commit and the runs behind each figure are named in the README.
 
-2 Contents
-==========
+2.2 Contents
+------------
 
 The release contains the items below. The layout views are not stored in
 the repository and are built from it.
@@ -34,8 +106,8 @@ Run table and records        ``runs/``
 Hand-off views               built by ``make signoff`` or ``make views``
 ===========================  =====================================================
 
-3 Building the views
-====================
+2.3 Building the views
+----------------------
 
 ``make signoff`` rebuilds the block from the RTL to GDS in
 ``build/flow/main``, runs the sign-off and the project's own checks, and
@@ -59,8 +131,8 @@ The tables and the picture of the integration notes are written by
 by ``make views-agreement`` and the running-best loop excerpt by
 ``make loop-slack``, each from a finished run.
 
-4 What was run
-==============
+2.4 What was run
+----------------
 
 The checks that were run for the release, and their results, are listed
 below.
@@ -84,8 +156,8 @@ Own checks in the same run                      skew, utilization, scan, four-st
 ``.ci/run`` on a clean clone of 29e3be0         passed, 5 minutes on 6 threads
 ==============================================  ==========================================
 
-5 What was not run
-==================
+2.5 What was not run
+--------------------
 
 - No capture test patterns were generated or simulated. The scan shift
   check covers the chains only.
@@ -98,8 +170,8 @@ Own checks in the same run                      skew, utilization, scan, four-st
 - The IR drop was measured with ideal sources at the ends of the TopMetal1
   straps, not with the chip's own grid.
 
-6 Known limits
-==============
+2.6 Known limits
+----------------
 
 The open items stand in the sign-off's pending list with their reasons, and
 in the integration notes (section 8). In short:

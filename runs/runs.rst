@@ -28,7 +28,21 @@ be7    62ff84f   GDS, sign-off           +1.446    0.00      +0.082    0        
 main   62eb1ca   make signoff, clean     +1.446    0.00      +0.082    0         0      1,343,357
 main   a58c953   make signoff, clean     +1.446    0.00      +0.082    0         0      1,343,357
 main   29e3be0   make signoff, clean     +1.446    0.00      +0.082    0         0      1,343,357
+eco1a  e7ae953-  ECO on 1.0, GDS         +1.454    0.00      +0.049    n/a       0      n/a
+eco1b  e7ae953-  ECO on 1.0, GDS         +1.454    0.00      +0.049    n/a       0      n/a
+eco1c  e7ae953   ECO on 1.0, sign-off    +1.242    0.00      +0.080    n/a       0      n/a
+eco1   ddf4d33   ECO on 1.0, sign-off    +1.429    0.00      +0.080    0         0      1,345,584
 =====  ========  ======================  ========  ========  ========  ========  =====  ==============
+
+Runs eco1a to eco1 are the ECO stage of release 1.1 on the routed database
+of release 1.0 (run main of 29e3be0), and run record R06 gives what each
+decided. Runs eco1a and eco1b were made from the files of the ECO stage
+before they were first committed (marked e7ae953-). Their WNS and hold are
+the sign-off command's, and only its timing, equivalence and frozen checks
+were run on them. Run eco1 is release 1.1: its whole sign-off run ended in
+SIGNOFF PASS with 30 checks passed and renewed the record of figures of the
+ECO's configuration. Overflow is that of the global routing of the changed
+nets, which the stage checks since run eco1, and DRC the router's count.
 
 Release 1.0 is commit 29e3be0. ``make signoff`` from a clean checkout of it
 (run main, ``build/`` empty, 8 threads) rebuilt the design equal to be7 in
@@ -76,3 +90,4 @@ Area is cells plus SRAMs.
 - R03 Partial correlator timing fix
 - be1 to be5 Clock tree, routing and sign-off
 - be6 and be7 Register pairing, hold repair by class and routing
+- eco1a to eco1 Subarray mask, an ECO on the release 1.0 layout (R06)
