@@ -127,8 +127,10 @@ eco-layout: $(ECO_FLOW)/results/6_final.gds
 # ECO's files and the project's own checks on its layout, as for 1.0. Every
 # check runs, and the target fails if any of them failed.
 ECO_CHECKS = FLOW_RUN=$(ECO_NAME) SIGNOFF_OUT=$(ECO_OUT)
+# The copy's RTL is listed when the check runs, since the copy is made
+# after this file is read.
 ECO_XCHECK = XCHECK_DIR=build/tb/xcheck-$(ECO_NAME) \
-  XCHECK_FILES="$(ECO_SRC)/tb/xcheck_tb.sv $(sort $(wildcard $(ECO_SRC)/rtl/*.sv)) $(filter-out tb/% rtl/%,$(XCHECK_FILES))"
+  XCHECK_FILES="$(ECO_SRC)/tb/xcheck_tb.sv $$(ls $(ECO_SRC)/rtl/*.sv | sort | tr '\n' ' ') $(filter-out tb/% rtl/%,$(XCHECK_FILES))"
 
 eco-signoff:
 	status=0; \
