@@ -59,8 +59,23 @@ Run                                             Result
 ``signoff run`` with the ECO's configuration,   SIGNOFF PASS, 30 checks, record renewed
 run eco1, ``--record``
 Own checks on run eco1                          skew, utilization, scan, four-state pass
-``make views`` on run eco1                      all view checks pass
+``make views`` on run eco1                      34 of 34 view checks pass
+``.ci/run`` on a clean clone of 8e72e8a         passed, 7 minutes on 6 threads
+``make eco-signoff``, clean checkout of         SIGNOFF PASS, 31 checks, 21 minutes
+08f8e75
+Own checks in the same run                      skew, utilization, scan, four-state pass
+``make views`` in the same run                  34 of 34 view checks pass
+``signoff run --release`` with the ECO's        SIGNOFF PASS, 31 checks
+configuration on that database
+``make signoff`` of release 1.0 in the same     SIGNOFF PASS, 30 checks, own checks and
+checkout                                        34 view checks pass
 ==============================================  ==========================================
+
+Release 1.1 is commit 08f8e75, and the commit after it changes only the
+documents that report these runs. Commit 8e72e8a differs from it only in
+the list of RTL files of the ECO sign-off's four-state check, which a clean
+checkout left empty (the check failed there). The sign-off run's summary
+lines are kept in the run records as the sign-off excerpt of release 1.1.
 
 1.5 What was not run
 --------------------

@@ -17,9 +17,11 @@ Every source change is a patch in ``eco/`` that ``make eco-source`` applies
 to a copy under ``build/eco1/src``: the RTL (16 new registers, the address
 decode, the refusal, the wider command payload and copy, and the gate), the
 model and its cases, the bench with five new runs in three simulations, and
-the specification and interface. The patched RTL is synthesized in full as
-the reference netlist of the equivalence check, and the layout is not made
-from it.
+the specification and interface. The nine runs of release 1.0 pass on the
+ECO's RTL, and the only change to them is the register check's expected value
+at 0x007 (design review, case R3-3). The patched RTL is synthesized in full
+as the reference netlist of the equivalence check, and the layout is not
+made from it.
 
 This is an all-layer ECO, because release 1.0 carries no spare cells. The
 ECO stage (``flow/eco1.tcl``) adds every new cell by name in free sites

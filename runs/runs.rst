@@ -32,6 +32,7 @@ eco1a  e7ae953-  ECO on 1.0, GDS         +1.454    0.00      +0.049    n/a      
 eco1b  e7ae953-  ECO on 1.0, GDS         +1.454    0.00      +0.049    n/a       0      n/a
 eco1c  e7ae953   ECO on 1.0, sign-off    +1.242    0.00      +0.080    n/a       0      n/a
 eco1   ddf4d33   ECO on 1.0, sign-off    +1.429    0.00      +0.080    0         0      1,345,584
+eco1   08f8e75   eco-signoff, clean      +1.429    0.00      +0.080    0         0      1,345,584
 =====  ========  ======================  ========  ========  ========  ========  =====  ==============
 
 Runs eco1a to eco1 are the ECO stage of release 1.1 on the routed database
@@ -43,6 +44,15 @@ were run on them. Run eco1 is release 1.1: its whole sign-off run ended in
 SIGNOFF PASS with 30 checks passed and renewed the record of figures of the
 ECO's configuration. Overflow is that of the global routing of the changed
 nets, which the stage checks since run eco1, and DRC the router's count.
+
+Release 1.1 is commit 08f8e75. ``make eco-signoff`` from a clean checkout of
+it (``build/`` empty, 8 threads) rebuilt release 1.0's layout and the ECO in
+21 minutes. Its routed DEF is byte for byte that of run eco1, and its sign-off
+ended in SIGNOFF PASS with 31 checks passed, the record included. The own
+checks and the 34 view checks passed in the same run, and ``signoff run
+--release`` with the ECO's configuration on that database ended in SIGNOFF
+PASS with 31 checks passed. Its summary lines are kept in this folder as the
+sign-off excerpt of release 1.1.
 
 Release 1.0 is commit 29e3be0. ``make signoff`` from a clean checkout of it
 (run main, ``build/`` empty, 8 threads) rebuilt the design equal to be7 in
