@@ -22,6 +22,9 @@ AND_PATTERN = re.compile(r"^sg13g2_and2_")
 FLOP_OUTPUTS = {"Q": 0, "Q_N": 1}
 
 CONSTANTS = {"1'b0", "1'b1"}
+TIE_PATTERN = re.compile(r"^sg13g2_tie(lo|hi)$")
+SPARE_INPUTS = ("CLK", "D", "SCD", "SCE", "RESET_B")
+BYPASS_NAME = "spare_i99_sdff_0"
 
 
 class CannotRun(Exception):
@@ -161,9 +164,9 @@ class Netlist:
         cell = self.take()[1]
         if self.peek()[1] == "#":
             raise CannotRun(f"{self.where()}: parameters on instance of {cell}")
-        name = self.take()[1]
+        _, name, name_start, name_end = self.take()
         pins = {}
-        spans = {}
+        spans = {"": (name_start, name_end)}
         self.take("(")
         while self.peek()[1] != ")":
             self.take(".")
@@ -379,7 +382,18 @@ def flop_clock(graph, instance):
     return clock
 
 
-def trace(netlist, graph, errors):
+def is_tied_spare(graph, flop):
+    """A spare flip-flop: every input held by a tie cell or a constant, and no load on its outputs."""
+    for pin in SPARE_INPUTS:
+        source, _ = graph.source(graph.pin(flop, pin))
+        if source in CONSTANTS:
+            continue
+        if not isinstance(source, tuple) or not TIE_PATTERN.match(graph.cells[source[0]]):
+            return False
+    return not any(graph.loads(graph.pin(flop, pin)) for pin in FLOP_OUTPUTS if graph.pin(flop, pin))
+
+
+def trace(netlist, graph, errors, spare_pattern=None):
     flops = {name for name, cell in graph.cells.items() if "SCD" in netlist.instances[name][1]}
     gates = output_gates(graph, netlist, errors)
     owner = {}
@@ -437,9 +451,11 @@ def trace(netlist, graph, errors):
                        "inversion": inversion, "end": end})
 
     missing = sorted(flops - set(owner))
+    spares = [flop for flop in missing if spare_pattern and spare_pattern.match(flop) and is_tied_spare(graph, flop)]
+    missing = [flop for flop in missing if flop not in spares]
     if missing:
         errors.append(f"{len(missing)} scan flip-flops on no chain, first {missing[:3]}")
-    return chains, len(flops)
+    return chains, len(flops), len(spares)
 
 
 # ---------------------------------------------------------------- broken copy
@@ -453,6 +469,15 @@ def write_broken(netlist, chains, kind, chain, path):
         edits.append((flop, "SCD", "1'b0"))
         note = f"scan input of {flop} (chain {chain}) tied low"
         failing = [chain]
+    elif kind == "bypass":
+        position = len(members) // 2
+        flop = members[position]
+        flop_net = netlist.text[slice(*netlist.spans[flop]["SCD"])]
+        edits.append((members[position + 1], "SCD", flop_net))
+        edits.append((flop, "SCD", "1'b0"))
+        edits.append((flop, "", BYPASS_NAME))
+        note = f"flip-flop {flop} (chain {chain}) taken off its chain, still clocked, and renamed {BYPASS_NAME}"
+        failing = []
     else:
         others = [entry for entry in chains if entry["chain"] != chain and entry["clock"] == chains[chain]["clock"]]
         if not others:
@@ -487,17 +512,19 @@ def main():
     parser.add_argument("--cells", action="append", required=True, help="Verilog models of the cells")
     parser.add_argument("--table", help="chain table to write")
     parser.add_argument("--plusargs", help="simulator plusargs to write")
-    parser.add_argument("--break", dest="break_kind", choices=("tie", "swap"))
+    parser.add_argument("--break", dest="break_kind", choices=("tie", "swap", "bypass"))
     parser.add_argument("--break-chain", type=int, default=3)
     parser.add_argument("--broken", help="broken copy of the netlist to write")
     parser.add_argument("--failing", help="file to list the chains that the broken copy must fail")
+    parser.add_argument("--spares", help="regular expression of spare flip-flops, counted apart while on no chain")
     arguments = parser.parse_args()
+    spare_pattern = re.compile(arguments.spares) if arguments.spares else None
 
     errors = []
     try:
         netlist = Netlist(arguments.netlist)
         graph = Graph(netlist, read_directions(arguments.cells))
-        chains, flop_count = trace(netlist, graph, errors)
+        chains, flop_count, spare_count = trace(netlist, graph, errors, spare_pattern)
     except CannotRun as error:
         print(f"SCAN TRACE FAIL: {error}")
         return 1
@@ -510,6 +537,8 @@ def main():
                      f"{(members[0] if members else '-'):<48}  {members[-1] if members else '-'}")
     lines.append("")
     lines.append(f"{sum(len(entry['members']) for entry in chains)} of {flop_count} scan flip-flops on chains")
+    if spare_pattern:
+        lines.append(f"{spare_count} spare flip-flops on no chain, counted apart")
     lines += [f"error: {error}" for error in errors]
     print("\n".join(lines))
     if arguments.table:
