@@ -17,7 +17,11 @@ SCAN_CELLS  = $(SCAN_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
 SCAN_MODELS = $(SCAN_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(SCAN_CELLS) \
   $(SCAN_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 
-SCAN_TRACE = python3 scripts/scan_chains.py $(foreach file,$(SCAN_CELLS),--cells $(file))
+# Spare flip-flops, by name, that may stand on no chain
+SCAN_SPARES       ?=
+
+SCAN_TRACE = python3 scripts/scan_chains.py $(foreach file,$(SCAN_CELLS),--cells $(file)) \
+  $(if $(SCAN_SPARES),--spares '$(SCAN_SPARES)')
 
 # Poppy: $(1) netlist, $(2) plusargs file, $(3) log.
 define run_scan_shift
@@ -26,7 +30,7 @@ timeout $(SCAN_TIME_LIMIT) poppy sim --top scan_shift_tb +define+FUNCTIONAL -nos
   tb/scan_shift_tb.sv $(1) $(SCAN_MODELS) -f $(2) > $(3) 2>&1
 endef
 
-.PHONY: scan-shift scan-shift-broken
+.PHONY: scan-shift scan-shift-broken scan-spares-broken
 
 # Chains traced from the netlist, then shifted in Poppy
 scan-shift:
@@ -58,3 +62,18 @@ scan-shift-broken:
 	  = "$$(cat $(SCAN_DIR)/broken/failing.txt)"
 	test "$$(grep -c '^SCAN chain [0-9]* .* PASS$$' $(SCAN_DIR)/broken/shift.log)" \
 	  = "$$(( $$(grep -c '^+scan_length' $(SCAN_DIR)/broken/intact.args) - $$(wc -w < $(SCAN_DIR)/broken/failing.txt) ))"
+
+# A flip-flop of one chain taken off it, still clocked, and given a spare's
+# name in a copy of the netlist. The trace counts only flip-flops whose
+# every input is tied and whose outputs are open as spares, so it must fail.
+scan-spares-broken:
+	@test -f $(SCAN_NETLIST) || { echo "SCAN FAIL: no netlist $(SCAN_NETLIST)"; exit 1; }
+	@test -n "$(SCAN_SPARES)" || { echo "SCAN FAIL: SCAN_SPARES is not set"; exit 1; }
+	mkdir -p $(SCAN_DIR)/spares-broken
+	$(SCAN_TRACE) $(SCAN_NETLIST) --break bypass --break-chain $(SCAN_BREAK_CHAIN) \
+	  --broken $(SCAN_DIR)/spares-broken/netlist.v --failing $(SCAN_DIR)/spares-broken/failing.txt \
+	  > $(SCAN_DIR)/spares-broken/intact.log || { tail -5 $(SCAN_DIR)/spares-broken/intact.log; exit 1; }
+	tail -3 $(SCAN_DIR)/spares-broken/intact.log
+	! $(SCAN_TRACE) $(SCAN_DIR)/spares-broken/netlist.v > $(SCAN_DIR)/spares-broken/trace.log
+	grep -E '^(error|SCAN)' $(SCAN_DIR)/spares-broken/trace.log
+	grep -q '^error: .*spare_i99_sdff_0' $(SCAN_DIR)/spares-broken/trace.log
