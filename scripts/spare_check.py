@@ -1,0 +1,230 @@
+#!/usr/bin/env python3
+# ----------------------------------------------------------------------------
+# spare_check.py  Spare-cell pool of a routed layout
+# ----------------------------------------------------------------------------
+"""Counts the spare cells by island and kind and measures their reach."""
+
+import argparse
+import re
+import sys
+from collections import defaultdict
+
+# Island mix of the specification's floorplan section (spare cells)
+MIX = {
+    "sdff": ("sg13g2_sdfrbpq_1", 2),
+    "inv": ("sg13g2_inv_1", 2),
+    "buf": ("sg13g2_buf_1", 1),
+    "bufx2": ("sg13g2_buf_2", 1),
+    "nand2": ("sg13g2_nand2_1", 1),
+    "nor2": ("sg13g2_nor2_1", 1),
+    "and2": ("sg13g2_and2_1", 1),
+    "or2": ("sg13g2_or2_1", 1),
+    "xor2": ("sg13g2_xor2_1", 1),
+    "mux2": ("sg13g2_mux2_1", 2),
+    "ao21": ("sg13g2_a21o_1", 1),
+    "oai21": ("sg13g2_o21ai_1", 1),
+    "delay": ("sg13g2_dlygate4sd3_1", 1),
+    "tiehi": ("sg13g2_tiehi", 1),
+}
+TIE = ("tielo", "sg13g2_tielo")
+TIES_MAX = 5
+
+SPARE_NAME = re.compile(r"^spare_(i\d\d)_([a-z0-9]+)_(\d+)$")
+FLOP_MASTER = re.compile(r"^sg13g2_sdfrbpq_")
+
+
+class CannotRun(Exception):
+    pass
+
+
+def read_text(path):
+    try:
+        with open(path) as handle:
+            return handle.read()
+    except OSError as error:
+        raise CannotRun(f"cannot read {path}: {error}")
+
+
+def read_lef_sizes(paths):
+    sizes = {}
+    for path in paths:
+        name = None
+        for line in read_text(path).splitlines():
+            words = line.replace(";", " ").split()
+            if not words:
+                continue
+            if words[0] == "MACRO":
+                name = words[1]
+            elif words[0] == "SIZE" and name:
+                sizes[name] = (float(words[1]), float(words[3]))
+            elif words[0] == "END" and len(words) > 1 and words[1] == name:
+                name = None
+    if not sizes:
+        raise CannotRun("no cell sizes in the LEF files")
+    return sizes
+
+
+def read_components(path, sizes):
+    text = read_text(path)
+    units = re.search(r"UNITS DISTANCE MICRONS (\d+)", text)
+    section = re.search(r"\nCOMPONENTS (\d+) ;(.*?)\nEND COMPONENTS", text, re.S)
+    if not (units and section):
+        raise CannotRun(f"{path} lacks units or components")
+    scale = float(units.group(1))
+    components = []
+    for entry in section.group(2).split(";"):
+        if not entry.strip():
+            continue
+        match = re.match(r"\s*-\s+(\S+)\s+(\S+)(.*)", entry, re.S)
+        if not match:
+            raise CannotRun(f"{path}: unreadable component '{entry.strip()[:60]}'")
+        name, master, rest = match.groups()
+        place = re.search(r"\+ (?:PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \) (\S+)", rest)
+        if master not in sizes:
+            raise CannotRun(f"{path}: no LEF size for {master} ({name})")
+        if not place:
+            raise CannotRun(f"{path}: {name} is not placed")
+        width, height = sizes[master]
+        orient = place.group(3)
+        if orient in ("E", "W", "FE", "FW"):
+            width, height = height, width
+        x = int(place.group(1)) / scale + width / 2
+        y = int(place.group(2)) / scale + height / 2
+        components.append((name.replace("\\", ""), master, x, y, width * height))
+    if len(components) != int(section.group(1)):
+        raise CannotRun(f"{path}: {len(components)} components read, {section.group(1)} declared")
+    return components, text
+
+
+def read_leaves(text, masters):
+    """Clock leaf nets that clock flip-flops alone: name -> sink instances."""
+    section = re.search(r"\nNETS (\d+) ;(.*?)\nEND NETS", text, re.S)
+    if not section:
+        raise CannotRun("the DEF has no NETS section")
+    leaves = {}
+    for entry in section.group(2).split(";\n"):
+        match = re.match(r"\s*-\s+(clknet_leaf_\S+)(.*)", entry, re.S)
+        if not match:
+            continue
+        head = match.group(2).split("+")[0]
+        pins = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head)
+        sinks = [instance.replace("\\", "") for instance, pin in pins if pin == "CLK"]
+        drivers = [instance for instance, pin in pins if pin != "CLK"]
+        if sinks and len(drivers) == 1 and all(FLOP_MASTER.match(masters.get(sink, "")) for sink in sinks):
+            leaves[match.group(1)] = sinks
+    if not leaves:
+        raise CannotRun("no clock leaf net that clocks flip-flops alone")
+    return leaves
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--islands", type=int, required=True, help="number of islands")
+    parser.add_argument("--bound", type=float, required=True, help="largest distance in um")
+    parser.add_argument("--fanout", type=int, default=8, help="largest number of sinks of a clock leaf")
+    parser.add_argument("--out", required=True, help="report file")
+    arguments = parser.parse_args()
+
+    try:
+        sizes = read_lef_sizes(arguments.lef)
+        components, text = read_components(arguments.def_file, sizes)
+        leaves = read_leaves(text, {name: master for name, master, *_ in components})
+    except CannotRun as error:
+        print(f"SPARES FAIL: {error}")
+        return 1
+
+    failures = []
+    islands = defaultdict(lambda: defaultdict(list))
+    flops = []
+    for name, master, x, y, area in components:
+        match = SPARE_NAME.match(name)
+        if match:
+            island, kind, _ = match.groups()
+            expected = TIE[1] if kind == TIE[0] else MIX.get(kind, (None, 0))[0]
+            if expected != master:
+                failures.append(f"{name} is a {master}, not a cell of the mix")
+                continue
+            islands[island][kind].append((x, y, area))
+        elif name.startswith("spare_"):
+            failures.append(f"{name} does not follow spare_<island>_<kind>_<index>")
+        elif FLOP_MASTER.match(master):
+            flops.append((name, x, y))
+
+    # Islands and mix
+    if len(islands) != arguments.islands:
+        failures.append(f"{len(islands)} islands, {arguments.islands} expected")
+    if not flops:
+        failures.append("no flip-flops of the block in the layout")
+    lines = [f"Spare cells of {arguments.def_file}", ""]
+    places = {name: (x, y) for name, _, x, y, _ in components}
+    domains = {"clk": re.compile(r"^clknet_leaf_\d+_clk_tap_\d+_out$"), "ring_clk": re.compile(r"^clknet_leaf_\d+_ring_clk$")}
+    open_leaves = {domain: [(name, [places[sink] for sink in sinks]) for name, sinks in leaves.items()
+                            if pattern.match(name) and len(sinks) < arguments.fanout]
+                   for domain, pattern in domains.items()}
+    for domain, found in open_leaves.items():
+        if not found:
+            failures.append(f"no {domain} leaf with fewer than {arguments.fanout} sinks")
+    lines.append(f"{'island':<7} {'x um':>9} {'y um':>7} {'spares':>6} {'ties':>4} {'spread um':>9} "
+                 f"{'clk leaf um':>11} {'ring leaf um':>12}  missing or extra")
+    for island in sorted(islands):
+        kinds = islands[island]
+        problems = []
+        for kind, (_, count) in MIX.items():
+            if len(kinds.get(kind, [])) != count:
+                problems.append(f"{kind} {len(kinds.get(kind, []))} of {count}")
+        ties = len(kinds.get(TIE[0], []))
+        if not 1 <= ties <= TIES_MAX:
+            problems.append(f"{ties} tie cells")
+        cells = [cell for kind in kinds for cell in kinds[kind]]
+        x = sum(cell[0] for cell in cells) / len(cells)
+        y = sum(cell[1] for cell in cells) / len(cells)
+        spares = len(cells) - ties
+        spread = max(abs(cell[0] - x) + abs(cell[1] - y) for cell in cells)
+        reach = [min((abs(sx - x) + abs(sy - y) for _, sinks in found for sx, sy in sinks), default=float("nan"))
+                 for found in open_leaves.values()]
+        lines.append(f"{island:<7} {x:>9.2f} {y:>7.2f} {spares:>6} {ties:>4} {spread:>9.1f} "
+                     f"{reach[0]:>11.1f} {reach[1]:>12.1f}  {', '.join(problems) or '-'}")
+        if problems:
+            failures.append(f"island {island}: {', '.join(problems)}")
+
+    # Reach: for each kind, the flip-flop farthest from its nearest spare
+    lines += ["", f"{'kind':<7} {'cell':<22} {'count':>5} {'area um2':>9} {'largest distance um':>20}  flip-flop"]
+    total_count = 0
+    total_area = 0.0
+    for kind, (master, _) in list(MIX.items()) + [(TIE[0], (TIE[1], 0))]:
+        places = [cell for island in islands.values() for cell in island.get(kind, [])]
+        area = sum(cell[2] for cell in places)
+        total_count += len(places)
+        total_area += area
+        if kind == TIE[0]:
+            lines.append(f"{kind:<7} {master:<22} {len(places):>5} {area:>9.1f} {'-':>20}")
+            continue
+        if not places or not flops:
+            lines.append(f"{kind:<7} {master:<22} {len(places):>5} {area:>9.1f} {'-':>20}")
+            failures.append(f"no spare {kind} to measure")
+            continue
+        worst = (-1.0, "")
+        for name, fx, fy in flops:
+            nearest = min(abs(fx - x) + abs(fy - y) for x, y, _ in places)
+            if nearest > worst[0]:
+                worst = (nearest, name)
+        lines.append(f"{kind:<7} {master:<22} {len(places):>5} {area:>9.1f} {worst[0]:>20.1f}  {worst[1]}")
+        if worst[0] > arguments.bound:
+            failures.append(f"{kind}: {worst[1]} is {worst[0]:.1f} um from its nearest spare, over {arguments.bound:g}")
+    lines.append(f"{'all':<7} {'':<22} {total_count:>5} {total_area:>9.1f}")
+    lines.append("")
+    lines.append(f"{len(flops)} flip-flops of the block measured against a bound of {arguments.bound:g} um (Manhattan, cell centres)")
+    lines.append(f"Leaf columns: distance from the island's centre to the nearest sink of a leaf net that clocks "
+                 f"flip-flops alone and has fewer than {arguments.fanout} sinks")
+    lines += [f"error: {failure}" for failure in failures]
+    lines.append(f"SPARES {'FAIL' if failures else 'PASS'}: {len(islands)} islands, {total_count} cells")
+    print("\n".join(lines))
+    with open(arguments.out, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
