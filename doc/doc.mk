@@ -15,7 +15,7 @@ DOC_NETLIST = $(VIEWS_DIR)/razorbill_acq.v
 DOC_DEF     = $(FLOW_BUILD)/results/6_final.def
 DOC_POWER   = $(foreach corner,$(VIEWS_CORNERS),$(DOC_BUILD)/power_$(corner).json)
 
-.PHONY: corner-power eco-picture integration-tables unit-picture
+.PHONY: corner-power eco-picture integration-tables spares-picture unit-picture
 
 # Fails with the missing file's name, $(1) being a list of files.
 define doc_inputs
@@ -72,3 +72,15 @@ eco-picture:
 	@mkdir -p $(DOC_ECO_BUILD)
 	$(DOC_PYTHON) scripts/eco_picture.py --base $(ECO_START)/6_final.def --eco $(ECO_FLOW)/results/6_final.def \
 	  --lef $(KIT_LEFS) $(SRAM_LEFS) --run $(ECO_NAME) --out $(DOC_ECO_BUILD)/eco_cells.png
+
+# ---------------------------------------------------------------- spare-cell picture
+
+# Spare and tie cells of release 1.2's routed DEF, marked over release 1.1's
+# cell density, as the ECO picture does.
+DOC_SPARES_BUILD = build/doc/$(SPARES_NAME)
+
+spares-picture:
+	@mkdir -p $(DOC_SPARES_BUILD)
+	$(DOC_PYTHON) scripts/eco_picture.py --base $(SPARES_START)/6_final.def --eco $(SPARES_FLOW)/results/6_final.def \
+	  --lef $(KIT_LEFS) $(SRAM_LEFS) --run $(SPARES_NAME) --groups spares --what "the spare stage" \
+	  --out $(DOC_SPARES_BUILD)/spare_islands.png

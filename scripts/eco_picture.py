@@ -17,15 +17,21 @@ import klayout.lay as lay
 
 # First match wins, so the sum gates (eco1_masked*) come before the ring's
 # eco1_mask_* cells.
-GROUPS = [
-    ("scheduler mask", "#e08000", r"u_sched\.sweep_mask|eco\d+_sweep_"),
-    ("sum gates",      "#d01c1c", r"eco\d+_masked"),
-    ("core copy",      "#1f9a3a", r"u_ring\.u_core\.|eco\d+_copy_"),
-    ("register ring",  "#2050d0", r"u_ring\.u_node|eco\d+_(address_|mask_|read_word|start_|payload_)"),
-]
+GROUP_SETS = {
+    "eco1": [
+        ("scheduler mask", "#e08000", r"u_sched\.sweep_mask|eco\d+_sweep_"),
+        ("sum gates",      "#d01c1c", r"eco\d+_masked"),
+        ("core copy",      "#1f9a3a", r"u_ring\.u_core\.|eco\d+_copy_"),
+        ("register ring",  "#2050d0", r"u_ring\.u_node|eco\d+_(address_|mask_|read_word|start_|payload_)"),
+    ],
+    "spares": [
+        ("spare flip-flops", "#d01c1c", r"spare_i\d+_sdff_"),
+        ("tie cells",        "#2050d0", r"spare_i\d+_tielo_"),
+        ("spare gates",      "#e08000", r"spare_i\d+_"),
+    ],
+}
+GROUPS = GROUP_SETS["eco1"]
 OTHERS = ("others", "#9030b0")
-GROUP_NAMES = [name for name, _, _ in GROUPS] + [OTHERS[0]]
-GROUP_COLOURS = [colour for _, colour, _ in GROUPS] + [OTHERS[1]]
 
 FILL = re.compile(r"^FILLER_")
 FILL_MASTER = re.compile(r"^sg13g2_fill_")
@@ -41,6 +47,14 @@ MARKER_FRAME = "#000000"
 TEXT_SIZE = 32.0
 TEXT_COLOUR = "#202020"
 COMPONENT = re.compile(r"-\s+(\S+)\s+(\S+)[^;]*?\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\w+)")
+
+
+def group_names():
+    return [name for name, _, _ in GROUPS] + [OTHERS[0]]
+
+
+def group_colours():
+    return [colour for _, colour, _ in GROUPS] + [OTHERS[1]]
 
 
 def group_of(name):
@@ -120,7 +134,7 @@ def label(shapes, string, x, y, anchor=0):
     shapes.insert(text)
 
 
-def draw(die, base, eco, added, sizes, run, out, width):
+def draw(die, base, eco, added, sizes, run, what, out, width):
     layout = db.Layout()
     layout.dbu = 0.001
     top = layout.create_cell("eco_cells")
@@ -165,12 +179,12 @@ def draw(die, base, eco, added, sizes, run, out, width):
         shapes(("added", group)).insert(box_um(x - half, y - half, x + half, y + half))
 
     # Title and legend under the die
-    counts = [sum(1 for group in added.values() if group == index) for index in range(len(GROUP_NAMES))]
+    counts = [sum(1 for group in added.values() if group == index) for index in range(len(group_names()))]
     line = 1.7 * TEXT_SIZE
     texts = shapes("text")
-    label(texts, f"razorbill_acq floorplan, run {run}: {len(added)} cells added by the ECO, "
+    label(texts, f"razorbill_acq floorplan, run {run}: {len(added)} cells added by {what}, "
           "base cells as grey density, routing not drawn", die_x0, die_y0 - 1.5 * line)
-    entries = [(("added", index), f"{GROUP_NAMES[index]} ({counts[index]})") for index in range(len(GROUP_NAMES))]
+    entries = [(("added", index), f"{group_names()[index]} ({counts[index]})") for index in range(len(group_names()))]
     entries += [("sram", "SRAM"), (("density", 1), "base cells")]
     columns = 4
     for position, (key, text) in enumerate(entries):
@@ -206,7 +220,7 @@ def draw(die, base, eco, added, sizes, run, out, width):
     style("die", "#ffffff", "#000000", dither=1, width_px=2)
     style("sram", SRAM_FILL, SRAM_FRAME, width_px=2)
     style("sram text", "#ffffff", "#ffffff", width_px=2)
-    for group, colour in enumerate(GROUP_COLOURS):
+    for group, colour in enumerate(group_colours()):
         style(("added", group), colour, MARKER_FRAME)
     style("text", "#ffffff", "#ffffff", width_px=2)
 
@@ -227,7 +241,11 @@ def main():
     parser.add_argument("--run", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--width", type=int, default=1600)
+    parser.add_argument("--groups", choices=sorted(GROUP_SETS), default="eco1", help="grouping of the added cells")
+    parser.add_argument("--what", default="the ECO", help="what added the cells, for the title")
     arguments = parser.parse_args()
+    global GROUPS
+    GROUPS = GROUP_SETS[arguments.groups]
 
     sizes = read_sizes(arguments.lef)
     _, base = read_components(arguments.base)
@@ -235,10 +253,10 @@ def main():
     added = {name: group_of(name) for name in sorted(set(eco) - set(base))}
     if not added:
         sys.exit(f"eco_picture: no added cell in {arguments.eco} against {arguments.base}")
-    counts = draw(die, base, eco, added, sizes, arguments.run, arguments.out, arguments.width)
+    counts = draw(die, base, eco, added, sizes, arguments.run, arguments.what, arguments.out, arguments.width)
 
     print(f"{'group':<24} {'cells':>5}   {'box x0':>8} {'y0':>8} {'x1':>8} {'y1':>8}  um")
-    for index, name in enumerate(GROUP_NAMES):
+    for index, name in enumerate(group_names()):
         boxes = [footprint(eco[cell], sizes) for cell, group in added.items() if group == index]
         if boxes:
             corners = (min(box[0] for box in boxes), min(box[1] for box in boxes),
