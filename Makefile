@@ -14,6 +14,7 @@ include tools/xcheck.mk
 include tools/scan.mk
 include doc/doc.mk
 include flow/eco.mk
+include flow/spares.mk
 
 .PHONY: all model cases cases-check bench function early scan-placed ci
 

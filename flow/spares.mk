@@ -1,0 +1,115 @@
+# ----------------------------------------------------------------------------
+# spares.mk  Spare-cell base of release 1.2
+# ----------------------------------------------------------------------------
+
+# Release 1.2 is release 1.1 with spare-cell islands. The stage starts from
+# the routed database of the ECO 1 run; release 1.1's patched sources and
+# reference synthesis serve it unchanged.
+SPARES_NAME   = spares
+SPARES_FLOW   = build/flow/$(SPARES_NAME)
+SPARES_ROOT   = $(shell mkdir -p build && realpath build)/flow/$(SPARES_NAME)
+SPARES_START  = $(ECO_FLOW)/results
+SPARES_CONFIG = signoff/razorbill_acq_spares.toml
+SPARES_OUT    = build/signoff/$(SPARES_NAME)
+
+# Largest distance in um from a flip-flop to its nearest spare of each kind
+SPARES_BOUND  = 300
+
+.PHONY: spares-layout-inputs spares-layout spares-check spares-check-broken spares-signoff spares-picture
+
+# ---------------------------------------------------------------- spare stage
+
+ORFS_SPARES = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+  FLOW_HOME=$(FLOW_HOME) \
+  WORK_HOME=$(SPARES_ROOT) \
+  RESULTS_DIR=$(SPARES_ROOT)/results \
+  LOG_DIR=$(SPARES_ROOT)/logs \
+  REPORTS_DIR=$(SPARES_ROOT)/reports \
+  OBJECTS_DIR=$(SPARES_ROOT)/objects \
+  OPENROAD_EXE=$(PNR_EXE) \
+  NUM_CORES=$(FLOW_THREADS) \
+  SDC_FILE=$(abspath $(FLOW_SDC))
+
+# The stage runs again when its script or release 1.1's database changes.
+$(SPARES_FLOW)/stamps/layout.sha256: spares-layout-inputs
+	@test -f $(SPARES_START)/6_final.odb || { echo "No release 1.1 database at $(SPARES_START)/6_final.odb"; exit 1; }
+	@mkdir -p $(@D)
+	@sha256sum flow/spares.tcl flow/fastroute.tcl flow/config.mk $(SPARES_START)/6_final.odb $(SPARES_START)/6_final.sdc > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(SPARES_FLOW)/results/6_1_fill.odb: $(SPARES_FLOW)/stamps/layout.sha256
+	mkdir -p $(SPARES_FLOW)/results $(SPARES_FLOW)/logs $(SPARES_FLOW)/reports
+	rm -f $@
+	cp $(SPARES_START)/6_final.odb $(SPARES_FLOW)/results/spares_start.odb
+	cp $(SPARES_START)/6_final.sdc $(SPARES_FLOW)/results/spares_start.sdc
+	cp $(SPARES_START)/6_final.sdc $(SPARES_FLOW)/results/6_1_fill.sdc
+	cp $(SPARES_START)/6_final.sdc $(SPARES_FLOW)/results/6_final.sdc
+	$(ORFS_SPARES) run RUN_SCRIPT=$(CURDIR)/flow/spares.tcl RUN_LOG_NAME_STEM=6_spares > /dev/null
+	@test -f $@ || { grep -E 'Error|ERROR' $(SPARES_FLOW)/logs/6_spares.log | tail -5; exit 1; }
+	@! grep -E '^\[ERROR|^Error' $(SPARES_FLOW)/logs/6_spares.log
+
+# Final report, DEF, netlist, parasitics and the merged GDS, as in the flow
+$(SPARES_FLOW)/results/6_final.gds: $(SPARES_FLOW)/results/6_1_fill.odb
+	rm -f $(SPARES_FLOW)/results/6_final.*
+	cp $(SPARES_START)/6_final.sdc $(SPARES_FLOW)/results/6_final.sdc
+	$(ORFS_SPARES) do-6_report do-gds
+	@test -s $(SPARES_FLOW)/results/6_final.def && test -s $(SPARES_FLOW)/results/6_final.v && test -s $@
+
+spares-layout: $(SPARES_FLOW)/results/6_final.gds
+
+# ---------------------------------------------------------------- pool check
+
+SPARES_ISLANDS = 48
+SPARES_REPORT  = $(SPARES_FLOW)/reports/spare_check.txt
+
+spares-check:
+	@mkdir -p $(SPARES_FLOW)/reports
+	python3 scripts/spare_check.py --def $(SPARES_FLOW)/results/6_final.def --lef $(KIT_LEFS) $(SRAM_LEFS) \
+	  --islands $(SPARES_ISLANDS) --bound $(SPARES_BOUND) --out $(SPARES_REPORT)
+
+# The check must fail on release 1.1's layout, which has no spare cells.
+spares-check-broken:
+	@mkdir -p $(SPARES_FLOW)/reports
+	! python3 scripts/spare_check.py --def $(SPARES_START)/6_final.def --lef $(KIT_LEFS) $(SRAM_LEFS) \
+	  --islands $(SPARES_ISLANDS) --bound $(SPARES_BOUND) --out $(SPARES_FLOW)/reports/spare_check_broken.txt
+	grep -q '^SPARES FAIL' $(SPARES_FLOW)/reports/spare_check_broken.txt
+
+# ---------------------------------------------------------------- sign-off
+
+# From a clean checkout: release 1.0's layout, ECO 1 with its patched copy
+# and reference synthesis, and the spare stage, then the sign-off command
+# and the project's own checks on release 1.2's layout. The scan check
+# counts the spare flip-flops apart by name. Every check runs, and the
+# target fails if any of them failed.
+SPARES_DIR    = build/$(SPARES_NAME)
+SPARES_CHECKS = FLOW_RUN=$(SPARES_NAME) SIGNOFF_OUT=$(SPARES_OUT)
+SPARES_FLOPS  = ^spare_i[0-9]+_sdff_[0-9]+$$
+SPARES_XCHECK = $(subst xcheck-$(ECO_NAME),xcheck-$(SPARES_NAME),$(ECO_XCHECK))
+
+spares-signoff:
+	status=0; \
+	$(MAKE) -f flow/flow.mk FLOW_RUN=$(ECO_BASE) route-report || exit 1; \
+	$(MAKE) eco-source eco-synth eco-layout spares-layout || exit 1; \
+	signoff run $(SPARES_CONFIG) --out $(SPARES_OUT) || status=1; \
+	$(MAKE) spares-check || status=1; \
+	$(MAKE) -f flow/flow.mk $(SPARES_CHECKS) clock-skew || status=1; \
+	$(MAKE) -f flow/flow.mk $(SPARES_CHECKS) utilization || status=1; \
+	$(MAKE) -f tools/scan.mk $(SPARES_CHECKS) SCAN_SPARES='$(SPARES_FLOPS)' scan-shift || status=1; \
+	$(MAKE) -f tools/xcheck.mk $(SPARES_XCHECK) xcheck || status=1; \
+	$(MAKE) -f flow/flow.mk $(SPARES_CHECKS) views || status=1; \
+	$(MAKE) -f flow/flow.mk $(SPARES_CHECKS) views-agreement AGREEMENT_RST=$(SPARES_DIR)/views_agreement.rst || status=1; \
+	exit $$status
+
+# ---------------------------------------------------------------- reports of release 1.2
+
+# The views agreement table and the running-best loop excerpt of release
+# 1.2's layout, from its sign-off run
+.PHONY: spares-views-agreement spares-loop-slack
+
+spares-views-agreement:
+	AGREEMENT_TITLE="Timing models and the flat design, release 1.2" \
+	  $(MAKE) -f flow/flow.mk $(SPARES_CHECKS) views-agreement AGREEMENT_RST=doc/views_agreement_spares.rst
+
+spares-loop-slack:
+	$(MAKE) -f flow/flow.mk $(SPARES_CHECKS) loop-slack LOOP_TEXT=runs/loop_slack_spares.txt
