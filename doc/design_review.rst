@@ -8,9 +8,10 @@ Razorbill acquisition engine plan review
 The architecture plan was reviewed against the requirements before any
 design work, and a second review of the plan and requirements followed. The
 change for release 1.1 had a review of its own before its RTL was written
-(section 4). Each finding below was shown with a concrete failing case. The
-fix is now part of the specification or the interface, and the named bench
-run, model self-check or flow run covers it. Bench runs are named by their
+(section 4), and the spare-cell pool of release 1.2 one of its plan (section
+5). Each finding below was shown with a concrete failing case. The fix is now
+part of the specification, the interface or the flow, and the named bench
+run, model self-check, check or flow run covers it. Bench runs are named by their
 ``+test`` argument.
 
 2 First review
@@ -115,4 +116,52 @@ R3-5   Mask 0x7 written, START accepted, ring reset       minor     The interfac
        CONFIRM_SUM and found cannot be matched to a                 ring reset and aborts a sweep that STATUS then
        mask. A START without a rewrite sums the blocked             shows busy.
        subarray again.
+=====  =================================================  ========  ==================================================  ==============================
+
+5 Spare-cell pool review
+========================
+
+The plan of the spare-cell pool for release 1.2 (island mix, grid, tie
+scheme, distance bound and stage steps) was reviewed on release 1.1's routed
+database. The cases were ECO 1 redone from the pool alone, a one-register fix
+at each end of the strip and beside each kind of SRAM, a spare flip-flop taken
+into the ``ring_clk`` and ``clk`` domains (clock leaf, skew, hold at the fast
+corner, scan), the tie nets under the antenna rules, leakage and IR drop at
+the slow and fast corners, and mode ``shift``. Skew (at least 0.19 ns left to
+the 0.6 ns limit), hold of a used spare (+0.14 ns or more at the fast corner),
+tie-net antennas and leakage (0.68 uW for the pool) passed. The faults are
+listed below.
+
+=====  =================================================  ========  ==================================================  ==============================
+Case   Failing case                                       Severity  Fix                                                 Covered by
+=====  =================================================  ========  ==================================================  ==============================
+R4-1   One spare flip-flop with CLK, D, SCD, SCE and      serious   None needed in the design. The sign-off's           sign-off of run ``spares``
+       RESET_B on a TIELO net, added to release 1.1: the            constrained check takes a clock pin held by a tie   (constrained, clocks)
+       timer's ``check_setup`` reports one unclocked                cell as constant, and the pool's 96 tied clock
+       register pin, also with case analysis on it. The             pins pass it. The flow's own check at placement
+       pool has 96 such pins.                                       does not see the spares.
+R4-2   Release 1.1's ``u_sched.sweep_mask[0]`` taken off  moderate  A flip-flop off every chain counts apart only if    ``scan-spares-broken`` (fails
+       its chain, still clocked and feeding the sum, and            its name matches, each of CLK, D, SCD, SCE and      as required), scan shift of
+       renamed as a spare: the scan trace, which counted            RESET_B is held by a tie cell or a constant, and    run ``spares`` (96 spares
+       spares apart by name, passed.                                its outputs are open.                               apart, 9 of 9 chains)
+R4-3   18 island points on a halo edge, inside the SRAM   moderate  The read-register regions are keep-out areas of     run ``spares``: island spread
+       read-register bands of the floorplan. 341 pool               the stage, queried from the database, as are the    18.5 to 66.2 um, placement
+       cells land in the bands, which hold the read-data            halos and pin channels. The stage puts each cell    check and frozen placement
+       registers alone, and a legalizer then moves 351              in free sites itself and does not legalize.         pass
+       cells by up to 87 um.
+R4-4   ECO 1 redone from the pool: 68 AND functions       moderate  The mix holds one MUX2 for each flip-flop and a     spare check (mix of every
+       against 48 AND2 cells. With AND-OR and MUX2 as               TIEHI as a logic-1 source. The specification        island)
+       AND gates, 25 of the 56 metric gates and 6 of the            states that the pool serves control and
+       16 enable multiplexers lie beyond the 260 um                 register-map fixes of a few registers, and that a
+       bound (up to 547 um). The mix had one MUX2 for               change as wide as ECO 1's metric gating stays an
+       two flip-flops, and every ECO 1 register needed              all-layer change.
+       one.
+R4-5   At the west end every ``clk`` leaf that clocks     minor     None in the pool. The spare check gives each        spare check of run ``spares``
+       flip-flops alone has 8 sinks. The nearest leaf               island's distance to the nearest leaf with room,    (leaf columns)
+       with room is 445 um from the westmost island's               and the integration notes state that the ECO that
+       flip-flops, where the clock slew is estimated at             takes such a spare times its clock branch.
+       144 ps against the 150 ps limit.
+R4-6   The plan gave the pool's area as about 13,500      minor     The specification gives the figures of run          spare check of run ``spares``
+       um2 (14,108 um2 by its own mix) and ECO 1's cells            ``spares`` (15,328 um2 with the changed mix) and
+       as reaching x = 2,300 um (2,370 um).                         ECO 1's span from its run record.
 =====  =================================================  ========  ==================================================  ==============================
