@@ -377,6 +377,101 @@ ports sit at the centre of the south edge, ``ring_in_*``, ``ring_clk`` and
 ``ring_rst_n`` on the west edge, and ``ring_out_*`` on the east edge. Signal
 pins are on Metal2 (north and south) and Metal3 (west and east).
 
+10.4 Spare cells
+----------------
+
+From release 1.2 on, the block carries a pool of spare cells in its base
+layers, so that a later functional fix can be made in the metal and via
+layers alone. Releases 1.0 and 1.1 carry none. The spare cells are added to
+release 1.1's routed database in free sites. No cell of release 1.1 moves,
+and only the tie nets and the fill are new.
+
+The pool's size follows from two figures. ECO 1 needed 16 scan flip-flops,
+each with an enable multiplexer, 68 two-input AND functions (56 of them
+gating metric bits), inverters, buffers and AND-OR gates (run record R06), and the usual practice is a pool
+of 1 to 2% of the block's cells. Release 1.1 has 42,265 standard cells, so
+the pool was set near 2% and holds 816 spare cells, with 96 flip-flops, six
+times ECO 1's 16. The pool serves control and register-map fixes of a few
+registers. A change as wide as ECO 1's gating of 56 metric bits stays an
+all-layer change. Every island holds the mix listed below, at the drive
+strengths that ECO 1 used.
+
+====================  ========================  =====  ==============================
+Kind                  Cell                      Count  Use
+====================  ========================  =====  ==============================
+scan flip-flop        ``sg13g2_sdfrbpq_1``      2      register with reset
+multiplexer           ``sg13g2_mux2_1``         2      enable of each flip-flop
+inverter              ``sg13g2_inv_1``          2
+buffer                ``sg13g2_buf_1``          1
+buffer                ``sg13g2_buf_2``          1      fanout, a short clock branch
+NAND2, NOR2           ``sg13g2_nand2_1``,       1, 1
+                      ``sg13g2_nor2_1``
+AND2, OR2             ``sg13g2_and2_1``,        1, 1
+                      ``sg13g2_or2_1``
+XOR2                  ``sg13g2_xor2_1``         1
+AND-OR                ``sg13g2_a21o_1``         1
+OR-AND-invert         ``sg13g2_o21ai_1``        1
+delay                 ``sg13g2_dlygate4sd3_1``  1      hold repair
+logic 1               ``sg13g2_tiehi``          1      reset of a flip-flop without
+                                                       one, output left open
+====================  ========================  =====  ==============================
+
+The islands sit on a regular grid over the core of 12 columns and 3 rows, at
+a pitch of 258.72 x 249.48 um, so three grid columns make one subarray
+column. Between the quarter points of the strip (x = 796.32 to 2,348.64 um),
+in the two southern rows, the column pitch is halved to 129.36 um, because
+the sum, the scheduler and the register ring sit there and control and
+register-map fixes land there, as ECO 1's did. This gives 48 grid cells and
+one island in each. An island's point is the site nearest its grid cell's
+centre that lies outside the SRAM halos, the SRAM read-register bands and
+the pin channels (the core within 40 um of a group of pins and 20 um either
+side of it). Its cells take the free sites nearest that point. A site clear
+of other nets' Metal1 and Metal2 wires is preferred, then one with a free
+Metal2 column over every pin, up to 40 um farther than the nearest free
+site, so that the router reaches every spare pin without moving other
+nets.
+
+A flip-flop inside a grid cell is at most half a pitch in each direction,
+254 um, from the cell's centre, and a cell of the island may lie up to 40 um
+farther. An island moved out of a halo or band is moved towards the
+flip-flops of its grid cell, since none sit in the halo or band either. The
+bound is therefore taken as 300 um (Manhattan, cell centres) from every
+flip-flop of the block to its nearest spare of every kind. The check
+``make spares-check`` counts the pool by island and kind and measures, for
+each kind, the largest distance from any flip-flop to its nearest spare.
+The figures of run ``spares`` are listed below.
+
+==============================  ===========================
+Figure                          Run ``spares``
+==============================  ===========================
+islands                         48, 17 spare cells each
+spare cells                     816 (1.93% of 42,265)
+tie cells                       240 (5 for each island)
+area                            15,328 um2 with the ties
+utilization                     57.9% before, 58.6% after
+largest distance, any kind      261.0 um (OR2), bound 300
+largest distance, flip-flop     249.5 um
+island spread                   18.5 to 66.2 um
+==============================  ===========================
+
+Every input of a spare cell is tied low by a TIELO cell of its island, at
+most 8 inputs a tie cell because of the library's fanout limit, through
+wires on the metal layers, so that a metal change can cut a tie and connect
+the pin elsewhere. Outputs are left open. A spare flip-flop has D, SCD, SCE,
+CLK and RESET_B tied low, so it is held in reset with Q at 0, adds no clock
+load or skew, and is on no scan chain. The scan check counts such a
+flip-flop apart only when its name is ``spare_<island>_sdff_<n>``, every
+input is tied and its outputs are open. Spare cells are named
+``spare_<island>_<kind>_<n>`` and tie nets ``spare_<island>_tie_<n>``, and
+both are marked dont_touch.
+
+A metal-only ECO that takes a spare flip-flop connects its CLK to a clock
+leaf of the domain with fewer than 8 sinks, SCE to ``scan_en``, SCD and Q
+into a chain of its clock's tap group, and RESET_B to the domain's reset or
+to the island's TIEHI. The distance from each island to the nearest leaf
+with room is given in the integration notes. At the west end it reaches 694
+um, and there the ECO's own sign-off must time the longer clock branch.
+
 11 Power grid
 =============
 

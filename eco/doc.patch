@@ -110,7 +110,7 @@ index edbeb55..2b3faaf 100644
 +next START leaves out the same subarrays, and aborts a sweep that STATUS then
 +shows busy, because its CONFIRM_SUM and found cannot be matched to a mask.
 diff --git a/doc/spec.rst b/doc/spec.rst
-index 6715484..1a2b223 100644
+index bff45e5..49f603f 100644
 --- a/doc/spec.rst
 +++ b/doc/spec.rst
 @@ -11,8 +11,9 @@ beams, then through the 16 narrow beams inside the best wide beam, and holds
@@ -215,7 +215,7 @@ index 6715484..1a2b223 100644
  
  HEADER, the REPLAY mode and h* are read by the correlators from cycle 1 to
  cycle 13 of every counted slot, so the scheduler changes them only at a start
-@@ -451,17 +475,26 @@ removal checks see short, even paths.
+@@ -546,17 +570,26 @@ removal checks see short, even paths.
  
  Every flip-flop is a scan flip-flop, swapped in after the floorplan. The
  chains are stitched by location after the first global placement, eight on
@@ -248,7 +248,7 @@ index 6715484..1a2b223 100644
  13 RTL freeze
  =============
  
-@@ -485,6 +518,10 @@ equivalence proof of the new RTL's synthesized netlist against the RTL of
+@@ -580,6 +613,10 @@ equivalence proof of the new RTL's synthesized netlist against the RTL of
  f4c867c passed (mode replace, registers free, scan_en held at 0), and the
  bench, coverage and mutant runs passed again on the new RTL.
  
