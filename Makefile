@@ -54,4 +54,4 @@ scan-placed: placed-def
 
 # ---------------------------------------------------------------- continuous integration
 
-ci: model cases-check function flow-ci early scan-placed xcheck xcheck-unreset eco-ci
+ci: model cases-check function flow-ci early scan-placed xcheck xcheck-unreset eco-ci spares-ci

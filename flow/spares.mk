@@ -15,7 +15,7 @@ SPARES_OUT    = build/signoff/$(SPARES_NAME)
 # Largest distance in um from a flip-flop to its nearest spare of each kind
 SPARES_BOUND  = 300
 
-.PHONY: spares-layout-inputs spares-layout spares-check spares-check-broken spares-signoff spares-picture
+.PHONY: spares-layout-inputs spares-layout spares-check spares-check-broken spares-signoff spares-ci
 
 # ---------------------------------------------------------------- spare stage
 
@@ -74,6 +74,12 @@ spares-check-broken:
 	! python3 scripts/spare_check.py --def $(SPARES_START)/6_final.def --lef $(KIT_LEFS) $(SRAM_LEFS) \
 	  --islands $(SPARES_ISLANDS) --bound $(SPARES_BOUND) --out $(SPARES_FLOW)/reports/spare_check_broken.txt
 	grep -q '^SPARES FAIL' $(SPARES_FLOW)/reports/spare_check_broken.txt
+
+# ---------------------------------------------------------------- continuous integration
+
+# The configuration's lock and design checks, on release 1.1's patched copy
+spares-ci: eco-source
+	signoff run $(SPARES_CONFIG) --only lock,design --out $(SPARES_OUT)-ci
 
 # ---------------------------------------------------------------- sign-off
 
