@@ -15,7 +15,7 @@ SPARES_OUT    = build/signoff/$(SPARES_NAME)
 # Largest distance in um from a flip-flop to its nearest spare of each kind
 SPARES_BOUND  = 300
 
-.PHONY: spares-layout-inputs spares-layout spares-check spares-check-broken spares-signoff spares-ci
+.PHONY: spares-layout-inputs spares-layout spares-check spares-check-broken spares-signoff spares-ci spares-tables
 
 # ---------------------------------------------------------------- spare stage
 
@@ -67,6 +67,12 @@ spares-check:
 	@mkdir -p $(SPARES_FLOW)/reports
 	python3 scripts/spare_check.py --def $(SPARES_FLOW)/results/6_final.def --lef $(KIT_LEFS) $(SRAM_LEFS) \
 	  --islands $(SPARES_ISLANDS) --bound $(SPARES_BOUND) --out $(SPARES_REPORT)
+
+# The island table of the integration notes, from the same check
+spares-tables:
+	python3 scripts/spare_check.py --def $(SPARES_FLOW)/results/6_final.def --lef $(KIT_LEFS) $(SRAM_LEFS) \
+	  --islands $(SPARES_ISLANDS) --bound $(SPARES_BOUND) --out $(SPARES_REPORT) \
+	  --rst doc/integration_spares.rst --run $(SPARES_NAME)
 
 # The check must fail on release 1.1's layout, which has no spare cells.
 spares-check-broken:
