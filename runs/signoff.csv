@@ -31,3 +31,19 @@ razorbill_acq_eco1,setup_slack_ns,1.42911
 razorbill_acq_eco1,synth_cells,35165
 razorbill_acq_eco1,timed_endpoints,33295
 razorbill_acq_eco1,wire_length_um,2.13434e+06
+razorbill_acq_spares,bench_beam_latency_cycles,21
+razorbill_acq_spares,bench_metrics_per_8_cycles,32
+razorbill_acq_spares,cell_area_um2,879559
+razorbill_acq_spares,core_area_um2,2.32364e+06
+razorbill_acq_spares,die_area_um2,2.47269e+06
+razorbill_acq_spares,die_aspect_ratio,4
+razorbill_acq_spares,excepted_endpoints,796
+razorbill_acq_spares,exceptions,9
+razorbill_acq_spares,hold_slack_ns,0.080348
+razorbill_acq_spares,max_delays_ns,7.52
+razorbill_acq_spares,period_ns,7.52
+razorbill_acq_spares,power_mw,35.9779
+razorbill_acq_spares,setup_slack_ns,1.42671
+razorbill_acq_spares,synth_cells,35165
+razorbill_acq_spares,timed_endpoints,33295
+razorbill_acq_spares,wire_length_um,2.14674e+06
