@@ -250,7 +250,7 @@ VIEWS_DIR=$(VIEWS_DIR) $(1) -no_init -no_splash -exit flow/views_check.tcl > $(V
 grep -E '^(PASS|FAIL) |^      ' $(VIEWS_LOGS)/views_check_$(2).log;
 endef
 
-.PHONY: views views-agreement
+.PHONY: views views-agreement views-broken
 
 views: $(VIEWS)
 	@for view in $(VIEWS); do test -s $$view || { echo "Missing or empty view: $$view"; exit 1; }; done
@@ -261,6 +261,30 @@ views: $(VIEWS)
 	$(foreach corner,$(VIEWS_CORNERS),$(call views_check,VIEWS_CHECK=parasitics VIEWS_CORNER=$(corner) VIEWS_LIBS="$(call skew_libs,$(corner))" sta,spef_$(corner))) \
 	$(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(call views_check,VIEWS_CHECK=sdc VIEWS_MODE=$(mode) VIEWS_CORNER=$(corner) VIEWS_LIBS="$(call skew_libs,$(corner))" sta,sdc_$(mode)_$(corner)))) \
 	exit $$status
+
+# The parasitics and constraints checks on broken copies of the slow
+# corner's views: one net's parasitics left out, and the ring clock made a
+# virtual clock, so that its registers are unclocked. The target passes only
+# when both checks fail.
+VIEWS_BROKEN = $(VIEWS_DIR)/broken
+
+views-broken: $(VIEWS)
+	@mkdir -p $(VIEWS_BROKEN) $(VIEWS_LOGS)
+	cp $(VIEWS_DIR)/razorbill_acq.v $(VIEWS_BROKEN)/
+	awk '/^\*D_NET / && !cut { cut = 1; skip = 1 } skip { if (/^\*END/) skip = 0; next } { print }' \
+	  $(VIEWS_DIR)/razorbill_acq_slow_1p08V_125C.spef > $(VIEWS_BROKEN)/razorbill_acq_slow_1p08V_125C.spef
+	sed 's/^create_clock -name ring_clk \(.*\) \[get_ports ring_clk\]/create_clock -name ring_clk \1/' \
+	  $(VIEWS_DIR)/razorbill_acq_func_slow_1p08V_125C.sdc > $(VIEWS_BROKEN)/razorbill_acq_func_slow_1p08V_125C.sdc
+	! cmp -s $(VIEWS_DIR)/razorbill_acq_func_slow_1p08V_125C.sdc $(VIEWS_BROKEN)/razorbill_acq_func_slow_1p08V_125C.sdc
+	! VIEWS_DIR=$(VIEWS_BROKEN) VIEWS_CHECK=parasitics VIEWS_CORNER=slow_1p08V_125C \
+	  VIEWS_LIBS="$(call skew_libs,slow_1p08V_125C)" sta -no_init -no_splash -exit flow/views_check.tcl \
+	  > $(VIEWS_LOGS)/views_broken_spef.log 2>&1
+	grep -E '^FAIL' $(VIEWS_LOGS)/views_broken_spef.log
+	! VIEWS_DIR=$(VIEWS_BROKEN) VIEWS_CHECK=sdc VIEWS_MODE=func VIEWS_CORNER=slow_1p08V_125C \
+	  VIEWS_LIBS="$(call skew_libs,slow_1p08V_125C)" sta -no_init -no_splash -exit flow/views_check.tcl \
+	  > $(VIEWS_LOGS)/views_broken_sdc.log 2>&1
+	grep -E '^FAIL  sdc/func_slow_1p08V_125C/constrained' $(VIEWS_LOGS)/views_broken_sdc.log
+	grep -E 'There are [0-9]+ unclocked register' $(VIEWS_LOGS)/views_broken_sdc.log
 
 $(VIEWS_DIR)/razorbill_acq.gds: $(VIEWS_FINAL).gds
 	@mkdir -p $(VIEWS_DIR)

@@ -236,8 +236,28 @@ if { $::env(VIEWS_CHECK) eq "parasitics" } {
   set partial -1
   regexp {Found (\d+) unannotated drivers} $annotation -> missing
   regexp {Found (\d+) partially unannotated drivers} $annotation -> partial
+
+  # A spare cell's output is open: it has no net, or a net with no other
+  # pin, and so no wire to annotate. Such drivers are counted apart.
+  set open 0
+  set section ""
+  foreach line [split $annotation \n] {
+    if {[regexp {^Found \d+ (partially )?unannotated} $line -> part]} {
+      set section [expr {$part eq "" ? "missing" : "partial"}]
+    } elseif {$section eq "missing" && [regexp {^\s+(\S+)$} $line -> name]} {
+      set net [get_nets -quiet -of_objects [get_pins -quiet $name]]
+      if {$net in {"" NULL}} {
+        incr open
+      } elseif {[llength [get_pins -quiet -of_objects $net]] == 1 && ![llength [get_ports -quiet -of_objects $net]]} {
+        incr open
+      }
+    }
+  }
+  if {$missing >= 0} {
+    set missing [expr {$missing - $open}]
+  }
   report_check spef/$corner [expr {$warnings == 0 && $missing == 0 && $partial == 0}] \
-    "$missing unannotated and $partial partly annotated drivers, $warnings warnings"
+    "$missing unannotated and $partial partly annotated drivers, $warnings warnings, $open open outputs apart"
 }
 
 # ---------------------------------------------------------------- hand-off constraints
@@ -284,9 +304,37 @@ if { $::env(VIEWS_CHECK) eq "sdc" } {
   sta::redirect_string_begin
   check_setup -verbose -no_input_delay -no_output_delay -unconstrained_endpoints \
     -multiple_clock -no_clock -loops -generated_clocks
-  set findings [regexp -all -line -inline {^.*\S.*$} [sta::redirect_string_end]]
+  set lines [regexp -all -line -inline {^.*\S.*$} [sta::redirect_string_end]]
+
+  # A spare flip-flop's clock pin is tied by a tie cell, so the timer holds
+  # it at a constant and lists it as unclocked. Such pins are counted apart;
+  # every other finding stays.
+  set findings {}
+  set tied 0
+  set block {}
+  foreach line [concat $lines [list "end"]] {
+    if {[regexp {^\s+(\S+)$} $line -> name] && [llength $block]} {
+      lappend block $name
+      continue
+    }
+    if {[llength $block]} {
+      set free [lmap name [lrange $block 1 end] {
+        expr {[sta::pin_sim_logic_value [get_pins $name]] in {0 1} ? [continue] : $name}
+      }]
+      incr tied [expr {[llength $block] - 1 - [llength $free]}]
+      if {[llength $free]} {
+        lappend findings "Warning: There are [llength $free] unclocked register/latch pins." {*}$free
+      }
+      set block {}
+    }
+    if {[string match "*unclocked register/latch pin*" $line]} {
+      set block [list $line]
+    } elseif {$line ne "end"} {
+      lappend findings $line
+    }
+  }
   report_check $item/constrained [expr {![llength $findings]}] \
-    "check_setup: [expr {[llength $findings] ? [lindex $findings 0] : "clean"}]"
+    "check_setup: [expr {[llength $findings] ? [lindex $findings 0] : "clean"}], $tied tied clock pins apart"
   foreach line [lrange $findings 1 5] {
     puts "      $line"
   }
