@@ -283,6 +283,60 @@ What integration sees differently is listed below.
   at the fast corner (running-best loop excerpt of release 1.1 in the run
   records).
 
+10 Release 1.2
+==============
+
+Release 1.2 is release 1.1 with a pool of spare cells in its base layers
+(specification, section 10.4; run ``spares``, run record R07). The
+function, register map, pins, outline, supply pins and grid, clocks, resets,
+port budgets and scan chains are those of release 1.1, so sections 2 to 6
+and 9 hold for it. What integration sees differently is listed below.
+
+- Pool. 48 islands of 17 spare cells, each with its inputs tied low through
+  5 TIELO cells of the island: 816 spare cells and 240 tie cells. No cell of
+  release 1.1 moved, and no net of release 1.1 was routed again. The cells
+  are named ``spare_<island>_<kind>_<n>`` and the tie nets
+  ``spare_<island>_tie_<n>``, and all are dont_touch, so no repair or
+  optimization at the chip level may size, move or remove them.
+- Metal-only change. A later fix takes spare cells by metal and via
+  changes alone, and its sign-off configuration keeps the base layers
+  (``[frozen] keep`` with ``base_layers``). It cuts a used pin from its tie
+  net and wires it to its new net, and leaves every unused input tied. A
+  spare flip-flop taken into use gets its CLK from a leaf of its clock with
+  fewer than 8 sinks, SCE from ``scan_en``, SCD and Q in a chain of its
+  clock's tap group, and RESET_B from the domain's reset tree or the
+  island's TIEHI. The table below gives each island's distance to the
+  nearest leaf with room.
+- Scan. The chains are those of release 1.1 (942 flip-flops in the longest).
+  The 96 spare flip-flops are on no chain and are held in reset with Q at 0.
+  The scan check counts them apart only while every input is tied and their
+  outputs are open.
+- Views. ``make spares-signoff`` writes the views of release 1.2 into
+  ``build/flow/spares/views``, under the same names and checked the same
+  way. The abstract's pins are those of release 1.1.
+- Power and IR drop. The workload draws 35.98 mW at the typical corner
+  (35.97 mW in release 1.1). The pool adds 0.19 uW of leakage. The static
+  drop is 0.136% (1.63 mV), so the IR share of section 5.2 still holds.
+- Timing. The sign-off's setup slack at the slow corner is +1.427 ns
+  (+1.429 ns in release 1.1) and its hold slack at the fast corner +0.080
+  ns. The 2.4 ps of setup come from the tie wires' coupling on the
+  worst path, from the scheduler's phase register to its REPLAY sum. The
+  running-best loop has 1.825 ns of setup slack at the slow corner and
+  0.259 ns of hold slack at the fast corner (running-best loop excerpt of
+  release 1.2 in the run records), and the models agree with the flat
+  netlist as closely as before (Timing models and the flat design, release
+  1.2).
+
+.. include:: integration_spares.rst
+
+At the west end (islands i00 to i02 and i05) the nearest ``clk`` leaf with
+room lies 355 to 694 um from the island, and in the east half the nearest
+``ring_clk`` leaf lies 540 to 1,440 um away, since the ring's registers sit
+between x = 594 and 1,748 um. The ECO that takes such a spare must time its
+clock branch, including the clock slew at the flip-flop.
+
 .. include:: views_agreement.rst
 
 .. include:: views_agreement_eco1.rst
+
+.. include:: views_agreement_spares.rst

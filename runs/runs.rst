@@ -10,30 +10,35 @@ from. WNS, TNS and hold are slow-corner setup and worst hold (fast corner
 after the clock tree). Before the clock tree the clocks are ideal. Area is the
 standard-cell and SRAM area from the flow's reports.
 
-=====  ========  ======================  ========  ========  ========  ========  =====  ==============
-Run    Commit    Stage reached           WNS (ns)  TNS (ns)  Hold      Overflow  DRC    Area (um2)
-=====  ========  ======================  ========  ========  ========  ========  =====  ==============
-R01    58dc081   synthesis, S = 2, 4, 8  n/a       n/a       n/a       n/a       n/a    see record
-R02    154961d   detailed placement      -1.112    -51.05    -0.645    0.096     n/a    1,255,014
-R02a   154961d   placement repair copy   +0.947    0.00      +0.022    n/a       n/a    n/a
-R03    f4c867c   detailed placement      +0.815    0.00      -0.642    n/a       n/a    1,286,666
-be1    f4c867c   GDS                     +1.368    0.00      +0.112    0         0      1,435,356
-be2    f4c867c   GDS                     +1.504    0.00      +0.128    0         0      n/a
-be3    f4c867c   GDS                     +1.479    0.00      +0.129    0         0      n/a
-be4    f4c867c   GDS, sign-off           +1.398    0.00      +0.130    0         0      1,354,811
-be5    f4c867c   GDS, sign-off           +1.461    0.00      +0.129    1 edge    0      1,347,203
-main   f31756a   make signoff, clean     +1.461    0.00      +0.129    1 edge    0      1,347,203
-be6    d2c6c98   GDS, sign-off           +1.474    0.00      +0.082    0         0      1,342,225
-be7    62ff84f   GDS, sign-off           +1.446    0.00      +0.082    0         0      1,343,357
-main   62eb1ca   make signoff, clean     +1.446    0.00      +0.082    0         0      1,343,357
-main   a58c953   make signoff, clean     +1.446    0.00      +0.082    0         0      1,343,357
-main   29e3be0   make signoff, clean     +1.446    0.00      +0.082    0         0      1,343,357
-eco1a  e7ae953-  ECO on 1.0, GDS         +1.454    0.00      +0.049    n/a       0      n/a
-eco1b  e7ae953-  ECO on 1.0, GDS         +1.454    0.00      +0.049    n/a       0      n/a
-eco1c  e7ae953   ECO on 1.0, sign-off    +1.242    0.00      +0.080    n/a       0      n/a
-eco1   ddf4d33   ECO on 1.0, sign-off    +1.429    0.00      +0.080    0         0      1,345,584
-eco1   08f8e75   eco-signoff, clean      +1.429    0.00      +0.080    0         0      1,345,584
-=====  ========  ======================  ========  ========  ========  ========  =====  ==============
+======  ========  =======================  ========  ========  ======  ========  ===  ==========
+Run     Commit    Stage reached            WNS (ns)  TNS (ns)  Hold    Overflow  DRC  Area (um2)
+======  ========  =======================  ========  ========  ======  ========  ===  ==========
+R01     58dc081   synthesis, S = 2, 4, 8   n/a       n/a       n/a     n/a       n/a  see record
+R02     154961d   detailed placement       -1.112    -51.05    -0.645  0.096     n/a  1,255,014
+R02a    154961d   placement repair copy    +0.947    0.00      +0.022  n/a       n/a  n/a
+R03     f4c867c   detailed placement       +0.815    0.00      -0.642  n/a       n/a  1,286,666
+be1     f4c867c   GDS                      +1.368    0.00      +0.112  0         0    1,435,356
+be2     f4c867c   GDS                      +1.504    0.00      +0.128  0         0    n/a
+be3     f4c867c   GDS                      +1.479    0.00      +0.129  0         0    n/a
+be4     f4c867c   GDS, sign-off            +1.398    0.00      +0.130  0         0    1,354,811
+be5     f4c867c   GDS, sign-off            +1.461    0.00      +0.129  1 edge    0    1,347,203
+main    f31756a   make signoff, clean      +1.461    0.00      +0.129  1 edge    0    1,347,203
+be6     d2c6c98   GDS, sign-off            +1.474    0.00      +0.082  0         0    1,342,225
+be7     62ff84f   GDS, sign-off            +1.446    0.00      +0.082  0         0    1,343,357
+main    62eb1ca   make signoff, clean      +1.446    0.00      +0.082  0         0    1,343,357
+main    a58c953   make signoff, clean      +1.446    0.00      +0.082  0         0    1,343,357
+main    29e3be0   make signoff, clean      +1.446    0.00      +0.082  0         0    1,343,357
+eco1a   e7ae953-  ECO on 1.0, GDS          +1.454    0.00      +0.049  n/a       0    n/a
+eco1b   e7ae953-  ECO on 1.0, GDS          +1.454    0.00      +0.049  n/a       0    n/a
+eco1c   e7ae953   ECO on 1.0, sign-off     +1.242    0.00      +0.080  n/a       0    n/a
+eco1    ddf4d33   ECO on 1.0, sign-off     +1.429    0.00      +0.080  0         0    1,345,584
+eco1    08f8e75   eco-signoff, clean       +1.429    0.00      +0.080  0         0    1,345,584
+sp1     10ecc49-  spares on 1.1, timing    +1.429    0.00      +0.080  0         n/a  n/a
+sp2     10ecc49-  spares on 1.1, routing   n/a       n/a       n/a     0         n/a  n/a
+sp3     10ecc49-  spares on 1.1, GDS       n/a       n/a       n/a     0         0    n/a
+sp4     10ecc49-  spares on 1.1, GDS       n/a       n/a       n/a     0         0    n/a
+spares  26edb01   spares on 1.1, sign-off  +1.427    0.00      +0.080  0         0    1,360,913
+======  ========  =======================  ========  ========  ======  ========  ===  ==========
 
 Runs eco1a to eco1 are the ECO stage of release 1.1 on the routed database
 of release 1.0 (run main of 29e3be0), and run record R06 gives what each
@@ -44,6 +49,16 @@ were run on them. Run eco1 is release 1.1: its whole sign-off run ended in
 SIGNOFF PASS with 30 checks passed and renewed the record of figures of the
 ECO's configuration. Overflow is that of the global routing of the changed
 nets, which the stage checks since run eco1, and DRC the router's count.
+
+Runs sp1 to ``spares`` are the spare stage of release 1.2 on the routed
+database of release 1.1 (run eco1), and run record R07 gives what each
+decided. Runs sp1 to sp4 were made from the stage's files before they were
+first committed (marked 10ecc49-). Only the sign-off's timing, frozen,
+equivalence and electrical checks were run on sp1, and sp3 and sp4 were
+judged by the router's report and a comparison of their nets with release
+1.1's DEF. Run ``spares`` was made from the files of 10ecc49, and its whole
+sign-off with the record (commit 26edb01) ended in SIGNOFF PASS with 30
+checks passed. Overflow is that of the global routing of the tie nets.
 
 Release 1.1 is commit 08f8e75. ``make eco-signoff`` from a clean checkout of
 it (``build/`` empty, 8 threads) rebuilt release 1.0's layout and the ECO in
