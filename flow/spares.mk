@@ -94,7 +94,6 @@ spares-ci: eco-source
 # and the project's own checks on release 1.2's layout. The scan check
 # counts the spare flip-flops apart by name. Every check runs, and the
 # target fails if any of them failed.
-SPARES_DIR    = build/$(SPARES_NAME)
 SPARES_CHECKS = FLOW_RUN=$(SPARES_NAME) SIGNOFF_OUT=$(SPARES_OUT)
 SPARES_FLOPS  = ^spare_i[0-9]+_sdff_[0-9]+$$
 SPARES_XCHECK = $(subst xcheck-$(ECO_NAME),xcheck-$(SPARES_NAME),$(ECO_XCHECK))
@@ -110,7 +109,7 @@ spares-signoff:
 	$(MAKE) -f tools/scan.mk $(SPARES_CHECKS) SCAN_SPARES='$(SPARES_FLOPS)' scan-shift || status=1; \
 	$(MAKE) -f tools/xcheck.mk $(SPARES_XCHECK) xcheck || status=1; \
 	$(MAKE) -f flow/flow.mk $(SPARES_CHECKS) views || status=1; \
-	$(MAKE) -f flow/flow.mk $(SPARES_CHECKS) views-agreement AGREEMENT_RST=$(SPARES_DIR)/views_agreement.rst || status=1; \
+	$(MAKE) -f flow/flow.mk $(SPARES_CHECKS) views-agreement AGREEMENT_RST=$(SPARES_FLOW)/views_agreement.rst || status=1; \
 	exit $$status
 
 # ---------------------------------------------------------------- reports of release 1.2
