@@ -296,7 +296,7 @@ and 9 hold for it. What integration sees differently is listed below.
   5 TIELO cells of the island: 816 spare cells and 240 tie cells. No cell of
   release 1.1 moved, and no net of release 1.1 was routed again. The cells
   are named ``spare_<island>_<kind>_<n>`` and the tie nets
-  ``spare_<island>_tie_<n>``, and all are dont_touch, so no repair or
+  ``spare_<island>_tie_<n>``. The cells are dont_touch, so no repair or
   optimization at the chip level may size, move or remove them.
 - Metal-only change. A later fix takes spare cells by metal and via
   changes alone, and its sign-off configuration keeps the base layers

@@ -2,10 +2,89 @@
 Razorbill acquisition engine release notes
 ===========================================
 
-1 Release 1.1
+1 Release 1.2
 =============
 
 1.1 Change
+----------
+
+Release 1.2 is release 1.1 with a pool of spare cells in its base layers
+(specification, section 10.4), so that a later functional fix can be made
+in the metal and via layers alone. The function, RTL, register map, pins,
+outline, supply grid, clocks and scan chains are those of release 1.1, and
+a driver of release 1.1 runs unchanged.
+
+1.2 How it is built
+-------------------
+
+The pool is a stage on release 1.1's routed database
+(``flow/spares.tcl``), which make rebuilds from release 1.0 through ECO 1.
+``make spares-signoff`` rebuilds release 1.0's layout, applies ECO 1, runs
+the spare stage, and then the sign-off command with
+``signoff/razorbill_acq_spares.toml`` and the own checks, the spare check
+among them. The hand-off views of release 1.2 are written into
+``build/flow/spares/views``, with the same names and contents as before
+(section 3.3). How the pool was derived and placed, and its figures before
+and after, are in run record R07.
+
+1.3 What changed in the layout
+------------------------------
+
+The stage added 48 islands of 17 spare cells and 5 tie cells, 1,056 cells in
+all, in free sites. It moved and removed no cell of release 1.1 and routed
+no net of release 1.1 again: only the 240 tie nets and the fill are new
+(run ``spares``). Utilization rises from 57.9% to 58.6%. The pins, outline,
+supply grid and scan chains are unchanged, so the abstract's pins and the
+integration notes' tables still hold. The spare flip-flops are held in
+reset and are on no chain until an ECO takes them.
+
+1.4 What was run
+----------------
+
+The checks run for release 1.2, and their results, are listed below.
+
+==========================================  ==========================================
+Run                                         Result
+==========================================  ==========================================
+Sign-off of run ``spares``, ``--record``    SIGNOFF PASS, 30 checks, record written
+Own checks on run ``spares``                spare check (261.0 of 300 um), skew,
+                                            utilization, scan (96 spares apart) and
+                                            four-state pass
+``make views`` on run ``spares``            34 of 34 view checks pass
+``make spares-check-broken``                its check fails on the bad input
+``make scan-spares-broken``                 its check fails on the bad input
+``make views-broken``                       both checks fail on the bad inputs
+``.ci/run``, clean clone of f52cb85         passed, 7 minutes on 6 threads
+``make spares-signoff``, clean, 9cb4259     SIGNOFF PASS, 31 checks, 19 minutes
+Own checks in the same run                  spare check, skew, utilization, scan,
+                                            four-state and 34 view checks pass
+``signoff run --release`` on that database  SIGNOFF PASS, 31 checks
+``make eco-signoff`` (1.1), same checkout   SIGNOFF PASS, 31 checks, own checks and
+                                            34 view checks pass
+``make signoff`` (1.0), same checkout       SIGNOFF PASS, 30 checks, own checks and
+                                            34 view checks pass
+==========================================  ==========================================
+
+Release 1.2 is commit 9cb4259, and the commits after it change only the
+documents that report these runs. The summary lines of its ``--release``
+run are kept in the run records as the sign-off excerpt of release 1.2.
+
+1.5 What was not run
+--------------------
+
+- No ECO has used the pool yet, so no metal-only change has been made or
+  signed off on release 1.2 with the base layers kept.
+- The spare flip-flops are held in reset with their clocks tied, so scan
+  does not test them until an ECO takes them into a chain.
+- The clock slew of a long branch to a spare flip-flop at the west end was
+  estimated in the review, not measured (design review, R4-5).
+- The items of sections 2.5 and 3.5 hold for release 1.2 as well.
+
+
+2 Release 1.1
+=============
+
+2.1 Change
 ----------
 
 Release 1.1 adds the SUBARRAY_MASK register at address 0x007 (interface,
@@ -22,7 +101,7 @@ mask. THRESHOLD is compared with the masked sum as it stands, so firmware
 scales it with the number of subarrays in the mask, and after a ring reset
 firmware writes the mask again (interface, section 7.2).
 
-1.2 How it is built
+2.2 How it is built
 -------------------
 
 The change is ECO 1 on the routed database of release 1.0, whose RTL and
@@ -34,10 +113,10 @@ full as the equivalence check's reference, runs the ECO stage
 (``flow/eco1.tcl``) on the 1.0 database, and then the sign-off command with
 ``signoff/razorbill_acq_eco1.toml`` and the own checks. The hand-off views of
 release 1.1 are written into ``build/flow/eco1/views``, with the same names
-and contents as those of release 1.0 (section 2.3). How the ECO was made,
+and contents as those of release 1.0 (section 3.3). How the ECO was made,
 and its figures before and after, are in run record R06.
 
-1.3 What changed in the layout
+2.3 What changed in the layout
 ------------------------------
 
 The ECO added 138 cells, moved none and removed none, and routed 291 nets
@@ -48,7 +127,7 @@ the integration notes' pin table still hold. The timing models of release
 1.1 agree with the flat netlist as closely as those of release 1.0 (Timing
 models and the flat design, release 1.1).
 
-1.4 What was run
+2.4 What was run
 ----------------
 
 The checks run for release 1.1, and their results, are listed below.
@@ -77,19 +156,19 @@ the list of RTL files of the ECO sign-off's four-state check, which a clean
 checkout left empty (the check failed there). The sign-off run's summary
 lines are kept in the run records as the sign-off excerpt of release 1.1.
 
-1.5 What was not run
+2.5 What was not run
 --------------------
 
 - The bench runs at S = 4 only. The model checks the masked sums at S = 2
   and 8.
 - No capture patterns were run on the new registers. The scan shift check
   shifts every chain at its new length.
-- The items of section 2.5 hold for release 1.1 as well.
+- The items of section 3.5 hold for release 1.1 as well.
 
-2 Release 1.0
+3 Release 1.0
 =============
 
-2.1 Release
+3.1 Release
 -----------
 
 Release 1.0 of ``razorbill_acq`` is commit 29e3be0, whose clean rebuild (run
@@ -101,7 +180,7 @@ freeze (specification, section 13), the frozen outline of
 and repair scripts.
 The release commit and the runs behind each figure are named in the README.
 
-2.2 Contents
+3.2 Contents
 ------------
 
 The release contains the items below. The layout views are not stored in
@@ -121,7 +200,7 @@ Run table and records        ``runs/``
 Hand-off views               built by ``make signoff`` or ``make views``
 ===========================  =====================================================
 
-2.3 Building the views
+3.3 Building the views
 ----------------------
 
 ``make signoff`` rebuilds the block from the RTL to GDS in
@@ -146,7 +225,7 @@ The tables and the picture of the integration notes are written by
 by ``make views-agreement`` and the running-best loop excerpt by
 ``make loop-slack``, each from a finished run.
 
-2.4 What was run
+3.4 What was run
 ----------------
 
 The checks that were run for the release, and their results, are listed
@@ -171,7 +250,7 @@ Own checks in the same run                      skew, utilization, scan, four-st
 ``.ci/run`` on a clean clone of 29e3be0         passed, 5 minutes on 6 threads
 ==============================================  ==========================================
 
-2.5 What was not run
+3.5 What was not run
 --------------------
 
 - No capture test patterns were generated or simulated. The scan shift
@@ -185,7 +264,7 @@ Own checks in the same run                      skew, utilization, scan, four-st
 - The IR drop was measured with ideal sources at the ends of the TopMetal1
   straps, not with the chip's own grid.
 
-2.6 Known limits
+3.6 Known limits
 ----------------
 
 The open items stand in the sign-off's pending list with their reasons, and

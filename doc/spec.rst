@@ -461,9 +461,9 @@ the pin elsewhere. Outputs are left open. A spare flip-flop has D, SCD, SCE,
 CLK and RESET_B tied low, so it is held in reset with Q at 0, adds no clock
 load or skew, and is on no scan chain. The scan check counts such a
 flip-flop apart only when its name is ``spare_<island>_sdff_<n>``, every
-input is tied and its outputs are open. Spare cells are named
-``spare_<island>_<kind>_<n>`` and tie nets ``spare_<island>_tie_<n>``, and
-both are marked dont_touch.
+input is tied and its outputs are open. Spare and tie cells are
+named ``spare_<island>_<kind>_<n>`` and are marked dont_touch, and the tie
+nets are named ``spare_<island>_tie_<n>``.
 
 A metal-only ECO that takes a spare flip-flop connects its CLK to a clock
 leaf of the domain with fewer than 8 sinks, SCE to ``scan_en``, SCD and Q

@@ -38,6 +38,7 @@ sp2     10ecc49-  spares on 1.1, routing   n/a       n/a       n/a     0        
 sp3     10ecc49-  spares on 1.1, GDS       n/a       n/a       n/a     0         0    n/a
 sp4     10ecc49-  spares on 1.1, GDS       n/a       n/a       n/a     0         0    n/a
 spares  26edb01   spares on 1.1, sign-off  +1.427    0.00      +0.080  0         0    1,360,913
+spares  9cb4259   spares-signoff, clean    +1.427    0.00      +0.080  0         0    1,360,913
 ======  ========  =======================  ========  ========  ======  ========  ===  ==========
 
 Runs eco1a to eco1 are the ECO stage of release 1.1 on the routed database
@@ -59,6 +60,19 @@ judged by the router's report and a comparison of their nets with release
 1.1's DEF. Run ``spares`` was made from the files of 10ecc49, and its whole
 sign-off with the record (commit 26edb01) ended in SIGNOFF PASS with 30
 checks passed. Overflow is that of the global routing of the tie nets.
+
+Release 1.2 is commit 9cb4259. ``make spares-signoff`` from a clean checkout
+of it (``build/`` empty, 8 threads) rebuilt release 1.0's layout, ECO 1 and
+the spare stage in 19 minutes (1,168 s). Its routed DEF is byte for byte
+that of run ``spares``, and its sign-off ended in SIGNOFF PASS with 31
+checks passed, the record included. The spare check, the own checks and the
+34 view checks passed in the same run, and ``signoff run --release`` with
+the configuration of release 1.2 on that database ended in SIGNOFF PASS with
+31 checks passed (620 s). Its summary lines are kept in this folder as the
+sign-off excerpt of release 1.2. In the same checkout ``make eco-signoff``
+(release 1.1, 713 s) and ``make signoff`` (release 1.0, 735 s) ended in
+SIGNOFF PASS with 31 and 30 checks passed, their own checks and 34 view
+checks passing.
 
 Release 1.1 is commit 08f8e75. ``make eco-signoff`` from a clean checkout of
 it (``build/`` empty, 8 threads) rebuilt release 1.0's layout and the ECO in
