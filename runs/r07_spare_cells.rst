@@ -19,7 +19,10 @@ each row from the placed cells and the wires of Metal1 and Metal2 over it,
 places 48 islands on the grid of the specification (section 10.4), ties
 every spare input low through tie cells of at most 8 loads, routes the tie
 nets and places the fill again. Every other net is held as special wiring
-while the tie nets are routed, so the router cannot move it.
+while the tie nets are routed, so the router cannot move it. The antenna
+check follows the routing, and the stage stops on any violation instead of
+repairing it, since a repair would add diode cells outside the pool. The
+tie nets of run ``spares`` have none.
 
 2 Pool
 ======
