@@ -15,6 +15,7 @@ include tools/scan.mk
 include doc/doc.mk
 include flow/eco.mk
 include flow/spares.mk
+include flow/eco2.mk
 
 .PHONY: all model cases cases-check bench function early scan-placed ci
 

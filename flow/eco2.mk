@@ -1,0 +1,72 @@
+# ----------------------------------------------------------------------------
+# eco2.mk  ECO 2: configuration lock, a metal-only change (release 1.3)
+# ----------------------------------------------------------------------------
+
+# The patches in eco/eco2/ apply after ECO 1's, in the order below, to a
+# copy of release 1.0's sources under build/eco2/src. The layout starts
+# from the routed database of release 1.2 (the spare stage).
+ECO2_NAME     = eco2
+ECO2_DIR      = build/$(ECO2_NAME)
+ECO2_SRC      = $(ECO2_DIR)/src
+ECO2_PATCHES  = $(ECO_PATCHES) eco/eco2/rtl.patch
+ECO2_CONFIG   = signoff/razorbill_acq_eco2.toml
+ECO2_FLOW     = build/flow/$(ECO2_NAME)
+ECO2_ROOT     = $(shell mkdir -p build && realpath build)/flow/$(ECO2_NAME)
+ECO2_OUT      = build/signoff/$(ECO2_NAME)
+
+.PHONY: eco2-source eco2-inputs eco2-model eco2-cases-check eco2-bench eco2-function eco2-synth eco2-ci
+
+# ---------------------------------------------------------------- patched copy
+
+$(ECO2_DIR)/stamps/source.sha256: eco2-inputs
+	@mkdir -p $(@D)
+	@{ git ls-files -s $(ECO_SOURCES) 2>/dev/null || find $(ECO_SOURCES) -type f | sort | xargs sha256sum; \
+	   sha256sum $(ECO2_PATCHES) scripts/eco_design.py; } > $@.new
+	@if cmp -s $@.new $@ && test -f $(ECO2_DIR)/design.json; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO2_DIR)/design.json: $(ECO2_DIR)/stamps/source.sha256
+	rm -rf $(ECO2_SRC)
+	mkdir -p $(ECO2_SRC)
+	tar -cf - $(ECO_SOURCES) | tar -xf - -C $(ECO2_SRC)
+	for patch in $(ECO2_PATCHES); do \
+	  test -s $$patch || { echo "Missing patch $$patch"; exit 1; }; \
+	  patch -p1 -s -N -d $(ECO2_SRC) -i $(CURDIR)/$$patch || exit 1; \
+	done
+	find $(ECO2_SRC) -name '*.orig' -o -name '*.rej' | grep . && exit 1 || true
+	python3 scripts/eco_design.py $(ECO2_SRC) $@
+
+eco2-source: $(ECO2_DIR)/design.json
+
+# ---------------------------------------------------------------- model, cases and bench
+
+eco2-model: eco2-source
+	cd $(ECO2_SRC) && python3 model/selftest.py
+
+eco2-cases-check: eco2-source
+	rm -rf $(ECO2_DIR)/cases
+	cd $(ECO2_SRC) && python3 model/gen_cases.py --out $(CURDIR)/$(ECO2_DIR)/cases
+	diff -r $(ECO2_SRC)/tests/cases $(ECO2_DIR)/cases
+
+eco2-bench: eco2-source
+	signoff run $(ECO2_CONFIG) --only lock,design,bench --out $(ECO2_OUT)-bench
+
+eco2-function: eco2-source
+	signoff run $(ECO2_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(ECO2_OUT)-function
+
+eco2-ci: eco2-model eco2-cases-check eco2-bench
+
+# ---------------------------------------------------------------- reference synthesis
+
+# The patched RTL, synthesized in full as the reference of the equivalence
+# check. The layout is not made from it.
+$(ECO2_FLOW)/stamps/synth.sha256: eco2-source
+	@mkdir -p $(@D)
+	@{ cd $(ECO2_SRC) && sha256sum rtl/*.sv constraints/*.sdc; cd $(CURDIR); sha256sum tools/synth.tcl; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO2_FLOW)/results/1_synth.v: $(ECO2_FLOW)/stamps/synth.sha256
+	$(call run_synthesis_in,$(ECO2_SRC),$(ECO2_ROOT)/synth,,$(abspath $(ECO2_SRC)/$(FLOW_SDC)))
+	mkdir -p $(ECO2_FLOW)/results
+	cp $(ECO2_FLOW)/synth/razorbill_acq.v $@
+
+eco2-synth: $(ECO2_FLOW)/results/1_synth.v
