@@ -8,7 +8,7 @@
 ECO2_NAME     = eco2
 ECO2_DIR      = build/$(ECO2_NAME)
 ECO2_SRC      = $(ECO2_DIR)/src
-ECO2_PATCHES  = $(ECO_PATCHES) eco/eco2/rtl.patch
+ECO2_PATCHES  = $(ECO_PATCHES) $(wildcard $(addprefix eco/eco2/,rtl.patch model.patch bench.patch cases.patch doc.patch))
 ECO2_CONFIG   = signoff/razorbill_acq_eco2.toml
 ECO2_FLOW     = build/flow/$(ECO2_NAME)
 ECO2_ROOT     = $(shell mkdir -p build && realpath build)/flow/$(ECO2_NAME)
