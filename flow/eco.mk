@@ -21,23 +21,52 @@ ECO_OUT      = build/signoff/$(ECO_NAME)
 
 # ---------------------------------------------------------------- patched copy
 
-# The copy is made again only when a patch or a 1.0 source changes.
-$(ECO_DIR)/stamps/source.sha256: eco-inputs
-	@mkdir -p $(@D)
+# A patched copy of release 1.0's sources in folder $(1)/src, with the
+# patches $(2) applied in order. The stamp holds the checksums of the
+# inputs, and the phony target $(3) makes it be checked on every run.
+#
+# The copy is made aside in a folder of its own and compared with the one
+# in place. An equal copy is dropped, so the files in place keep their
+# inodes and dates; a different one is swapped in by one rename, so a run
+# reading the copy never sees it half made. design.json is written aside
+# and compared likewise. When nothing changed, the stamp takes the date of
+# design.json, so the copy is not made again on the next run.
+define patched_copy
+$(1)/stamps/source.sha256: $(3)
+	@mkdir -p $$(@D)
 	@{ git ls-files -s $(ECO_SOURCES) 2>/dev/null || find $(ECO_SOURCES) -type f | sort | xargs sha256sum; \
-	   sha256sum $(ECO_PATCHES) scripts/eco_design.py; } > $@.new
-	@if cmp -s $@.new $@ && test -f $(ECO_DIR)/design.json; then rm $@.new; else mv $@.new $@; fi
+	   sha256sum $(2) scripts/eco_design.py; } > $$@.new
+	@if cmp -s $$@.new $$@ && test -f $(1)/design.json; then rm $$@.new; else mv $$@.new $$@; fi
 
-$(ECO_DIR)/design.json: $(ECO_DIR)/stamps/source.sha256
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)
-	tar -cf - $(ECO_SOURCES) | tar -xf - -C $(ECO_SRC)
-	for patch in $(ECO_PATCHES); do \
-	  test -s $$patch || { echo "Missing patch $$patch"; exit 1; }; \
-	  patch -p1 -s -N -d $(ECO_SRC) -i $(CURDIR)/$$patch || exit 1; \
-	done
-	find $(ECO_SRC) -name '*.orig' -o -name '*.rej' | grep . && exit 1 || true
-	python3 scripts/eco_design.py $(ECO_SRC) $@
+$(1)/design.json: $(1)/stamps/source.sha256
+	set -e; \
+	new=$$$$(mktemp -d $(1)/src.new.XXXXXX); \
+	chmod 755 $$$$new; \
+	tar -cf - $(ECO_SOURCES) | tar -xf - -C $$$$new; \
+	for patch in $(2); do \
+	  test -s $$$$patch || { echo "Missing patch $$$$patch"; rm -rf $$$$new; exit 1; }; \
+	  patch -p1 -s -N -d $$$$new -i $$(CURDIR)/$$$$patch || { rm -rf $$$$new; exit 1; }; \
+	done; \
+	if find $$$$new -name '*.orig' -o -name '*.rej' | grep .; then rm -rf $$$$new; exit 1; fi; \
+	python3 scripts/eco_design.py $$$$new $$@.$$$$$$$$ --folder $(1)/src || { rm -rf $$$$new $$@.$$$$$$$$; exit 1; }; \
+	if test -d $(1)/src && diff -r -q $(1)/src $$$$new > /dev/null; then \
+	  echo "Patched copy $(1)/src unchanged"; \
+	  rm -rf $$$$new; \
+	elif test -d $(1)/src; then \
+	  mv --exchange -T $$$$new $(1)/src; \
+	  rm -rf $$$$new; \
+	else \
+	  mv -T $$$$new $(1)/src; \
+	fi; \
+	if cmp -s $$@.$$$$$$$$ $$@; then \
+	  rm $$@.$$$$$$$$; \
+	  touch -r $$@ $$<; \
+	else \
+	  mv -f $$@.$$$$$$$$ $$@; \
+	fi
+endef
+
+$(eval $(call patched_copy,$(ECO_DIR),$(ECO_PATCHES),eco-inputs))
 
 eco-source: $(ECO_DIR)/design.json
 

@@ -18,22 +18,7 @@ ECO2_OUT      = build/signoff/$(ECO2_NAME)
 
 # ---------------------------------------------------------------- patched copy
 
-$(ECO2_DIR)/stamps/source.sha256: eco2-inputs
-	@mkdir -p $(@D)
-	@{ git ls-files -s $(ECO_SOURCES) 2>/dev/null || find $(ECO_SOURCES) -type f | sort | xargs sha256sum; \
-	   sha256sum $(ECO2_PATCHES) scripts/eco_design.py; } > $@.new
-	@if cmp -s $@.new $@ && test -f $(ECO2_DIR)/design.json; then rm $@.new; else mv $@.new $@; fi
-
-$(ECO2_DIR)/design.json: $(ECO2_DIR)/stamps/source.sha256
-	rm -rf $(ECO2_SRC)
-	mkdir -p $(ECO2_SRC)
-	tar -cf - $(ECO_SOURCES) | tar -xf - -C $(ECO2_SRC)
-	for patch in $(ECO2_PATCHES); do \
-	  test -s $$patch || { echo "Missing patch $$patch"; exit 1; }; \
-	  patch -p1 -s -N -d $(ECO2_SRC) -i $(CURDIR)/$$patch || exit 1; \
-	done
-	find $(ECO2_SRC) -name '*.orig' -o -name '*.rej' | grep . && exit 1 || true
-	python3 scripts/eco_design.py $(ECO2_SRC) $@
+$(eval $(call patched_copy,$(ECO2_DIR),$(ECO2_PATCHES),eco2-inputs))
 
 eco2-source: $(ECO2_DIR)/design.json
 

@@ -12,16 +12,18 @@ import sys
 parser = argparse.ArgumentParser()
 parser.add_argument("source", help="folder of the patched copy, relative to the project")
 parser.add_argument("output")
+parser.add_argument("--folder", help="folder written into the paths, if the copy is to be moved there")
 args = parser.parse_args()
 
 source = pathlib.Path(args.source)
+folder = pathlib.Path(args.folder or args.source)
 design = json.loads((source / "design.json").read_text())
 
 
 def prefixed(path):
     if not (source / path).exists():
         sys.exit(f"eco_design: {path} is missing from {source}")
-    return str(source / path)
+    return str(folder / path)
 
 
 design["files"] = [prefixed(path) for path in design["files"]]
