@@ -107,45 +107,57 @@ eco-synth: $(ECO_FLOW)/results/1_synth.v
 
 # ---------------------------------------------------------------- ECO stage
 
-# The flow's stages in the ECO's run folder
-ORFS_ECO = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# The flow's stages in run folder $(1)
+orfs_in = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
   FLOW_HOME=$(FLOW_HOME) \
-  WORK_HOME=$(ECO_ROOT) \
-  RESULTS_DIR=$(ECO_ROOT)/results \
-  LOG_DIR=$(ECO_ROOT)/logs \
-  REPORTS_DIR=$(ECO_ROOT)/reports \
-  OBJECTS_DIR=$(ECO_ROOT)/objects \
+  WORK_HOME=$(1) \
+  RESULTS_DIR=$(1)/results \
+  LOG_DIR=$(1)/logs \
+  REPORTS_DIR=$(1)/reports \
+  OBJECTS_DIR=$(1)/objects \
   OPENROAD_EXE=$(PNR_EXE) \
   NUM_CORES=$(FLOW_THREADS) \
   SDC_FILE=$(abspath $(FLOW_SDC))
 
-.PHONY: eco-layout-inputs
+# A stage on a copy of an earlier routed database, as the ECO 1 stage,
+# the spare stage and the ECO 2 stage run it:
+#   $(1) run folder        $(2) variable of its flow command
+#   $(3) start results     $(4) name of the stage script and its log
+#   $(5) start release     $(6) phony target that checks the stamp
+#   $(7) files the script sources
+# The stage runs again when its scripts or the start database change.
+define layout_stage
+$(1)/stamps/layout.sha256: $(6)
+	@test -f $(3)/6_final.odb || { echo "No release $(5) database at $(3)/6_final.odb"; exit 1; }
+	@mkdir -p $$(@D)
+	@sha256sum flow/$(4).tcl $(7) flow/fastroute.tcl flow/config.mk $(3)/6_final.odb $(3)/6_final.sdc > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
-# The stage runs again when its script or the 1.0 database changes.
-$(ECO_FLOW)/stamps/layout.sha256: eco-layout-inputs
-	@test -f $(ECO_START)/6_final.odb || { echo "No release 1.0 database at $(ECO_START)/6_final.odb"; exit 1; }
-	@mkdir -p $(@D)
-	@sha256sum flow/eco1.tcl flow/fastroute.tcl flow/config.mk $(ECO_START)/6_final.odb $(ECO_START)/6_final.sdc > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-
-$(ECO_FLOW)/results/6_1_fill.odb: $(ECO_FLOW)/stamps/layout.sha256
-	mkdir -p $(ECO_FLOW)/results $(ECO_FLOW)/logs $(ECO_FLOW)/reports
-	rm -f $@
-	cp $(ECO_START)/6_final.odb $(ECO_FLOW)/results/eco1_start.odb
-	cp $(ECO_START)/6_final.sdc $(ECO_FLOW)/results/eco1_start.sdc
-	cp $(ECO_START)/6_final.sdc $(ECO_FLOW)/results/6_1_fill.sdc
-	cp $(ECO_START)/6_final.sdc $(ECO_FLOW)/results/6_final.sdc
-	$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco1.tcl RUN_LOG_NAME_STEM=6_eco1 > /dev/null
-	@test -f $@ || { grep -E 'Error|ERROR' $(ECO_FLOW)/logs/6_eco1.log | tail -5; exit 1; }
-	@! grep -E '^\[ERROR|^Error' $(ECO_FLOW)/logs/6_eco1.log
+$(1)/results/6_1_fill.odb: $(1)/stamps/layout.sha256
+	mkdir -p $(1)/results $(1)/logs $(1)/reports
+	rm -f $$@
+	cp $(3)/6_final.odb $(1)/results/$(4)_start.odb
+	cp $(3)/6_final.sdc $(1)/results/$(4)_start.sdc
+	cp $(3)/6_final.sdc $(1)/results/6_1_fill.sdc
+	cp $(3)/6_final.sdc $(1)/results/6_final.sdc
+	$$($(2)) run RUN_SCRIPT=$$(CURDIR)/flow/$(4).tcl RUN_LOG_NAME_STEM=6_$(4) > /dev/null
+	@test -f $$@ || { grep -E 'Error|ERROR' $(1)/logs/6_$(4).log | tail -5; exit 1; }
+	@! grep -E '^\[ERROR|^Error' $(1)/logs/6_$(4).log
 
 # Final report, DEF, netlist, parasitics and the merged GDS, as in the flow
-$(ECO_FLOW)/results/6_final.gds: $(ECO_FLOW)/results/6_1_fill.odb
-	rm -f $(ECO_FLOW)/results/6_final.*
-	cp $(ECO_START)/6_final.sdc $(ECO_FLOW)/results/6_final.sdc
-	$(ORFS_ECO) do-6_report do-gds
-	@test -s $(ECO_FLOW)/results/6_final.def && test -s $(ECO_FLOW)/results/6_final.v && test -s $@
+$(1)/results/6_final.gds: $(1)/results/6_1_fill.odb
+	rm -f $(1)/results/6_final.*
+	cp $(3)/6_final.sdc $(1)/results/6_final.sdc
+	$$($(2)) do-6_report do-gds
+	@test -s $(1)/results/6_final.def && test -s $(1)/results/6_final.v && test -s $$@
+endef
+
+ORFS_ECO = $(call orfs_in,$(ECO_ROOT))
+
+.PHONY: eco-layout-inputs
+
+$(eval $(call layout_stage,$(ECO_FLOW),ORFS_ECO,$(ECO_START),$(ECO_NAME),1.0,eco-layout-inputs))
 
 eco-layout: $(ECO_FLOW)/results/6_final.gds
 

@@ -58,45 +58,12 @@ eco2-synth: $(ECO2_FLOW)/results/1_synth.v
 
 # ---------------------------------------------------------------- metal-only stage
 
-ORFS_ECO2 = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
-  FLOW_HOME=$(FLOW_HOME) \
-  WORK_HOME=$(ECO2_ROOT) \
-  RESULTS_DIR=$(ECO2_ROOT)/results \
-  LOG_DIR=$(ECO2_ROOT)/logs \
-  REPORTS_DIR=$(ECO2_ROOT)/reports \
-  OBJECTS_DIR=$(ECO2_ROOT)/objects \
-  OPENROAD_EXE=$(PNR_EXE) \
-  NUM_CORES=$(FLOW_THREADS) \
-  SDC_FILE=$(abspath $(FLOW_SDC))
+ORFS_ECO2 = $(call orfs_in,$(ECO2_ROOT))
 
 ECO2_START = $(SPARES_FLOW)/results
 
 .PHONY: eco2-layout-inputs eco2-layout
 
-# The stage runs again when its script or release 1.2's database changes.
-$(ECO2_FLOW)/stamps/layout.sha256: eco2-layout-inputs
-	@test -f $(ECO2_START)/6_final.odb || { echo "No release 1.2 database at $(ECO2_START)/6_final.odb"; exit 1; }
-	@mkdir -p $(@D)
-	@sha256sum flow/eco2.tcl flow/fastroute.tcl flow/config.mk $(ECO2_START)/6_final.odb $(ECO2_START)/6_final.sdc > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-
-$(ECO2_FLOW)/results/6_1_fill.odb: $(ECO2_FLOW)/stamps/layout.sha256
-	mkdir -p $(ECO2_FLOW)/results $(ECO2_FLOW)/logs $(ECO2_FLOW)/reports
-	rm -f $@
-	cp $(ECO2_START)/6_final.odb $(ECO2_FLOW)/results/eco2_start.odb
-	cp $(ECO2_START)/6_final.sdc $(ECO2_FLOW)/results/eco2_start.sdc
-	cp $(ECO2_START)/6_final.sdc $(ECO2_FLOW)/results/6_1_fill.sdc
-	cp $(ECO2_START)/6_final.sdc $(ECO2_FLOW)/results/6_final.sdc
-	$(ORFS_ECO2) run RUN_SCRIPT=$(CURDIR)/flow/eco2.tcl RUN_LOG_NAME_STEM=6_eco2 > /dev/null
-	@test -f $@ || { grep -E 'Error|ERROR' $(ECO2_FLOW)/logs/6_eco2.log | tail -5; exit 1; }
-	@! grep -E '^\[ERROR|^Error' $(ECO2_FLOW)/logs/6_eco2.log
-
-# Final report, DEF, netlist, parasitics and the merged GDS, as in the flow
-$(ECO2_FLOW)/results/6_final.gds: $(ECO2_FLOW)/results/6_1_fill.odb
-	rm -f $(ECO2_FLOW)/results/6_final.*
-	cp $(ECO2_START)/6_final.sdc $(ECO2_FLOW)/results/6_final.sdc
-	$(ORFS_ECO2) do-6_report do-gds
-	@test -s $(ECO2_FLOW)/results/6_final.def && test -s $(ECO2_FLOW)/results/6_final.v && test -s $@
+$(eval $(call layout_stage,$(ECO2_FLOW),ORFS_ECO2,$(ECO2_START),$(ECO2_NAME),1.2,eco2-layout-inputs))
 
 eco2-layout: $(ECO2_FLOW)/results/6_final.gds

@@ -19,42 +19,9 @@ SPARES_BOUND  = 300
 
 # ---------------------------------------------------------------- spare stage
 
-ORFS_SPARES = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
-  FLOW_HOME=$(FLOW_HOME) \
-  WORK_HOME=$(SPARES_ROOT) \
-  RESULTS_DIR=$(SPARES_ROOT)/results \
-  LOG_DIR=$(SPARES_ROOT)/logs \
-  REPORTS_DIR=$(SPARES_ROOT)/reports \
-  OBJECTS_DIR=$(SPARES_ROOT)/objects \
-  OPENROAD_EXE=$(PNR_EXE) \
-  NUM_CORES=$(FLOW_THREADS) \
-  SDC_FILE=$(abspath $(FLOW_SDC))
+ORFS_SPARES = $(call orfs_in,$(SPARES_ROOT))
 
-# The stage runs again when its script or release 1.1's database changes.
-$(SPARES_FLOW)/stamps/layout.sha256: spares-layout-inputs
-	@test -f $(SPARES_START)/6_final.odb || { echo "No release 1.1 database at $(SPARES_START)/6_final.odb"; exit 1; }
-	@mkdir -p $(@D)
-	@sha256sum flow/spares.tcl flow/fastroute.tcl flow/config.mk $(SPARES_START)/6_final.odb $(SPARES_START)/6_final.sdc > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-
-$(SPARES_FLOW)/results/6_1_fill.odb: $(SPARES_FLOW)/stamps/layout.sha256
-	mkdir -p $(SPARES_FLOW)/results $(SPARES_FLOW)/logs $(SPARES_FLOW)/reports
-	rm -f $@
-	cp $(SPARES_START)/6_final.odb $(SPARES_FLOW)/results/spares_start.odb
-	cp $(SPARES_START)/6_final.sdc $(SPARES_FLOW)/results/spares_start.sdc
-	cp $(SPARES_START)/6_final.sdc $(SPARES_FLOW)/results/6_1_fill.sdc
-	cp $(SPARES_START)/6_final.sdc $(SPARES_FLOW)/results/6_final.sdc
-	$(ORFS_SPARES) run RUN_SCRIPT=$(CURDIR)/flow/spares.tcl RUN_LOG_NAME_STEM=6_spares > /dev/null
-	@test -f $@ || { grep -E 'Error|ERROR' $(SPARES_FLOW)/logs/6_spares.log | tail -5; exit 1; }
-	@! grep -E '^\[ERROR|^Error' $(SPARES_FLOW)/logs/6_spares.log
-
-# Final report, DEF, netlist, parasitics and the merged GDS, as in the flow
-$(SPARES_FLOW)/results/6_final.gds: $(SPARES_FLOW)/results/6_1_fill.odb
-	rm -f $(SPARES_FLOW)/results/6_final.*
-	cp $(SPARES_START)/6_final.sdc $(SPARES_FLOW)/results/6_final.sdc
-	$(ORFS_SPARES) do-6_report do-gds
-	@test -s $(SPARES_FLOW)/results/6_final.def && test -s $(SPARES_FLOW)/results/6_final.v && test -s $@
+$(eval $(call layout_stage,$(SPARES_FLOW),ORFS_SPARES,$(SPARES_START),$(SPARES_NAME),1.1,spares-layout-inputs))
 
 spares-layout: $(SPARES_FLOW)/results/6_final.gds
 
