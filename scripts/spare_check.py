@@ -9,6 +9,8 @@ import re
 import sys
 from collections import defaultdict
 
+from layout_files import CannotRun, read_def_components, read_lef_sizes
+
 # Island mix of the specification's floorplan section (spare cells)
 MIX = {
     "sdff": ("sg13g2_sdfrbpq_1", 2),
@@ -33,52 +35,10 @@ SPARE_NAME = re.compile(r"^spare_(i\d\d)_([a-z0-9]+)_(\d+)$")
 FLOP_MASTER = re.compile(r"^sg13g2_sdfrbpq_")
 
 
-class CannotRun(Exception):
-    pass
-
-
-def read_text(path):
-    try:
-        with open(path) as handle:
-            return handle.read()
-    except OSError as error:
-        raise CannotRun(f"cannot read {path}: {error}")
-
-
-def read_lef_sizes(paths):
-    sizes = {}
-    for path in paths:
-        name = None
-        for line in read_text(path).splitlines():
-            words = line.replace(";", " ").split()
-            if not words:
-                continue
-            if words[0] == "MACRO":
-                name = words[1]
-            elif words[0] == "SIZE" and name:
-                sizes[name] = (float(words[1]), float(words[3]))
-            elif words[0] == "END" and len(words) > 1 and words[1] == name:
-                name = None
-    if not sizes:
-        raise CannotRun("no cell sizes in the LEF files")
-    return sizes
-
-
 def read_components(path, sizes):
-    text = read_text(path)
-    units = re.search(r"UNITS DISTANCE MICRONS (\d+)", text)
-    section = re.search(r"\nCOMPONENTS (\d+) ;(.*?)\nEND COMPONENTS", text, re.S)
-    if not (units and section):
-        raise CannotRun(f"{path} lacks units or components")
-    scale = float(units.group(1))
+    text, scale, entries = read_def_components(path)
     components = []
-    for entry in section.group(2).split(";"):
-        if not entry.strip():
-            continue
-        match = re.match(r"\s*-\s+(\S+)\s+(\S+)(.*)", entry, re.S)
-        if not match:
-            raise CannotRun(f"{path}: unreadable component '{entry.strip()[:60]}'")
-        name, master, rest = match.groups()
+    for name, master, rest in entries:
         place = re.search(r"\+ (?:PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \) (\S+)", rest)
         if master not in sizes:
             raise CannotRun(f"{path}: no LEF size for {master} ({name})")
@@ -91,8 +51,6 @@ def read_components(path, sizes):
         x = int(place.group(1)) / scale + width / 2
         y = int(place.group(2)) / scale + height / 2
         components.append((name.replace("\\", ""), master, x, y, width * height))
-    if len(components) != int(section.group(1)):
-        raise CannotRun(f"{path}: {len(components)} components read, {section.group(1)} declared")
     return components, text
 
 
@@ -130,7 +88,7 @@ def main():
     arguments = parser.parse_args()
 
     try:
-        sizes = read_lef_sizes(arguments.lef)
+        sizes, _ = read_lef_sizes(arguments.lef)
         components, text = read_components(arguments.def_file, sizes)
         leaves = read_leaves(text, {name: master for name, master, *_ in components})
     except CannotRun as error:

@@ -8,22 +8,12 @@ import argparse
 import re
 import sys
 
+from layout_files import CannotRun, read_def_components, read_lef_sizes, read_text
+
 # The outline is frozen; repairs, the clock tree and antenna cells may grow
 # the cell area, but a core fuller than this is taken as a failed layout.
 UTILIZATION_MAX = 70.0
 FILL_PATTERN = re.compile(r"^sg13g2_(fill|decap)_")
-
-
-class CannotRun(Exception):
-    pass
-
-
-def read_text(path):
-    try:
-        with open(path) as handle:
-            return handle.read()
-    except OSError as error:
-        raise CannotRun(f"cannot read {path}: {error}")
 
 
 def read_make_areas(path):
@@ -37,46 +27,16 @@ def read_make_areas(path):
     return areas
 
 
-def read_lef_sizes(paths):
-    sizes = {}
-    blocks = set()
-    for path in paths:
-        name = None
-        for line in read_text(path).splitlines():
-            words = line.replace(";", " ").split()
-            if not words:
-                continue
-            if words[0] == "MACRO":
-                name = words[1]
-            elif words[0] == "CLASS" and name and words[1] == "BLOCK":
-                blocks.add(name)
-            elif words[0] == "SIZE" and name:
-                sizes[name] = (float(words[1]), float(words[3]))
-            elif words[0] == "END" and len(words) > 1 and words[1] == name:
-                name = None
-    if not sizes:
-        raise CannotRun("no cell sizes in the LEF files")
-    return sizes, blocks
-
-
 def read_def(path):
-    text = read_text(path)
-    units = re.search(r"UNITS DISTANCE MICRONS (\d+)", text)
+    text, scale, entries = read_def_components(path)
     die = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
-    section = re.search(r"\nCOMPONENTS (\d+) ;(.*?)\nEND COMPONENTS", text, re.S)
     rows = re.findall(r"\nROW \S+ \S+ (-?\d+) (-?\d+) \S+ DO (\d+) BY (\d+) STEP (\d+) (\d+)", text)
-    if not (units and die and section and rows):
-        raise CannotRun(f"{path} lacks units, die area, rows or components")
-    scale = float(units.group(1))
+    if not (die and rows):
+        raise CannotRun(f"{path} lacks die area or rows")
     components = []
-    for entry in section.group(2).split(";"):
-        match = re.match(r"\s*-\s+(\S+)\s+(\S+)(.*)", entry, re.S)
-        if not match:
-            continue
-        status = re.search(r"\+ (PLACED|FIXED|FIRM|COVER|UNPLACED)", match.group(3))
-        components.append((match.group(1), match.group(2), status.group(1) if status else "UNPLACED"))
-    if len(components) != int(section.group(1)):
-        raise CannotRun(f"{path}: {len(components)} components read, {section.group(1)} declared")
+    for name, master, rest in entries:
+        status = re.search(r"\+ (PLACED|FIXED|FIRM|COVER|UNPLACED)", rest)
+        components.append((name, master, status.group(1) if status else "UNPLACED"))
     die_box = [int(value) / scale for value in die.groups()]
     return scale, die_box, rows, components
 
