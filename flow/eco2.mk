@@ -64,6 +64,6 @@ ECO2_START = $(SPARES_FLOW)/results
 
 .PHONY: eco2-layout-inputs eco2-layout
 
-$(eval $(call layout_stage,$(ECO2_FLOW),ORFS_ECO2,$(ECO2_START),$(ECO2_NAME),1.2,eco2-layout-inputs))
+$(eval $(call layout_stage,$(ECO2_FLOW),ORFS_ECO2,$(ECO2_START),$(ECO2_NAME),1.2,eco2-layout-inputs,flow/held_nets.tcl))
 
 eco2-layout: $(ECO2_FLOW)/results/6_final.gds

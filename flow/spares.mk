@@ -21,7 +21,7 @@ SPARES_BOUND  = 300
 
 ORFS_SPARES = $(call orfs_in,$(SPARES_ROOT))
 
-$(eval $(call layout_stage,$(SPARES_FLOW),ORFS_SPARES,$(SPARES_START),$(SPARES_NAME),1.1,spares-layout-inputs))
+$(eval $(call layout_stage,$(SPARES_FLOW),ORFS_SPARES,$(SPARES_START),$(SPARES_NAME),1.1,spares-layout-inputs,flow/held_nets.tcl))
 
 spares-layout: $(SPARES_FLOW)/results/6_final.gds
 

@@ -7,6 +7,7 @@
 # the fill is placed again. Writes 6_1_fill.odb.
 
 source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(FLOW_DIR)/held_nets.tcl
 load_design spares_start.odb spares_start.sdc
 
 set block  [ord::get_db_block]
@@ -191,45 +192,25 @@ set row_places [lsort -integer [dict keys $free]]
 # spare cell whose pins are clear of them can be reached by the router
 # while every other net is held.
 set access_margin [expr {round(0.3 * $dbu)}]
-set path_iterator [odb::dbWirePathItr]
-set path          [odb::dbWirePath]
-set path_shape    [odb::dbWirePathShape]
 set row_y0 [lindex $row_places 0]
 set wired [dict create]
 foreach net [$block getNets] {
-  set wire [$net getWire]
-  if {$wire == "NULL"} {
-    continue
-  }
-  $path_iterator begin $wire
-  while {[$path_iterator getNextPath $path]} {
-    while {[$path_iterator getNextShape $path_shape]} {
-      set shape [$path_shape cget -shape]
-      set layers {}
-      if {[$shape isVia]} {
-        set via [$shape getTechVia]
-        set bottom [expr {$via == "NULL" ? "Metal1" : [[$via getBottomLayer] getName]}]
-        if {$bottom == "Metal1"} {
-          set layers {Metal1 Metal2}
-        } elseif {$bottom == "Metal2"} {
-          set layers {Metal2}
-        }
-      } else {
-        set layer [[$shape getTechLayer] getName]
-        if {$layer in {Metal1 Metal2}} {
-          set layers [list $layer]
-        }
-      }
-      if {$layers == {}} {
-        continue
-      }
-      set first [expr {max(0, ([$shape yMin] - $access_margin - $row_y0) / $row_height)}]
-      set last  [expr {([$shape yMax] + $access_margin - $row_y0) / $row_height}]
-      set span  [list [expr {[$shape xMin] - $access_margin}] [expr {[$shape xMax] + $access_margin}]]
-      for {set index $first} {$index <= $last} {incr index} {
-        foreach layer $layers {
-          dict lappend wired [list [expr {$row_y0 + $index * $row_height}] $layer] $span
-        }
+  foreach shape [wire_shapes $net] {
+    lassign $shape kind object layer box
+    if {$kind == "via" && $layer == "Metal1"} {
+      set layers {Metal1 Metal2}
+    } elseif {$layer in {Metal1 Metal2}} {
+      set layers [list $layer]
+    } else {
+      continue
+    }
+    lassign $box x0 y0 x1 y1
+    set first [expr {max(0, ($y0 - $access_margin - $row_y0) / $row_height)}]
+    set last  [expr {($y1 + $access_margin - $row_y0) / $row_height}]
+    set span  [list [expr {$x0 - $access_margin}] [expr {$x1 + $access_margin}]]
+    for {set index $first} {$index <= $last} {incr index} {
+      foreach layer $layers {
+        dict lappend wired [list [expr {$row_y0 + $index * $row_height}] $layer] $span
       }
     }
   }
@@ -665,28 +646,24 @@ if {$overflow > 0} {
 }
 
 # The detailed router would also move wires of other nets to reach the
-# spare pins. Every other routed net is held as a special net while the
-# tie nets are routed: its shapes are copied into special wiring, which the
-# router takes as fixed, and its own wiring is left as it is. The copies
-# are removed afterwards.
+# spare pins, so every other routed net is held while the tie nets are
+# routed and released afterwards.
 
 # A net whose Metal1 or Metal2 wires cross a spare cell placed on wires
 # is left free, so that the router can move it off the cell's pins.
-proc overlaps_spare {shape} {
-  if {[$shape isVia]} {
-    set via [$shape getTechVia]
-    set layer [expr {$via == "NULL" ? "Metal1" : [[$via getBottomLayer] getName]}]
-  } else {
-    set layer [[$shape getTechLayer] getName]
-  }
-  if {$layer ni {Metal1 Metal2}} {
-    return 0
-  }
-  foreach area $::on_wires {
-    lassign $area x0 y0 x1 y1
-    if {[$shape xMin] < $x1 + $::access_margin && [$shape xMax] > $x0 - $::access_margin &&
-        [$shape yMin] < $y1 && [$shape yMax] > $y0} {
-      return 1
+proc overlaps_spare {shapes} {
+  foreach shape $shapes {
+    lassign $shape kind object layer box
+    if {$layer ni {Metal1 Metal2}} {
+      continue
+    }
+    lassign $box shape_x0 shape_y0 shape_x1 shape_y1
+    foreach area $::on_wires {
+      lassign $area x0 y0 x1 y1
+      if {$shape_x0 < $x1 + $::access_margin && $shape_x1 > $x0 - $::access_margin &&
+          $shape_y0 < $y1 && $shape_y1 > $y0} {
+        return 1
+      }
     }
   }
   return 0
@@ -711,41 +688,12 @@ foreach net [$block getNets] {
       break
     }
   }
-  set shapes {}
-  $path_iterator begin $wire
-  while {[$path_iterator getNextPath $path]} {
-    while {[$path_iterator getNextShape $path_shape]} {
-      set shape [$path_shape cget -shape]
-      if {[$shape isVia]} {
-        set point [$path_shape cget -point]
-        set via   [$shape getTechVia]
-        if {$via == "NULL"} {
-          set via [$shape getVia]
-        }
-        lappend shapes [list via $via [$point getX] [$point getY]]
-      } else {
-        lappend shapes [list wire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
-      }
-      if {$crossing && [overlaps_spare $shape]} {
-        set crossing 2
-      }
-    }
-  }
-  if {$crossing == 2} {
+  set shapes [wire_shapes $net]
+  if {$crossing && [overlaps_spare $shapes]} {
     lappend released $net
     continue
   }
-  set copy [odb::dbSWire_create $net ROUTED]
-  foreach item $shapes {
-    if {[lindex $item 0] == "via"} {
-      lassign $item kind via x y
-      odb::dbSBox_create $copy $via $x $y NONE
-    } else {
-      lassign $item kind layer x0 y0 x1 y1
-      odb::dbSBox_create $copy $layer $x0 $y0 $x1 $y1 NONE
-    }
-  }
-  $net setSpecial
+  hold_net $net $shapes
   lappend held $net
 }
 puts $report "nets held during tie routing: [llength $held]"
@@ -756,10 +704,7 @@ detailed_route -output_drc $::env(REPORTS_DIR)/spares_route_drc.rpt \
   -or_seed 1 -verbose 1
 
 foreach net $held {
-  foreach copy [$net getSWires] {
-    odb::dbSWire_destroy $copy
-  }
-  $net clearSpecial
+  release_net $net
 }
 
 set antenna_nets [check_antennas]
