@@ -67,3 +67,13 @@ ECO2_START = $(SPARES_FLOW)/results
 $(eval $(call layout_stage,$(ECO2_FLOW),ORFS_ECO2,$(ECO2_START),$(ECO2_NAME),1.2,eco2-layout-inputs,flow/held_nets.tcl))
 
 eco2-layout: $(ECO2_FLOW)/results/6_final.gds
+
+# ---------------------------------------------------------------- spare pool
+
+# Release 1.2's islands on the layout of release 1.3. Spare cells taken
+# into use leave the pool, and each kind's reach is measured on the rest.
+.PHONY: eco2-spares-check
+
+eco2-spares-check:
+	@mkdir -p $(ECO2_FLOW)/reports
+	$(SPARE_CHECK) --def $(ECO2_FLOW)/results/6_final.def --out $(ECO2_FLOW)/reports/spare_check.txt

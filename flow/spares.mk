@@ -29,23 +29,21 @@ spares-layout: $(SPARES_FLOW)/results/6_final.gds
 
 SPARES_ISLANDS = 48
 SPARES_REPORT  = $(SPARES_FLOW)/reports/spare_check.txt
+SPARE_CHECK    = python3 scripts/spare_check.py --lef $(KIT_LEFS) $(SRAM_LEFS) --islands $(SPARES_ISLANDS) --bound $(SPARES_BOUND)
 
 spares-check:
 	@mkdir -p $(SPARES_FLOW)/reports
-	python3 scripts/spare_check.py --def $(SPARES_FLOW)/results/6_final.def --lef $(KIT_LEFS) $(SRAM_LEFS) \
-	  --islands $(SPARES_ISLANDS) --bound $(SPARES_BOUND) --out $(SPARES_REPORT)
+	$(SPARE_CHECK) --def $(SPARES_FLOW)/results/6_final.def --out $(SPARES_REPORT)
 
 # The island table of the integration notes, from the same check
 spares-tables:
-	python3 scripts/spare_check.py --def $(SPARES_FLOW)/results/6_final.def --lef $(KIT_LEFS) $(SRAM_LEFS) \
-	  --islands $(SPARES_ISLANDS) --bound $(SPARES_BOUND) --out $(SPARES_REPORT) \
+	$(SPARE_CHECK) --def $(SPARES_FLOW)/results/6_final.def --out $(SPARES_REPORT) \
 	  --rst doc/integration_spares.rst --run $(SPARES_NAME)
 
 # The check must fail on release 1.1's layout, which has no spare cells.
 spares-check-broken:
 	@mkdir -p $(SPARES_FLOW)/reports
-	! python3 scripts/spare_check.py --def $(SPARES_START)/6_final.def --lef $(KIT_LEFS) $(SRAM_LEFS) \
-	  --islands $(SPARES_ISLANDS) --bound $(SPARES_BOUND) --out $(SPARES_FLOW)/reports/spare_check_broken.txt
+	! $(SPARE_CHECK) --def $(SPARES_START)/6_final.def --out $(SPARES_FLOW)/reports/spare_check_broken.txt
 	grep -q '^SPARES FAIL' $(SPARES_FLOW)/reports/spare_check_broken.txt
 
 # ---------------------------------------------------------------- continuous integration

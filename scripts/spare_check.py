@@ -9,7 +9,7 @@ import re
 import sys
 from collections import defaultdict
 
-from layout_files import CannotRun, read_def_components, read_lef_sizes
+from layout_files import CannotRun, read_def_components, read_def_nets, read_lef_pins, read_lef_sizes
 
 # Island mix of the specification's floorplan section (spare cells)
 MIX = {
@@ -30,6 +30,7 @@ MIX = {
 }
 TIE = ("tielo", "sg13g2_tielo")
 TIES_MAX = 5
+TIE_MASTERS = ("sg13g2_tielo", "sg13g2_tiehi")
 
 SPARE_NAME = re.compile(r"^spare_(i\d\d)_([a-z0-9]+)_(\d+)$")
 FLOP_MASTER = re.compile(r"^sg13g2_sdfrbpq_")
@@ -75,6 +76,31 @@ def read_leaves(text, masters):
     return leaves
 
 
+def used_pins(name, kind, master, pins, masters, nets, connections, tie_nets):
+    """The pins that take a spare cell out of the pool; none while it is in it.
+
+    A cell stays in the pool while every input is on a net driven by a tie
+    cell and no output drives anything. The pool's own tie cells (tielo)
+    may drive inputs of spare cells.
+    """
+    if master not in pins:
+        raise CannotRun(f"no LEF pins for {master} ({name})")
+    reasons = []
+    for pin, direction in sorted(pins[master].items()):
+        net = connections.get(name, {}).get(pin)
+        if direction == "INPUT":
+            if net not in tie_nets:
+                reasons.append(f"{pin} on {net}" if net else f"{pin} open")
+            continue
+        others = [(instance, other) for instance, other in nets.get(net, []) if (instance, other) != (name, pin)]
+        if kind == TIE[0]:
+            others = [(instance, other) for instance, other in others
+                      if not (SPARE_NAME.match(instance) and pins.get(masters.get(instance), {}).get(other) == "INPUT")]
+        if others:
+            reasons.append(f"{pin} drives {net}")
+    return reasons
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True)
@@ -89,8 +115,25 @@ def main():
 
     try:
         sizes, _ = read_lef_sizes(arguments.lef)
+        pins = read_lef_pins(arguments.lef)
         components, text = read_components(arguments.def_file, sizes)
-        leaves = read_leaves(text, {name: master for name, master, *_ in components})
+        masters = {name: master for name, master, *_ in components}
+        leaves = read_leaves(text, masters)
+        nets = read_def_nets(arguments.def_file, text)
+        connections = defaultdict(dict)
+        tie_nets = set()
+        for net, members in nets.items():
+            for instance, pin in members:
+                connections[instance][pin] = net
+                if masters.get(instance) in TIE_MASTERS and pins.get(masters[instance], {}).get(pin) == "OUTPUT":
+                    tie_nets.add(net)
+        used = {}
+        for name, master, *_ in components:
+            match = SPARE_NAME.match(name)
+            if match:
+                reasons = used_pins(name, match.group(2), master, pins, masters, nets, connections, tie_nets)
+                if reasons:
+                    used[name] = reasons
     except CannotRun as error:
         print(f"SPARES FAIL: {error}")
         return 1
@@ -106,7 +149,9 @@ def main():
             if expected != master:
                 failures.append(f"{name} is a {master}, not a cell of the mix")
                 continue
-            islands[island][kind].append((x, y, area))
+            islands[island][kind].append((x, y, area, name))
+            if name in used and FLOP_MASTER.match(master):
+                flops.append((name, x, y))
         elif name.startswith("spare_"):
             failures.append(f"{name} does not follow spare_<island>_<kind>_<index>")
         elif FLOP_MASTER.match(master):
@@ -151,12 +196,24 @@ def main():
         if problems:
             failures.append(f"island {island}: {', '.join(problems)}")
 
+    # Used cells, which leave the pool
+    if used:
+        lines += ["", "Used spare cells, out of the pool", f"{'island':<7} {'kind':<7} {'cell':<24} pins"]
+        order = {kind: index for index, kind in enumerate(list(MIX) + [TIE[0]])}
+        by_kind = defaultdict(int)
+        for name in sorted(used, key=lambda name: (SPARE_NAME.match(name).group(1),
+                                                   order.get(SPARE_NAME.match(name).group(2), len(order)), name)):
+            island, kind, _ = SPARE_NAME.match(name).groups()
+            by_kind[kind] += 1
+            lines.append(f"{island:<7} {kind:<7} {name:<24} {', '.join(used[name])}")
+        lines.append(f"used by kind: {', '.join(f'{kind} {count}' for kind, count in sorted(by_kind.items(), key=lambda item: order.get(item[0], len(order))))}")
+
     # Reach: for each kind, the flip-flop farthest from its nearest spare
     lines += ["", f"{'kind':<7} {'cell':<22} {'count':>5} {'area um2':>9} {'largest distance um':>20}  flip-flop"]
     total_count = 0
     total_area = 0.0
     for kind, (master, _) in list(MIX.items()) + [(TIE[0], (TIE[1], 0))]:
-        places = [cell for island in islands.values() for cell in island.get(kind, [])]
+        places = [cell for island in islands.values() for cell in island.get(kind, []) if cell[3] not in used]
         area = sum(cell[2] for cell in places)
         total_count += len(places)
         total_area += area
@@ -169,7 +226,7 @@ def main():
             continue
         worst = (-1.0, "")
         for name, fx, fy in flops:
-            nearest = min(abs(fx - x) + abs(fy - y) for x, y, _ in places)
+            nearest = min(abs(fx - x) + abs(fy - y) for x, y, *_ in places)
             if nearest > worst[0]:
                 worst = (nearest, name)
         lines.append(f"{kind:<7} {master:<22} {len(places):>5} {area:>9.1f} {worst[0]:>20.1f}  {worst[1]}")
@@ -181,7 +238,8 @@ def main():
     lines.append(f"Leaf columns: distance from the island's centre to the nearest sink of a leaf net that clocks "
                  f"flip-flops alone and has fewer than {arguments.fanout} sinks")
     lines += [f"error: {failure}" for failure in failures]
-    lines.append(f"SPARES {'FAIL' if failures else 'PASS'}: {len(islands)} islands, {total_count} cells")
+    pool = f"{total_count} cells in the pool, {len(used)} used" if used else f"{total_count} cells"
+    lines.append(f"SPARES {'FAIL' if failures else 'PASS'}: {len(islands)} islands, {pool}")
     print("\n".join(lines))
     with open(arguments.out, "w") as handle:
         handle.write("\n".join(lines) + "\n")
