@@ -165,3 +165,111 @@ R4-6   The plan gave the pool's area as about 13,500      minor     The specific
        um2 (14,108 um2 by its own mix) and ECO 1's cells            ``spares`` (15,328 um2 with the changed mix) and
        as reaching x = 2,300 um (2,370 um).                         ECO 1's span from its run record.
 =====  =================================================  ========  ==================================================  ==============================
+
+6 Review of ECO 2 (release 1.3)
+===============================
+
+The change for release 1.3, the CONFIG_LOCK register at address 0x014 made
+with the spare cells of release 1.2 in the metal and via layers alone, was
+reviewed against the requirements, the specification and interface of release
+1.1 and the island table of the integration notes. The review read the plan of
+the change and its RTL patch on the ring node, and checked the gate mapping on
+the routed design of release 1.2 (its DEF read with a short script). No
+simulation of the patched RTL and no timing run was made.
+
+The RTL passed every case worked. A locked write to each of the six settings
+registers leaves it unchanged and sets refused in every phase and while a
+START crosses, because the START's payload is taken when its CONTROL write is
+accepted. LOCK, written by a packet whose header enters in ring cycle t, is
+set at the end of cycle t + 3, so a settings write in the next packet, acted on
+in cycle t + 5, is refused. Only the ring reset clears LOCK, a CONFIG_LOCK write
+neither sets nor clears refused, a write with bit 0 clear changes nothing, and
+a read of 0x014 returns LOCK in bit 0 with bits 15:1 at 0. With LOCK clear
+every new term is inactive, so the ports behave as in release 1.1.
+
+The plan's Boolean identities hold over all 16,384 combinations of write,
+read, address, data bit 0 and LOCK. The decode nets A to D and the seven
+write-enable roots exist in the netlist with the stated functions and
+polarities, and each of the 69 settings flip-flops holds its value with its
+roots held inactive (3,000 random vectors each). Every new path in mode
+``func`` passes through at least one gate. The shortest are LOCK through its
+own AND-OR gate, which stays on one leaf, and LOCK through the read AND-OR gate
+into ``ring_out_data[0]``, whose leaf is another. These are left to the
+sign-off's hold at the fast corner, and no fault was shown there. No tie net is
+reused for a constant, which matters because 192 of the 240 tie nets already
+drive 8 inputs. The nearest ``ring_clk`` leaf with room
+(``clknet_leaf_56_ring_clk``, 12.9 um from i25 in the island table) has 7
+sinks, and LOCK makes it 8. The faults are listed below.
+
+=====  =================================================  ========  ==================================================  ==============================
+Case   Failing case                                       Severity  Fix                                                 Covered by
+=====  =================================================  ========  ==================================================  ==============================
+R5-1   LOCK's RESET_B taken from the reset net of a       serious   RESET_B from a net of the ring reset                ``config_lock`` (ring reset
+       nearby ring flip-flop, as planned. Of the 41 ring            synchronizer's buffer tree with fewer than 8        with LOCK set), four-state
+       flip-flops within 60 um of island i25, 20 have               loads, found by query and traced back to the        simulation, equivalence of the
+       RESET_B on a TIEHI (every ``command_payload`` bit            synchronizer by the stage                           final netlist (all planned)
+       on the leaf that would clock LOCK uses                       (``u_ring_reset_sync_tree_0_15``, 7 loads, about
+       ``net8073``) and 16 on a reset buffer that                   40 um from i25).
+       already has 8 loads
+       (``u_ring_reset_sync_tree_0_29``, that of the
+       nearest one). On a TIEHI, LOCK is unknown after
+       power-up and the ring reset never clears it.
+R5-2   SCE taken from a nearby scan-enable net. 93 of     serious   SCE from a net that already drives SCE pins and     equivalence with ``scan_en``
+       the 1,494 nets of the ``scan_en`` buffer tree                has fewer than 8 loads, checked by the stage for    held at 0, scan shift
+       carry it inverted, between inverter pairs, two of            polarity from ``scan_en`` (``net11904`` or          simulation of chain 8 at 426
+       them within 40 um of i25 (``net14138``,                      ``net13947``, 5 loads each, about 20 um from i25).  flip-flops (planned)
+       ``net14139``). On such a net LOCK loads SCD in
+       every cycle of mode ``func``. Four nearby nets
+       that do drive SCE pins (``net11703``,
+       ``net12167``, ``net12645``, ``net15521``) already
+       have 8 loads.
+R5-3   The plan's inputs break the library's fanout       moderate  LOCK's D from the existing inverted copy of         flow fanout check of the
+       limit of 8. The copy of ``mid_data[0]`` near the             ``mid_data[0]`` (``_01030_``, 3 loads) as           changed nets, sign-off slew,
+       node is the net of ``fanout9375``, a buffer at x             ``o21ai(~mid_data[0], ~wd, ~LOCK)`` with ``~wd``    capacitance and fanout
+       = 902 um that already drives 8 loads, so LOCK's              from a NAND2. The address terms come from existing  (planned)
+       a21o makes 9. ``access_address[1]`` (8 loads)                decode nets found by truth table, or one existing
+       gains ``y1``, and ``access_address[2]`` (7 loads)            load of each bit moves to a spare buffer that also
+       gains ``q2`` and ``y1``, so both reach 9.                    takes the new loads. The stage checks fanout on
+                                                                    every changed net before routing.
+R5-4   The seven gates on the write-enable roots, built   moderate  Each root gate is a MUX2 selected by the old root   spare check of the change
+       from AND2 and OR2 as the plan permits, take the              net, with A0 = LOCK and A1 = old for an active-low  (used cells out of the pool,
+       one AND2 of all seven islands near the node and              root and A0 = old and A1 = ~LOCK for an             reach by kind, planned)
+       the OR2 of five. Measured on the routed design of            active-high one. With the fix of R5-3, LOCK drives
+       release 1.2 with those cells removed, the nearest            7 inputs and ~LOCK 5. With the MUX2 of i23, i24,
+       free AND2 is then 428.5 um from                              i25 and i28 used, the reach is at most 271.2 um
+       ``u_ring.u_node.snapshot_copy[70]`` (1,650, 51               for MUX2 and 282.8 um for AND2.
+       um) and the nearest OR2 306.8 um from
+       ``dwell_setting[8]``, against the bound of 300
+       um.
+R5-5   The chain-8 flip-flop nearest i25,                 minor     LOCK goes between ``command_payload[55]`` and       sign-off hold in mode
+       ``settle_setting[7]``, has its predecessor on                ``command_payload[51]``, which follow each other    ``shift`` at the fast corner,
+       ring_clk leaf 57 and its successor on leaf 55,               on chain 8 and both sit on leaf 56, so both new     scan shift simulation
+       while LOCK is clocked from leaf 56. Stitched                 shift paths have zero skew. i25's delay cell stays  (planned)
+       there, as the plan allows, both new shift paths              in reserve for hold.
+       go without logic from Q to SCD across two leaves.
+R5-6   The register check of run ``workload`` writes      moderate  0x014 leaves the unlisted checks, and 0x015 and     ``workload``, ``config_lock``
+       0xFFFF to 0x014 as an unlisted address and                   0x3FF take their place. LOCK is tested in a run of  (planned)
+       expects it to read 0. In release 1.3 the write               its own that ends with a ring reset.
+       sets LOCK, the read returns 0x0001, and every
+       settings write of the run's sweeps after it is
+       refused.
+R5-7   Firmware writes START, which is accepted and       minor     Refused is defined as the result of the last        ``config_lock`` (locked write
+       clears refused, and then THRESHOLD while LOCK is             CONTROL, BANK_SELECT or locked settings write, or   during a START crossing, then
+       set and the START is still crossing. STATUS reads            a withdrawn command. Section 6 adds the lock rules  a STATUS read, planned)
+       busy and refused together, which the interface               and has firmware read STATUS after its settings
+       (section 5.3) defines as a refused CONTROL write,            writes and before START, and read the outcome of a
+       although the sweep runs. In the other order, an              START from busy and SWEEP_TAG. Section 7.2 states
+       accepted START clears the refused bit of a locked            that the ring reset clears LOCK and that firmware
+       write before firmware sees it. Sections 5.2, 5.3,            rewrites the settings and CONFIG_LOCK after it.
+       6 and 7.2 of the interface do not yet state LOCK
+       at all.
+R5-8   After the change the spare check still takes       moderate  The check reads the nets. A spare is free while     spare check of the change, and
+       every cell named ``spare_<island>_<kind>_<n>`` as            every input is on a tie net and its outputs are     one run on a layout where a
+       free, since it reads names and places only. It               open. Used cells are counted apart by kind and      used cell is counted as free,
+       counts the used cells (about 20) in the pool,                island, the mix is checked with them counted, a     which must fail (planned)
+       leaves LOCK out of the block's flip-flops, and               used flip-flop counts among the block's
+       reports the reach of release 1.2 (261.0 um). A               flip-flops, and the reach of every kind is taken
+       check that dropped the used cells by name would              over free cells against the 300 um bound.
+       instead fail every island that gave a cell (i20
+       to i28) for a mix short of its count.
+=====  =================================================  ========  ==================================================  ==============================
