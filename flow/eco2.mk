@@ -77,3 +77,41 @@ eco2-layout: $(ECO2_FLOW)/results/6_final.gds
 eco2-spares-check:
 	@mkdir -p $(ECO2_FLOW)/reports
 	$(SPARE_CHECK) --def $(ECO2_FLOW)/results/6_final.def --out $(ECO2_FLOW)/reports/spare_check.txt
+
+# ---------------------------------------------------------------- sign-off
+
+# From a clean checkout: release 1.0's layout, ECO 1 and the spare stage
+# (release 1.2), the patched copy of release 1.3 with its reference
+# synthesis and the metal-only stage, then the sign-off command and the
+# project's own checks on release 1.3's layout. The spare check takes the
+# used cells out of the pool; the scan check counts the used spare
+# flip-flop on its chain and the unused ones apart. Every check runs, and
+# the target fails if any of them failed.
+ECO2_CHECKS = FLOW_RUN=$(ECO2_NAME) SIGNOFF_OUT=$(ECO2_OUT)
+ECO2_XCHECK = XCHECK_DIR=build/tb/xcheck-$(ECO2_NAME) \
+  XCHECK_FILES="$(ECO2_SRC)/tb/xcheck_tb.sv $$(ls $(ECO2_SRC)/rtl/*.sv | sort | tr '\n' ' ') $(filter-out tb/% rtl/%,$(XCHECK_FILES))"
+
+.PHONY: eco2-signoff eco2-views-agreement eco2-loop-slack
+
+eco2-signoff:
+	status=0; \
+	$(MAKE) -f flow/flow.mk FLOW_RUN=$(ECO_BASE) route-report || exit 1; \
+	$(MAKE) eco-source eco-synth eco-layout spares-layout eco2-source eco2-synth eco2-layout || exit 1; \
+	signoff run $(ECO2_CONFIG) --out $(ECO2_OUT) || status=1; \
+	$(MAKE) eco2-spares-check || status=1; \
+	$(MAKE) -f flow/flow.mk $(ECO2_CHECKS) clock-skew || status=1; \
+	$(MAKE) -f flow/flow.mk $(ECO2_CHECKS) utilization || status=1; \
+	$(MAKE) -f tools/scan.mk $(ECO2_CHECKS) SCAN_SPARES='$(SPARES_FLOPS)' scan-shift || status=1; \
+	$(MAKE) -f tools/xcheck.mk $(ECO2_XCHECK) xcheck || status=1; \
+	$(MAKE) -f flow/flow.mk $(ECO2_CHECKS) views || status=1; \
+	$(MAKE) -f flow/flow.mk $(ECO2_CHECKS) views-agreement AGREEMENT_RST=$(ECO2_FLOW)/views_agreement.rst || status=1; \
+	exit $$status
+
+# ---------------------------------------------------------------- reports of release 1.3
+
+eco2-views-agreement:
+	AGREEMENT_TITLE="Timing models and the flat design, release 1.3" \
+	  $(MAKE) -f flow/flow.mk $(ECO2_CHECKS) views-agreement AGREEMENT_RST=doc/views_agreement_eco2.rst
+
+eco2-loop-slack:
+	$(MAKE) -f flow/flow.mk $(ECO2_CHECKS) loop-slack LOOP_TEXT=runs/loop_slack_eco2.txt

@@ -572,7 +572,8 @@ set cells {
   decode_lock   spare_i25_and2_0
   lock_write    spare_i23_mux2_0
   lock_next     spare_i25_ao21_0
-  lock_read     spare_i28_mux2_0
+  not_lock_read spare_i28_nand2_0
+  lock_read     spare_i28_nor2_0
   read_data     spare_i28_ao21_0
   settings_addr spare_i25_xor2_0
   settings_lock spare_i25_nand2_0
@@ -759,10 +760,18 @@ $next_scan disconnect
 $next_scan connect $lock_net
 touch $scan_previous
 
-set lock_read [add_net lock_read]
+# The read answer replaces the data word only where the header register
+# holds no new header (access_read takes header_read one cycle later, and
+# the output register's header branch comes first), so the term leaves out
+# header_read, the D input of access_read.
+set header_read [pin_net [register $node.access_read] D]
+set not_lock_read [add_net not_lock_read]
+set lock_read     [add_net lock_read]
 lassign [cut_at_pin $out_flop D read_data0] read_tail read_old
-use_spare [cell lock_read] "access_read and address = 0x014" \
-  [list S $decode_lock A0 $decode_lock A1 $read_net X $lock_read]
+use_spare [cell not_lock_read] "not (access_read and address = 0x014)" \
+  [list A $decode_lock B $read_net Y $not_lock_read]
+use_spare [cell lock_read] "access_read, address = 0x014 and no header_read" \
+  [list A $not_lock_read B $header_read Y $lock_read]
 use_spare [cell read_data] "ring_out_data\[0\] next = old or (read of 0x014 and LOCK)" \
   [list A1 $lock_read A2 $lock_copy B1 $read_old X $read_tail] "D of [plain [$out_flop getName]]"
 
