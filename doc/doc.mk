@@ -15,7 +15,7 @@ DOC_NETLIST = $(VIEWS_DIR)/razorbill_acq.v
 DOC_DEF     = $(FLOW_BUILD)/results/6_final.def
 DOC_POWER   = $(foreach corner,$(VIEWS_CORNERS),$(DOC_BUILD)/power_$(corner).json)
 
-.PHONY: corner-power eco-picture integration-tables spares-picture unit-picture
+.PHONY: corner-power eco-picture eco2-picture integration-tables spares-picture unit-picture
 
 # Fails with the missing file's name, $(1) being a list of files.
 define doc_inputs
@@ -84,3 +84,15 @@ spares-picture:
 	$(DOC_PYTHON) scripts/eco_picture.py --base $(SPARES_START)/6_final.def --eco $(SPARES_FLOW)/results/6_final.def \
 	  --lef $(KIT_LEFS) $(SRAM_LEFS) --run $(SPARES_NAME) --groups spares --what "the spare stage" \
 	  --out $(DOC_SPARES_BUILD)/spare_islands.png
+
+# ---------------------------------------------------------------- metal-only change picture
+
+# Cells whose connections differ between release 1.2's and release 1.3's
+# routed DEFs, grouped by the net they drive, and the wires of every net
+# whose routing differs, over release 1.2's cell density. The ring node area
+# is enlarged under the die. The script fails when it finds no reconnected
+# cell or no rerouted net.
+eco2-picture:
+	$(DOC_PYTHON) scripts/eco_picture.py --mode metal --base $(ECO2_START)/6_final.def \
+	  --eco $(ECO2_FLOW)/results/6_final.def --lef $(KIT_LEFS) $(SRAM_LEFS) --run $(ECO2_NAME) \
+	  --what "ECO 2" --inset 1450 100 1850 450 --out runs/r08_eco2_changes.png

@@ -560,7 +560,7 @@ foreach {label address spec} $settings {
 
 # The lock flip-flop and most of its logic take island i25, the island
 # nearest the node's decode (about 60 um), which has a ring_clk leaf with
-# room 13 um away; the rest take i23, i28 and i24 next to it. Kinds of
+# room 13 um away; the rest take i23 and i28 on either side of it. Kinds of
 # which an island holds one are taken from different islands where the
 # logic allows, so that the pool's reach stays inside its bound.
 set lock_cell spare_i25_sdff_0
@@ -588,7 +588,7 @@ set setting_cells {
   THRESHOLD     {spare_i23_or2_0 spare_i28_or2_0}
   HEADER0       {spare_i23_mux2_1}
   HEADER1       {spare_i28_and2_0}
-  SUBARRAY_MASK {spare_i24_mux2_0}
+  SUBARRAY_MASK {spare_i28_mux2_0}
 }
 
 # ---------------------------------------------------------------- edits
