@@ -99,6 +99,7 @@ eco2-signoff:
 	$(MAKE) eco-source eco-synth eco-layout spares-layout eco2-source eco2-synth eco2-layout || exit 1; \
 	signoff run $(ECO2_CONFIG) --out $(ECO2_OUT) || status=1; \
 	$(MAKE) eco2-spares-check || status=1; \
+	$(MAKE) eco2-layout-broken || status=1; \
 	$(MAKE) -f flow/flow.mk $(ECO2_CHECKS) clock-skew || status=1; \
 	$(MAKE) -f flow/flow.mk $(ECO2_CHECKS) utilization || status=1; \
 	$(MAKE) -f tools/scan.mk $(ECO2_CHECKS) SCAN_SPARES='$(SPARES_FLOPS)' scan-shift || status=1; \
@@ -115,3 +116,21 @@ eco2-views-agreement:
 
 eco2-loop-slack:
 	$(MAKE) -f flow/flow.mk $(ECO2_CHECKS) loop-slack LOOP_TEXT=runs/loop_slack_eco2.txt
+
+# ---------------------------------------------------------------- the stage's own checks on a bad input
+
+# The stage's functional checks of the nets it takes must stop it when they
+# do not hold: run on release 1.2's database as node 2, whose header
+# decode differs from the netlist's, it must fail with its check's message.
+ECO2_BROKEN      = build/flow/eco2-broken
+ECO2_BROKEN_ROOT = $(shell mkdir -p build && realpath build)/flow/eco2-broken
+
+.PHONY: eco2-layout-broken
+eco2-layout-broken:
+	rm -rf $(ECO2_BROKEN)
+	mkdir -p $(ECO2_BROKEN)/results $(ECO2_BROKEN)/logs $(ECO2_BROKEN)/reports
+	cp $(ECO2_START)/6_final.odb $(ECO2_BROKEN)/results/eco2_start.odb
+	cp $(ECO2_START)/6_final.sdc $(ECO2_BROKEN)/results/eco2_start.sdc
+	! ECO2_NODE=2 $(call orfs_in,$(ECO2_BROKEN_ROOT)) run RUN_SCRIPT=$(CURDIR)/flow/eco2.tcl RUN_LOG_NAME_STEM=6_eco2 > /dev/null
+	grep -q '^ECO2 FAIL: the D input of access_read, .* is not header_read of node 2' $(ECO2_BROKEN)/reports/eco2_changes.txt
+	test ! -f $(ECO2_BROKEN)/results/6_1_fill.odb

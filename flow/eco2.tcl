@@ -764,7 +764,29 @@ touch $scan_previous
 # holds no new header (access_read takes header_read one cycle later, and
 # the output register's header branch comes first), so the term leaves out
 # header_read, the D input of access_read.
+# The node number is the RTL's NODE parameter (3); make
+# eco2-layout-broken gives another, and the check must then stop the stage.
+set node_number [expr {[info exists ::env(ECO2_NODE)] ? $::env(ECO2_NODE) : 3}]
 set header_read [pin_net [register $node.access_read] D]
+set header_inputs {}
+set header_value $tt_mask
+set bit 0
+set header_bits [list $node.mid_valid 1 $node.mid_sop 1 $node.in_valid 1 $node.in_sop 0 \
+  "$node.mid_data\[10\]" 0 "$node.mid_data\[11\]" 0]
+for {set index 0} {$index < 4} {incr index} {
+  lappend header_bits "$node.mid_data\[[expr {12 + $index}]\]" [expr {($node_number >> $index) & 1}]
+}
+foreach {register value} $header_bits {
+  set pattern [tt_input $bit]
+  lappend header_inputs [pin_net [register $register] Q] $pattern
+  set header_value [expr {$header_value & ($value ? $pattern : [tt_not $pattern])}]
+  incr bit
+}
+set header_tables [compute_tables $header_inputs]
+if {![dict exists $header_tables $header_read] || [dict get $header_tables $header_read] != $header_value} {
+  fail "the D input of access_read, [plain [$header_read getName]], is not header_read of node $node_number reading"
+}
+puts $report "decode: header_read is net [plain [$header_read getName]], checked over mid_valid, mid_sop, in_valid, in_sop and mid_data\[15:10\]"
 set not_lock_read [add_net not_lock_read]
 set lock_read     [add_net lock_read]
 lassign [cut_at_pin $out_flop D read_data0] read_tail read_old
