@@ -8,8 +8,9 @@ Razorbill acquisition engine plan review
 The architecture plan was reviewed against the requirements before any
 design work, and a second review of the plan and requirements followed. The
 change for release 1.1 had a review of its own before its RTL was written
-(section 4), and the spare-cell pool of release 1.2 one of its plan (section
-5). Each finding below was shown with a concrete failing case. The fix is now
+(section 4), the spare-cell pool of release 1.2 one of its plan (section
+5), and the configuration lock of release 1.3 one of its plan and RTL patch
+(section 6). Each finding below was shown with a concrete failing case. The fix is now
 part of the specification, the interface or the flow, and the named bench
 run, model self-check, check or flow run covers it. Bench runs are named by their
 ``+test`` argument.
@@ -273,3 +274,36 @@ R5-8   After the change the spare check still takes       moderate  The check re
        instead fail every island that gave a cell (i20
        to i28) for a mix short of its count.
 =====  =================================================  ========  ==================================================  ==============================
+
+The rows marked planned were covered in release 1.3 as listed below (run
+``eco2``, run record R08).
+
+- R5-1: the stage takes RESET_B from the ring reset tree, traced from the
+  synchronizer's output through buffers and the reset multiplexer's data
+  input (``u_ring_reset_sync_tree_0_15``, nearest other pin 43.7 um). Bench
+  run ``lock_resets`` sees the ring reset clear LOCK and the core reset
+  keep it, and the four-state and equivalence checks pass.
+- R5-2: the stage takes SCE from a net that drives scan-enable pins and is
+  reached from ``scan_en`` through an even number of inverters
+  (``net11904``). The equivalence checks pass with ``scan_en`` held at 0, and
+  the scan shift check passes chain 8 at 426 flip-flops.
+- R5-3: the mapping takes its address terms from existing decode nets found
+  by function and ``mid_data[0]`` from its register's own net (3 loads), and
+  the stage stops if a changed net drives more than 8 inputs. The sign-off's
+  electrical check passes.
+- R5-4: the seven enable gates are two OR2, two AND2 and three MUX2 cells of
+  islands i23, i25 and i28. The spare check of the change gives AND2 282.8
+  um, OR2 281.1 um and NOR2 282.5 um, all within 300 um.
+- R5-5: LOCK sits between ``command_payload[54]`` and ``command_payload[63]``,
+  which are on LOCK's own clock leaf. Their shift hold slacks at the fast
+  corner are 0.198 and 0.219 ns in the stage's check.
+- R5-6: the register check of ``workload`` uses 0x015 as the unlisted
+  address and reads 0x014 as CONFIG_LOCK's reset value. ``lock_registers``,
+  ``lock_sweep`` and ``lock_resets`` test the lock.
+- R5-7: the interface (section 5.5) has firmware read STATUS after its
+  settings writes and before START, and ``lock_registers`` checks the refused
+  rules.
+- R5-8: the spare check counts a spare in the pool only while its inputs
+  are tied and its outputs open, and lists used cells apart. On a copy of
+  release 1.2's DEF with the OR2 cells of islands i00 to i02 marked used it
+  fails (516.2 um against 300 um).

@@ -31,6 +31,22 @@ razorbill_acq_eco1,setup_slack_ns,1.42911
 razorbill_acq_eco1,synth_cells,35165
 razorbill_acq_eco1,timed_endpoints,33295
 razorbill_acq_eco1,wire_length_um,2.13434e+06
+razorbill_acq_eco2,bench_beam_latency_cycles,21
+razorbill_acq_eco2,bench_metrics_per_8_cycles,32
+razorbill_acq_eco2,cell_area_um2,879559
+razorbill_acq_eco2,core_area_um2,2.32364e+06
+razorbill_acq_eco2,die_area_um2,2.47269e+06
+razorbill_acq_eco2,die_aspect_ratio,4
+razorbill_acq_eco2,excepted_endpoints,796
+razorbill_acq_eco2,exceptions,9
+razorbill_acq_eco2,hold_slack_ns,0.080661
+razorbill_acq_eco2,max_delays_ns,7.52
+razorbill_acq_eco2,period_ns,7.52
+razorbill_acq_eco2,power_mw,35.9852
+razorbill_acq_eco2,setup_slack_ns,1.42604
+razorbill_acq_eco2,synth_cells,35210
+razorbill_acq_eco2,timed_endpoints,33300
+razorbill_acq_eco2,wire_length_um,2.15251e+06
 razorbill_acq_spares,bench_beam_latency_cycles,21
 razorbill_acq_spares,bench_metrics_per_8_cycles,32
 razorbill_acq_spares,cell_area_um2,879559
