@@ -134,3 +134,43 @@ eco2-layout-broken:
 	! ECO2_NODE=2 $(call orfs_in,$(ECO2_BROKEN_ROOT)) run RUN_SCRIPT=$(CURDIR)/flow/eco2.tcl RUN_LOG_NAME_STEM=6_eco2 > /dev/null
 	grep -q '^ECO2 FAIL: the D input of access_read, .* is not header_read of node 2' $(ECO2_BROKEN)/reports/eco2_changes.txt
 	test ! -f $(ECO2_BROKEN)/results/6_1_fill.odb
+
+# ---------------------------------------------------------------- new paths of release 1.3
+
+# Worst setup and hold slack of the paths through the used spare cells and
+# into the pins that the change rewired, in both modes at every corner, with
+# the sign-off's parasitics and timing set-up. One session a corner and mode.
+# The sign-off reads the modes' constraints from constraints/, which the
+# patched copy leaves as they are.
+ECO2_NEW_CELLS   = spare_i23_* spare_i25_* spare_i28_*
+ECO2_NEW_ENDS    = u_ring.u_node.status_refused/D u_ring.u_node.ring_out_data[0]/D u_ring.u_node.command_payload[63]/SCD \
+                   u_ring.u_node.dwell_setting/D u_ring.u_node.settle_setting/D u_ring.u_node.threshold_setting/D \
+                   u_ring.u_node.header_setting/D u_ring.u_node.subarray_mask/D
+ECO2_NEW_CHANGES = $(ECO2_FLOW)/reports/eco2_changes.txt
+ECO2_NEW_SPARES  = $(ECO2_FLOW)/reports/spare_check.txt
+ECO2_NEW_MODES   = func shift
+ECO2_NEW_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+ECO2_NEW_DIR     = $(ECO2_FLOW)/logs/new_paths
+ECO2_NEW_TEXT    = runs/new_paths_eco2.txt
+
+define eco2_new_paths_session
+NEW_PATHS_STEP=corner NEW_PATHS_MODE=$(1) NEW_PATHS_CORNER=$(2) NEW_PATHS_LIBS="$(call skew_libs,$(2))" NEW_PATHS_LEFS="$(VIEWS_LEFS)" \
+  NEW_PATHS_DEF=$(ECO2_FLOW)/results/6_final.def NEW_PATHS_SPEF=$(ECO2_OUT)/parasitics/$(2).spef NEW_PATHS_SDC=constraints/$(1).sdc \
+  NEW_PATHS_CELLS="$(ECO2_NEW_CELLS)" NEW_PATHS_ENDS="$(ECO2_NEW_ENDS)" \
+  NEW_PATHS_CHANGES=$(ECO2_NEW_CHANGES) NEW_PATHS_SPARES=$(ECO2_NEW_SPARES) NEW_PATHS_OUT=$(ECO2_NEW_DIR)/$(1)_$(2).txt \
+  openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit scripts/new_paths.tcl > $(ECO2_NEW_DIR)/$(1)_$(2).log 2>&1 \
+  || { tail -5 $(ECO2_NEW_DIR)/$(1)_$(2).log; exit 1; };
+endef
+
+.PHONY: eco2-new-paths
+
+eco2-new-paths:
+	@for file in $(ECO2_OUT)/report.json $(ECO2_FLOW)/results/6_final.def $(ECO2_NEW_CHANGES) $(ECO2_NEW_SPARES) \
+	  $(foreach corner,$(ECO2_NEW_CORNERS),$(ECO2_OUT)/parasitics/$(corner).spef); do \
+	  test -s $$file || { echo "No input file $$file"; exit 1; }; done
+	@mkdir -p $(ECO2_NEW_DIR)
+	rm -f $(ECO2_NEW_DIR)/*.txt
+	$(foreach mode,$(ECO2_NEW_MODES),$(foreach corner,$(ECO2_NEW_CORNERS),$(call eco2_new_paths_session,$(mode),$(corner)))) true
+	NEW_PATHS_STEP=table NEW_PATHS_RUN=$(ECO2_NAME) NEW_PATHS_REPORT=$(ECO2_OUT)/report.json NEW_PATHS_TEXT=$(ECO2_NEW_TEXT) \
+	  NEW_PATHS_PARTS="$(foreach mode,$(ECO2_NEW_MODES),$(foreach corner,$(ECO2_NEW_CORNERS),$(ECO2_NEW_DIR)/$(mode)_$(corner).txt))" \
+	  tclsh scripts/new_paths.tcl

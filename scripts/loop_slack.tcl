@@ -7,30 +7,15 @@ set loop_pattern u_sched.u_best.*
 
 # ---------------------------------------------------------------- one corner
 
-# The routed layout from its DEF, the corner's cells, the sign-off's own
-# parasitics of the corner and the functional constraints, in the
-# sign-off's order and settings: parasitics, constraints with the clock tree
-# built, propagated clocks, on-chip variation, then the parasitics again.
+# The routed layout with the functional constraints, set up as the
+# sign-off's timing sets it up
 if { $step eq "corner" } {
   set corner $::env(LOOP_CORNER)
   set check  $::env(LOOP_CHECK)
   set side   [expr {$check eq "setup" ? "max" : "min"}]
 
-  foreach lib $::env(LOOP_LIBS) {
-    read_liberty $lib
-  }
-  foreach lef $::env(LOOP_LEFS) {
-    read_lef $lef
-  }
-  read_def $::env(LOOP_DEF)
-  read_spef $::env(LOOP_SPEF)
-  set ::clock_tree_built 1
-  source $::env(LOOP_SDC)
-  set_propagated_clock [all_clocks]
-  set_operating_conditions -analysis_type on_chip_variation
-  set sta_recovery_removal_checks_enabled 1
-  set sta_gated_clock_checks_enabled 1
-  read_spef $::env(LOOP_SPEF)
+  source [file join [file dirname [info script]] signoff_corner.tcl]
+  read_signoff_corner $::env(LOOP_LIBS) $::env(LOOP_LEFS) $::env(LOOP_DEF) $::env(LOOP_SPEF) $::env(LOOP_SDC)
 
   # Registers of the running-best update and their data inputs
   set clock_pins {}
