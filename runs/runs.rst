@@ -39,6 +39,11 @@ sp3     10ecc49-  spares on 1.1, GDS       n/a       n/a       n/a     0        
 sp4     10ecc49-  spares on 1.1, GDS       n/a       n/a       n/a     0         0    n/a
 spares  26edb01   spares on 1.1, sign-off  +1.427    0.00      +0.080  0         0    1,360,913
 spares  9cb4259   spares-signoff, clean    +1.427    0.00      +0.080  0         0    1,360,913
+e2a     189b965-  ECO 2 on 1.2, stage      n/a       n/a       n/a     0         n/a  n/a
+e2b     189b965-  ECO 2 on 1.2, stage      n/a       n/a       n/a     0         n/a  n/a
+e2c     189b965   ECO 2 on 1.2, equiv      n/a       n/a       n/a     0         n/a  n/a
+e2d     41f6088   ECO 2 on 1.2, sign-off   +1.426    0.00      +0.081  0         0    1,360,913
+eco2    b3def3b   ECO 2 on 1.2, sign-off   +1.426    0.00      +0.081  0         0    1,360,913
 ======  ========  =======================  ========  ========  ======  ========  ===  ==========
 
 Runs eco1a to eco1 are the ECO stage of release 1.1 on the routed database
@@ -73,6 +78,16 @@ sign-off excerpt of release 1.2. In the same checkout ``make eco-signoff``
 (release 1.1, 713 s) and ``make signoff`` (release 1.0, 735 s) ended in
 SIGNOFF PASS with 31 and 30 checks passed, their own checks and 34 view
 checks passing.
+
+Runs e2a to eco2 are the metal-only stage of release 1.3 (ECO 2) on the
+routed database of release 1.2 (run ``spares``), and run record R08 gives
+what each decided. Runs e2a and e2b were made from the stage's files before
+they were first committed (marked 189b965-) and judged by the stage's
+report. The sign-off's lock, design, frozen, equivalence and register checks
+were run on e2c, and all but the function checks on e2d. Run eco2 was made
+from the files of b3def3b, and its whole sign-off with the record ended in
+SIGNOFF PASS with 30 checks passed. WNS and hold are the sign-off's, and
+overflow is that of the global routing of the changed nets.
 
 Release 1.1 is commit 08f8e75. ``make eco-signoff`` from a clean checkout of
 it (``build/`` empty, 8 threads) rebuilt release 1.0's layout and the ECO in
@@ -130,3 +145,5 @@ Area is cells plus SRAMs.
 - be1 to be5 Clock tree, routing and sign-off
 - be6 and be7 Register pairing, hold repair by class and routing
 - eco1a to eco1 Subarray mask, an ECO on the release 1.0 layout (R06)
+- sp1 to spares Spare cells in the base layers of release 1.1 (R07)
+- e2a to eco2 Configuration lock, a metal-only change on release 1.2 (R08)
