@@ -340,3 +340,54 @@ clock branch, including the clock slew at the flip-flop.
 .. include:: views_agreement_eco1.rst
 
 .. include:: views_agreement_spares.rst
+
+
+11 Release 1.3
+==============
+
+Release 1.3 is release 1.2 with the configuration lock (interface, section
+5.5), made as a change in the metal and via layers alone with spare cells of
+release 1.2's pool (run ``eco2``, run record R08). The pins, outline, supply
+pins and grid, clocks, resets, port budgets, cells and their places are those
+of release 1.2, so sections 2 to 6 and 10 hold for it. What integration
+sees differently is listed below.
+
+- Register. CONFIG_LOCK at address 0x014 holds LOCK in bit 0, set by a write
+  with bit 0 set and cleared only by the ring reset. While LOCK is set, a
+  write to DWELL, SETTLE, THRESHOLD, HEADER0, HEADER1 or SUBARRAY_MASK
+  leaves the register unchanged and sets refused in STATUS, and the packet
+  passes on as before. With LOCK clear the block behaves as release 1.1 at
+  every port in mode ``func``, a read of 0x014 aside.
+- Firmware. After every ring reset LOCK is clear and the settings hold their
+  reset values. Firmware writes the settings, reads STATUS to see that none
+  was refused, writes 0x0001 to CONFIG_LOCK and then STARTs. A core reset
+  leaves LOCK and the settings as they are. A START with a locked DWELL
+  outside its range or a locked mask of 0 is refused until the next ring
+  reset, so firmware locks only settings that a START accepts.
+- Metal-only change. 22 spare cells of islands i23, i25 and i28 are
+  connected by wires and vias on Metal1 to Metal5 and Via1 to Via4. No cell
+  was added, removed, moved or resized, and the fill is unchanged
+  (sign-off's frozen check with ``base_layers``). The top metals and the
+  grid (TopVia1, TopMetal1, TopVia2, TopMetal2) are unchanged, so the
+  chip's supply connection stays as it is.
+- Pool left. 794 spare cells and 240 tie cells remain free. Every kind's
+  farthest flip-flop lies within the bound of 300 um; NOR2, AND2 and OR2
+  now reach 282.5, 282.8 and 281.1 um, since the three islands next to the
+  ring node gave theirs. The cells used are named in run record R08, and
+  the spare check lists them apart.
+- Scan. Chain 8, on ``ring_clk``, holds the LOCK flip-flop between
+  ``command_payload[54]`` and ``command_payload[63]`` and is 426 flip-flops
+  long. The clk chains are unchanged. The 95 unused spare flip-flops stay
+  off the chains.
+- Views. ``make eco2-signoff`` writes the views of release 1.3 into
+  ``build/flow/eco2/views``, under the same names and checked the same way.
+  The abstract's pins are those of release 1.2.
+- Power and IR drop. The workload draws 35.99 mW at the typical corner
+  (35.98 mW in release 1.2), and the static drop is 0.136% (1.63 mV).
+- Timing. The sign-off's setup slack at the slow corner is +1.426 ns and its
+  hold slack at the fast corner +0.081 ns (release 1.2: +1.427 and +0.080
+  ns). The lock's new paths have +19.346 ns of setup slack at the slow
+  corner on the 25 ns ring clock and +0.195 ns of hold slack at the fast
+  corner (run record R08, section 7).
+
+.. include:: views_agreement_eco2.rst

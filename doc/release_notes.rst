@@ -2,10 +2,89 @@
 Razorbill acquisition engine release notes
 ===========================================
 
-1 Release 1.2
+1 Release 1.3
 =============
 
 1.1 Change
+----------
+
+Release 1.3 adds the CONFIG_LOCK register at address 0x014 (interface,
+section 5.5), so that firmware can protect the sweep settings once they are
+written. Bit 0, LOCK, is set by a write with bit 0 set and cleared only by
+the ring reset. While LOCK is set, a write to DWELL, SETTLE, THRESHOLD,
+HEADER0, HEADER1 or SUBARRAY_MASK leaves the register unchanged and sets
+refused in STATUS. CONTROL, BANK_SELECT, every read and the core are
+unchanged, and with LOCK clear the block behaves as release 1.1 at every
+port in mode ``func``, a read of 0x014 aside. A driver of release 1.1 runs
+unchanged as long as it does not write 0x014. After a ring reset, firmware
+writes the settings, reads STATUS, and then writes 0x0001 to CONFIG_LOCK;
+a core reset keeps the lock.
+
+1.2 How it is built
+-------------------
+
+The RTL, model, bench and documents of release 1.3 are patches in
+``eco/eco2/`` that make applies after ECO 1's to a copy under
+``build/eco2/src``; the patched RTL is synthesized in full as the
+equivalence checks' reference. The layout is a stage on release 1.2's
+routed database (``flow/eco2.tcl``), which make rebuilds from release 1.0
+through ECO 1 and the spare stage. ``make eco2-signoff`` rebuilds them, runs
+the stage, and then the sign-off command with
+``signoff/razorbill_acq_eco2.toml`` and the own checks. The hand-off views of
+release 1.3 are written into ``build/flow/eco2/views``, with the same names
+and contents as before (section 4.3). The change, its mapping onto the spare
+cells and its figures before and after are in run record R08.
+
+1.3 What changed in the layout
+------------------------------
+
+The stage connected 22 spare cells of islands i23, i25 and i28 and routed 57
+nets, 22 of them new, on Metal1 to Metal5 and Via1 to Via4. It added,
+removed, moved and resized no cell and left the fill, the top metals and the
+grid as they were (run ``eco2``). Chain 8 grows from 425 to 426 flip-flops,
+with the LOCK flip-flop between ``command_payload[54]`` and
+``command_payload[63]``; the other chains are unchanged. The pins, outline
+and supply grid are unchanged, so the abstract's pins and the integration
+notes' tables still hold. The pool keeps 794 spare cells, and every kind
+still reaches every flip-flop within 300 um.
+
+1.4 What was run
+----------------
+
+The checks run for release 1.3, and their results, are listed below.
+
+==========================================  ==========================================
+Run                                         Result
+==========================================  ==========================================
+Sign-off of run ``eco2``, ``--record``      SIGNOFF PASS, 30 checks, record written
+Own checks on run ``eco2``                  spare check (282.8 of 300 um), skew,
+                                            utilization, scan (chain 8 at 426, 95
+                                            spares apart) and four-state pass
+``make views`` on run ``eco2``              34 of 34 view checks pass
+``make eco2-layout-broken``                 the stage's check stops it on node 2
+Spare check on a copy with OR2 cells used   fails, 516.2 um against 300 um
+==========================================  ==========================================
+
+1.5 What was not run
+--------------------
+
+- The bench runs at S = 4 only, and does not test a refused START or bank
+  read while LOCK is set, a reset while the CONFIG_LOCK write itself is in
+  flight, or a START crossing at a core reset with LOCK set.
+- The mutant draw put no mutant into the lock logic; its tests were seen
+  to fail on 20 faulty copies of the ring node instead.
+- Metal5 and Via4 are not frozen, since the router routes a changed net
+  whole and three of the nets that gained a load ran on Metal5.
+- The west end's ``clk`` leaf reach stays as in release 1.2 (design review,
+  R4-5), since this change took a ``ring_clk`` flip-flop.
+- The items of section 2.5 after its first, which this release closes,
+  and those of sections 3.5 and 4.5 hold for release 1.3 as well.
+
+
+2 Release 1.2
+=============
+
+2.1 Change
 ----------
 
 Release 1.2 is release 1.1 with a pool of spare cells in its base layers
@@ -14,7 +93,7 @@ in the metal and via layers alone. The function, RTL, register map, pins,
 outline, supply grid, clocks and scan chains are those of release 1.1, and
 a driver of release 1.1 runs unchanged.
 
-1.2 How it is built
+2.2 How it is built
 -------------------
 
 The pool is a stage on release 1.1's routed database
@@ -24,10 +103,10 @@ the spare stage, and then the sign-off command with
 ``signoff/razorbill_acq_spares.toml`` and the own checks, the spare check
 among them. The hand-off views of release 1.2 are written into
 ``build/flow/spares/views``, with the same names and contents as before
-(section 3.3). How the pool was derived and placed, and its figures before
+(section 4.3). How the pool was derived and placed, and its figures before
 and after, are in run record R07.
 
-1.3 What changed in the layout
+2.3 What changed in the layout
 ------------------------------
 
 The stage added 48 islands of 17 spare cells and 5 tie cells, 1,056 cells in
@@ -38,7 +117,7 @@ supply grid and scan chains are unchanged, so the abstract's pins and the
 integration notes' tables still hold. The spare flip-flops are held in
 reset and are on no chain until an ECO takes them.
 
-1.4 What was run
+2.4 What was run
 ----------------
 
 The checks run for release 1.2, and their results, are listed below.
@@ -69,7 +148,7 @@ Release 1.2 is commit 9cb4259, and the commits after it change only the
 documents that report these runs. The summary lines of its ``--release``
 run are kept in the run records as the sign-off excerpt of release 1.2.
 
-1.5 What was not run
+2.5 What was not run
 --------------------
 
 - No ECO has used the pool yet, so no metal-only change has been made or
@@ -78,13 +157,13 @@ run are kept in the run records as the sign-off excerpt of release 1.2.
   does not test them until an ECO takes them into a chain.
 - The clock slew of a long branch to a spare flip-flop at the west end was
   estimated in the review, not measured (design review, R4-5).
-- The items of sections 2.5 and 3.5 hold for release 1.2 as well.
+- The items of sections 3.5 and 4.5 hold for release 1.2 as well.
 
 
-2 Release 1.1
+3 Release 1.1
 =============
 
-2.1 Change
+3.1 Change
 ----------
 
 Release 1.1 adds the SUBARRAY_MASK register at address 0x007 (interface,
@@ -101,7 +180,7 @@ mask. THRESHOLD is compared with the masked sum as it stands, so firmware
 scales it with the number of subarrays in the mask, and after a ring reset
 firmware writes the mask again (interface, section 7.2).
 
-2.2 How it is built
+3.2 How it is built
 -------------------
 
 The change is ECO 1 on the routed database of release 1.0, whose RTL and
@@ -113,10 +192,10 @@ full as the equivalence check's reference, runs the ECO stage
 (``flow/eco1.tcl``) on the 1.0 database, and then the sign-off command with
 ``signoff/razorbill_acq_eco1.toml`` and the own checks. The hand-off views of
 release 1.1 are written into ``build/flow/eco1/views``, with the same names
-and contents as those of release 1.0 (section 3.3). How the ECO was made,
+and contents as those of release 1.0 (section 4.3). How the ECO was made,
 and its figures before and after, are in run record R06.
 
-2.3 What changed in the layout
+3.3 What changed in the layout
 ------------------------------
 
 The ECO added 138 cells, moved none and removed none, and routed 291 nets
@@ -127,7 +206,7 @@ the integration notes' pin table still hold. The timing models of release
 1.1 agree with the flat netlist as closely as those of release 1.0 (Timing
 models and the flat design, release 1.1).
 
-2.4 What was run
+3.4 What was run
 ----------------
 
 The checks run for release 1.1, and their results, are listed below.
@@ -156,19 +235,19 @@ the list of RTL files of the ECO sign-off's four-state check, which a clean
 checkout left empty (the check failed there). The sign-off run's summary
 lines are kept in the run records as the sign-off excerpt of release 1.1.
 
-2.5 What was not run
+3.5 What was not run
 --------------------
 
 - The bench runs at S = 4 only. The model checks the masked sums at S = 2
   and 8.
 - No capture patterns were run on the new registers. The scan shift check
   shifts every chain at its new length.
-- The items of section 3.5 hold for release 1.1 as well.
+- The items of section 4.5 hold for release 1.1 as well.
 
-3 Release 1.0
+4 Release 1.0
 =============
 
-3.1 Release
+4.1 Release
 -----------
 
 Release 1.0 of ``razorbill_acq`` is commit 29e3be0, whose clean rebuild (run
@@ -180,7 +259,7 @@ freeze (specification, section 13), the frozen outline of
 and repair scripts.
 The release commit and the runs behind each figure are named in the README.
 
-3.2 Contents
+4.2 Contents
 ------------
 
 The release contains the items below. The layout views are not stored in
@@ -200,7 +279,7 @@ Run table and records        ``runs/``
 Hand-off views               built by ``make signoff`` or ``make views``
 ===========================  =====================================================
 
-3.3 Building the views
+4.3 Building the views
 ----------------------
 
 ``make signoff`` rebuilds the block from the RTL to GDS in
@@ -225,7 +304,7 @@ The tables and the picture of the integration notes are written by
 by ``make views-agreement`` and the running-best loop excerpt by
 ``make loop-slack``, each from a finished run.
 
-3.4 What was run
+4.4 What was run
 ----------------
 
 The checks that were run for the release, and their results, are listed
@@ -250,7 +329,7 @@ Own checks in the same run                      skew, utilization, scan, four-st
 ``.ci/run`` on a clean clone of 29e3be0         passed, 5 minutes on 6 threads
 ==============================================  ==========================================
 
-3.5 What was not run
+4.5 What was not run
 --------------------
 
 - No capture test patterns were generated or simulated. The scan shift
@@ -264,7 +343,7 @@ Own checks in the same run                      skew, utilization, scan, four-st
 - The IR drop was measured with ideal sources at the ends of the TopMetal1
   straps, not with the chip's own grid.
 
-3.6 Known limits
+4.6 Known limits
 ----------------
 
 The open items stand in the sign-off's pending list with their reasons, and
