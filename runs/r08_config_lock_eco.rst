@@ -301,3 +301,8 @@ release 1.2's cell density, with the ring node enlarged.
   (section 5).
 - The west end's ``clk`` leaf reach (design review, R4-5) stays open: this
   change took a ``ring_clk`` flip-flop.
+- The ECO 1 stage's own hold check (run record R06) extracted the wires
+  without handing them to the timer, which the layout tool does only with
+  ``-for_timing`` (its log says so), so its hold figures saw no wires. The
+  ECO 2 stage hands them over. The released ECO 1 stage is left as it is;
+  release 1.1's hold was always judged by the sign-off command.
