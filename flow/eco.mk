@@ -66,44 +66,49 @@ $(1)/design.json: $(1)/stamps/source.sha256
 	fi
 endef
 
-$(eval $(call patched_copy,$(ECO_DIR),$(ECO_PATCHES),eco-inputs))
+# The targets of one patched copy: the copy itself, the patched model's
+# self-test and cases, the configuration's bench and function checks, and
+# the patched RTL synthesized in full as the reference of the equivalence
+# check (the layout is not made from it).
+#   $(1) target prefix     $(2) copy folder      $(3) patches
+#   $(4) configuration     $(5) sign-off output  $(6) run folder
+#   $(7) absolute run folder
+define copy_targets
+$$(eval $$(call patched_copy,$(2),$(3),$(1)-inputs))
 
-eco-source: $(ECO_DIR)/design.json
+$(1)-source: $(2)/design.json
 
-# ---------------------------------------------------------------- model, cases and bench
+$(1)-model: $(1)-source
+	cd $(2)/src && python3 model/selftest.py
 
-eco-model: eco-source
-	cd $(ECO_SRC) && python3 model/selftest.py
+$(1)-cases-check: $(1)-source
+	rm -rf $(2)/cases
+	cd $(2)/src && python3 model/gen_cases.py --out $$(CURDIR)/$(2)/cases
+	diff -r $(2)/src/tests/cases $(2)/cases
 
-eco-cases-check: eco-source
-	rm -rf $(ECO_DIR)/cases
-	cd $(ECO_SRC) && python3 model/gen_cases.py --out $(CURDIR)/$(ECO_DIR)/cases
-	diff -r $(ECO_SRC)/tests/cases $(ECO_DIR)/cases
+$(1)-bench: $(1)-source
+	signoff run $(4) --only lock,design,bench --out $(5)-bench
 
-eco-bench: eco-source
-	signoff run $(ECO_CONFIG) --only lock,design,bench --out $(ECO_OUT)-bench
+$(1)-function: $(1)-source
+	signoff run $(4) --only lock,design,bench,coverage,mutants -j $$(THREADS) --out $(5)-function
 
-eco-function: eco-source
-	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(ECO_OUT)-function
+# The cheap part of the change for continuous integration
+$(1)-ci: $(1)-model $(1)-cases-check $(1)-bench
 
-# The cheap part of the ECO for continuous integration
-eco-ci: eco-model eco-cases-check eco-bench
+$(6)/stamps/synth.sha256: $(1)-source
+	@mkdir -p $$(@D)
+	@{ cd $(2)/src && sha256sum rtl/*.sv constraints/*.sdc; cd $$(CURDIR); sha256sum tools/synth.tcl; } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
-# ---------------------------------------------------------------- reference synthesis
+$(6)/results/1_synth.v: $(6)/stamps/synth.sha256
+	$$(call run_synthesis_in,$(2)/src,$(7)/synth,,$$(abspath $(2)/src/$$(FLOW_SDC)))
+	mkdir -p $(6)/results
+	cp $(6)/synth/razorbill_acq.v $$@
 
-# The patched RTL, synthesized in full as the reference of the equivalence
-# check. The layout is not made from it.
-$(ECO_FLOW)/stamps/synth.sha256: eco-source
-	@mkdir -p $(@D)
-	@{ cd $(ECO_SRC) && sha256sum rtl/*.sv constraints/*.sdc; cd $(CURDIR); sha256sum tools/synth.tcl; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+$(1)-synth: $(6)/results/1_synth.v
+endef
 
-$(ECO_FLOW)/results/1_synth.v: $(ECO_FLOW)/stamps/synth.sha256
-	$(call run_synthesis_in,$(ECO_SRC),$(ECO_ROOT)/synth,,$(abspath $(ECO_SRC)/$(FLOW_SDC)))
-	mkdir -p $(ECO_FLOW)/results
-	cp $(ECO_FLOW)/synth/razorbill_acq.v $@
-
-eco-synth: $(ECO_FLOW)/results/1_synth.v
+$(eval $(call copy_targets,eco,$(ECO_DIR),$(ECO_PATCHES),$(ECO_CONFIG),$(ECO_OUT),$(ECO_FLOW),$(ECO_ROOT)))
 
 # ---------------------------------------------------------------- ECO stage
 
@@ -157,7 +162,7 @@ ORFS_ECO = $(call orfs_in,$(ECO_ROOT))
 
 .PHONY: eco-layout-inputs
 
-$(eval $(call layout_stage,$(ECO_FLOW),ORFS_ECO,$(ECO_START),$(ECO_NAME),1.0,eco-layout-inputs))
+$(eval $(call layout_stage,$(ECO_FLOW),ORFS_ECO,$(ECO_START),$(ECO_NAME),1.0,eco-layout-inputs,flow/eco_queries.tcl))
 
 eco-layout: $(ECO_FLOW)/results/6_final.gds
 

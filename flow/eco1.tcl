@@ -16,23 +16,11 @@ set report [open $::env(REPORTS_DIR)/eco1_changes.txt w]
 
 # ---------------------------------------------------------------- queries
 
-# The database keeps a bracket in a name escaped; the script writes names
-# plain and escapes them on the way in.
-proc escaped {name} {
-  return [string map {[ \\[ ] \\]} $name]
+proc eco_fail {message} {
+  error "ECO: $message"
 }
 
-proc plain {name} {
-  return [string map {\\ ""} $name]
-}
-
-proc inst_of {name} {
-  set inst [$::block findInst [escaped $name]]
-  if {$inst == "NULL"} {
-    error "ECO: no instance $name in the start database"
-  }
-  return $inst
-}
+source $::env(FLOW_DIR)/eco_queries.tcl
 
 proc net_of {name} {
   set net [$::block findNet [escaped $name]]
@@ -40,42 +28,6 @@ proc net_of {name} {
     error "ECO: no net $name in the start database"
   }
   return $net
-}
-
-proc pin_net {inst pin} {
-  set net [[$inst findITerm $pin] getNet]
-  if {$net == "NULL"} {
-    error "ECO: [$inst getName]/$pin is not connected"
-  }
-  return $net
-}
-
-proc sinks {net} {
-  set result {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm getIoType] == "INPUT"} {
-      lappend result $iterm
-    }
-  }
-  return $result
-}
-
-proc driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm getIoType] == "OUTPUT"} {
-      return [$iterm getInst]
-    }
-  }
-  return "NULL"
-}
-
-proc is_buffer {inst} {
-  return [string match {sg13g2_buf_*} [[$inst getMaster] getName]]
-}
-
-proc center {inst} {
-  set box [$inst getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
 proc centroid {insts} {
@@ -88,37 +40,6 @@ proc centroid {insts} {
   }
   set count [llength $insts]
   return [list [expr {$x / $count}] [expr {$y / $count}]]
-}
-
-proc distance {inst point} {
-  lassign [center $inst] x y
-  lassign $point px py
-  return [expr {abs($x - $px) + abs($y - $py)}]
-}
-
-# Every net that carries the same signal as net: up through buffers to the
-# root, then down through every buffer below it.
-proc signal_nets {net} {
-  set root $net
-  while {1} {
-    set source [driver $root]
-    if {$source == "NULL" || ![is_buffer $source]} {
-      break
-    }
-    set root [pin_net $source A]
-  }
-  set nets [list $root]
-  set index 0
-  while {$index < [llength $nets]} {
-    foreach iterm [sinks [lindex $nets $index]] {
-      set inst [$iterm getInst]
-      if {[is_buffer $inst]} {
-        lappend nets [pin_net $inst X]
-      }
-    }
-    incr index
-  }
-  return $nets
 }
 
 # Of the nets in candidates, the one nearest point whose driver can take

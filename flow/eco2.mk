@@ -16,45 +16,9 @@ ECO2_OUT      = build/signoff/$(ECO2_NAME)
 
 .PHONY: eco2-source eco2-inputs eco2-model eco2-cases-check eco2-bench eco2-function eco2-synth eco2-ci
 
-# ---------------------------------------------------------------- patched copy
+# ---------------------------------------------------------------- patched copy, model, bench and synthesis
 
-$(eval $(call patched_copy,$(ECO2_DIR),$(ECO2_PATCHES),eco2-inputs))
-
-eco2-source: $(ECO2_DIR)/design.json
-
-# ---------------------------------------------------------------- model, cases and bench
-
-eco2-model: eco2-source
-	cd $(ECO2_SRC) && python3 model/selftest.py
-
-eco2-cases-check: eco2-source
-	rm -rf $(ECO2_DIR)/cases
-	cd $(ECO2_SRC) && python3 model/gen_cases.py --out $(CURDIR)/$(ECO2_DIR)/cases
-	diff -r $(ECO2_SRC)/tests/cases $(ECO2_DIR)/cases
-
-eco2-bench: eco2-source
-	signoff run $(ECO2_CONFIG) --only lock,design,bench --out $(ECO2_OUT)-bench
-
-eco2-function: eco2-source
-	signoff run $(ECO2_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(ECO2_OUT)-function
-
-eco2-ci: eco2-model eco2-cases-check eco2-bench
-
-# ---------------------------------------------------------------- reference synthesis
-
-# The patched RTL, synthesized in full as the reference of the equivalence
-# check. The layout is not made from it.
-$(ECO2_FLOW)/stamps/synth.sha256: eco2-source
-	@mkdir -p $(@D)
-	@{ cd $(ECO2_SRC) && sha256sum rtl/*.sv constraints/*.sdc; cd $(CURDIR); sha256sum tools/synth.tcl; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-
-$(ECO2_FLOW)/results/1_synth.v: $(ECO2_FLOW)/stamps/synth.sha256
-	$(call run_synthesis_in,$(ECO2_SRC),$(ECO2_ROOT)/synth,,$(abspath $(ECO2_SRC)/$(FLOW_SDC)))
-	mkdir -p $(ECO2_FLOW)/results
-	cp $(ECO2_FLOW)/synth/razorbill_acq.v $@
-
-eco2-synth: $(ECO2_FLOW)/results/1_synth.v
+$(eval $(call copy_targets,eco2,$(ECO2_DIR),$(ECO2_PATCHES),$(ECO2_CONFIG),$(ECO2_OUT),$(ECO2_FLOW),$(ECO2_ROOT)))
 
 # ---------------------------------------------------------------- metal-only stage
 
@@ -64,7 +28,7 @@ ECO2_START = $(SPARES_FLOW)/results
 
 .PHONY: eco2-layout-inputs eco2-layout
 
-$(eval $(call layout_stage,$(ECO2_FLOW),ORFS_ECO2,$(ECO2_START),$(ECO2_NAME),1.2,eco2-layout-inputs,flow/held_nets.tcl))
+$(eval $(call layout_stage,$(ECO2_FLOW),ORFS_ECO2,$(ECO2_START),$(ECO2_NAME),1.2,eco2-layout-inputs,flow/held_nets.tcl flow/eco_queries.tcl))
 
 eco2-layout: $(ECO2_FLOW)/results/6_final.gds
 
