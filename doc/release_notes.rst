@@ -63,7 +63,24 @@ Own checks on run ``eco2``                  spare check (282.8 of 300 um), skew,
 ``make views`` on run ``eco2``              34 of 34 view checks pass
 ``make eco2-layout-broken``                 the stage's check stops it on node 2
 Spare check on a copy with OR2 cells used   fails, 516.2 um against 300 um
+``.ci/run``, clean clone of 41b32dd         passed, 257 s on 6 threads
+``make eco2-signoff``, clean, 75327ea       SIGNOFF PASS, 31 checks, 14 minutes
+Own checks in the same run                  spare check, stage check, skew,
+                                            utilization, scan, four-state and 34
+                                            view checks pass
+CI targets beside that sign-off             pass; both patched copies untouched
+``signoff run --release`` on that database  SIGNOFF PASS, 31 checks
+``make spares-signoff`` (1.2)               SIGNOFF PASS, 31 checks, own checks and
+                                            34 view checks pass, same checkout
+``make eco-signoff`` (1.1), same checkout   SIGNOFF PASS, 31 checks, own checks and
+                                            34 view checks pass
+``make signoff`` (1.0), same checkout       SIGNOFF PASS, 30 checks, own checks and
+                                            34 view checks pass
 ==========================================  ==========================================
+
+Release 1.3 is commit 75327ea, and the commits after it change only the
+documents that report these runs. The summary lines of its ``--release``
+run are kept in the run records as the sign-off excerpt of release 1.3.
 
 1.5 What was not run
 --------------------

@@ -44,6 +44,8 @@ e2b     189b965-  ECO 2 on 1.2, stage      n/a       n/a       n/a     0        
 e2c     189b965   ECO 2 on 1.2, equiv      n/a       n/a       n/a     0         n/a  n/a
 e2d     41f6088   ECO 2 on 1.2, sign-off   +1.426    0.00      +0.081  0         0    1,360,913
 eco2    b3def3b   ECO 2 on 1.2, sign-off   +1.426    0.00      +0.081  0         0    1,360,913
+eco2    79927ab   eco2-signoff, clean      +1.426    0.00      +0.081  0         0    1,360,913
+eco2    75327ea   eco2-signoff, clean      +1.426    0.00      +0.081  0         0    1,360,913
 ======  ========  =======================  ========  ========  ======  ========  ===  ==========
 
 Runs eco1a to eco1 are the ECO stage of release 1.1 on the routed database
@@ -88,6 +90,22 @@ were run on e2c, and all but the function checks on e2d. Run eco2 was made
 from the files of b3def3b, and its whole sign-off with the record ended in
 SIGNOFF PASS with 30 checks passed. WNS and hold are the sign-off's, and
 overflow is that of the global routing of the changed nets.
+
+Release 1.3 is commit 75327ea. ``make eco2-signoff`` from a clean checkout
+of it (``build/`` empty, 8 threads) rebuilt releases 1.0 to 1.2 and the
+metal-only stage in 14 minutes (852 s). Its routed DEF is byte for byte that
+of run eco2, those of releases 1.0 to 1.2 are byte for byte as before, and
+its sign-off ended in SIGNOFF PASS with 31 checks passed, the record
+included. The spare check, the stage's check on a bad input, the own checks
+and the 34 view checks passed in the same run, and ``signoff run
+--release`` with the configuration of release 1.3 on that database ended in
+SIGNOFF PASS with 31 checks passed (598 s). Its summary lines are kept in
+this folder as the sign-off excerpt of release 1.3. In the same checkout
+``make spares-signoff`` (743 s), ``make eco-signoff`` (701 s) and ``make
+signoff`` (596 s) ended in SIGNOFF PASS with 31, 31 and 30 checks passed,
+their own checks and 34 view checks passing. The clean run of candidate
+79927ab (863 s) had passed the same way before commit 41b32dd shared the ECO
+stages' queries and copy targets.
 
 Release 1.1 is commit 08f8e75. ``make eco-signoff`` from a clean checkout of
 it (``build/`` empty, 8 threads) rebuilt release 1.0's layout and the ECO in
