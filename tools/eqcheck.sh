@@ -15,6 +15,12 @@ shift 2
 reference_rtl=${REFERENCE_RTL:-rtl}
 stages_dir=${STAGES_DIR:-$(dirname "$netlist")/synth/stages}
 
+# Inputs held and the job's keys beyond the template: a netlist with
+# inferred clock gates (release 2.0) takes its gates as enables, and its
+# gates' test enable on scan_mode, which the RTL lacks, is held low too.
+constants=${EQCHECK_CONSTANTS:-"{scan_en: 0}"}
+extra_keys=${EQCHECK_KEYS:-}
+
 platform=$FLOW_HOME/platforms/ihp-sg13g2
 sram_dir=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram
 libs=(
@@ -43,7 +49,10 @@ python3 tools/drop_output.py "$netlist" scan_out > "$job_dir/in/net.v"
 cp -r "$stages_dir" "$job_dir/in/stages"
 
 lib_list=$(printf "'%s', " "${libs[@]}")
-sed -e "s|@LIBS@|${lib_list%, }|" tools/eqcheck_job.yaml > "$job_dir/job.yaml"
+sed -e "s|@LIBS@|${lib_list%, }|" -e "s|@CONSTANTS@|$constants|" tools/eqcheck_job.yaml > "$job_dir/job.yaml"
+if [ -n "$extra_keys" ]; then
+  printf '%s\n' "$extra_keys" >> "$job_dir/job.yaml"
+fi
 
 cd "$job_dir"
 eqcheck --config job.yaml

@@ -10,6 +10,12 @@ set sram_dir   $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 set layout_sdc $::env(LAYOUT_SDC)
 set srams      {RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist}
 
+# Clock gates inferred on registers with an enable (release 2.0): the fewest
+# register bits behind one gate, and the registers that keep their enable
+# multiplexer. Unset, no gate is inferred, as in releases 1.0 to 1.3.
+set gating_bits   [expr {[info exists ::env(SYNTH_GATING_BITS)] ? $::env(SYNTH_GATING_BITS) : ""}]
+set gating_except [expr {[info exists ::env(SYNTH_GATING_EXCEPT)] ? $::env(SYNTH_GATING_EXCEPT) : ""}]
+
 file mkdir $out_dir
 set_thread_count $::env(NUM_CORES)
 
@@ -28,8 +34,14 @@ foreach sram $srams {
 }
 source $platform/setRC.tcl
 
-# The layout flow's barred cells; the instantiated clock gates stay.
-set_dont_use [list sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_antennanp sg13g2_decap_* sg13g2_fill_*]
+# The layout flow's barred cells; the instantiated clock gates stay. With
+# inferred gating the RTL's gate cell, the one with a test enable, is free
+# to be used as the inferred gate.
+if { $gating_bits eq "" } {
+  set_dont_use [list sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_antennanp sg13g2_decap_* sg13g2_fill_*]
+} else {
+  set_dont_use [list sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp sg13g2_decap_* sg13g2_fill_*]
+}
 set_tie_cells -high {sg13g2_tiehi L_HI} -low {sg13g2_tielo L_LO} -per_port
 set_port_buffer sg13g2_buf_1
 
@@ -49,8 +61,16 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
-# The flow inserts no clock gates; the ones in the RTL stay as written.
-set_clock_gating -off
+# Releases 1.0 to 1.3 infer no clock gates; the ones in the RTL stay as
+# written. Release 2.0 turns enables into gates of the RTL's gate cell,
+# whose test enable synthesis ties to the net of the RTL's own gates.
+if { $gating_bits eq "" } {
+  set_clock_gating -off
+} elseif { $gating_except eq "" } {
+  set_clock_gating -cells sg13g2_slgcp_1 -min_bits $gating_bits
+} else {
+  set_clock_gating -cells sg13g2_slgcp_1 -min_bits $gating_bits -except $gating_except
+}
 
 read_sdc -read_dir /opt/signoff -read_dir constraints $layout_sdc
 
@@ -67,3 +87,9 @@ report_self_check               > $out_dir/synth_self_check.txt
 write_register_record -flat       $out_dir/synth_registers.txt
 
 write_netlist -flat $out_dir/razorbill_acq.v
+
+# The equivalence check of a gated netlist reads the hints on the gated
+# registers beside the stages.
+if { $gating_bits ne "" } {
+  write_hints $out_dir/hints
+}
