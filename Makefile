@@ -16,6 +16,7 @@ include doc/doc.mk
 include flow/eco.mk
 include flow/spares.mk
 include flow/eco2.mk
+include flow/v2.mk
 
 .PHONY: all model cases cases-check bench function early scan-placed ci
 

@@ -71,7 +71,9 @@ export GPL_ROUTABILITY_DRIVEN = 1
 
 # Stages start again when the content of their own scripts changes, not
 # their dates: each stage depends on a stamp of the scripts' checksums,
-# which is rewritten only when a checksum differs from the last run's.
+# which is rewritten only when a checksum differs from the last run's. A
+# configuration that includes this file and changes settings names itself
+# in STAGE_SETTINGS first, so that its stages start again when it changes.
 STAMP_DIR = $(WORK_HOME)/stamps
 
 .PHONY: stage-scripts
@@ -79,7 +81,7 @@ define stage_scripts
 $(RESULTS_DIR)/$(1).odb: $(STAMP_DIR)/$(1).sha256
 $(STAMP_DIR)/$(1).sha256: stage-scripts
 	@mkdir -p $$(@D)
-	@sha256sum $(2) > $$@.new
+	@sha256sum $(2) $(STAGE_SETTINGS) > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 

@@ -21,8 +21,11 @@ SDC_FILES = $(wildcard constraints/*.sdc)
 KIT_LEFS  = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
 SRAM_LEFS = $(wildcard $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_256x*_c2_bm_bist.lef)
 
+# The layout settings; release 2.0 has a file of its own that includes these.
+FLOW_CONFIG  ?= flow/config.mk
+
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+  DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG) \
   FLOW_HOME=$(FLOW_HOME) \
   WORK_HOME=$(FLOW_ROOT) \
   RESULTS_DIR=$(FLOW_RESULTS) \
@@ -45,19 +48,36 @@ ORFS_STAGES = $(ORFS) -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosy
 synth: $(FLOW_BUILD)/results/1_synth.odb
 
 # Synthesis runs again when the content of its inputs changes, not their
-# dates: the stamp holds their checksums and the parameters, and is
-# rewritten only when these differ from the last run's.
+# dates: the stamp holds their checksums, the parameters and the clock
+# gating settings, and is rewritten only when these differ from the last
+# run's. A netlist equal to the one in place is not copied, and the stamp
+# takes its date, so the layout does not start again.
+#
+# FLOW_SRC names a patched copy of the sources to synthesize (release 2.0
+# takes release 1.3's copy); its files are listed when the rule runs, since
+# the copy may be made after this file is read. FLOW_SYNTH_SDC is the
+# synthesis constraints' path inside that folder.
+FLOW_SRC       ?=
+FLOW_SYNTH_SDC ?= $(FLOW_SDC)
+SYNTH_GATING    = $(strip $(SYNTH_GATING_BITS) $(SYNTH_GATING_EXCEPT))
+
 .PHONY: synth-inputs
 $(FLOW_BUILD)/stamps/synth.sha256: synth-inputs
 	@mkdir -p $(@D)
-	@{ sha256sum $(sort $(RTL_FILES) $(SDC_FILES) $(FLOW_SDC)) tools/synth.tcl; echo "$(FLOW_PARAMS)"; } > $@.new
+	@{ $(if $(FLOW_SRC),( cd $(FLOW_SRC) && sha256sum rtl/*.sv constraints/*.sdc ); sha256sum,sha256sum $(sort $(RTL_FILES) $(SDC_FILES) $(FLOW_SDC))) tools/synth.tcl; \
+	   echo "$(FLOW_PARAMS)"$(if $(SYNTH_GATING), "gating $(SYNTH_GATING) $(FLOW_SYNTH_SDC)"); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(FLOW_BUILD)/results/1_synth.v: $(FLOW_BUILD)/stamps/synth.sha256
+ifeq ($(FLOW_SRC),)
 	@test -n "$(RTL_FILES)" || { echo "No RTL in rtl/"; exit 1; }
-	$(call run_synthesis,$(FLOW_BUILD)/synth,$(FLOW_PARAMS),$(FLOW_SDC))
+	$(call run_synthesis,$(FLOW_BUILD)/synth,$(FLOW_PARAMS),$(FLOW_SYNTH_SDC))
+else
+	@test -d $(FLOW_SRC)/rtl || { echo "No RTL in $(FLOW_SRC)/rtl"; exit 1; }
+	$(call run_synthesis_in,$(FLOW_SRC),$(FLOW_ROOT)/synth,$(FLOW_PARAMS),$(abspath $(FLOW_SRC)/$(FLOW_SYNTH_SDC)))
+endif
 	mkdir -p $(FLOW_BUILD)/results
-	cp $(FLOW_BUILD)/synth/razorbill_acq.v $@
+	if cmp -s $(FLOW_BUILD)/synth/razorbill_acq.v $@; then touch -r $@ $<; else cp $(FLOW_BUILD)/synth/razorbill_acq.v $@; fi
 
 $(FLOW_BUILD)/results/1_synth.odb: $(FLOW_BUILD)/results/1_synth.v
 	cp $(FLOW_BUILD)/results/1_synth.v $(FLOW_RESULTS)/1_2_yosys.v

@@ -52,8 +52,41 @@ foreach inst [$block getInsts] {
   incr swapped
 }
 
+# ---------------------------------------------------------------- test enables of inferred clock gates
+
+# Synthesis ties low the test enable of each clock gate that it infers
+# (release 2.0). Such a gate takes the net of the RTL's own gates, which
+# comes from scan_mode, so that every gate stays open in scan mode as the
+# RTL's do. Releases 1.0 to 1.3 have no such gate.
+source $::env(FLOW_DIR)/netlist.tcl
+
+set mode_net ""
+set tied     {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] ne "sg13g2_slgcp_1" } continue
+  set test_pin [$inst findITerm SCE]
+  set source   [source_of $test_pin]
+  if { [port_name $source] eq "scan_mode" } {
+    if { $mode_net eq "" } {
+      set mode_net [$test_pin getNet]
+    }
+  } elseif { $source ne "" && [[[$source getInst] getMaster] getName] eq "sg13g2_tielo" } {
+    lappend tied $test_pin
+  }
+}
+if { [llength $tied] > 0 } {
+  if { $mode_net eq "" } {
+    utl::error FLW 804 "[llength $tied] clock gates have a tied test enable, and no gate's test enable comes from scan_mode."
+  }
+  foreach test_pin $tied {
+    $test_pin disconnect
+    $test_pin connect $mode_net
+  }
+}
+
 global_connect
 
+utl::info FLW 805 "Inferred clock gates given the test enable of the RTL's gates: [llength $tied]."
 utl::info FLW 802 "Scan flip-flops: $swapped swapped, $left without a scan twin."
 if { $left > 0 } {
   utl::error FLW 803 "Every flip-flop of the design must have a scan twin."
