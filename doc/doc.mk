@@ -96,3 +96,30 @@ eco2-picture:
 	$(DOC_PYTHON) scripts/eco_picture.py --mode metal --base $(ECO2_START)/6_final.def \
 	  --eco $(ECO2_FLOW)/results/6_final.def --lef $(KIT_LEFS) $(SRAM_LEFS) --run $(ECO2_NAME) \
 	  --what "ECO 2" --inset 1450 100 1850 450 --out runs/r08_eco2_changes.png
+
+# ---------------------------------------------------------------- power analysis
+
+# The sign-off's workload power of a run by group, register unit and kind,
+# enable activity, clock tree level and clock gate, from its per-instance
+# table and activity, with the run's routed netlist and DEF
+.PHONY: power-analysis clock-tree-picture
+
+power-analysis:
+	$(call doc_inputs,$(DOC_SIGNOFF)/power/instances.tsv $(DOC_SIGNOFF)/activity/activity.tcl $(FLOW_BUILD)/results/6_final.v $(DOC_DEF))
+	@mkdir -p $(DOC_BUILD)
+	python3 scripts/power_analysis.py --instances $(DOC_SIGNOFF)/power/instances.tsv --activity $(DOC_SIGNOFF)/activity/activity.tcl \
+	  --netlist $(FLOW_BUILD)/results/6_final.v --def $(DOC_DEF) --lef $(KIT_LEFS) $(SRAM_LEFS) --run $(FLOW_RUN) \
+	  --rst $(DOC_BUILD)/power_analysis.rst > $(DOC_BUILD)/power_analysis.txt \
+	  || { tail -3 $(DOC_BUILD)/power_analysis.txt; exit 1; }
+	@echo "Power analysis of run $(FLOW_RUN): $(DOC_BUILD)/power_analysis.txt"
+
+# ---------------------------------------------------------------- clock tree picture
+
+# The clk trees of release 1.3 and release 2.0, taps and gated trees
+# coloured by gate, one above the other
+clock-tree-picture:
+	$(call doc_inputs,$(ECO2_FLOW)/results/6_final.def $(V2_FINAL)/results/6_final.def)
+	$(DOC_PYTHON) scripts/clock_tree_picture.py --lef $(KIT_LEFS) $(SRAM_LEFS) \
+	  --def $(ECO2_FLOW)/results/6_final.def --label "Release 1.3 (run $(ECO2_NAME))" \
+	  --def $(V2_FINAL)/results/6_final.def --label "Release 2.0 (run $(V2_SPARES))" \
+	  --out runs/r09_clock_trees.png
