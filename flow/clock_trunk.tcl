@@ -137,15 +137,55 @@ detailed_placement
 # trees are built of buffers alone: the flow's step that moves clock
 # inverters beside their registers runs before the second call and would
 # fold an inverting tree into fan-outs of 40.
+# With CTS_MAX_FANOUT (release 2.0) the tree builder takes the library's
+# fan-out limit as a design limit, which it then keeps at the top of each
+# tap's tree too: without it, run v2h put 11 loads on a tap's net.
+if { [info exists ::env(CTS_MAX_FANOUT)] && $::env(CTS_MAX_FANOUT) ne "" } {
+  set_max_fanout $::env(CTS_MAX_FANOUT) [current_design]
+}
+
 set gated_nets {}
 foreach inst [$block getInsts] {
   if { [[$inst getMaster] getName] eq "sg13g2_slgcp_1" } {
     lappend gated_nets [[[$inst findITerm GCLK] getNet] getName]
   }
 }
-clock_tree_synthesis -clk_nets $gated_nets -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -no_inverters
+#
+# CTS_LEAF_BUFFERS (release 2.0) names the buffers that may drive a leaf
+# cluster, sized by its load; without it the tree builder picks them from
+# the whole library.
+set tree_buffers {}
+if { [info exists ::env(CTS_LEAF_BUFFERS)] && $::env(CTS_LEAF_BUFFERS) ne "" } {
+  set tree_buffers [list -sink_clustering_buffer $::env(CTS_LEAF_BUFFERS)]
+}
+clock_tree_synthesis -clk_nets $gated_nets -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -no_inverters {*}$tree_buffers
+
+# With CTS_HOLD_GATED_TREES = 1 (release 2.0) the gated trees keep their
+# buffers as built. The tap trees' call would otherwise size them up to
+# bring the gated registers earlier: run v2c's gated leaves went from
+# buf_4 to buf_16 there, while at most 3 in 10 of them move in a cycle.
+if { [info exists ::env(CTS_HOLD_GATED_TREES)] && $::env(CTS_HOLD_GATED_TREES) } {
+  set held_tree 0
+  foreach name $gated_nets {
+    set pending [list [$block findNet $name]]
+    while { [llength $pending] > 0 } {
+      set net [lindex $pending 0]
+      set pending [lrange $pending 1 end]
+      foreach iterm [$net getITerms] {
+        if { ![$iterm isInputSignal] } continue
+        set inst [$iterm getInst]
+        if { [string match sg13g2_buf_* [[$inst getMaster] getName]] } {
+          $inst setDoNotTouch 1
+          incr held_tree
+          lappend pending [[$inst findITerm X] getNet]
+        }
+      }
+    }
+  }
+  utl::info FLW 912 "Gated tree buffers held as built: $held_tree."
+}
 
 set tap_nets [lmap index [lsort -integer [dict keys $taps]] { [dict get $taps $index] getName }]
 lappend tap_nets [[[$block findBTerm ring_clk] getNet] getName]
-set ::env(CTS_ARGS) [list -clk_nets $tap_nets -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -max_skew $::env(CTS_MAX_SKEW)]
+set ::env(CTS_ARGS) [list -clk_nets $tap_nets -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -max_skew $::env(CTS_MAX_SKEW) {*}$tree_buffers]
 utl::info FLW 911 "clk trunk: [llength $sinks] sinks on [dict size $taps] taps ($grouped by their scan group), [llength $gated_nets] gated trees."

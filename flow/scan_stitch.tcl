@@ -66,12 +66,19 @@ proc first_stage {inst clock} {
 # ---------------------------------------------------------------- tap groups
 
 # The clk trunk has one tap for each of the four columns (clock_trunk.tcl).
-# The flip-flops are shared into four groups of equal count, one for each
-# tap, so that every chain stays inside one tap's tree and a shift path sees
-# only the skew within that tree. A gated tree goes whole to the column of
-# its flip-flops' centre; the directly clocked flip-flops then fill each
-# group to its count in order of x, so the groups follow the columns closely.
-# The group is kept on each flip-flop and clock gate for the clock trunk.
+# The flip-flops are shared into four groups, one for each tap, so that
+# every chain stays inside one tap's tree and a shift path sees only the
+# skew within that tree. A gated tree goes whole to the column of its
+# flip-flops' centre. In releases 1.0 to 1.3 the directly clocked
+# flip-flops then fill each group to an equal count in order of x, so the
+# groups follow the columns closely; with CLOCK_TAP_GROUPS = columns
+# (release 2.0) each goes to the column it stands in, so that no tap's tree
+# reaches past its column's edges, and the chains differ in length. The
+# group is kept on each flip-flop and clock gate for the clock trunk.
+set tap_groups [expr {[info exists ::env(CLOCK_TAP_GROUPS)] ? $::env(CLOCK_TAP_GROUPS) : "count"}]
+if { $tap_groups ni {count columns} } {
+  utl::error FLW 849 "CLOCK_TAP_GROUPS is '$tap_groups'; it must be count or columns."
+}
 set core       [$block getCoreArea]
 set columns    4
 set column     [expr {([$core xMax] - [$core xMin]) / double($dbu) / $columns}]
@@ -106,7 +113,14 @@ foreach flop $flops(clk) {
 
 set direct [lsort -real -index 1 $direct]
 set first  0
-for {set group 0} {$group < $columns} {incr group} {
+if { $tap_groups eq "columns" } {
+  foreach flop $direct {
+    set group [expr {min($columns - 1, max(0, int(floor(([lindex $flop 1] - $core_x) / $column))))}]
+    lappend group_flops($group) $flop
+  }
+  set direct {}
+}
+for {set group 0} {$group < $columns && $tap_groups eq "count"} {incr group} {
   set wanted [expr {round(($group + 1) * $group_size) - round($group * $group_size)}]
   set count  [expr {$group == $columns - 1 ? [llength $direct] - $first : $wanted - [llength $group_flops($group)]}]
   if { $count < 0 } {

@@ -16,9 +16,11 @@ V2_CONFIG  = signoff/razorbill_acq_v2.toml
 V2_OUT     = build/signoff/$(V2_NAME)
 
 # Clock gating: the fewest register bits behind one inferred gate, and the
-# registers that keep their enable multiplexer
+# registers that keep their enable multiplexer. The capture buffers' replay
+# index loads in 98.8% of the workload's cycles (run v2a), so its gates
+# would cost more than they save.
 V2_GATING_BITS   = 2
-V2_GATING_EXCEPT =
+V2_GATING_EXCEPT = u_capture*.replay_index*
 
 V2_MAKE = $(MAKE) -f flow/flow.mk FLOW_RUN=$(V2_NAME) FLOW_CONFIG=flow/config_v2.mk \
   FLOW_SRC=$(ECO2_SRC) FLOW_SYNTH_SDC=constraints/gating.sdc \
