@@ -63,7 +63,8 @@ set_design_rules -same_polarity
 
 # Releases 1.0 to 1.3 infer no clock gates; the ones in the RTL stay as
 # written. Release 2.0 turns enables into gates of the RTL's gate cell,
-# whose test enable synthesis ties to the net of the RTL's own gates.
+# whose test enable synthesis ties low; the layout flow connects it to
+# scan_mode with the scan flip-flops.
 if { $gating_bits eq "" } {
   set_clock_gating -off
 } elseif { $gating_except eq "" } {
