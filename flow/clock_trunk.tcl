@@ -111,6 +111,38 @@ foreach iterm $sinks {
   [$iterm getInst] setDoNotTouch $held
 }
 
+# ---------------------------------------------------------------- clock gates beside their registers
+
+# With CLOCK_GATES_AT_CENTRE = 1 (release 2.0) each clock gate moves to the
+# centre of the registers that it drives, and the legalizer below finds it
+# a site. The placer puts a gate where its enable logic pulls it too, which
+# in run v2c left 16 of 236 gates over 250 um from their registers, and the
+# gated tree then spans that distance. The enables have over 2 ns of slack.
+if { [info exists ::env(CLOCK_GATES_AT_CENTRE)] && $::env(CLOCK_GATES_AT_CENTRE) } {
+  set moved_gates 0
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] getName] ne "sg13g2_slgcp_1" } continue
+    set sum_x 0.0
+    set sum_y 0.0
+    set count 0
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+      if { ![$iterm isInputSignal] } continue
+      set box [[$iterm getInst] getBBox]
+      set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+      set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+      incr count
+    }
+    if { $count == 0 } continue
+    set held [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    $inst setLocation [expr {round($sum_x / $count)}] [expr {round($sum_y / $count)}]
+    $inst setPlacementStatus PLACED
+    $inst setDoNotTouch $held
+    incr moved_gates
+  }
+  utl::info FLW 913 "Clock gates moved to the centre of their registers: $moved_gates."
+}
+
 # ---------------------------------------------------------------- held
 
 # The trunk keeps its cells, and its long nets stay on the upper layers.

@@ -19,6 +19,12 @@ export CLOCK_TAP_GROUPS     = columns
 
 # ---------------------------------------------------------------- clock tree
 
+# Each clock gate stands at the centre of its registers, so that its gated
+# tree is short and the tap trees need less delay to reach it early (run
+# v2j against v2h: 78 buffers above the free leaves against 114, and 29.54
+# mW against 30.74 mW).
+export CLOCK_GATES_AT_CENTRE = 1
+
 # Leaf clusters are driven by the smallest buffer that meets the slew aim,
 # since the library's pick had put sg13g2_buf_16 on 699 leaves of release
 # 1.3, each with at most 8 sinks and slews of 31 to 43 ps against an aim of

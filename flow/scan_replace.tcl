@@ -79,8 +79,21 @@ if { [llength $tied] > 0 } {
     utl::error FLW 804 "[llength $tied] clock gates have a tied test enable, and no gate's test enable comes from scan_mode."
   }
   foreach test_pin $tied {
+    set tie_net [$test_pin getNet]
     $test_pin disconnect
     $test_pin connect $mode_net
+    set loads 0
+    foreach iterm [$tie_net getITerms] {
+      if { [$iterm isInputSignal] } {
+        incr loads
+      }
+    }
+    if { $loads == 0 } {
+      foreach iterm [$tie_net getITerms] {
+        odb::dbInst_destroy [$iterm getInst]
+      }
+      odb::dbNet_destroy $tie_net
+    }
   }
 }
 
