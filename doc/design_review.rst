@@ -307,3 +307,62 @@ The rows marked planned were covered in release 1.3 as listed below (run
   are tied and its outputs open, and lists used cells apart. On a copy of
   release 1.2's DEF with the OR2 cells of islands i00 to i02 marked used it
   fails (516.2 um against 300 um).
+
+7 Review of the power plan (release 2.0)
+========================================
+
+The power plan of release 2.0 (specification, section 12.4, in its draft
+before the release runs) was reviewed against the requirements, the
+specification of release 1.3 and the power analysis of run record R09. The
+review worked its cases on trial layouts v2a (inferred gates alone) and v2c
+(gates, tap groups at the column edges and leaf buffers limited to
+``buf_1``, ``buf_2`` and ``buf_4``), with timing runs one corner a session
+on their routed databases, the sign-off's crossings, clocks, electrical and
+slack checks on v2c, and the per-instance power and activity of the
+sign-off's power check of v2a, v2c and ``eco2``.
+
+Every limit passed on v2c. The worst clock-gate enable path at the slow
+corner is +2.55 ns for an inferred gate (``clockgate$_47``, reached 0.63 ns
+before its registers) and +2.17 ns for an RTL gate, and the worst enable
+hold at the fast corner +0.134 ns. Every gate's test enable traces to
+``scan_mode``. No scan link crosses taps, and the worst shift hold from a
+gated to a free register, or back, is +0.103 ns. All eight SRAMs meet hold
+at the fast corner (worst +0.117 ns against +0.132 ns in release 1.3). The
+mean clock latency of free, inferred-gated and RTL-gated registers lies
+within 12 ps at each corner, and no worst path is set by a gate's depth. Of
+the inferred gates only the eight on the capture buffers' replay index are
+enabled in more than 3 of 4 cycles (98.8%). The faults are listed below.
+
+=====  =================================================  ========  ==================================================  ==============================
+Case   Failing case                                       Severity  Fix                                                 Covered by
+=====  =================================================  ========  ==================================================  ==============================
+R6-1   The gated trees kept ``sg13g2_buf_16`` leaves: in  serious   The gated trees are held as built after their own   power analysis of run v2 (leaf
+       v2c 967 of 984 gated leaf drivers are ``buf_16``,            call (CTS_HOLD_GATED_TREES), and each gate stands   cells by master), sign-off
+       drawing 1.99 mW with the trees above them,                   at the centre of its registers                      power and slack
+       because the tap trees' call sizes them up.                   (CLOCK_GATES_AT_CENTRE).
+R6-2   The plan's rule of enables high in 3 of 4 cycles   minor     The rule is stated by bit count from the fitted     per-gate table of the power
+       is too loose: a gate pays only below 0.22 of the             costs (0.22, 0.32, 0.41, 0.47 for 2 to 5 bits). No  analysis of run v2
+       cycles for two bits and 0.47 for five.                       gated group lies between.
+R6-3   16 of 236 gates in v2c stand over 250 um from      minor     Each gate moves to its registers' centre before     run v2j against v2h, the
+       their registers' centre (``u_held_gate`` of                  the tree. SRAM read registers keep their band and   picture of run record R09
+       ``u_corr3``: 1,198 um), and 275 gated registers              their tap by the registers that feed the SRAM,
+       lie outside their tap's column.                              listed.
+R6-4   Capture through the inferred gates is not          minor     Specification section 12.4 and the integration      listed, scan shift check only
+       described: with ``scan_mode`` at 1 the 743 gated             notes say it. No capture patterns are made.
+       bits load where the RTL holds.
+R6-5   172 tie cells drove nothing once the inferred      minor     The flow removes each tie cell with its net when    sign-off electrical and LVS
+       gates' test enables took ``scan_mode``.                      its gate's test enable is reconnected.
+R6-6   The ``ring_clk`` leaves with room move away from   minor     Listed with the figures of the release's spare      spare check of run v2-spares,
+       the west islands (738 to 1,511 um), since no ring            check in the integration notes.                     integration notes
+       flip-flop is placed west of x = 1,336 um.
+R6-7   The longest chain grows from 937 to 1,073 flip-    minor     The chain lengths and shift time are given in the   scan shift check's chain table
+       flops, so a pattern shifts 14% longer.                       integration notes.
+R6-8   Synthesis splits 46 enables into 172 gates of at   minor     Tried: at most 8 bits a gate gave 112 gates and     runs v2k and v2j
+       most 5 bits. At most 8 bits a gate was estimated             30.25 mW, against 29.54 mW with the default split,
+       to save 0.15 mW.                                             both with the gates at their registers' centre.
+                                                                    Not taken.
+R6-9   The plan said that the ring's crossing registers   minor     Text corrected: the core-side crossing registers    sign-off crossings check (9 of
+       keep their multiplexers, but ``command_copy`` and            are gated, their gates' enables coming from the     9)
+       ``bank_copy`` are gated, and it called the tree              synchronized levels, and the tree is leaner in
+       leaner although it has more buffers.                         power, not in cells.
+=====  =================================================  ========  ==================================================  ==============================

@@ -557,6 +557,81 @@ and each ``scan_out`` port has its own buffer. The 64 clock gates are
 ``sg13g2_slgcp_1`` behind a wrapper, with the test enable driven by
 ``scan_mode``.
 
+12.4 Release 2.0
+----------------
+
+Release 2.0 is release 1.3's function, from release 1.3's RTL, in a new
+layout with the floorplan, pins, pin order and outline of the earlier
+releases. It lowers the workload's power by clock gates that synthesis
+infers and by a leaner clock tree. The aim is at most 32.39 mW at the
+typical corner, 10% below release 1.3's 35.99 mW (run ``eco2``). Sections
+12.1 to 12.3 hold for release 2.0 except where this section says otherwise.
+
+Release 1.3 spends 19.60 mW in its registers and 10.54 mW in its clock tree
+(run record R09). Its 2,540 flip-flops on a free-running clock draw 15.05
+mW, about 5.9 uW each, while the 4,960 behind the RTL's 64 gates draw 0.76
+uW each. Of the free-running flip-flops, 828 have an enable. Apart from the
+capture buffers' replay index (98.7%), their largest groups load in under 6%
+of the workload's cycles. The 1,176 flip-flops of the combiners have no
+enable and stay on the free clock.
+
+Synthesis turns each enable that at least two register bits share into a
+gate of the RTL's gate cell, ``sg13g2_slgcp_1``, with the enable on GATE.
+Fitted to the workload's power of trials v2a and ``eco2``, a gate with its
+gated tree costs about 2.1 uW plus 29 uW times its enable share, and each
+register bit behind it saves about 0.8 uW plus 4.9 uW times the share of
+cycles in which it holds. A gate therefore pays only below an enable share
+of about 0.22 for two bits, 0.32 for three, 0.41 for four and 0.47 for
+five. The capture buffers' replay index
+registers (40 bits) keep their multiplexers for this reason. Every other
+gated group of the workload lies below 13%. Synthesis also leaves single
+bits, and the enables that it finds late or without timing (80 bits), with
+their multiplexers. Most of the 445 bits left so are the ring node's on
+``ring_clk``, which draw 1.6 uW each. The crossing registers on the core
+side (``command_copy``, ``bank_copy``, ``bank_data``, ``snapshot_payload``)
+are gated. Their gates' enables come from the synchronized handshake levels,
+as the qualified crossings of the interface specification require.
+Synthesis reads the reset ports' one-period bound as their timing to the
+clock edge, because the exception had kept 729 bits from their gates.
+Layout and sign-off keep the exception.
+
+The gate enables are timed as setup and hold checks of the gate's latch
+against the rising edge at its CLK pin, in both modes, and the sign-off
+counts them with the setup and hold checks. A gate is reached earlier than
+its registers by the delay of its own gated tree, which the enable path
+loses.
+
+Synthesis ties the inferred gates' test enable low. After the floorplan the
+flow connects each one to the net of the RTL's gates' test enable, which is
+driven by ``scan_mode``, and removes the tie cells. Every gate is therefore
+open in scan mode. In a capture cycle (``scan_mode`` at 1, ``scan_en`` at 0)
+a register behind an inferred gate loads its data input where the RTL would
+hold, as the registers behind the RTL's own gates already did, so the gates'
+enable logic is not observed by capture. No capture patterns are made.
+
+Before the tree is built, each clock gate moves to the centre of the
+registers that it drives and is legalized there. The ``clk`` trunk and taps
+are those of section 12.1. Each directly clocked flip-flop goes to the tap
+of the column that it stands in, and each gate with its flip-flops to the
+column of their centre, so the tap groups are cut at the column edges. The
+chains then differ in length, from 835 to 1,094 flip-flops on ``clk``
+(426 on ``ring_clk``). The gated trees are built first, as before, and are
+then held as built, because the tap trees would otherwise size their leaves
+up to ``sg13g2_buf_16`` to bring the gated registers earlier. A leaf
+cluster is driven by ``sg13g2_buf_1``, ``buf_2`` or ``buf_4``, the smallest
+that meets the slew aim of 84 ps for its load. Above the leaves the tree
+builder chooses the buffers as before, and it keeps the library's fan-out
+limit of 8 at the top of each tap's tree too. The tree builder's skew bound
+stays 0.3 ns, and the skew over every ``clk`` flip-flop and SRAM clock pin
+must stay at most 0.6 ns at every corner.
+
+The SRAMs stay leaves of the tap trees. Some of the registers that drive
+their address and data pins are now behind inferred gates and are reached
+later than the SRAM, which adds hold margin and costs setup. Hold is
+repaired with the margins of release 1.0. The spare pool of section 10.4 is
+added to the routed layout by the spare stage of release 1.2, with the same
+islands, kinds and reach bound.
+
 13 RTL freeze
 =============
 

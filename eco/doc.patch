@@ -1,8 +1,6 @@
-diff --git a/doc/interface.rst b/doc/interface.rst
-index edbeb55..2b3faaf 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -94,7 +94,8 @@ The beam-command latency is counted from the cycle in which the last of the
+@@ -94,7 +94,8 @@
  four lanes transfers the final sample of a dwell to the handshake cycle. With
  ``beam_cmd_ready`` held high it is 21 cycles at S = 4 and S = 8, and 19 at
  S = 2, when the join has not delayed the dwell's last slot. A late sample adds
@@ -12,7 +10,7 @@ index edbeb55..2b3faaf 100644
  
  The status outputs are listed below. Each is a register.
  
-@@ -150,6 +151,8 @@ Address  Name            Access  Reset     Contents
+@@ -150,6 +151,8 @@
  0x004    THRESHOLD       RW      16384     bits 15:0
  0x005    HEADER0         RW      0         header bits 15:0 (bit k set: b_k = -1)
  0x006    HEADER1         RW      0         header bits 31:16
@@ -21,7 +19,7 @@ index edbeb55..2b3faaf 100644
  0x008    STATUS          R       see 5.3   status bits
  0x009    COARSE_RESULT   R       0         bits 6:4 hypothesis, bits 3:0 wide beam
  0x00A    FINE_RESULT     R       0         bits 10:8 hypothesis, bits 7:0 narrow index
-@@ -177,19 +180,44 @@ Bit   Name             Meaning
+@@ -177,19 +180,44 @@
  0     busy             a sweep is running, or a START is on its way
  1     done             the last sweep reached DONE
  2     found            CONFIRM reached THRESHOLD
@@ -70,7 +68,7 @@ index edbeb55..2b3faaf 100644
  - A CONTROL write with both bits set performs ABORT only.
  - A CONTROL write that arrives while the previous command is still crossing
    is refused (refused set). A command crossing takes at most 12 ring cycles.
-@@ -209,8 +237,12 @@ Bit   Name             Meaning
+@@ -209,8 +237,12 @@
    entry as written. A read that reaches the core first is performed before
    the burst.
  - A write to BANK_SELECT while a read is pending is refused (refused set).
@@ -85,7 +83,7 @@ index edbeb55..2b3faaf 100644
  
  7 Crossings and resets
  ======================
-@@ -247,9 +279,10 @@ accepted after it gives tag 1. ``laneN_tready``, ``beam_cmd_valid`` and
+@@ -247,9 +279,10 @@
  the status outputs fall at the next ``clk`` edge. The ring domain sees
  core_ready low, its STATUS copy returns to the core's reset values, a START
  or bank read in flight is refused, and a pending snapshot is sent again once
@@ -99,7 +97,7 @@ index edbeb55..2b3faaf 100644
  
  7.2 Ring reset alone
  --------------------
-@@ -262,3 +295,9 @@ three-cycle check when the reset reaches the core's synchronizer before the
+@@ -262,3 +295,9 @@
  third check cycle, about two core cycles after the copy. A later reset finds
  the START already answered, and the sweep runs on the copied settings. A packet that enters in the first ring cycle after the
  reset ends is handled normally.
@@ -109,11 +107,9 @@ index edbeb55..2b3faaf 100644
 +After a ring reset, firmware therefore rewrites SUBARRAY_MASK, so that the
 +next START leaves out the same subarrays, and aborts a sweep that STATUS then
 +shows busy, because its CONFIRM_SUM and found cannot be matched to a mask.
-diff --git a/doc/spec.rst b/doc/spec.rst
-index bff45e5..49f603f 100644
 --- a/doc/spec.rst
 +++ b/doc/spec.rst
-@@ -11,8 +11,9 @@ beams, then through the 16 narrow beams inside the best wide beam, and holds
+@@ -11,8 +11,9 @@
  the best narrow beam for one confirmation dwell. The confirmation dwell is
  captured and replayed under finer frequency hypotheses. For every beam, each
  subarray's samples are correlated against the 32-symbol pi/2-BPSK beacon
@@ -125,7 +121,7 @@ index bff45e5..49f603f 100644
  
  The block is one flat IHP SG13G2 macro of about 32,000 standard cells and
  eight single-port SRAMs. The core clock ``clk`` runs at 133 MHz (7.52 ns) and
-@@ -32,7 +33,8 @@ Instance                    Module                     Contents
+@@ -32,7 +33,8 @@
  ``u_corr0`` .. ``u_corr3``  ``acq_corr``               lane holding register, 64 x 12-bit delay
                                                         line, time-shared partial correlator,
                                                         combiner input register, segment combiner
@@ -135,7 +131,7 @@ index bff45e5..49f603f 100644
  ``u_sched``                 ``acq_sched``              lane join, slot timing, sweep state
                                                         machine, running best, results, beam
                                                         command register, status outputs
-@@ -135,12 +137,25 @@ exhaustive search in the reference model.
+@@ -135,12 +137,25 @@
  3.6 Cross-subarray sum
  ----------------------
  
@@ -167,7 +163,7 @@ index bff45e5..49f603f 100644
  
  3.7 Running best
  ----------------
-@@ -220,13 +235,20 @@ Bits     Field        Value
+@@ -220,13 +235,20 @@
  4.4 Start, abort and results
  ----------------------------
  
@@ -195,7 +191,7 @@ index bff45e5..49f603f 100644
  samples in IDLE and DONE and across an abort.
  
  The winner of each phase is kept as a result (interface specification,
-@@ -252,7 +274,7 @@ Cycle  Step
+@@ -252,7 +274,7 @@
  7-14   hypotheses 0 to 7 enter the combiner (products registered)
  8-15   rotated segments added
  9-16   magnitude ``|U| + |V|`` registered (subarray metric)
@@ -204,7 +200,7 @@ index bff45e5..49f603f 100644
  11-18  saturated sum registered at mid-length (the candidate)
  19     running best updated with hypothesis 7; next beam decided
  20     beam command register loaded
-@@ -263,7 +285,9 @@ Cycle  Step
+@@ -263,7 +285,9 @@
  dwell's last slot (17 at S = 2). The latency is 21 cycles at S = 4 and S = 8,
  and 19 at S = 2, against the bound of 28. When the join delays a slot because
  of a late sample, the delay (at most three cycles) adds to the latency, and
@@ -215,7 +211,7 @@ index bff45e5..49f603f 100644
  
  HEADER, the REPLAY mode and h* are read by the correlators from cycle 1 to
  cycle 13 of every counted slot, so the scheduler changes them only at a start
-@@ -546,17 +570,26 @@ removal checks see short, even paths.
+@@ -546,17 +570,26 @@
  
  Every flip-flop is a scan flip-flop, swapped in after the floorplan. The
  chains are stitched by location after the first global placement, eight on
@@ -245,10 +241,10 @@ index bff45e5..49f603f 100644
 +scheduler's four mask bits alone. The integration notes give the length of
 +every chain.
 +
- 13 RTL freeze
- =============
+ 12.4 Release 2.0
+ ----------------
  
-@@ -580,6 +613,10 @@ equivalence proof of the new RTL's synthesized netlist against the RTL of
+@@ -655,6 +688,10 @@
  f4c867c passed (mode replace, registers free, scan_en held at 0), and the
  bench, coverage and mutant runs passed again on the new RTL.
  

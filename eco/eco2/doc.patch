@@ -216,10 +216,10 @@
 +``scan_en``, so chain 8 grows from 425 to 426. The ``clk`` chains are
 +unchanged.
 +
- 13 RTL freeze
- =============
+ 12.4 Release 2.0
+ ----------------
  
-@@ -617,6 +643,13 @@
+@@ -692,6 +718,13 @@
  the routed design of release 1.0, after a review of its own (design review,
  section 4). The outline is unchanged.
  
