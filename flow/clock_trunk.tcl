@@ -217,7 +217,16 @@ if { [info exists ::env(CTS_HOLD_GATED_TREES)] && $::env(CTS_HOLD_GATED_TREES) }
   utl::info FLW 912 "Gated tree buffers held as built: $held_tree."
 }
 
+# With CTS_RING_CLUSTER_SIZE (release 2.0) the ring_clk tree gets a call of
+# its own with smaller leaf clusters, so that its leaves keep room for a
+# spare flip-flop of a metal-only fix: with clusters of 8 and the small leaf
+# buffers, run v2 filled every one of its 52 leaves.
 set tap_nets [lmap index [lsort -integer [dict keys $taps]] { [dict get $taps $index] getName }]
-lappend tap_nets [[[$block findBTerm ring_clk] getNet] getName]
+set ring_net [[[$block findBTerm ring_clk] getNet] getName]
+if { [info exists ::env(CTS_RING_CLUSTER_SIZE)] && $::env(CTS_RING_CLUSTER_SIZE) ne "" } {
+  clock_tree_synthesis -clk_nets [list $ring_net] -sink_clustering_size $::env(CTS_RING_CLUSTER_SIZE) -max_skew $::env(CTS_MAX_SKEW) {*}$tree_buffers
+} else {
+  lappend tap_nets $ring_net
+}
 set ::env(CTS_ARGS) [list -clk_nets $tap_nets -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -max_skew $::env(CTS_MAX_SKEW) {*}$tree_buffers]
 utl::info FLW 911 "clk trunk: [llength $sinks] sinks on [dict size $taps] taps ($grouped by their scan group), [llength $gated_nets] gated trees."

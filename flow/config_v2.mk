@@ -35,3 +35,8 @@ export CLOCK_GATES_AT_CENTRE = 1
 export CTS_LEAF_BUFFERS     = sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4
 export CTS_HOLD_GATED_TREES = 1
 export CTS_MAX_FANOUT       = 8
+
+# The ring_clk tree is built on its own with at most 7 flip-flops a leaf, so
+# that a spare flip-flop of a metal-only fix finds a leaf with room near
+# every island (run v2 filled all 52 leaves with 8).
+export CTS_RING_CLUSTER_SIZE = 7
