@@ -63,3 +63,19 @@ razorbill_acq_spares,setup_slack_ns,1.42671
 razorbill_acq_spares,synth_cells,35165
 razorbill_acq_spares,timed_endpoints,33295
 razorbill_acq_spares,wire_length_um,2.14674e+06
+razorbill_acq_v2,bench_beam_latency_cycles,21
+razorbill_acq_v2,bench_metrics_per_8_cycles,32
+razorbill_acq_v2,cell_area_um2,849480
+razorbill_acq_v2,core_area_um2,2.32364e+06
+razorbill_acq_v2,die_area_um2,2.47269e+06
+razorbill_acq_v2,die_aspect_ratio,4
+razorbill_acq_v2,excepted_endpoints,796
+razorbill_acq_v2,exceptions,9
+razorbill_acq_v2,hold_slack_ns,0.079206
+razorbill_acq_v2,max_delays_ns,7.52
+razorbill_acq_v2,period_ns,7.52
+razorbill_acq_v2,power_mw,29.6349
+razorbill_acq_v2,setup_slack_ns,1.41937
+razorbill_acq_v2,synth_cells,33799
+razorbill_acq_v2,timed_endpoints,33628
+razorbill_acq_v2,wire_length_um,2.15729e+06
