@@ -35,6 +35,31 @@ if { $step eq "corner" } {
     error "$registers registers match $loop_pattern"
   }
 
+  # A register behind a clock gate takes its enable at the gate, so the
+  # loop's compare and select end at the gate's GATE pin there too.
+  set gates {}
+  foreach pin $clock_pins {
+    set pin [get_pins [get_full_name $pin]]
+    while 1 {
+      set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+      if { [llength $driver] != 1 } break
+      set instance [$driver instance]
+      set cell [get_property $instance ref_name]
+      if { [string match sg13g2_slgcp_* $cell] } {
+        lappend gates [get_full_name $instance]
+        break
+      } elseif { [string match sg13g2_buf_* $cell] || [string match sg13g2_inv_* $cell] } {
+        set pin [get_pins [get_full_name $instance]/A]
+      } else {
+        break
+      }
+    }
+  }
+  set gates [lsort -unique $gates]
+  foreach gate $gates {
+    lappend data_pins [get_pins $gate/GATE]
+  }
+
   # Worst slack of the whole design, of the loop, and into the loop from
   # the other registers and ports. A search frees the paths of the one
   # before, so each result is read at once.
@@ -60,7 +85,7 @@ if { $step eq "corner" } {
   set into_start [get_full_name [get_property $into_end startpoint]]
 
   set channel [open $::env(LOOP_OUT).part w]
-  puts $channel [join [list figure $corner $check $registers [format %.4f $design] [format %.4f $loop] \
+  puts $channel [join [list figure $corner $check $registers [llength $gates] [format %.4f $design] [format %.4f $loop] \
     [format %.4f $into] $into_start] \t]
   close $channel
   report_checks -from $clock_pins -to $data_pins -path_delay $side -format full -fields {fanout} -digits 3 \
@@ -88,10 +113,10 @@ if { $step eq "excerpt" } {
     set path [read $channel]
     close $channel
     set fields [split $first \t]
-    if { [llength $fields] != 8 || [lindex $fields 0] ne "figure" } {
+    if { [llength $fields] != 9 || [lindex $fields 0] ne "figure" } {
       error "$file: unparsed first line: $first"
     }
-    lassign $fields - corner check registers design loop into start
+    lassign $fields - corner check registers gates design loop into start
     set key ${check}_slack_func_${corner}_ns
     if { ![dict exists $figures $key] } {
       error "no figure $key in $::env(LOOP_REPORT)"
@@ -117,6 +142,8 @@ if { $step eq "excerpt" } {
     "0.23 ns (setup) and 0.05 ns (hold), propagated clocks. The worst slack of the whole" \
     "design in the same session equals the sign-off's own figure, which shows that the" \
     "set-up is the sign-off's." \
+    {*}[expr {$gates > 0 ? [list "$gates clock gates inferred by synthesis stand in front of the registers, and the" \
+      "loop's paths end at their enables too."] : {}}] \
     "" \
     "Slacks are in ns: of the whole design here and in the sign-off, of the loop, and of" \
     "the paths into the loop from the other registers and the ports." \
