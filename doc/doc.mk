@@ -104,12 +104,15 @@ eco2-picture:
 # table and activity, with the run's routed netlist and DEF
 .PHONY: power-analysis clock-tree-picture
 
+# POWER_RST names the tables' copy for the run records.
+POWER_RST ?= $(DOC_BUILD)/power_analysis.rst
+
 power-analysis:
 	$(call doc_inputs,$(DOC_SIGNOFF)/power/instances.tsv $(DOC_SIGNOFF)/activity/activity.tcl $(FLOW_BUILD)/results/6_final.v $(DOC_DEF))
 	@mkdir -p $(DOC_BUILD)
 	python3 scripts/power_analysis.py --instances $(DOC_SIGNOFF)/power/instances.tsv --activity $(DOC_SIGNOFF)/activity/activity.tcl \
 	  --netlist $(FLOW_BUILD)/results/6_final.v --def $(DOC_DEF) --lef $(KIT_LEFS) $(SRAM_LEFS) --run $(FLOW_RUN) \
-	  --rst $(DOC_BUILD)/power_analysis.rst > $(DOC_BUILD)/power_analysis.txt \
+	  --rst $(POWER_RST) > $(DOC_BUILD)/power_analysis.txt \
 	  || { tail -3 $(DOC_BUILD)/power_analysis.txt; exit 1; }
 	@echo "Power analysis of run $(FLOW_RUN): $(DOC_BUILD)/power_analysis.txt"
 

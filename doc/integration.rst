@@ -391,3 +391,60 @@ sees differently is listed below.
   corner (run record R08, section 7).
 
 .. include:: views_agreement_eco2.rst
+
+12 Release 2.0
+==============
+
+Release 2.0 is release 1.3's function in a new layout, with clock gates
+inferred by synthesis and a leaner clock tree (specification, section 12.4,
+run ``v2-spares``, run record R09). The RTL, register map, ports, pins, pin
+order, outline, supply pins and grid, clocks, resets and port budgets are
+those of release 1.3, so sections 2 to 5.2 and 11's register and firmware
+notes hold for it. What integration sees differently is listed below.
+
+- Power. The bench's workload draws 29.63 mW at the typical corner, 17.7%
+  below release 1.3's 35.99 mW. The figures at each corner are listed
+  below, from ``make corner-power`` on the sign-off's parasitics and
+  activity of each release.
+
+  ===============  =================  ======================
+  Corner           Release 1.3, eco2  Release 2.0, v2-spares
+  ===============  =================  ======================
+  slow_1p08V_125C  29.41 mW           24.36 mW
+  typ_1p20V_25C    35.99 mW           29.63 mW
+  fast_1p32V_m40C  43.99 mW           36.18 mW
+  ===============  =================  ======================
+
+  Per rail the block draws about 22.6 mA at the slow corner, 24.7 mA at the
+  typical corner and 27.4 mA at the fast corner. The static drop is 0.133%
+  (1.60 mV).
+- Views. ``make v2-signoff`` writes the views of release 2.0 into
+  ``build/flow/v2-spares/views`` under the same names, checked the same way.
+  The GDS, netlist, SPEF and the three Liberty models are new. The LEF
+  abstract has release 1.3's pins and outline. The models' agreement with
+  the flat netlist is given at the end of this document.
+- Timing. The sign-off's setup slack at the slow corner is +1.419 ns and its
+  hold slack at the fast corner +0.079 ns (release 1.3: +1.426 and +0.081
+  ns). Shift mode has +5.80 ns of setup slack at the slow corner and +0.079
+  ns of hold slack at the fast corner. The ``clk`` skew is 0.433, 0.272 and
+  0.178 ns at the slow, typical and fast corners. The running-best loop now
+  ends partly at the enables of 7 inferred clock gates, with +2.682 ns of
+  setup slack at the slow corner and +0.320 ns of hold slack at the fast
+  corner.
+- Scan. The chains on ``clk`` change length, since each tap group now ends
+  at its column's edges. Chains 0 to 7 hold 843, 843, 1,094, 1,094, 977,
+  978, 835 and 836 flip-flops, chain 8 on ``ring_clk`` 426. A full load
+  takes 1,094 shift cycles (43.8 us at 25 MHz) against 942 in release 1.3.
+  ``scan_mode`` high opens the 164 inferred gates as it opens the RTL's 64,
+  so in a capture cycle every register loads its data input, and the
+  enables' logic is not observed. No capture patterns are delivered.
+- Spare pool. The 48 islands of section 10 are in the new layout with 816
+  spare and 240 tie cells. Every flip-flop has a spare of each kind within
+  250.4 um. Every island has a ``clk`` leaf with room within 294.8 um, so a
+  metal-only fix on ``clk`` needs no long branch at the west end any more
+  (R4-5). The nearest ``ring_clk`` leaf with room is up to 1,475.9 um away
+  at both ends of the block (33 islands over 300 um), because the ring node
+  sits at mid-length. A fix that takes a ``ring_clk`` spare flip-flop there
+  must time that branch.
+
+.. include:: views_agreement_v2.rst

@@ -2,10 +2,160 @@
 Razorbill acquisition engine release notes
 ===========================================
 
-1 Release 1.3
+1 Release 2.0
 =============
 
 1.1 Change
+----------
+
+Release 2.0 is release 1.3's function in a new layout. Its RTL, register
+map, pins, pin order and outline are those of release 1.3, so a driver of
+release 1.3 runs unchanged and the abstract's pins and the integration
+notes' pin table still hold. Synthesis infers clock gates on registers with
+an enable, and the clock tree is leaner (specification, section 12.4). On
+the bench's workload the block draws 29.63 mW at the typical corner, 17.7%
+below release 1.3's 35.99 mW (runs v2-spares and eco2). At the slow and fast
+corners it draws 24.36 and 36.18 mW, against 29.41 and 43.99 mW for release 1.3.
+
+The hand-off views describe the new layout. The GDS, netlist, SPEF and the
+Liberty models of every corner are new, and the LEF abstract keeps the pins
+and outline of release 1.3. The chains on ``clk`` change length, because
+each tap group now ends at its column's edges. Chains 0 to 7 hold 843, 843,
+1,094, 1,094, 977, 978, 835 and 836 flip-flops, against 936 to 942 in
+release 1.3, so the longest chain and the shift of a pattern grow by 16%.
+Chain 8 on ``ring_clk`` keeps 426 flip-flops, and the 96 spare flip-flops
+are on no chain.
+
+1.2 How it is built
+-------------------
+
+``make v2-signoff`` rebuilds release 1.0's layout, whose pins and outline
+the frozen check compares, and release 1.3's patched copy under
+``build/eco2/src``. Synthesis reads that RTL unchanged and turns each enable
+that at least two register bits share into a gate of the RTL's gate cell,
+``sg13g2_slgcp_1``, except on the capture buffers' replay index. The flow
+connects each inferred gate's test enable to ``scan_mode``, as the RTL's own
+gates have it. The layout is made in ``build/flow/v2`` by the flow's scripts
+with the settings of ``flow/config_v2.mk``. These cut the tap groups at the
+column edges, move each gate to the centre of its registers, drive the leaf
+clusters with ``sg13g2_buf_1``, ``buf_2`` or ``buf_4``, hold the gated trees
+as built, keep the fan-out limit of 8 at the top of each tap's tree, and
+build the ``ring_clk`` tree with leaves of at most 7 flip-flops. The spare
+stage of release 1.2 then adds the spare pool in ``build/flow/v2-spares``.
+
+The sign-off configuration, ``signoff/razorbill_acq_v2.toml``, includes the
+block's limits under the name of release 2.0 and takes release 1.3's RTL and
+bench. It compares the ports, pins, pin order and outline with release 1.0's
+routed DEF, sets a goal of at most 32.39 mW on the workload power, proves
+the routed netlist equal to release 2.0's synthesis and checks the registers
+against release 1.3's RTL. The own checks follow, the spare check among
+them. The hand-off views of release 2.0 are written into
+``build/flow/v2-spares/views``, with the same names as before (section 5.3).
+The analysis of release 1.3's power, the trials and the figures before and
+after are in run record R09.
+
+1.3 What changed in the layout
+------------------------------
+
+Every cell was placed and routed anew in the floorplan of the earlier
+releases (runs v2 and v2-spares). Synthesis inferred 164 gates on 743
+register bits, 162 of them on ``clk`` and 2 on ``ring_clk``, beside the
+RTL's 64, and gave 33,799 cells against 35,210. Another 445 enable bits keep
+their multiplexers, among them the replay index (40 bits) and most of the
+ring node's registers on ``ring_clk``.
+
+The ``clk`` tree has 1,640 buffers and 226 gates on 11 levels with 175.7 mm
+of wire, against 1,449 buffers, 64 gates, 14 levels and 195.0 mm in release
+1.3. It has more buffers but smaller ones, and draws 7.39 mW against 10.26
+mW. The ``ring_clk`` tree has 97 cells and 9.61 mm of wire against 76 cells
+and 10.47 mm, and draws 0.36 mW against 0.28 mW.
+
+The workload power at the typical corner is listed below by group.
+
+==================  ==================  ======================
+Group               Release 1.3, eco2   Release 2.0, v2-spares
+==================  ==================  ======================
+registers           19.60 mW            15.99 mW
+clock tree          10.54 mW            7.75 mW
+SRAM macros         0.034 mW            0.034 mW
+logic and the rest  5.81 mW             5.85 mW
+total               35.99 mW            29.63 mW
+==================  ==================  ======================
+
+Of the total, internal power falls from 26.66 to 21.28 mW, switching power
+from 9.31 to 8.34 mW and leakage from 0.0126 to 0.0116 mW.
+
+Setup slack at the slow corner falls by 0.007 ns to +1.419 ns, and hold
+slack at the fast corner is +0.079 ns. The ``clk`` skew is 0.433, 0.272 and
+0.178 ns at the slow, typical and fast corners, and the static IR drop
+0.133% (1.60 mV). The spare stage added 1,056 cells in 48 islands, 816
+spares and 240 ties, and the layout holds 42,213 cells at 57.3%
+utilization. Every flip-flop has a spare of each kind within 250.4 um
+(NAND2 the farthest) and a spare flip-flop within 227.5 um. Every island
+has a ``clk`` leaf with room within 294.8 um, which closes the west end's
+reach (design review, R4-5).
+
+1.4 What was run
+----------------
+
+The checks run for release 2.0, and their results, are listed below.
+
+==========================================  ==========================================
+Run                                         Result
+==========================================  ==========================================
+Trials v2a to v2l, ``--only power``         32.48 to 29.54 mW, release layout from
+                                            v2l (run record R09)
+Sign-off of run v2-spares, ``--record``     SIGNOFF PASS, 30 checks, record written,
+                                            446 s
+Power goal in that sign-off                 29.63 mW, at most 32.39 mW
+Equivalence in that sign-off                equiv and rtl pass with ``scan_en`` and
+                                            the gates' test pins at 0, 952 of
+                                            25,311 points sampled
+Own checks on run v2-spares                 spare check (250.4 of 300 um), skew,
+                                            utilization, scan (96 spares apart) pass
+``make v2-loop-slack`` on run v2-spares     +2.682 ns setup (slow), +0.320 ns hold
+                                            (fast), 7 inferred gates' enables in
+                                            the loop
+``make corner-power`` on run v2-spares      24.36, 29.63 and 36.18 mW (slow,
+                                            typical, fast)
+==========================================  ==========================================
+
+Run v2-spares was made from the files of commit 92d961c.
+
+1.5 What was not run
+--------------------
+
+- No capture patterns were made, so capture through the inferred gates is
+  not tested. With ``scan_mode`` at 1 every gate is open, and the 743 gated
+  bits load where the RTL holds (design review, R6-4). The scan shift check
+  shifts every chain at its new length.
+- The bench runs at S = 4 only.
+- At both ends of the block the nearest ``ring_clk`` leaf with room is up to
+  1,475.9 um from a spare island, and 33 islands are over 300 um (design
+  review, R6-6). A metal-only fix that takes a ``ring_clk`` spare flip-flop
+  there must time that branch.
+- The clustering of the gated trees changes between runs by up to about
+  0.5 mW either way (trials v2e and v2g, run record R09), so a change of
+  settings worth less than that cannot be told apart by its measured power.
+- The RTL is release 1.3's, with no change. The SRAM read registers of the
+  capture buffers and metric banks (320 flip-flops, 1.65 mW) load in every
+  cycle and have no enable in the RTL, so they stay on the free clock. An
+  enable on them would save about 1.5 mW (run record R09) and is not in
+  this release. Nor is an enable on the combiners' 1,176 flip-flops, whose
+  pipeline holds valid data in 45.7% of the workload's cycles and which
+  would save about 3 mW gated by it (an estimate, run record R09).
+- The items of the sign-off's pending list stay open: the 16-bit saturation
+  of the cross-subarray sum, eight mutants that no port test can kill, the
+  register check's 952 of 25,311 compare points on random cycles and the IR
+  share at the grid's sizing current.
+- The bench's gaps of release 1.3 (section 2.6, first two items) and the
+  items of section 5.6 hold for release 2.0 as well.
+
+
+2 Release 1.3
+=============
+
+2.1 Change
 ----------
 
 Release 1.3 adds the CONFIG_LOCK register at address 0x014 (interface,
@@ -20,7 +170,7 @@ unchanged as long as it does not write 0x014. After a ring reset, firmware
 writes the settings, reads STATUS, and then writes 0x0001 to CONFIG_LOCK;
 a core reset keeps the lock.
 
-1.2 How it is built
+2.2 How it is built
 -------------------
 
 The RTL, model, bench and documents of release 1.3 are patches in
@@ -30,12 +180,16 @@ equivalence checks' reference. The layout is a stage on release 1.2's
 routed database (``flow/eco2.tcl``), which make rebuilds from release 1.0
 through ECO 1 and the spare stage. ``make eco2-signoff`` rebuilds them, runs
 the stage, and then the sign-off command with
-``signoff/razorbill_acq_eco2.toml`` and the own checks. The hand-off views of
-release 1.3 are written into ``build/flow/eco2/views``, with the same names
-and contents as before (section 4.3). The change, its mapping onto the spare
-cells and its figures before and after are in run record R08.
+``signoff/razorbill_acq_eco2.toml`` and the own checks. That configuration
+includes the block's limits under its own name, freezes the ports, pins,
+pin order, outline and base layers of release 1.2 and the layers TopVia1 to
+TopMetal2, and allows no cell to be added, removed, moved or resized. The
+hand-off views of release 1.3 are written into ``build/flow/eco2/views``,
+with the same names and contents as before (section 5.3). The change, its
+mapping onto the spare cells and its figures before and after are in run
+record R08.
 
-1.3 What changed in the layout
+2.3 What changed in the layout
 ------------------------------
 
 The stage connected 22 spare cells of islands i23, i25 and i28 and routed 57
@@ -48,7 +202,7 @@ and supply grid are unchanged, so the abstract's pins and the integration
 notes' tables still hold. The pool keeps 794 spare cells, and every kind
 still reaches every flip-flop within 300 um.
 
-1.4 What was run
+2.4 What was run
 ----------------
 
 The checks run for release 1.3, and their results, are listed below.
@@ -82,7 +236,34 @@ Release 1.3 is commit 75327ea, and the commits after it change only the
 documents that report these runs. The summary lines of its ``--release``
 run are kept in the run records as the sign-off excerpt of release 1.3.
 
-1.5 What was not run
+2.5 Sign-off
+------------
+
+``make eco2-signoff`` from a clean checkout of 75327ea, with ``build/``
+empty and 8 threads, rebuilt releases 1.0 to 1.2, ran the metal-only stage
+and signed it off in 14 minutes (852 s). The sign-off ended in SIGNOFF PASS
+with 31 checks passed, the record included, with no cell added, removed,
+moved or resized and 57 nets routed again. The spare check (22 used cells
+apart, every kind within 300 um, the farthest 282.8 um), the stage's check
+on a bad input, the clock skew, utilization, scan shift (chain 8 at 426 with
+the lock flip-flop, 95 spare flip-flops apart), four-state and 34 view
+checks passed. Its routed DEF is byte for byte that of run eco2, and the
+routed DEFs of releases 1.0, 1.1 and 1.2 that it rebuilt are byte for byte
+those from before the ECO stages shared their make rules, readers and
+queries. ``signoff run signoff/razorbill_acq_eco2.toml --release`` on the
+same database ended in SIGNOFF PASS with 31 checks passed. In the same
+checkout ``make spares-signoff``, ``make eco-signoff`` and ``make signoff``
+ended in SIGNOFF PASS with 31, 31 and 30 checks passed and their own and 34
+view checks passing.
+
+While the release sign-off ran, ``make eco-ci spares-ci eco2-ci`` in the
+same checkout passed and left all 238 files of both patched copies with
+their inodes and dates, and a forced remake of both copies found them equal
+and left them in place. A first clean run of candidate 79927ab had passed
+the same way. Commit 41b32dd then shared the ECO stages' queries and copy
+targets, which left every routed DEF and netlist byte for byte as it was.
+
+2.6 What was not run
 --------------------
 
 - The bench runs at S = 4 only, and does not test a refused START or bank
@@ -94,14 +275,14 @@ run are kept in the run records as the sign-off excerpt of release 1.3.
   whole and three of the nets that gained a load ran on Metal5.
 - The west end's ``clk`` leaf reach stays as in release 1.2 (design review,
   R4-5), since this change took a ``ring_clk`` flip-flop.
-- The items of section 2.5 after its first, which this release closes,
-  and those of sections 3.5 and 4.5 hold for release 1.3 as well.
+- The items of section 3.6 after its first, which this release closes,
+  and those of sections 4.6 and 5.6 hold for release 1.3 as well.
 
 
-2 Release 1.2
+3 Release 1.2
 =============
 
-2.1 Change
+3.1 Change
 ----------
 
 Release 1.2 is release 1.1 with a pool of spare cells in its base layers
@@ -110,7 +291,7 @@ in the metal and via layers alone. The function, RTL, register map, pins,
 outline, supply grid, clocks and scan chains are those of release 1.1, and
 a driver of release 1.1 runs unchanged.
 
-2.2 How it is built
+3.2 How it is built
 -------------------
 
 The pool is a stage on release 1.1's routed database
@@ -118,12 +299,15 @@ The pool is a stage on release 1.1's routed database
 ``make spares-signoff`` rebuilds release 1.0's layout, applies ECO 1, runs
 the spare stage, and then the sign-off command with
 ``signoff/razorbill_acq_spares.toml`` and the own checks, the spare check
-among them. The hand-off views of release 1.2 are written into
+among them. That configuration includes the block's limits under its own
+name, freezes the ports, pins, pin order, outline and placement of release
+1.1, and bounds the cells that the stage adds, moves and removes. The
+hand-off views of release 1.2 are written into
 ``build/flow/spares/views``, with the same names and contents as before
-(section 4.3). How the pool was derived and placed, and its figures before
+(section 5.3). How the pool was derived and placed, and its figures before
 and after, are in run record R07.
 
-2.3 What changed in the layout
+3.3 What changed in the layout
 ------------------------------
 
 The stage added 48 islands of 17 spare cells and 5 tie cells, 1,056 cells in
@@ -134,7 +318,13 @@ supply grid and scan chains are unchanged, so the abstract's pins and the
 integration notes' tables still hold. The spare flip-flops are held in
 reset and are on no chain until an ECO takes them.
 
-2.4 What was run
+The pool serves control and register-map fixes of a few registers, and a
+change as wide as ECO 1's gating of 56 metric bits stays an all-layer change
+(design review, R4-4). At the west end a spare flip-flop's nearest clock
+leaf with room is up to 694 um away, and the ECO that takes it must time
+that branch (R4-5).
+
+3.4 What was run
 ----------------
 
 The checks run for release 1.2, and their results, are listed below.
@@ -165,7 +355,26 @@ Release 1.2 is commit 9cb4259, and the commits after it change only the
 documents that report these runs. The summary lines of its ``--release``
 run are kept in the run records as the sign-off excerpt of release 1.2.
 
-2.5 What was not run
+3.5 Sign-off
+------------
+
+``make spares-signoff`` from a clean checkout of 9cb4259, with ``build/``
+empty and 8 threads, rebuilt release 1.0's layout, applied ECO 1, ran the
+spare stage and signed it off in 19 minutes (1,168 s). The sign-off ended in
+SIGNOFF PASS with 31 checks passed, the record included, with 1,008 cells
+added as the sign-off counts them and none moved or removed. The spare check
+(the farthest flip-flop is 261.0 um from its nearest spare of some kind,
+against 300 um), the clock skew, utilization, scan shift (96 spare
+flip-flops apart), four-state and 34 view checks passed. Its routed DEF is
+byte for byte that of run ``spares``. ``signoff run
+signoff/razorbill_acq_spares.toml --release`` on the same database ended in
+SIGNOFF PASS with 31 checks passed. In the same checkout ``make
+eco-signoff`` of release 1.1 ended in SIGNOFF PASS with 31 checks passed and
+its own and 34 view checks passing, and ``make signoff`` of release 1.0
+ended in SIGNOFF PASS with 30 checks passed and its own and 34 view checks
+passing.
+
+3.6 What was not run
 --------------------
 
 - No ECO has used the pool yet, so no metal-only change has been made or
@@ -174,13 +383,13 @@ run are kept in the run records as the sign-off excerpt of release 1.2.
   does not test them until an ECO takes them into a chain.
 - The clock slew of a long branch to a spare flip-flop at the west end was
   estimated in the review, not measured (design review, R4-5).
-- The items of sections 3.5 and 4.5 hold for release 1.2 as well.
+- The items of sections 4.6 and 5.6 hold for release 1.2 as well.
 
 
-3 Release 1.1
+4 Release 1.1
 =============
 
-3.1 Change
+4.1 Change
 ----------
 
 Release 1.1 adds the SUBARRAY_MASK register at address 0x007 (interface,
@@ -197,7 +406,7 @@ mask. THRESHOLD is compared with the masked sum as it stands, so firmware
 scales it with the number of subarrays in the mask, and after a ring reset
 firmware writes the mask again (interface, section 7.2).
 
-3.2 How it is built
+4.2 How it is built
 -------------------
 
 The change is ECO 1 on the routed database of release 1.0, whose RTL and
@@ -207,12 +416,15 @@ a copy of the sources under ``build/eco1/src``. ``make eco-signoff`` rebuilds
 release 1.0's layout, applies the patches, synthesizes the patched RTL in
 full as the equivalence check's reference, runs the ECO stage
 (``flow/eco1.tcl``) on the 1.0 database, and then the sign-off command with
-``signoff/razorbill_acq_eco1.toml`` and the own checks. The hand-off views of
-release 1.1 are written into ``build/flow/eco1/views``, with the same names
-and contents as those of release 1.0 (section 4.3). How the ECO was made,
-and its figures before and after, are in run record R06.
+``signoff/razorbill_acq_eco1.toml`` and the own checks. That configuration
+includes the block's limits under its own name, freezes the ports, pins, pin
+order, outline and placement of release 1.0, and bounds the cells that the
+ECO adds, moves and removes. The hand-off views of release 1.1 are written
+into ``build/flow/eco1/views``, with the same names and contents as those of
+release 1.0 (section 5.3). How the ECO was made, and its figures before and
+after, are in run record R06.
 
-3.3 What changed in the layout
+4.3 What changed in the layout
 ------------------------------
 
 The ECO added 138 cells, moved none and removed none, and routed 291 nets
@@ -223,7 +435,7 @@ the integration notes' pin table still hold. The timing models of release
 1.1 agree with the flat netlist as closely as those of release 1.0 (Timing
 models and the flat design, release 1.1).
 
-3.4 What was run
+4.4 What was run
 ----------------
 
 The checks run for release 1.1, and their results, are listed below.
@@ -231,19 +443,18 @@ The checks run for release 1.1, and their results, are listed below.
 ==============================================  ==========================================
 Run                                             Result
 ==============================================  ==========================================
-``signoff run`` with the ECO's configuration,   SIGNOFF PASS, 30 checks, record renewed
-run eco1, ``--record``
+Sign-off of run eco1, ``--record``              SIGNOFF PASS, 30 checks, record renewed
+                                                (the ECO's configuration)
 Own checks on run eco1                          skew, utilization, scan, four-state pass
 ``make views`` on run eco1                      34 of 34 view checks pass
 ``.ci/run`` on a clean clone of 8e72e8a         passed, 7 minutes on 6 threads
-``make eco-signoff``, clean checkout of         SIGNOFF PASS, 31 checks, 21 minutes
-08f8e75
+``make eco-signoff``, clean checkout, 08f8e75   SIGNOFF PASS, 31 checks, 21 minutes
 Own checks in the same run                      skew, utilization, scan, four-state pass
 ``make views`` in the same run                  34 of 34 view checks pass
-``signoff run --release`` with the ECO's        SIGNOFF PASS, 31 checks
-configuration on that database
-``make signoff`` of release 1.0 in the same     SIGNOFF PASS, 30 checks, own checks and
-checkout                                        34 view checks pass
+``signoff run --release`` on that database      SIGNOFF PASS, 31 checks (the ECO's
+                                                configuration)
+``make signoff`` (1.0), same checkout           SIGNOFF PASS, 30 checks, own checks and
+                                                34 view checks pass
 ==============================================  ==========================================
 
 Release 1.1 is commit 08f8e75, and the commit after it changes only the
@@ -252,19 +463,35 @@ the list of RTL files of the ECO sign-off's four-state check, which a clean
 checkout left empty (the check failed there). The sign-off run's summary
 lines are kept in the run records as the sign-off excerpt of release 1.1.
 
-3.5 What was not run
+4.5 Sign-off
+------------
+
+``make eco-signoff`` from a clean checkout of 08f8e75, with ``build/`` empty
+and 8 threads, rebuilt release 1.0's layout, ran the ECO stage and signed it
+off in 21 minutes (1,232 s). The sign-off ended in SIGNOFF PASS with 31
+checks passed, the record included, with 138 cells added and none moved or
+removed, and the own clock skew, utilization, scan shift (chains 4, 5 and 8
+at 942, 939 and 425), four-state and 34 view checks passed. Its routed DEF
+is byte for byte that of run eco1, and every recorded figure equals eco1's.
+``signoff run signoff/razorbill_acq_eco1.toml --release`` on the same
+database ended in SIGNOFF PASS with 31 checks passed. ``make signoff`` of
+release 1.0 in the same checkout then ended in SIGNOFF PASS with 30 checks
+passed, its own checks and 34 view checks passing, so release 1.0 still
+rebuilds and signs off as before.
+
+4.6 What was not run
 --------------------
 
 - The bench runs at S = 4 only. The model checks the masked sums at S = 2
   and 8.
 - No capture patterns were run on the new registers. The scan shift check
   shifts every chain at its new length.
-- The items of section 4.5 hold for release 1.1 as well.
+- The items of section 5.6 hold for release 1.1 as well.
 
-4 Release 1.0
+5 Release 1.0
 =============
 
-4.1 Release
+5.1 Release
 -----------
 
 Release 1.0 of ``razorbill_acq`` is commit 29e3be0, whose clean rebuild (run
@@ -273,10 +500,12 @@ commit after it changes only the documents that report its runs. It holds
 the RTL at SEGMENTS = 4 with the partial correlator change that followed the
 freeze (specification, section 13), the frozen outline of
 3,144.96 x 786.24 um, and the layout flow with its scan, clock, power grid
-and repair scripts.
-The release commit and the runs behind each figure are named in the README.
+and repair scripts. In run be7 the four correlators fill the middle band,
+and the sum, scheduler and register ring sit at mid-length above the beam
+command and status pins. The runs behind each figure are named in section
+6.
 
-4.2 Contents
+5.2 Contents
 ------------
 
 The release contains the items below. The layout views are not stored in
@@ -296,7 +525,7 @@ Run table and records        ``runs/``
 Hand-off views               built by ``make signoff`` or ``make views``
 ===========================  =====================================================
 
-4.3 Building the views
+5.3 Building the views
 ----------------------
 
 ``make signoff`` rebuilds the block from the RTL to GDS in
@@ -321,7 +550,7 @@ The tables and the picture of the integration notes are written by
 by ``make views-agreement`` and the running-best loop excerpt by
 ``make loop-slack``, each from a finished run.
 
-4.4 What was run
+5.4 What was run
 ----------------
 
 The checks that were run for the release, and their results, are listed
@@ -346,7 +575,22 @@ Own checks in the same run                      skew, utilization, scan, four-st
 ``.ci/run`` on a clean clone of 29e3be0         passed, 5 minutes on 6 threads
 ==============================================  ==========================================
 
-4.5 What was not run
+5.5 Sign-off
+------------
+
+``make signoff`` from a clean checkout of 29e3be0, with ``build/`` empty and
+8 threads, rebuilt the design equal to be7 in every recorded figure in 17
+minutes (run main). It ended in SIGNOFF PASS with 30 checks passed, and the
+project's own clock skew, utilization, scan shift, four-state and 34 view
+checks passed in the same run. ``signoff run --release`` on the same
+database ended in SIGNOFF PASS with 30 checks passed, and ``.ci/run`` passed
+on a clean clone of the commit. The block is signed off at the targets of
+section 6 inside the frozen outline. The RTL is frozen at commit f4c867c,
+and its one change since, the partial correlator's register arrays, is
+proved equal to it. Its RTL and scripts stay as they are, and
+``make signoff`` still rebuilds and signs off its database.
+
+5.6 What was not run
 --------------------
 
 - No capture test patterns were generated or simulated. The scan shift
@@ -360,7 +604,7 @@ Own checks in the same run                      skew, utilization, scan, four-st
 - The IR drop was measured with ideal sources at the ends of the TopMetal1
   straps, not with the chip's own grid.
 
-4.6 Known limits
+5.7 Known limits
 ----------------
 
 The open items stand in the sign-off's pending list with their reasons, and
@@ -370,6 +614,57 @@ in the integration notes (section 8). In short:
 - Eight mutants survive the bench. Each is equivalent at the ports, changes
   only a latency that the interface leaves free, or shows only in scan mode.
 - The register check rests about 950 of 25,260 compare points (949 in be7,
-  951 in the release run), the combiners' metric outputs, on random cycles. The equivalence check of the placed
-  netlist proves them.
+  951 in the release run), the combiners' metric outputs, on random cycles.
+  The equivalence check of the placed netlist proves them.
 - The SRAM inputs keep 696 hold buffers, which the macros' hold time needs.
+
+6 Figures of releases 1.0 to 1.3
+================================
+
+The table below compares the specification's targets with the measured
+figures of releases 1.0 to 1.3 and names the run behind each. Run be7 is the
+routed design built from the RTL and flow files of commit 62ff84f, which
+release 1.0 rebuilds from a clean checkout (run main). Run eco1 is release
+1.1, the ECO stage on that database (run record R06), run ``spares`` is
+release 1.2, the spare stage on eco1's database (run record R07), and run
+eco2 is release 1.3, the metal-only stage on that database (run record R08).
+Figures come from the sign-off command unless the last column says
+otherwise.
+
+============================  ==========================  =========================  =========================  ==========================  ============================  ===============
+Target                        Specification               Release 1.0, be7           Release 1.1, eco1          Release 1.2, spares         Release 1.3, eco2             Source
+============================  ==========================  =========================  =========================  ==========================  ============================  ===============
+Core clock, setup             7.52 ns, slow corner        +1.453 ns slack            +1.429 ns slack            +1.427 ns slack             +1.426 ns slack               sign-off
+Hold, fast corner             no violation                +0.080 ns slack            +0.080 ns slack            +0.080 ns slack             +0.081 ns slack               sign-off
+Shift mode, setup and hold    25 MHz                      +6.09 ns, +0.080 ns        +6.07 ns, +0.080 ns        +6.07 ns, +0.080 ns         +6.07 ns, +0.081 ns           sign-off
+Running-best loop             one cycle                   +1.826 ns setup (slow),    +1.824 ns setup (slow),    +1.825 ns setup (slow),     +1.825 ns setup (slow),       sign-off timing
+                                                          +0.259 ns hold (fast)      +0.259 ns hold (fast)      +0.259 ns hold (fast)       +0.259 ns hold (fast)
+Clock skew, ``clk``           at most 0.6 ns              0.433 ns (slow)            0.470 ns (slow)            0.470 ns (slow)             0.471 ns (slow)               own script
+Beam-command latency          at most 28 cycles           21 (24 with late samples)  21 (24 with late samples)  21 (24 with late samples)   21 (24 with late samples)     bench
+Metrics per 8 cycles          at least 32                 32                         32                         32                          32                            bench
+Die area, frozen outline      2,472,600 to 2,472,700 um2  2,472,693 um2              2,472,693 um2              2,472,693 um2               2,472,693 um2                 sign-off
+Die aspect ratio              3.99 to 4.01                4.00 (3,144.96 x 786.24)   4.00, outline unchanged    4.00, outline unchanged     4.00, outline unchanged       sign-off
+Starting utilization          53%                         53.7% at synthesis         unchanged outline          unchanged outline           unchanged outline             R03
+Static IR drop                at most 3% per rail         0.13% (1.6 mV)             0.14% (1.6 mV)             0.14% (1.6 mV)              0.14% (1.6 mV)                sign-off
+DRC, LVS, antennas            clean                       clean                      clean                      clean                       clean                         sign-off
+Coverage, lines and branches  90%                         98.8%, 97.8%               98.8%, 97.8%               98.8%, 97.8%                98.8%, 97.8%                  sign-off
+Mutants caught                85% and 70%                 90% and 95%                90% and 95%                90% and 95%                 90% and 95%                   sign-off
+Cells (estimate)              about 32,000                35,089 at S = 4            35,165 synthesized         35,165 synthesized, and     35,210 synthesized; 22        sign-off
+                                                                                                                816 spares, 240 ties        spares used
+Change: cells moved, removed  none                        n/a                        0, 0                       0, 0                        0, 0, none resized            sign-off frozen
+Change: cells added           the release's own bound     n/a                        138, at most 184 (R06)     1,008, at most 1,056 (R07)  0, at most 0                  sign-off frozen
+Flip-flop to nearest spare    at most 300 um (R07)        n/a                        n/a                        261.0 um                    282.8 um, 794 spares left     own script
+Power on the workload         no target                   35.9 mW (typical)          36.0 mW (typical)          36.0 mW (typical)           36.0 mW (typical)             sign-off
+Hold buffers                  no target                   819 (1,672 in be5)         819, none added            819, none added             819, none added               own report
+============================  ==========================  =========================  =========================  ==========================  ============================  ===============
+
+Items that remained open in releases 1.0 to 1.3 are listed with their
+reasons in ``signoff/pending``: the 16-bit saturation of the cross-subarray
+sum, which no input can reach since the two-bit product shift, eight mutants
+that no port test can kill (four of them drawn again in releases 1.1 and
+1.2), the register check's sampled compare points and the IR share at the
+grid's sizing current. The register check rests about 950 of 25,260 compare
+points (25,308 in releases 1.1 and 1.2, and 948 of 25,311 in release 1.3) on
+random cycles, the combiners' metric outputs, which the equivalence check
+proves. The integration notes, the sections above and run records R06 to
+R08 list what was not run.

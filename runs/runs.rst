@@ -46,6 +46,20 @@ e2d     41f6088   ECO 2 on 1.2, sign-off   +1.426    0.00      +0.081  0        
 eco2    b3def3b   ECO 2 on 1.2, sign-off   +1.426    0.00      +0.081  0         0    1,360,913
 eco2    79927ab   eco2-signoff, clean      +1.426    0.00      +0.081  0         0    1,360,913
 eco2    75327ea   eco2-signoff, clean      +1.426    0.00      +0.081  0         0    1,360,913
+v2a     d1382ab-  GDS, power               +1.435    0.00      +0.076  n/a       n/a  n/a
+v2b     bcba4c1-  GDS, power               +1.432    0.00      +0.082  n/a       n/a  n/a
+v2c     bcba4c1-  GDS, power               +1.434    0.00      +0.067  n/a       n/a  n/a
+v2d     bcba4c1-  GDS, power               +1.349    0.00      +0.059  n/a       n/a  n/a
+v2e     bcba4c1-  GDS, power               +1.503    0.00      +0.083  n/a       n/a  n/a
+v2f     bcba4c1-  GDS, power               +1.372    0.00      +0.070  n/a       n/a  n/a
+v2g     bcba4c1-  GDS, power               +1.388    0.00      +0.082  n/a       n/a  n/a
+v2h     bcba4c1-  GDS, power               +1.517    0.00      +0.085  n/a       n/a  n/a
+v2i     bcba4c1-  GDS, power               +1.363    0.00      +0.081  n/a       n/a  n/a
+v2j     a8671b5-  GDS, power               +1.415    0.00      +0.086  n/a       n/a  n/a
+v2k     a8671b5-  GDS, power               +1.541    0.00      +0.075  n/a       n/a  n/a
+v2l     92d961c-  GDS, power               +1.430    0.00      +0.085  n/a       n/a  n/a
+v2      92d961c   GDS, spare stage, sign-  +1.419    0.00      +0.079  1 edge    0    1,315,506
+                  off (run v2-spares)
 ======  ========  =======================  ========  ========  ======  ========  ===  ==========
 
 Runs eco1a to eco1 are the ECO stage of release 1.1 on the routed database
@@ -107,6 +121,18 @@ their own checks and 34 view checks passing. The clean run of candidate
 79927ab (863 s) had passed the same way before commit 41b32dd shared the ECO
 stages' queries and copy targets.
 
+Runs v2a to v2l are trials of release 2.0, a new layout of release 1.3's
+function, and run record R09 gives what each decided. Each ran the whole
+flow from synthesis with its settings given on the command line, before
+they were committed (marked with the commit that took them, and a dash),
+and only the sign-off's power check on its routed layout. WNS and hold are
+the flow's final report at the slow and fast corners. Run v2 is release
+2.0's layout, made from the files of 92d961c with 8 threads, and its routed
+DEF is byte for byte that of v2l (6 threads). Run v2-spares is the spare
+stage on it, and its whole sign-off with the record ended in SIGNOFF PASS
+with 30 checks passed (WNS and hold here are the sign-off's). Overflow is
+that of the last global routing.
+
 Release 1.1 is commit 08f8e75. ``make eco-signoff`` from a clean checkout of
 it (``build/`` empty, 8 threads) rebuilt release 1.0's layout and the ECO in
 21 minutes. Its routed DEF is byte for byte that of run eco1, and its sign-off
@@ -165,3 +191,4 @@ Area is cells plus SRAMs.
 - eco1a to eco1 Subarray mask, an ECO on the release 1.0 layout (R06)
 - sp1 to spares Spare cells in the base layers of release 1.1 (R07)
 - e2a to eco2 Configuration lock, a metal-only change on release 1.2 (R08)
+- v2a to v2-spares Power recovery, release 2.0, a new layout of release 1.3's function (R09)
