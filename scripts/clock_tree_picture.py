@@ -11,8 +11,8 @@ import sys
 from collections import Counter, defaultdict
 
 import klayout.db as db
-import klayout.lay as lay
 
+from eco_picture import Canvas as LayerCanvas, render as render_layers
 from layout_files import CannotRun, read_def_components, read_def_nets, read_lef_pins, read_lef_sizes
 
 # ---------------------------------------------------------------- names
@@ -46,7 +46,6 @@ TRUNK_COLOUR = "#202020"
 FREE_BUFFER = "#707070"
 FREE_REGISTER = "#b4b4b4"
 EDGE_COLOUR = "#404040"
-TEXT_COLOUR = "#202020"
 
 # Marker sizes in um, the picture showing about 0.74 px per um
 TAP_SIZE = 44.0
@@ -315,19 +314,8 @@ def marker(shape, x, y, size):
                         y + half * math.sin(math.pi * (2 * step + 1) / corners)) for step in range(corners)])
 
 
-class Canvas:
+class Canvas(LayerCanvas):
     """One layout of shapes and texts, a layer for each key in order of use."""
-
-    def __init__(self, name):
-        self.layout = db.Layout()
-        self.layout.dbu = 0.001
-        self.top = self.layout.create_cell(name)
-        self.layers = {}
-
-    def shapes(self, key):
-        if key not in self.layers:
-            self.layers[key] = self.layout.layer(len(self.layers) + 1, 0)
-        return self.top.shapes(self.layers[key])
 
     def label(self, string, x, y, anchor=0):
         text = db.Text(string, db.Trans(db.Vector(um(x), um(y))))
@@ -491,26 +479,7 @@ def draw_panel(canvas, panel, shift):
 
 def render(canvas, target, out, width):
     """Draws the layers in the order of styles(), the last one on top."""
-    view = lay.LayoutView()
-    for key, value in (("background-color", "#ffffff"), ("grid-visible", "false"), ("text-visible", "true"),
-                       ("text-font", "2"), ("apply-text-trans", "true"), ("text-color", TEXT_COLOUR),
-                       ("markers-visible", "false")):
-        view.set_config(key, value)
-    index = view.show_layout(canvas.layout, False)
-    view.max_hier()
-    view.clear_layers()
-    for key, fill, frame, dither, width_px in styles():
-        if key not in canvas.layers:
-            continue
-        properties = lay.LayerPropertiesNode()
-        properties.source = f"{canvas.layout.get_info(canvas.layers[key]).layer}/0@{index + 1}"
-        properties.fill_color = int(fill.lstrip("#"), 16)
-        properties.frame_color = int(frame.lstrip("#"), 16)
-        properties.dither_pattern = dither
-        properties.width = width_px
-        view.insert_layer(view.end_layers(), properties)
-    height = int(round(width * target.height() / target.width()))
-    view.save_image_with_options(out, width, height, 0, 1, 0, target, False)
+    render_layers(canvas, styles(), target, out, width)
 
 
 # ---------------------------------------------------------------- main
