@@ -366,3 +366,36 @@ R6-9   The plan said that the ring's crossing registers   minor     Text correct
        ``bank_copy`` are gated, and it called the tree              synchronized levels, and the tree is leaner in
        leaner although it has more buffers.                         power, not in cells.
 =====  =================================================  ========  ==================================================  ==============================
+
+Each row was covered as follows, on release 2.0's layout (run v2-spares)
+unless a trial is named.
+
+- R6-1: the gated trees are held as built after their own call, and their
+  leaves are 806 ``buf_4``, 158 ``buf_8`` and 28 ``buf_2`` cells, none
+  ``buf_16``. They draw 0.53 mW against 1.41 mW in v2c, and the clock tree
+  7.75 mW against 10.54 mW in release 1.3. The sign-off's power and slack
+  checks pass.
+- R6-2: the specification states the enable share below which a gate pays,
+  by bit count. In trial v2a only the replay index's eight gates lay above
+  it, and the replay index keeps its multiplexers.
+- R6-3: every gate moves to the centre of its registers before the tree
+  (trial v2j against v2h: 78 buffers above the free leaves against 114,
+  29.54 mW against 30.74 mW). Gated groups whose registers spread, and the
+  SRAM read registers, still reach past a column's edge, as the picture of
+  run record R09 shows. That stays listed.
+- R6-4: the specification (section 12.4) and the integration notes say what
+  capture does through the inferred gates. No capture patterns are made, so
+  it stays listed.
+- R6-5: the flow removes the tie cells with their nets. The sign-off's
+  electrical, LVS and netlist checks pass.
+- R6-6: the spare check gives the ``ring_clk`` leaf with room up to 1,475.9
+  um from the islands at both ends (33 islands over 300 um). It is listed
+  in the integration notes. The ``ring_clk`` leaves now hold at most 7
+  flip-flops, because with 8 every leaf was full and the spare check
+  failed.
+- R6-7: the integration notes give the chain lengths (835 to 1,094 on
+  ``clk``) and the shift time of a full load (43.8 us at 25 MHz). The scan
+  shift check passes all nine chains.
+- R6-8: at most 8 bits a gate was tried (trial v2k) and not taken.
+- R6-9: the specification's section 12.4 states what is gated and calls
+  the tree leaner in power. The sign-off's crossings check passes (9 of 9).
