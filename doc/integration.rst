@@ -445,6 +445,8 @@ notes hold for it. What integration sees differently is listed below.
   (R4-5). The nearest ``ring_clk`` leaf with room is up to 1,475.9 um away
   at both ends of the block (33 islands over 300 um), because the ring node
   sits at mid-length. A fix that takes a ``ring_clk`` spare flip-flop there
-  must time that branch.
+  must time that branch. The islands of release 2.0 follow.
+
+.. include:: integration_spares_v2.rst
 
 .. include:: views_agreement_v2.rst

@@ -49,11 +49,17 @@ v2-spares-layout: $(V2_FINAL)/results/6_final.gds
 
 # The island grid and reach bound of release 1.2 (spares.mk) on the new
 # layout; no spare cell is in use.
-.PHONY: v2-spares-check
+.PHONY: v2-spares-check v2-spares-tables
 
 v2-spares-check:
 	@mkdir -p $(V2_FINAL)/reports
 	$(SPARE_CHECK) --def $(V2_FINAL)/results/6_final.def --out $(V2_FINAL)/reports/spare_check.txt
+
+# The island table of the integration notes for release 2.0
+v2-spares-tables:
+	@mkdir -p $(V2_FINAL)/reports
+	$(SPARE_CHECK) --def $(V2_FINAL)/results/6_final.def --out $(V2_FINAL)/reports/spare_check.txt \
+	  --rst doc/integration_spares_v2.rst --run $(V2_SPARES)
 
 # ---------------------------------------------------------------- equivalence and early checks
 
