@@ -118,9 +118,16 @@ Own checks on run v2-spares                 spare check (250.4 of 300 um), skew,
                                             the loop
 ``make corner-power`` on run v2-spares      24.36, 29.63 and 36.18 mW (slow,
                                             typical, fast)
+``make v2-signoff``, clean, 4867245         SIGNOFF PASS, 31 checks with the
+                                            record, own checks and 34 view
+                                            checks pass, 864 s, 8 threads
+``signoff run --release`` on that database  SIGNOFF PASS, 31 checks, 554 s
+``.ci/run``, clean clone of 4867245         passed, 395 s, 6 threads
 ==========================================  ==========================================
 
-Run v2-spares was made from the files of commit 92d961c.
+Run v2-spares was made from the files of commit 92d961c. Release 2.0 is
+commit 4867245, whose clean ``make v2-signoff`` rebuilt both runs' routed
+DEFs byte for byte.
 
 1.5 What was not run
 --------------------

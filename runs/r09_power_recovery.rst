@@ -134,7 +134,13 @@ mW.
 
 Runs v2 and v2-spares are release 2.0's layout and its spare stage, made
 with 8 threads from the committed settings. The routed DEF of run v2 is
-byte for byte that of v2l, which ran with 6 threads.
+byte for byte that of v2l, which ran with 6 threads. The whole sign-off of
+run v2-spares with the record ended in SIGNOFF PASS with 30 checks passed.
+Release 2.0 is commit 4867245. Its clean ``make v2-signoff`` (864 s)
+rebuilt the routed DEFs of runs v2 and v2-spares byte for byte and ended in
+SIGNOFF PASS with 31 checks passed, the record included, with every own
+check passing, and ``signoff run --release`` on that database ended in
+SIGNOFF PASS with 31 checks passed (sign-off excerpt of release 2.0).
 
 5 Power before and after
 ========================

@@ -60,6 +60,7 @@ v2k     a8671b5-  GDS, power               +1.541    0.00      +0.075  n/a      
 v2l     92d961c-  GDS, power               +1.430    0.00      +0.085  n/a       n/a  n/a
 v2      92d961c   GDS, spare stage, sign-  +1.419    0.00      +0.079  1 edge    0    1,315,506
                   off (run v2-spares)
+v2      4867245   v2-signoff, clean        +1.419    0.00      +0.079  1 edge    0    1,315,506
 ======  ========  =======================  ========  ========  ======  ========  ===  ==========
 
 Runs eco1a to eco1 are the ECO stage of release 1.1 on the routed database
@@ -132,6 +133,18 @@ DEF is byte for byte that of v2l (6 threads). Run v2-spares is the spare
 stage on it, and its whole sign-off with the record ended in SIGNOFF PASS
 with 30 checks passed (WNS and hold here are the sign-off's). Overflow is
 that of the last global routing.
+
+Release 2.0 is commit 4867245. ``make v2-signoff`` from a clean checkout of
+it (``build/`` empty, ``HOME`` an empty folder, 8 threads) rebuilt release
+1.0's layout, release 1.3's patched copy, the layout of release 2.0 and its
+spare stage in 14 minutes (864 s). Its routed DEFs are byte for byte those
+of runs v2 and v2-spares, and its sign-off ended in SIGNOFF PASS with 31
+checks passed, the record included. The spare check, clock skew,
+utilization, scan shift, four-state and 34 view checks passed in the same
+run, and ``signoff run --release`` with the configuration of release 2.0 on
+that database ended in SIGNOFF PASS with 31 checks passed (554 s). Its
+summary lines are kept in this folder as the sign-off excerpt of release
+2.0.
 
 Release 1.1 is commit 08f8e75. ``make eco-signoff`` from a clean checkout of
 it (``build/`` empty, 8 threads) rebuilt release 1.0's layout and the ECO in
