@@ -621,7 +621,9 @@ up to ``sg13g2_buf_16`` to bring the gated registers earlier. A leaf
 cluster is driven by ``sg13g2_buf_1``, ``buf_2`` or ``buf_4``, the smallest
 that meets the slew aim of 84 ps for its load. Above the leaves the tree
 builder chooses the buffers as before, and it keeps the library's fan-out
-limit of 8 at the top of each tap's tree too. The tree builder's skew bound
+limit of 8 at the top of each tap's tree too. The ``ring_clk`` tree is
+built on its own with at most 7 flip-flops a leaf, so that every leaf keeps
+room for a spare flip-flop of a metal-only fix. The tree builder's skew bound
 stays 0.3 ns, and the skew over every ``clk`` flip-flop and SRAM clock pin
 must stay at most 0.6 ns at every corner.
 
