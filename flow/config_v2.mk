@@ -38,5 +38,5 @@ export CTS_MAX_FANOUT       = 8
 
 # The ring_clk tree is built on its own with at most 7 flip-flops a leaf, so
 # that a spare flip-flop of a metal-only fix finds a leaf with room near
-# every island (run v2 filled all 52 leaves with 8).
+# every island (run v2j filled all 52 leaves with 8).
 export CTS_RING_CLUSTER_SIZE = 7
