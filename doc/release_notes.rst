@@ -123,6 +123,14 @@ Own checks on run v2-spares                 spare check (250.4 of 300 um), skew,
                                             checks pass, 864 s, 8 threads
 ``signoff run --release`` on that database  SIGNOFF PASS, 31 checks, 554 s
 ``.ci/run``, clean clone of 4867245         passed, 395 s, 6 threads
+``make eco2-signoff`` (1.3), same checkout  SIGNOFF PASS, 31 checks, own checks
+                                            pass, 741 s, routed DEF as before
+``make spares-signoff`` (1.2)               SIGNOFF PASS, 31 checks, own checks
+                                            pass, 611 s, routed DEF as before
+``make eco-signoff`` (1.1), same checkout   SIGNOFF PASS, 31 checks, own checks
+                                            pass, 661 s, routed DEF as before
+``make signoff`` (1.0), same checkout       SIGNOFF PASS, 30 checks, own checks
+                                            pass, 540 s, routed DEF as before
 ==========================================  ==========================================
 
 Run v2-spares was made from the files of commit 92d961c. Release 2.0 is

@@ -144,7 +144,11 @@ utilization, scan shift, four-state and 34 view checks passed in the same
 run, and ``signoff run --release`` with the configuration of release 2.0 on
 that database ended in SIGNOFF PASS with 31 checks passed (554 s). Its
 summary lines are kept in this folder as the sign-off excerpt of release
-2.0.
+2.0. In the same checkout ``make eco2-signoff`` (741 s), ``make
+spares-signoff`` (611 s), ``make eco-signoff`` (661 s) and ``make signoff``
+(540 s) ended in SIGNOFF PASS with 31, 31, 31 and 30 checks passed, their
+own checks and 34 view checks passing, and the routed DEFs of releases 1.0
+to 1.3 are byte for byte those of runs main, eco1, spares and eco2.
 
 Release 1.1 is commit 08f8e75. ``make eco-signoff`` from a clean checkout of
 it (``build/`` empty, 8 threads) rebuilt release 1.0's layout and the ECO in
