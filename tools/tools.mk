@@ -43,6 +43,14 @@ define run_equivalence
 tools/eqcheck.sh $(1) $(2) $(3)
 endef
 
+# The proof of a netlist with inferred clock gates (releases 2.0 and 3.0)
+# against the RTL in folder $(1): the gates' hints from synthesis in $(2),
+# scan_en and scan_mode held at 0, work folder $(3), netlist $(4).
+define run_gated_equivalence
+REFERENCE_RTL=$(1) STAGES_DIR=$(2) EQCHECK_CONSTANTS='{scan_en: 0, scan_mode: 0}' EQCHECK_KEYS='clock_gates: as_enables' \
+  $(call run_equivalence,$(3),$(4),)
+endef
+
 # gatesyn in another source folder (a patched copy): $(1) the folder,
 # $(2) the output folder as an absolute path, $(3) parameters, $(4) the
 # constraints as an absolute path.
