@@ -4,7 +4,8 @@
 
 # ---------------------------------------------------------------- clocks
 
-# Periods and port delays come from the mode file that sources this one.
+# Periods, port delays and the functional core period core_period come from
+# the mode file that sources this one.
 
 create_clock -name clk      -period $clk_period      [get_ports clk]
 create_clock -name ring_clk -period $ring_clk_period [get_ports ring_clk]
@@ -89,7 +90,7 @@ set_input_delay  {*}$ring_clock $reset_delay [get_ports ring_rst_n]
 # Both resets are asynchronous to the clocks and are released through reset
 # synchronizers, so their paths are bounded by one core period instead of
 # being timed to a clock edge.
-set_max_delay 7.52 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
 
 # No hold check applies to an asynchronous input.
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
@@ -100,8 +101,8 @@ set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 # a request and acknowledge handshake in the register ring, so the data path
 # is bounded by one core period instead of being timed between the unrelated
 # clocks.
-set_max_delay 7.52 -ignore_clock_latency -from [get_clocks clk]      -to [get_clocks ring_clk]
-set_max_delay 7.52 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk]      -to [get_clocks ring_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
 
 # No hold check applies between the unrelated clocks.
 set_false_path -hold -from [get_clocks clk]      -to [get_clocks ring_clk]

@@ -4,7 +4,13 @@
 
 # ---------------------------------------------------------------- periods and budgets
 
-set clk_period      7.52
+# The core clock's period is the speed grade's. A grade's own mode file sets
+# core_period and sources this one; releases 1.0 to 2.0 run at 7.52 ns.
+if {![info exists core_period]} {
+  set core_period 7.52
+}
+
+set clk_period      $core_period
 set ring_clk_period 25.0
 
 set lane_delay    3.0

@@ -4,6 +4,13 @@
 
 # ---------------------------------------------------------------- periods and budgets
 
+# The core clock's functional period bounds the resets and crossings in this
+# mode too (block.sdc). A grade's own mode file sets core_period and sources
+# this one; releases 1.0 to 2.0 run at 7.52 ns.
+if {![info exists core_period]} {
+  set core_period 7.52
+}
+
 # Both clocks shift at 25 MHz, and every port has a quarter of the period.
 set clk_period      40.0
 set ring_clk_period 40.0

@@ -10,6 +10,12 @@ FLOW_THREADS ?= 8
 SEGMENTS     ?=
 FLOW_SDC     ?= constraints/layout.sdc
 
+# The modes' constraints of the sign-off are constraints/func.sdc and
+# shift.sdc; a speed grade with files of its own names their suffix
+# (release 3.0: func_v3.sdc and shift_v3.sdc).
+MODE_SUFFIX  ?=
+FUNC_SDC      = constraints/func$(MODE_SUFFIX).sdc
+
 # The equivalence check refuses paths through links, and build/ may be one.
 FLOW_BUILD   := build/flow/$(FLOW_RUN)
 FLOW_ROOT    := $(shell mkdir -p build && realpath build)/flow/$(FLOW_RUN)
@@ -147,7 +153,7 @@ SKEW_DB     ?= $(FLOW_RESULTS)/6_final.odb
 skew_libs = $(PLATFORM_LIB)/sg13g2_stdcell_$(1).lib $(foreach sram,$(SRAM_CELLS),$(SRAM_LIB)/$(sram)_$(subst m40C,m55C,$(1)).lib)
 
 define skew_corner
-SKEW_CORNER=$(1) SKEW_LIBS="$(call skew_libs,$(1))" SKEW_DB=$(SKEW_DB) SKEW_SDC=constraints/func.sdc \
+SKEW_CORNER=$(1) SKEW_LIBS="$(call skew_libs,$(1))" SKEW_DB=$(SKEW_DB) SKEW_SDC=$(FUNC_SDC) \
   SKEW_LIMIT=$(SKEW_LIMIT) SKEW_RC=$(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl \
   SKEW_RULES=$(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules SKEW_OUT=$(FLOW_ROOT)/reports/clock_skew_$(1).txt \
   $(call run_pnr_script,scripts/clock_skew.tcl) > $(FLOW_ROOT)/logs/clock_skew_$(1).log 2>&1 || status=1; \
@@ -184,7 +190,7 @@ hold-classes:
 # at the fast corner, where hold binds
 sram-clock:
 	@mkdir -p $(FLOW_ROOT)/reports
-	SRAM_LIBS="$(call skew_libs,fast_1p32V_m40C)" SRAM_DB=$(FLOW_RESULTS)/6_final.odb SRAM_SDC=constraints/func.sdc \
+	SRAM_LIBS="$(call skew_libs,fast_1p32V_m40C)" SRAM_DB=$(FLOW_RESULTS)/6_final.odb SRAM_SDC=$(FUNC_SDC) \
 	  SRAM_RC=$(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl SRAM_RULES=$(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules \
 	  SRAM_OUT=$(FLOW_ROOT)/reports/sram_clock_fast.txt FLOW_DIR=$(CURDIR)/flow \
 	  $(call run_pnr_script,scripts/sram_clock_arrival.tcl) > $(FLOW_ROOT)/logs/sram_clock_fast.log 2>&1
@@ -331,7 +337,7 @@ $(VIEWS_DIR)/razorbill_acq_%.spef: $(VIEWS_FINAL).def scripts/views_parasitics.t
 # that corner's Liberty files alone (as for the skew check)
 $(VIEWS_DIR)/razorbill_acq_%.lib: $(VIEWS_DIR)/razorbill_acq_%.spef $(VIEWS_FINAL).odb flow/views.tcl $(SDC_FILES)
 	@mkdir -p $(VIEWS_LOGS)
-	VIEWS_DB=$(VIEWS_FINAL).odb VIEWS_CORNER=$* VIEWS_LIBS="$(call skew_libs,$*)" VIEWS_MODEL_SDC=constraints/func.sdc \
+	VIEWS_DB=$(VIEWS_FINAL).odb VIEWS_CORNER=$* VIEWS_LIBS="$(call skew_libs,$*)" VIEWS_MODEL_SDC=$(FUNC_SDC) \
 	  VIEWS_SPEF=$(VIEWS_DIR)/razorbill_acq_$*.spef VIEWS_LIB=$@ \
 	  $(call run_pnr_script,flow/views.tcl) > $(VIEWS_LOGS)/views_lib_$*.log 2>&1 \
 	  || { tail -5 $(VIEWS_LOGS)/views_lib_$*.log; rm -f $@; exit 1; }
@@ -340,7 +346,7 @@ $(VIEWS_DIR)/razorbill_acq_%.lib: $(VIEWS_DIR)/razorbill_acq_%.spef $(VIEWS_FINA
 # from that corner's clock arrivals, with the comments of constraints/
 define views_sdc_rule
 $(VIEWS_DIR)/razorbill_acq_$(1)_$(2).sdc: $(VIEWS_DIR)/razorbill_acq_$(2).spef $(VIEWS_FINAL).odb flow/views_sdc.tcl $(SDC_FILES)
-	VIEWS_DB=$(VIEWS_FINAL).odb VIEWS_MODE=$(1) VIEWS_CORNER=$(2) VIEWS_LIBS="$(call skew_libs,$(2))" \
+	VIEWS_DB=$(VIEWS_FINAL).odb VIEWS_MODE=$(1) VIEWS_MODE_SUFFIX=$(MODE_SUFFIX) VIEWS_CORNER=$(2) VIEWS_LIBS="$(call skew_libs,$(2))" \
 	  VIEWS_SPEF=$(VIEWS_DIR)/razorbill_acq_$(2).spef VIEWS_HANDOFF_SDC=$$@ \
 	  $(call run_pnr_script,flow/views_sdc.tcl) > $(VIEWS_LOGS)/views_sdc_$(1)_$(2).log 2>&1 \
 	  || { tail -5 $(VIEWS_LOGS)/views_sdc_$(1)_$(2).log; rm -f $$@; exit 1; }
@@ -356,13 +362,16 @@ AGREEMENT_SIGNOFF = $(SIGNOFF_OUT)
 AGREEMENT_DIR     = $(VIEWS_LOGS)/agreement
 AGREEMENT_RST     = doc/views_agreement.rst
 
+# The core clock's period in the model's wrapper: the grade's
+AGREEMENT_PERIOD ?= 7.52
+
 define agreement_corner
 AGREEMENT_STEP=flat AGREEMENT_CORNER=$(1) AGREEMENT_LIBS="$(call skew_libs,$(1))" AGREEMENT_NETLIST=$(VIEWS_DIR)/razorbill_acq.v \
-  AGREEMENT_SPEF=$(AGREEMENT_SIGNOFF)/parasitics/$(1).spef AGREEMENT_SDC=constraints/func.sdc AGREEMENT_OUT=$(AGREEMENT_DIR)/flat_$(1).tsv \
+  AGREEMENT_SPEF=$(AGREEMENT_SIGNOFF)/parasitics/$(1).spef AGREEMENT_SDC=$(FUNC_SDC) AGREEMENT_OUT=$(AGREEMENT_DIR)/flat_$(1).tsv \
   sta -no_init -no_splash -exit scripts/views_agreement.tcl > $(AGREEMENT_DIR)/flat_$(1).log 2>&1 \
   || { tail -5 $(AGREEMENT_DIR)/flat_$(1).log; exit 1; }; \
 AGREEMENT_STEP=model AGREEMENT_CORNER=$(1) AGREEMENT_LIBS="$(call skew_libs,$(1))" AGREEMENT_NETLIST=$(VIEWS_DIR)/razorbill_acq.v \
-  AGREEMENT_MODEL=$(VIEWS_DIR)/razorbill_acq_$(1).lib AGREEMENT_OUT=$(AGREEMENT_DIR)/model_$(1).tsv \
+  AGREEMENT_MODEL=$(VIEWS_DIR)/razorbill_acq_$(1).lib AGREEMENT_PERIOD=$(AGREEMENT_PERIOD) AGREEMENT_OUT=$(AGREEMENT_DIR)/model_$(1).tsv \
   sta -no_init -no_splash -exit scripts/views_agreement.tcl > $(AGREEMENT_DIR)/model_$(1).log 2>&1 \
   || { tail -5 $(AGREEMENT_DIR)/model_$(1).log; exit 1; };
 endef
@@ -388,7 +397,7 @@ LOOP_TEXT    = runs/loop_slack.txt
 
 define loop_corner
 LOOP_STEP=corner LOOP_CORNER=$(1) LOOP_CHECK=$(2) LOOP_LIBS="$(call skew_libs,$(1))" LOOP_LEFS="$(VIEWS_LEFS)" \
-  LOOP_DEF=$(VIEWS_FINAL).def LOOP_SPEF=$(LOOP_SIGNOFF)/parasitics/$(1).spef LOOP_SDC=constraints/func.sdc \
+  LOOP_DEF=$(VIEWS_FINAL).def LOOP_SPEF=$(LOOP_SIGNOFF)/parasitics/$(1).spef LOOP_SDC=$(FUNC_SDC) \
   LOOP_OUT=$(LOOP_DIR)/$(1)_$(2).txt \
   openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit scripts/loop_slack.tcl > $(LOOP_DIR)/$(1)_$(2).log 2>&1 \
   || { tail -5 $(LOOP_DIR)/$(1)_$(2).log; exit 1; };
@@ -402,6 +411,6 @@ loop-slack:
 	@mkdir -p $(LOOP_DIR)
 	rm -f $(LOOP_DIR)/*.txt
 	$(call loop_corner,slow_1p08V_125C,setup) $(call loop_corner,fast_1p32V_m40C,hold) true
-	LOOP_STEP=excerpt LOOP_RUN=$(FLOW_RUN) LOOP_REPORT=$(LOOP_SIGNOFF)/report.json LOOP_TEXT=$(LOOP_TEXT) \
+	LOOP_STEP=excerpt LOOP_SDC=$(FUNC_SDC) LOOP_RUN=$(FLOW_RUN) LOOP_REPORT=$(LOOP_SIGNOFF)/report.json LOOP_TEXT=$(LOOP_TEXT) \
 	  LOOP_PARTS="$(LOOP_DIR)/slow_1p08V_125C_setup.txt $(LOOP_DIR)/fast_1p32V_m40C_hold.txt" \
 	  tclsh scripts/loop_slack.tcl

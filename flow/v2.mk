@@ -75,9 +75,7 @@ v2-placed-def: eco2-source
 	$(V2_MAKE) placed-def
 
 v2-equivalence: v2-placed-def
-	REFERENCE_RTL=$(ECO2_SRC)/rtl STAGES_DIR=$(V2_ROOT)/synth/hints \
-	  EQCHECK_CONSTANTS='{scan_en: 0, scan_mode: 0}' EQCHECK_KEYS='clock_gates: as_enables' \
-	  $(call run_equivalence,$(V2_ROOT)/equivalence,$(V2_ROOT)/placed.v,)
+	$(call run_gated_equivalence,$(ECO2_SRC)/rtl,$(V2_ROOT)/synth/hints,$(V2_ROOT)/equivalence,$(V2_ROOT)/placed.v)
 
 v2-early: v2-placed-def
 	signoff run $(V2_CONFIG) --early $(V2_FLOW)/placed.def --out $(V2_OUT)-early

@@ -4,7 +4,9 @@
 
 set mode   $::env(VIEWS_MODE)
 set corner $::env(VIEWS_CORNER)
-set source constraints/$mode.sdc
+# A speed grade with mode files of its own names their suffix (func_v3.sdc)
+set suffix [expr {[info exists ::env(VIEWS_MODE_SUFFIX)] ? $::env(VIEWS_MODE_SUFFIX) : ""}]
+set source constraints/$mode$suffix.sdc
 
 # The port delays of the block's constraints count from the mean clock
 # arrival through a procedure of the sign-off installation. The hand-off

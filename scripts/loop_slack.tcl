@@ -105,6 +105,7 @@ if { $step eq "excerpt" } {
   close $channel
 
   set run $::env(LOOP_RUN)
+  set loop_sdc [expr {[info exists ::env(LOOP_SDC)] ? $::env(LOOP_SDC) : "constraints/func.sdc"}]
   set rows {}
   set paths {}
   foreach file $::env(LOOP_PARTS) {
@@ -138,7 +139,7 @@ if { $step eq "excerpt" } {
     "" \
     "The loop is the running-best update in u_sched: the registers $loop_pattern, from one" \
     "of them through the compare and select back to one of them. Timing is the sign-off's:" \
-    "its parasitics of the corner, constraints/func.sdc, 5% derates, clock uncertainty" \
+    "its parasitics of the corner, $loop_sdc, 5% derates, clock uncertainty" \
     "0.23 ns (setup) and 0.05 ns (hold), propagated clocks. The worst slack of the whole" \
     "design in the same session equals the sign-off's own figure, which shows that the" \
     "set-up is the sign-off's." \

@@ -138,7 +138,9 @@ if { $step eq "model" } {
   read_verilog $wrapper
   link_design agreement_wrapper
 
-  create_clock -name clk      -period 7.52 [get_ports clk]
+  # The core clock's period is the grade's (7.52 ns up to release 2.0)
+  set core_period [expr {[info exists ::env(AGREEMENT_PERIOD)] ? $::env(AGREEMENT_PERIOD) : 7.52}]
+  create_clock -name clk      -period $core_period [get_ports clk]
   create_clock -name ring_clk -period 25.0 [get_ports ring_clk]
   set_propagated_clock [all_clocks]
   set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
