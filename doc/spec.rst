@@ -634,6 +634,100 @@ repaired with the margins of release 1.0. The spare pool of section 10.4 is
 added to the routed layout by the spare stage of release 1.2, with the same
 islands, kinds and reach bound.
 
+12.5 Release 3.0, the 180 MHz grade
+-----------------------------------
+
+Release 3.0 is release 1.3's function at a core clock of 5.55 ns (180 MHz)
+at the slow corner, in the floorplan, pins, pin order and outline of the
+earlier releases, laid out with release 2.0's settings (section 12.4). The
+ring clock, scan shift, port budgets in ns, clock uncertainty, derates, the
+skew bound of 0.6 ns and the beam-command bound of 28 cycles stay as they
+are. The reset ports and the crossings are bounded by the core period, now
+5.55 ns. The power aim is release 2.0's energy per cycle, at most 40.1 mW
+at the typical corner on the bench's workload run at 5.55 ns. Sections 12.1
+to 12.4 hold for release 3.0 except where this section says otherwise.
+
+Release 2.0's routed layout, timed with its sign-off parasitics at 5.55 ns,
+misses setup at the slow corner by 0.551 ns on 421 endpoints (run record
+R10). 320 of them are the SRAM read registers (capture buffers' read_word,
+metric banks' read_data; at most -0.490 ns), 74 the combiners' products,
+rotated sums and magnitude (-0.551 ns), 20 scheduler registers reached from
+``beam_cmd_ready`` (-0.355 ns), 3 pair sums (-0.155 ns) and 4 gate enables
+and ``lane_tready`` registers reached from ``lane1_tvalid`` (-0.023 ns).
+Hold at the fast corner is met (+0.079 ns).
+
+SRAM reads. The kit's Liberty gives the 256 x 48 macro's clock-to-output
+time as 5.26 to 5.33 ns at the slow corner (5.13 to 5.19 ns for 256 x 32),
+3.12 ns at the typical and 1.92 ns at the fast corner; it states a minimum
+clock pulse of 0.40 ns and no minimum period, and its datasheet a one-cycle
+access. With the 5% derate, the read register's setup of 0.32 ns and the
+setup uncertainty of 0.23 ns, a one-cycle read needs about 6.1 ns, and the
+SRAM clock pins are already the earliest ``clk`` sinks (1.28 to 1.42 ns
+against 1.43 to 1.84 ns for the flip-flops at the slow corner), so the skew
+bound leaves no room to close it. The reads therefore take two cycles. The
+read is registered one edge ahead of the macro as before (``memory_read``),
+and the macro's output is taken at the second edge after the read edge,
+when the read's flag has passed two more registers (``read_settle``,
+``read_capture``). In each capture buffer the first replay sample of a word
+goes straight from the macro to the replay register, and the word is kept in
+``read_word`` for the other three samples, so the replay keeps its timing
+and the replay fetch stays four cycles ahead of its slot. In each metric
+bank ``read_data`` loads in that cycle and ``read_done`` follows one cycle
+later than in release 2.0: a firmware bank read takes one more core cycle
+inside the ring's handshake, which no figure of the interface specification
+states. ``read_word`` and ``read_data`` load only in that cycle, each behind
+a gate of the RTL's gate cell with ``read_capture`` as its enable and
+``scan_mode`` as its test enable; these are the SRAM read-register enables
+that run record R09 names, about 1.5 mW at 7.52 ns.
+
+The macro changes its output only on a read (a write with its read enable
+low leaves it as it is), so the two-cycle path holds if no read reaches the
+macro at the edge between a read and the capture of its output. In a
+capture buffer a word is read once for every four replay samples, and the
+replay fetches one sample every 8 cycles, so reads are at least 32 cycles
+apart. In a metric bank a read is issued once for each request, requests
+are single-cycle pulses of the ring's bank receiver, and the receiver sends
+the next one only after ``read_done`` has answered the last. A core reset
+clears ``memory_read``, ``read_settle`` and ``read_capture`` at once, so a
+read in flight is dropped and nothing is captured; ``read_word`` keeps a
+stale word that the replay reads only after a new read. A ring reset does
+not reach these registers, and the bank receiver on ``clk`` completes a read
+in flight before it goes idle. An assertion in each unit
+(``read_spacing``) fails any read in the cycle after a read, and the
+bench's runs exercise it: the capture buffers in every run that replays,
+the metric banks in every firmware bank read. The timing constraints of the
+grade declare the paths from the SRAM clock pins as two-cycle setup paths,
+with hold kept at the read edge.
+
+Datapath. No other RTL change is needed. The combiners' sums and magnitude,
+the pair sums and the scheduler's port paths missed in release 2.0 because
+synthesis had built them for 7.52 ns, with ripple carry chains (the
+combiner's rotated sum to metric path was 5.4 ns of logic). Synthesized for
+5.55 ns they close: the pipeline of section 5 is unchanged, the
+beam-command latency stays 21 cycles at S = 4 (bench figure at 5.55 ns),
+and the running-best update stays one cycle.
+
+Synthesis and layout. Synthesis reads the constraints of the grade (core
+period 5.55 ns, two-cycle SRAM reads) and infers clock gates as in release
+2.0. The layout takes release 2.0's settings: tap groups at the column
+edges, gates at their registers' centre, leaf buffers ``buf_1`` to
+``buf_4``, gated trees held, fan-out 8 at the top of each tap tree,
+``ring_clk`` leaves of at most 7. Detailed routing starts only when setup
+on the global routes is within 2% of the period (0.11 ns). Hold is
+repaired at the fast corner with the margins of release 1.0, 0.05 ns and
+0.05 ns more at the SRAM inputs. The tree builder's skew bound stays
+0.3 ns against the 0.6 ns over every ``clk`` flip-flop and SRAM clock pin,
+which the two-cycle reads no longer need for useful skew. The spare pool of
+section 10.4 is added to the routed layout by the spare stage, with the
+same islands, kinds and reach bound.
+
+Power. Release 2.0's netlist draws 37.15 mW at the typical corner on the
+workload run at 5.55 ns, against 29.63 mW at 7.52 ns: the workload takes 12%
+less time at the faster clock, not 26%, since the bench's ring and port
+timing stays in ns. The aim of 40.1 mW therefore leaves room for the
+repair and sizing that the faster clock needs, and the gated SRAM read
+registers pay for part of it.
+
 13 RTL freeze
 =============
 
