@@ -17,6 +17,7 @@ include flow/eco.mk
 include flow/spares.mk
 include flow/eco2.mk
 include flow/v2.mk
+include flow/v3.mk
 
 .PHONY: all model cases cases-check bench function early scan-placed ci
 

@@ -1,0 +1,10 @@
+# ----------------------------------------------------------------------------
+# func_v3.sdc  Functional mode of the 180 MHz grade (release 3.0)
+# ----------------------------------------------------------------------------
+
+# The core clock at 5.55 ns; every other period and budget as in func.sdc.
+# It also bounds the resets and the crossings (block.sdc).
+set core_period 5.55
+
+source constraints/func.sdc
+source constraints/reads_v3.sdc
