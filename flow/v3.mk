@@ -13,7 +13,7 @@
 V3_NAME    = v3
 V3_DIR     = build/$(V3_NAME)
 V3_SRC     = $(V3_DIR)/src
-V3_PATCHES = $(ECO2_PATCHES) eco/v3/rtl.patch eco/v3/design.patch
+V3_PATCHES = $(ECO2_PATCHES) eco/v3/rtl.patch eco/v3/design.patch eco/v3/doc.patch
 V3_CONFIG  = signoff/razorbill_acq_v3.toml
 V3_FLOW    = build/flow/$(V3_NAME)
 V3_SPARES  = $(V3_NAME)-spares
@@ -143,17 +143,23 @@ PERIOD_CORNER=$(3) PERIOD_CHECK=$(4) PERIOD_MODE=$(5) PERIOD_CORE=$(6) PERIOD_LI
   || { tail -3 $(PERIOD_DIR)/$(7).log; exit 1; }
 endef
 
+# Sessions: name, run folder, sign-off folder, corner, check, mode, core
+# period and mode file suffix. Release 2.0 at 7.52 ns is its own sign-off's.
+PERIOD_SESSIONS = \
+  v2_func_slow_752:$(V2_FINAL):$(V2_OUT):slow_1p08V_125C:setup:func:7.52: \
+  $(foreach mode,func shift,$(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C, \
+    v2_$(mode)_$(firstword $(subst _, ,$(corner)))_555:$(V2_FINAL):$(V2_OUT):$(corner):$(if $(findstring fast,$(corner)),hold,setup):$(mode):5.55:)) \
+  $(foreach mode,func shift,$(foreach corner,slow_1p08V_125C fast_1p32V_m40C, \
+    v3_$(mode)_$(firstword $(subst _, ,$(corner)))_555:$(V3_FINAL):$(V3_OUT):$(corner):$(if $(findstring fast,$(corner)),hold,setup):$(mode):5.55:_v3))
+
+period_field = $(word $(2),$(subst :, ,$(1)))
+
 .PHONY: v3-period-analysis sram-timing
 
-v3-period-analysis:
-	@mkdir -p $(PERIOD_DIR)
-	$(call period_session,$(V2_FINAL),$(V2_OUT),slow_1p08V_125C,setup,func,7.52,v2_func_slow_752,)
-	$(call period_session,$(V2_FINAL),$(V2_OUT),slow_1p08V_125C,setup,func,5.55,v2_func_slow_555,)
-	$(call period_session,$(V2_FINAL),$(V2_OUT),fast_1p32V_m40C,hold,func,5.55,v2_func_fast_555,)
-	$(call period_session,$(V3_FINAL),$(V3_OUT),slow_1p08V_125C,setup,func,5.55,v3_func_slow_555,_v3)
-	$(call period_session,$(V3_FINAL),$(V3_OUT),fast_1p32V_m40C,hold,func,5.55,v3_func_fast_555,_v3)
-	$(call period_session,$(V3_FINAL),$(V3_OUT),slow_1p08V_125C,setup,shift,5.55,v3_shift_slow_555,_v3)
-	$(call period_session,$(V3_FINAL),$(V3_OUT),fast_1p32V_m40C,hold,shift,5.55,v3_shift_fast_555,_v3)
+v3-period-analysis: $(foreach session,$(PERIOD_SESSIONS),$(PERIOD_DIR)/$(call period_field,$(session),1).txt)
+
+$(foreach session,$(PERIOD_SESSIONS),$(eval $(PERIOD_DIR)/$(call period_field,$(session),1).txt: scripts/period_analysis.tcl $(call period_field,$(session),2)/results/6_final.def ; \
+  @mkdir -p $(PERIOD_DIR) ; $$(call period_session,$(call period_field,$(session),2),$(call period_field,$(session),3),$(call period_field,$(session),4),$(call period_field,$(session),5),$(call period_field,$(session),6),$(call period_field,$(session),7),$(call period_field,$(session),1),$(call period_field,$(session),8))))
 
 # The SRAMs' access, setup, hold and pulse widths at three corners from the
 # kit's Liberty, as a table for run record R10

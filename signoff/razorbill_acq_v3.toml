@@ -79,6 +79,20 @@ hold   = { "clockgate*/SCE" = 0 }
 stage  = "layout"
 reason = "the inferred clock gates' test enable on scan_mode is connected by the layout flow"
 
+# ---------------------------------------------------------------- faults
+
+# The two-cycle SRAM reads rest on the assertion read_spacing in each SRAM's
+# control unit (specification, section 12.5). In these copies every read is
+# issued twice, at its edge and the next, so the macro reads the same word
+# again: the data stay right, and only the assertion can fail the bench.
+[[fault]]
+patch = "tests/faults/v3_read_twice_capture.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/v3_read_twice_metric.patch"
+fails = "bench"
+
 # ---------------------------------------------------------------- clock-domain crossings
 
 # Every crossing lies in the register ring. Single control bits pass the

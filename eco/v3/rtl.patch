@@ -148,3 +148,36 @@ diff -ru a/rtl/acq_metric.sv b/rtl/acq_metric.sv
      read_data <= macro_data;
    end
  
+diff -ru a/rtl/acq_ring_core.sv b/rtl/acq_ring_core.sv
+--- a/rtl/acq_ring_core.sv
++++ b/rtl/acq_ring_core.sv
+@@ -96,19 +96,22 @@
+   // Reset stretch and ready level
+   // ------------------------------------------------------------------------
+ 
+-  // The crossing signals stay at their reset values for seven cycles after
+-  // the core reset ends, more than two ring periods, so the ring domain
+-  // sees even a one-cycle core reset.
+-  logic [2:0] stretch_count;
++  // The crossing signals stay at their reset values for ten cycles after
++  // the core reset ends, more than two ring periods at a core clock of
++  // 5.55 ns (55.5 ns against 50 ns), so the ring domain sees even a
++  // one-cycle core reset.
++  localparam logic [3:0] STRETCH_CYCLES = 4'd10;
++
++  logic [3:0] stretch_count;
+   logic       alive;
+ 
+-  assign alive = &stretch_count;
++  assign alive = stretch_count == STRETCH_CYCLES;
+ 
+   always_ff @(posedge clk or negedge rst_n) begin
+     if (!rst_n) begin
+-      stretch_count <= 3'd0;
++      stretch_count <= 4'd0;
+     end else if (!alive) begin
+-      stretch_count <= stretch_count + 3'd1;
++      stretch_count <= stretch_count + 4'd1;
+     end
+   end
+ 
