@@ -4,7 +4,7 @@
 
 # Each SRAM's output is taken two edges after its read edge, since the
 # access alone takes 5.26 ns or more at the slow corner against a 5.55 ns
-# period (specification, section 13.2). The RTL registers the read one edge
+# period (specification, section 12.5). The RTL registers the read one edge
 # ahead of the macro and takes the output only when the read has been in
 # the macro for two cycles (read_capture), and an assertion in each SRAM's
 # control unit (read_spacing) fails any read at the edge between, which the

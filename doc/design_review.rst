@@ -399,3 +399,77 @@ unless a trial is named.
 - R6-8: at most 8 bits a gate was tried (trial v2k) and not taken.
 - R6-9: the specification's section 12.4 states what is gated and calls
   the tree leaner in power. The sign-off's crossings check passes (9 of 9).
+
+8 Review of the 180 MHz plan (release 3.0)
+==========================================
+
+The timing plan of release 3.0 (specification, section 12.5, in its draft
+before the release runs) was reviewed against the requirements, issue
+text of the grade, the specification and interface specification of release
+1.3, and the analysis of run record R10. The review worked its cases on
+trial v3a (two-cycle reads without the read registers' gates), with timing
+runs one corner a session on its routed database and the sign-off's
+parasitics, a testbench of its own around one metric bank at 5.55 ns with
+the kit's SRAM model, and the bench logs of the trial's sign-off run.
+
+The two-cycle read paths have +4.073 ns (capture buffers, to the replay
+register through the selects) and +5.056 ns (metric banks) at the slow
+corner, and their hold check falls at the read edge, as ``-hold 1`` places
+it: +1.631 ns at the fast corner for ``read_data``, +1.757 ns for
+``read_word`` and +1.870 ns for the replay register. The kit's datasheet and
+model both leave the output unchanged on a write with the read enable low.
+Reads of a capture buffer are 32 cycles apart; a write and a read cannot
+meet in one cycle, since sample writes stop in REPLAY. The metric bank's
+requests are at least about 8 cycles apart, and a read just before a burst
+returns the entry read, since the burst's first write changes no output.
+The assertion ``read_spacing`` fired in the review's testbench on two
+requests in consecutive cycles, so it is live in the bench's build. A core
+reset 0 to 4 cycles into a read gave no ``read_done``; a ring reset leaves
+the core's read to finish, and no new request can reach the core before it
+has (at most 14 core cycles, 78 ns, against at least about 86 ns). The
+running-best loop has +0.853 ns at the slow corner to a gate's enable. The
+port path from ``beam_cmd_ready`` is the design's worst setup path (+0.089
+ns in v3a), its register 0.173 ns ahead of the mean clock. The crossings'
+bounds at 5.55 ns keep +4.451 ns or more, and the qualified crossings'
+windows are counted in cycles. The beam-command latency stays 21 cycles
+(24 at most over the bench's runs) and the running-best update one cycle.
+Scan shift was read from the trial's sign-off only. The faults are listed
+below.
+
+=====  =================================================  ========  ==================================================  ==============================
+Case   Failing case                                       Severity  Fix                                                 Covered by
+=====  =================================================  ========  ==================================================  ==============================
+R7-1   The two-cycle read exception gave its reason as    minor     The constraint cites the specification's section    sign-off exceptions check
+       a section of the specification that does not                 12.5.
+       exist.
+R7-2   Section 8 of the specification says the read data  minor     Section 12.5 states the exception: the replay       slow-corner timing of the
+       is registered beside the macro with no logic in              register's selects take about 1.2 ns of its         SRAM paths in run record R10
+       between, and the plan said the first replay                  two-cycle budget.
+       sample goes straight to the replay register; the
+       replay register is reached through two selects
+       (1.199 ns).
+R7-3   The core holds its crossing signals 7 cycles       minor     The stretch is 10 cycles (55.5 ns), stated in       bench core_reset and
+       after its reset, 38.85 ns at 5.55 ns, less than              section 12.5 and the interface specification of     ring_reset runs at 5.55 ns,
+       the two ring periods (50 ns) that the interface              release 3.0.                                        sign-off crossings check
+       specification's section 7 states.
+R7-4   The power plan rests on the sign-off's SRAM        minor     Section 12.5 gives an estimate from the datasheet   sign-off power check of the
+       figure (0.04 mW for eight macros); the                       (about 1.24 mW at most) and the release keeps that  release against 40.1 mW
+       datasheet's 55 pJ an access gives up to about                much margin below 40.1 mW.
+       1.24 mW for the capture buffers' writes.
+=====  =================================================  ========  ==================================================  ==============================
+
+Each row was covered as follows, on release 3.0's layout (run v3-spares)
+and its sign-off.
+
+- R7-1: ``constraints/reads_v3.sdc`` cites the specification's section
+  12.5. The sign-off's exceptions check passes (3 of 3).
+- R7-2: section 12.5 states that the replay register takes the first sample
+  through the selects. The path from the SRAM clock pins to the replay
+  registers is given in run record R10 with the other SRAM paths.
+- R7-3: the core's reset stretch is 10 cycles, stated in section 12.5 and in
+  release 3.0's interface specification (section 7). The bench's
+  core_reset and ring_reset runs pass at 5.55 ns, and the sign-off's
+  crossings check passes (9 of 9).
+- R7-4: section 12.5 gives the datasheet's estimate. The sign-off's power
+  check gives 36.65 mW, so the goal holds with the estimate's 1.24 mW added
+  (37.89 mW against 40.1 mW).

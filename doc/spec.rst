@@ -669,9 +669,13 @@ read is registered one edge ahead of the macro as before (``memory_read``),
 and the macro's output is taken at the second edge after the read edge,
 when the read's flag has passed two more registers (``read_settle``,
 ``read_capture``). In each capture buffer the first replay sample of a word
-goes straight from the macro to the replay register, and the word is kept in
-``read_word`` for the other three samples, so the replay keeps its timing
-and the replay fetch stays four cycles ahead of its slot. In each metric
+goes from the macro through the word and sample selects to the replay
+register in the same two cycles, and the word is kept in ``read_word`` for
+the other three samples, so the replay keeps its timing and the replay
+fetch stays four cycles ahead of its slot. Section 8's rule that the read
+data is registered beside the macro with no logic in between therefore
+holds for ``read_word`` and ``read_data`` but not for the replay register,
+whose selects take about 1.2 ns of its two-cycle budget. In each metric
 bank ``read_data`` loads in that cycle and ``read_done`` follows one cycle
 later than in release 2.0: a firmware bank read takes one more core cycle
 inside the ring's handshake, which no figure of the interface specification
@@ -707,6 +711,13 @@ combiner's rotated sum to metric path was 5.4 ns of logic). Synthesized for
 beam-command latency stays 21 cycles at S = 4 (bench figure at 5.55 ns),
 and the running-best update stays one cycle.
 
+Reset stretch. The interface specification (section 7) stretches each
+domain's reset to at least two periods of the other clock. The core held its
+crossing signals for 7 cycles after its reset synchronizer released, 38.85 ns
+at 5.55 ns against two ring periods of 50 ns. Release 3.0 holds them for 10
+cycles (55.5 ns), and the interface specification of release 3.0 states
+that figure.
+
 Synthesis and layout. Synthesis reads the constraints of the grade (core
 period 5.55 ns, two-cycle SRAM reads) and infers clock gates as in release
 2.0. The layout takes release 2.0's settings: tap groups at the column
@@ -726,7 +737,12 @@ workload run at 5.55 ns, against 29.63 mW at 7.52 ns: the workload takes 12%
 less time at the faster clock, not 26%, since the bench's ring and port
 timing stays in ns. The aim of 40.1 mW therefore leaves room for the
 repair and sizing that the faster clock needs, and the gated SRAM read
-registers pay for part of it.
+registers pay for part of it. The sign-off's power check gives the eight
+SRAMs together 0.04 mW. The kit's datasheet gives about 55 pJ an access at
+the typical corner, and the four capture buffers, written once every four
+samples of each lane, take at most 22.5 million writes a second at 5.55 ns,
+about 1.24 mW if every cycle of the workload were a capture. The release
+keeps that much margin below 40.1 mW, so the aim holds on either figure.
 
 13 RTL freeze
 =============

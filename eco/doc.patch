@@ -244,7 +244,7 @@
  12.4 Release 2.0
  ----------------
  
-@@ -751,6 +784,10 @@
+@@ -767,6 +800,10 @@
  f4c867c passed (mode replace, registers free, scan_en held at 0), and the
  bench, coverage and mutant runs passed again on the new RTL.
  

@@ -219,7 +219,7 @@
  12.4 Release 2.0
  ----------------
  
-@@ -788,6 +814,13 @@
+@@ -804,6 +830,13 @@
  the routed design of release 1.0, after a review of its own (design review,
  section 4). The outline is unchanged.
  
