@@ -79,3 +79,20 @@ razorbill_acq_v2,setup_slack_ns,1.41937
 razorbill_acq_v2,synth_cells,33799
 razorbill_acq_v2,timed_endpoints,33628
 razorbill_acq_v2,wire_length_um,2.15729e+06
+razorbill_acq_v3,bench_beam_latency_cycles,21
+razorbill_acq_v3,bench_metrics_per_8_cycles,32
+razorbill_acq_v3,cell_area_um2,857482
+razorbill_acq_v3,core_area_um2,2.32364e+06
+razorbill_acq_v3,die_area_um2,2.47269e+06
+razorbill_acq_v3,die_aspect_ratio,4
+razorbill_acq_v3,excepted_endpoints,1532
+razorbill_acq_v3,exceptions,11
+razorbill_acq_v3,hold_slack_ns,0.078841
+razorbill_acq_v3,max_delays_ns,5.55
+razorbill_acq_v3,multicycles,3
+razorbill_acq_v3,period_ns,5.55
+razorbill_acq_v3,power_mw,36.6457
+razorbill_acq_v3,setup_slack_ns,0.024082
+razorbill_acq_v3,synth_cells,34525
+razorbill_acq_v3,timed_endpoints,33629
+razorbill_acq_v3,wire_length_um,2.14375e+06
