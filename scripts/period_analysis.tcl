@@ -182,10 +182,18 @@ set groups [list \
   "ring_clk to clk"   [list -from [get_clocks ring_clk] -to [get_clocks clk]] \
   "reset ports"       [list -from [get_ports {rst_n ring_rst_n}]] \
   "gate enables"      [list -to [get_pins -of_objects [get_cells -filter "ref_name=~sg13g2_slgcp_*"] -filter "lib_pin_name==GATE"]] \
+  "SRAM to read_word" [list -from [get_cells {u_capture*.u_sram.u_macro}] -to [get_cells {u_capture*.read_word*}]] \
+  "SRAM to replay"    [list -from [get_cells {u_capture*.u_sram.u_macro}] -to [get_cells {u_capture*.replay_sample*}]] \
+  "SRAM to read_data" [list -from [get_cells {u_metric*.u_sram.u_macro}] -to [get_cells {u_metric*.read_data*}]] \
 ]
 lappend lines "" "worst $check slack of port, crossing and gate paths (ns)" [format "%-18s %8s  %s" Paths Slack "Start -> end"]
+# The SRAM read paths exist in every layout of the block, so a search that
+# finds none of them has gone wrong.
 foreach {label arguments} $groups {
   lassign [worst_path $side {*}$arguments] slack start end
+  if { $slack eq "none" && [string match "SRAM to *" $label] } {
+    error "no path found for $label"
+  }
   lappend lines [format "%-18s %8s  %s -> %s" $label $slack $start $end]
 }
 foreach type [list clock_gating_${check}] {
