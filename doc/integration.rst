@@ -450,3 +450,84 @@ notes hold for it. What integration sees differently is listed below.
 .. include:: integration_spares_v2.rst
 
 .. include:: views_agreement_v2.rst
+
+13 Release 3.0
+==============
+
+Release 3.0 is the 180 MHz grade: release 1.3's function, laid out as
+release 2.0 is, with the core clock ``clk`` at 5.55 ns at the slow corner
+(specification, section 12.5, run ``v3-spares``, run record R10). The
+register map, ports, pins, pin order, outline, supply pins and grid, the
+ring clock, scan shift and the port budgets in ns are those of releases
+1.3 and 2.0, so sections 2 to 5.2 and 11's register and firmware notes hold
+for it. What integration sees differently is listed below.
+
+- Clock. ``clk`` runs at up to 180 MHz (5.55 ns at the slow corner, with
+  5% OCV, 0.23 ns of setup and 0.05 ns of hold uncertainty). ``ring_clk``
+  stays at 40 MHz and the scan shift at 25 MHz. The port budgets are those
+  of section 4 in ns (lanes 3.0 ns, beam command and status 3.8 ns, ring 11
+  ns), so at 5.55 ns they leave the chip less of each cycle than at 7.52
+  ns.
+- Latency. No latency at the ports changes in cycles. The beam-command
+  latency is 21 ``clk`` cycles on the bench (at most 28), now 116.6 ns, and
+  32 metrics leave every 8 cycles, so a lane carries 22.5 MS/s. The SRAM
+  reads take two core cycles inside the block. A firmware bank read takes
+  one more core cycle inside the ring's handshake, a figure that the
+  interface specification does not state and firmware does not see except
+  as a slightly later BANK_STATUS.
+- Resets. The core holds its crossing signals for 10 ``clk`` cycles after
+  its reset synchronizer releases (55.5 ns, two ring periods), against 7 in
+  the earlier releases, as the interface specification of release 3.0
+  states (section 7). The reset order of section 4.2 is unchanged.
+- Power. The bench's workload at 5.55 ns draws 36.65 mW at the typical
+  corner, within the goal of 40.1 mW (release 2.0's energy per cycle). The
+  figures at each corner are listed below, from ``make corner-power`` on
+  the sign-off's parasitics and activity of each release.
+
+  ===============  ======================  ======================
+  Corner           Release 2.0, v2-spares  Release 3.0, v3-spares
+                   (7.52 ns)               (5.55 ns)
+  ===============  ======================  ======================
+  slow_1p08V_125C  24.36 mW                30.01 mW
+  typ_1p20V_25C    29.63 mW                36.65 mW
+  fast_1p32V_m40C  36.18 mW                44.79 mW
+  ===============  ======================  ======================
+
+  Per rail the block draws about 27.8 mA at the slow corner, 30.5 mA at the
+  typical corner and 33.9 mA at the fast corner, within the IR share of
+  section 8. The static drop is 0.153% (1.83 mV). The sign-off gives the
+  eight SRAMs 0.04 mW together; the kit's datasheet suggests up to about
+  1.24 mW for the capture buffers' writes, which the figures above leave
+  out.
+- Views. ``make v3-signoff`` writes the views of release 3.0 into
+  ``build/flow/v3-spares/views`` under the same names, checked the same
+  way, with ``clk`` at 5.55 ns in the models and the constraint files. The
+  GDS, netlist, SPEF and the three Liberty models are new. The LEF abstract
+  has the pins and outline of the earlier releases. The models' agreement
+  with the flat netlist is given at the end of this document. The views of
+  release 2.0 remain those of the 133 MHz grade.
+- Timing. The sign-off's setup slack at the slow corner is +0.024 ns, on
+  the port path from ``beam_cmd_ready`` to the scheduler, and its hold
+  slack at the fast corner +0.079 ns. Shift mode has +4.466 ns of setup
+  slack at the slow corner and +0.079 ns of hold slack at the fast corner.
+  The ``clk`` skew is 0.471, 0.298 and 0.203 ns at the slow, typical and
+  fast corners. The running-best loop has +1.097 ns of setup slack at the
+  slow corner and +0.255 ns of hold slack at the fast corner.
+- Scan. Chains 0 to 7 hold 859, 859, 1,063, 1,063, 1,071, 1,072, 763 and
+  763 flip-flops, chain 8 on ``ring_clk`` 426. A full load takes 1,072
+  shift cycles (42.9 us at 25 MHz) against 1,094 in release 2.0.
+  ``scan_mode`` high opens the 124 inferred gates, the RTL's gates and the
+  read registers' gates, so in a capture cycle every register loads its
+  data input. No capture patterns are delivered.
+- Spare pool. The 48 islands of section 10 are in the new layout with 816
+  spare and 240 tie cells. Every flip-flop has a spare of each kind within
+  269.7 um (the delay cell the farthest) and a spare flip-flop within 247.0
+  um. Every island but i02 has a ``clk`` leaf with room within 300 um; i02,
+  at the north-west corner, is 351.6 um from one. The nearest ``ring_clk``
+  leaf with room is up to 1,452.2 um away (22 islands over 300 um). A
+  metal-only fix that takes a spare flip-flop at those islands must time
+  that branch. The islands of release 3.0 follow.
+
+.. include:: integration_spares_v3.rst
+
+.. include:: views_agreement_v3.rst

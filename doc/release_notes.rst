@@ -2,10 +2,229 @@
 Razorbill acquisition engine release notes
 ===========================================
 
-1 Release 2.0
+1 Release 3.0
 =============
 
 1.1 Change
+----------
+
+Release 3.0 is the 180 MHz grade of the block: release 1.3's function, laid
+out as release 2.0 is, with the core clock ``clk`` at 5.55 ns at the slow
+corner (1.08 V, 125 C) instead of 7.52 ns. Its register map, pins, pin
+order and outline are those of releases 1.3 and 2.0, so a driver of release
+1.3 runs unchanged and the abstract's pins and the integration notes' pin
+table still hold. The ring clock stays at 40 MHz, scan shift at 25 MHz,
+and the port budgets stay in ns (lanes 3.0 ns, beam command and status 3.8
+ns, ring 11 ns). No latency at the ports changes in cycles: the
+beam-command latency is 21 ``clk`` cycles on the bench (at most 28), and
+32 metrics leave every 8 cycles.
+
+Inside the block the SRAM reads take two core cycles (specification,
+section 12.5). A firmware bank read takes one more core cycle inside the
+ring's handshake, a figure that the interface specification does not state.
+The core holds its crossing signals for 10 cycles after a core reset (55.5
+ns, two ring periods), stated in the interface specification of release
+3.0 (section 7).
+
+On the bench's workload at 5.55 ns the block draws 36.65 mW at the typical
+corner, within the goal of 40.1 mW, release 2.0's energy per cycle, and
+30.01 and 44.79 mW at the slow and fast corners. The hand-off views are
+new and describe the 5.55 ns layout: GDS, netlist, SPEF, and a Liberty
+model and both modes' constraints for each corner. The chains on ``clk``
+hold 859, 859, 1,063, 1,063, 1,071, 1,072, 763 and 763 flip-flops (release
+2.0: up to 1,094), and chain 8 on ``ring_clk`` 426.
+
+1.2 How it is built
+-------------------
+
+``make v3-signoff`` rebuilds release 1.0's layout, whose pins and outline
+the frozen check compares, and applies the patches of ``eco/v3/`` after
+ECO 1's and ECO 2's to a third copy of the sources under
+``build/v3/src``. The RTL patch makes the SRAM reads two cycles long, gates
+the read registers and sets the reset stretch, the design patch gives the
+bench's period plusarg 5.55 ns, and the document patch states release
+3.0's figures in the interface specification. Synthesis reads the grade's
+constraints (``clk`` at 5.55 ns and the two-cycle read paths) and infers
+clock gates as in release 2.0. The layout is made in ``build/flow/v3`` with
+the settings of ``flow/config_v3.mk``, release 2.0's with the grade's
+constraints, and the spare stage of release 1.2 adds the spare pool in
+``build/flow/v3-spares``.
+
+The sign-off configuration, ``signoff/razorbill_acq_v3.toml``, includes the
+specification's limits of the grade, with ``clk`` at 5.55 ns in mode
+``func`` and every other limit as in release 2.0. It compares the ports,
+pins, pin order and outline with release 1.0's routed DEF, sets a goal of
+at most 40.1 mW on the workload power, proves the routed netlist equal to
+release 3.0's synthesis and checks the registers against release 3.0's
+RTL, on which coverage and mutants also run. Two faults in the
+configuration issue every SRAM read twice, and only the assertion
+``read_spacing`` can fail the bench on them. The own checks follow, the
+spare check among them. The hand-off views of release 3.0 are written into
+``build/flow/v3-spares/views``, with the same names as before (section
+6.3). The analysis of release 2.0 at 5.55 ns, the trials and the figures
+before and after are in run record R10.
+
+1.3 What changed
+----------------
+
+Release 2.0's routed layout, timed at 5.55 ns with its sign-off's
+parasitics, failed setup at the slow corner on 421 endpoints. Each class
+and its fix are listed below.
+
+==================================  ======================  ====================================  ==================
+Class                               Release 2.0 at 5.55 ns  Fix                                   Release 3.0
+                                    (endpoints, worst)                                            (worst, ns)
+==================================  ======================  ====================================  ==================
+SRAM reads, capture buffers'        192, -0.482 ns          two-cycle read; the first replay      +4.904, replay
+``read_word``                                               sample through the selects;           register +4.099
+                                                            ``read_word`` gated
+SRAM reads, metric banks'           128, -0.490 ns          two-cycle read; ``read_data`` gated;  +5.030
+``read_data``                                               ``read_done`` one core cycle later
+combiners                           74, -0.551 ns           synthesis for 5.55 ns                 +0.171
+scheduler, from ``beam_cmd_ready``  20, -0.355 ns           synthesis for 5.55 ns and repair      +0.024
+pair sums                           3, -0.155 ns            synthesis for 5.55 ns                 +0.570
+gate enables, ``lane_tready``       4, -0.023 ns            synthesis for 5.55 ns and repair      +0.767, +0.623
+==================================  ======================  ====================================  ==================
+
+The RTL changes, each a patch on release 1.3's sources after the ECOs'
+(``eco/v3/rtl.patch``):
+
+- Two-cycle SRAM reads in the capture buffers and metric banks. The
+  macro's output is taken at the second edge after the read edge, when the
+  read's flag has passed ``read_settle`` and ``read_capture``. The
+  capture buffer's replay fetch stays four cycles ahead of its slot, so the
+  replay keeps its timing; the metric bank's ``read_done`` comes one core
+  cycle later. Reason: the macro's clock-to-output time of 5.13 to 5.33 ns
+  at the slow corner leaves no one-cycle read at 5.55 ns.
+- ``read_word`` (192 bits) and ``read_data`` (128 bits) load only in the
+  capture cycle, behind gates of the RTL's gate cell. Reason: synthesis
+  merged ``read_word``'s enable into the replay select and left the banks'
+  multiplexers under the read exception, 3.0 mW in trial v3a.
+- The assertion ``read_spacing`` in each unit fails a read in the cycle
+  after a read, which the two-cycle path needs; the bench's runs exercise
+  it, and the two faults of the sign-off configuration show it failing.
+- The core's reset stretch is 10 cycles instead of 7 (design review,
+  R7-3). Reason: 7 cycles are 38.85 ns at 5.55 ns, less than two ring
+  periods.
+
+The workload power at the typical corner is listed below by group, and by
+corner after it.
+
+==================  ======================  ======================
+Group               Release 2.0, v2-spares  Release 3.0, v3-spares
+                    (7.52 ns)               (5.55 ns)
+==================  ======================  ======================
+registers           15.99 mW                19.38 mW
+clock tree          7.75 mW                 10.64 mW
+SRAM macros         0.034 mW                0.038 mW
+logic and the rest  5.85 mW                 6.58 mW
+total               29.63 mW                36.65 mW
+==================  ======================  ======================
+
+================  ======================  ======================
+Corner            Release 2.0 (7.52 ns)   Release 3.0 (5.55 ns)
+================  ======================  ======================
+slow_1p08V_125C   24.36 mW                30.01 mW
+typ_1p20V_25C     29.63 mW                36.65 mW
+fast_1p32V_m40C   36.18 mW                44.79 mW
+================  ======================  ======================
+
+Internal power is 26.76 mW, switching power 9.88 mW and leakage 0.0117
+mW. The ``clk`` tree has 1,695 buffers and 194 gates on 12 levels with
+174.9 mm of wire and draws 10.30 mW (release 2.0: 1,640 buffers, 226 gates,
+7.39 mW). Synthesis inferred 124 gates on 559 bits beside the RTL's, and
+gave 34,525 cells; the layout holds 43,251 cells at 57.6% utilization.
+
+Setup slack at the slow corner is +0.024 ns, on the port path from
+``beam_cmd_ready`` to the scheduler; at the typical and fast corners it is
++0.583 and +0.904 ns. Hold slack at the fast corner is +0.079 ns. Shift
+mode keeps +4.466 ns of setup and the same hold. The running-best loop
+keeps +1.097 ns of setup and +0.255 ns of hold. The ``clk`` skew is 0.471,
+0.298 and 0.203 ns at the slow, typical and fast corners, and the static
+IR drop 0.153% (1.83 mV). Every flip-flop has a spare of each kind within
+269.7 um (the delay cell the farthest) and a spare flip-flop within 247.0
+um.
+
+1.4 What was run
+----------------
+
+The checks run for release 3.0, and their results, are listed below.
+
+============================================  ==============================================
+Run                                           Result
+============================================  ==============================================
+``make v3-period-analysis``, release 2.0      421 failing endpoints at the slow corner, WNS
+(run v2-spares) at 5.55 ns                    -0.551 ns, TNS -132.111 ns; hold met (+0.079
+                                              ns)
+Release 2.0's netlist, workload at 5.55 ns    37.15 mW (typical), 38,020 nJ
+Trials v3a, v3b and v3c, whole sign-off each  +0.089, +0.184 and +0.024 ns setup (slow);
+                                              38.83, 35.82 and 36.65 mW (run record R10)
+``make v3-signoff``, clean, d06180d           SIGNOFF PASS, 32 checks with the record and 2
+                                              of 2 faults caught; own checks and 34 view
+                                              checks pass; 2,036 s, 8 threads
+``signoff run --release`` on that database    SIGNOFF PASS, 32 checks, 1,390 s
+Power goal in that sign-off                   36.65 mW, at most 40.1 mW
+Equivalence in that sign-off                  equiv and rtl pass; 948 of 25,350 points
+                                              sampled
+Own checks on run v3-spares                   spare check (269.7 of 300 um), skew 0.471 ns
+                                              at most, utilization 57.6%, scan 9 of 9
+                                              chains, four-state check pass
+``make v3-loop-slack`` on run v3-spares       +1.097 ns setup (slow), +0.255 ns hold (fast)
+``make corner-power`` on run v3-spares        30.01, 36.65 and 44.79 mW (slow, typical,
+                                              fast)
+``.ci/run``, clean clone of d06180d           passed, 911 s, 6 threads, beside the release
+                                              run
+``make v2-signoff`` (2.0), clean checkout of  SIGNOFF PASS, 31 checks, own checks pass,
+d06180d                                       1,615 s, routed DEFs as before
+``make signoff`` (1.0), second clean          SIGNOFF PASS, 30 checks, own checks pass, 629
+checkout                                      s, routed DEF as before
+``make eco-signoff`` (1.1), same checkout     SIGNOFF PASS, 31 checks, own checks pass, 680
+                                              s, routed DEF as before
+``make spares-signoff`` (1.2), same checkout  SIGNOFF PASS, 31 checks, own checks pass, 668
+                                              s, routed DEF as before
+``make eco2-signoff`` (1.3), same checkout    SIGNOFF PASS, 31 checks, own checks pass, 715
+                                              s, routed DEF as before
+``make v2-signoff`` (2.0), same checkout      SIGNOFF PASS, 31 checks, own checks pass, 796
+                                              s, routed DEFs as before
+============================================  ==============================================
+
+Run v3-spares is trial v3c's layout, rebuilt byte for byte by the clean
+run of ``make v3-signoff`` at d06180d (routed DEFs SHA-256 87e8fe0f for run
+v3 and 1c97eabd for run v3-spares).
+
+1.5 What was not run
+--------------------
+
+- No capture patterns were made, so capture through the inferred gates and
+  the read registers' gates is not tested. With ``scan_mode`` at 1 every
+  gate is open (design review, R6-4).
+- The bench runs at S = 4 only, and the latency of 21 cycles is a bench
+  figure.
+- The setup slack of +0.024 ns is on the port path from ``beam_cmd_ready``,
+  whose budget counts from the mean clock arrival; trial v3b had +0.184 ns
+  on the same path.
+- Island i02 is 351.6 um from the nearest ``clk`` leaf with room, over the
+  300 um of R4-5, and the nearest ``ring_clk`` leaf with room is up to
+  1,452.2 um from an island (22 islands over 300 um, design review R6-6). A
+  metal-only fix that takes a spare flip-flop there must time that branch.
+- The SRAM access power is the sign-off's 0.04 mW for eight macros; the
+  datasheet's estimate of up to about 1.24 mW is within the margin to 40.1
+  mW but no run measures it.
+- The combiners' 1,176 flip-flops still run on the free clock (10.19 mW);
+  the enable on them that run record R09 names is not in this release.
+- A comment in the capture buffer's RTL says that the first replay sample
+  goes straight from the macro to the replay register; it passes the word
+  and sample selects (design review, R7-2).
+- Release 2.0's netlist at 5.55 ns was timed at each corner, but its power
+  was measured at the typical corner only.
+- The items of the sign-off's pending list stay open, with 948 of 25,350
+  compare points sampled, and the items of sections 2.5 and 6.6 hold for
+  release 3.0 as well.
+
+2 Release 2.0
+=============
+
+2.1 Change
 ----------
 
 Release 2.0 is release 1.3's function in a new layout. Its RTL, register
@@ -26,7 +245,7 @@ release 1.3, so the longest chain and the shift of a pattern grow by 16%.
 Chain 8 on ``ring_clk`` keeps 426 flip-flops, and the 96 spare flip-flops
 are on no chain.
 
-1.2 How it is built
+2.2 How it is built
 -------------------
 
 ``make v2-signoff`` rebuilds release 1.0's layout, whose pins and outline
@@ -50,11 +269,11 @@ routed DEF, sets a goal of at most 32.39 mW on the workload power, proves
 the routed netlist equal to release 2.0's synthesis and checks the registers
 against release 1.3's RTL. The own checks follow, the spare check among
 them. The hand-off views of release 2.0 are written into
-``build/flow/v2-spares/views``, with the same names as before (section 5.3).
+``build/flow/v2-spares/views``, with the same names as before (section 6.3).
 The analysis of release 1.3's power, the trials and the figures before and
 after are in run record R09.
 
-1.3 What changed in the layout
+2.3 What changed in the layout
 ------------------------------
 
 Every cell was placed and routed anew in the floorplan of the earlier
@@ -95,7 +314,7 @@ utilization. Every flip-flop has a spare of each kind within 250.4 um
 has a ``clk`` leaf with room within 294.8 um, which closes the west end's
 reach (design review, R4-5).
 
-1.4 What was run
+2.4 What was run
 ----------------
 
 The checks run for release 2.0, and their results, are listed below.
@@ -137,7 +356,7 @@ Run v2-spares was made from the files of commit 92d961c. Release 2.0 is
 commit 4867245, whose clean ``make v2-signoff`` rebuilt both runs' routed
 DEFs byte for byte.
 
-1.5 What was not run
+2.5 What was not run
 --------------------
 
 - No capture patterns were made, so capture through the inferred gates is
@@ -163,14 +382,14 @@ DEFs byte for byte.
   of the cross-subarray sum, eight mutants that no port test can kill, the
   register check's 952 of 25,311 compare points on random cycles and the IR
   share at the grid's sizing current.
-- The bench's gaps of release 1.3 (section 2.6, first two items) and the
-  items of section 5.6 hold for release 2.0 as well.
+- The bench's gaps of release 1.3 (section 3.6, first two items) and the
+  items of section 6.6 hold for release 2.0 as well.
 
 
-2 Release 1.3
+3 Release 1.3
 =============
 
-2.1 Change
+3.1 Change
 ----------
 
 Release 1.3 adds the CONFIG_LOCK register at address 0x014 (interface,
@@ -185,7 +404,7 @@ unchanged as long as it does not write 0x014. After a ring reset, firmware
 writes the settings, reads STATUS, and then writes 0x0001 to CONFIG_LOCK;
 a core reset keeps the lock.
 
-2.2 How it is built
+3.2 How it is built
 -------------------
 
 The RTL, model, bench and documents of release 1.3 are patches in
@@ -200,11 +419,11 @@ includes the block's limits under its own name, freezes the ports, pins,
 pin order, outline and base layers of release 1.2 and the layers TopVia1 to
 TopMetal2, and allows no cell to be added, removed, moved or resized. The
 hand-off views of release 1.3 are written into ``build/flow/eco2/views``,
-with the same names and contents as before (section 5.3). The change, its
+with the same names and contents as before (section 6.3). The change, its
 mapping onto the spare cells and its figures before and after are in run
 record R08.
 
-2.3 What changed in the layout
+3.3 What changed in the layout
 ------------------------------
 
 The stage connected 22 spare cells of islands i23, i25 and i28 and routed 57
@@ -217,7 +436,7 @@ and supply grid are unchanged, so the abstract's pins and the integration
 notes' tables still hold. The pool keeps 794 spare cells, and every kind
 still reaches every flip-flop within 300 um.
 
-2.4 What was run
+3.4 What was run
 ----------------
 
 The checks run for release 1.3, and their results, are listed below.
@@ -251,7 +470,7 @@ Release 1.3 is commit 75327ea, and the commits after it change only the
 documents that report these runs. The summary lines of its ``--release``
 run are kept in the run records as the sign-off excerpt of release 1.3.
 
-2.5 Sign-off
+3.5 Sign-off
 ------------
 
 ``make eco2-signoff`` from a clean checkout of 75327ea, with ``build/``
@@ -278,7 +497,7 @@ and left them in place. A first clean run of candidate 79927ab had passed
 the same way. Commit 41b32dd then shared the ECO stages' queries and copy
 targets, which left every routed DEF and netlist byte for byte as it was.
 
-2.6 What was not run
+3.6 What was not run
 --------------------
 
 - The bench runs at S = 4 only, and does not test a refused START or bank
@@ -290,14 +509,14 @@ targets, which left every routed DEF and netlist byte for byte as it was.
   whole and three of the nets that gained a load ran on Metal5.
 - The west end's ``clk`` leaf reach stays as in release 1.2 (design review,
   R4-5), since this change took a ``ring_clk`` flip-flop.
-- The items of section 3.6 after its first, which this release closes,
-  and those of sections 4.6 and 5.6 hold for release 1.3 as well.
+- The items of section 4.6 after its first, which this release closes,
+  and those of sections 5.6 and 6.6 hold for release 1.3 as well.
 
 
-3 Release 1.2
+4 Release 1.2
 =============
 
-3.1 Change
+4.1 Change
 ----------
 
 Release 1.2 is release 1.1 with a pool of spare cells in its base layers
@@ -306,7 +525,7 @@ in the metal and via layers alone. The function, RTL, register map, pins,
 outline, supply grid, clocks and scan chains are those of release 1.1, and
 a driver of release 1.1 runs unchanged.
 
-3.2 How it is built
+4.2 How it is built
 -------------------
 
 The pool is a stage on release 1.1's routed database
@@ -319,10 +538,10 @@ name, freezes the ports, pins, pin order, outline and placement of release
 1.1, and bounds the cells that the stage adds, moves and removes. The
 hand-off views of release 1.2 are written into
 ``build/flow/spares/views``, with the same names and contents as before
-(section 5.3). How the pool was derived and placed, and its figures before
+(section 6.3). How the pool was derived and placed, and its figures before
 and after, are in run record R07.
 
-3.3 What changed in the layout
+4.3 What changed in the layout
 ------------------------------
 
 The stage added 48 islands of 17 spare cells and 5 tie cells, 1,056 cells in
@@ -339,7 +558,7 @@ change as wide as ECO 1's gating of 56 metric bits stays an all-layer change
 leaf with room is up to 694 um away, and the ECO that takes it must time
 that branch (R4-5).
 
-3.4 What was run
+4.4 What was run
 ----------------
 
 The checks run for release 1.2, and their results, are listed below.
@@ -370,7 +589,7 @@ Release 1.2 is commit 9cb4259, and the commits after it change only the
 documents that report these runs. The summary lines of its ``--release``
 run are kept in the run records as the sign-off excerpt of release 1.2.
 
-3.5 Sign-off
+4.5 Sign-off
 ------------
 
 ``make spares-signoff`` from a clean checkout of 9cb4259, with ``build/``
@@ -389,7 +608,7 @@ its own and 34 view checks passing, and ``make signoff`` of release 1.0
 ended in SIGNOFF PASS with 30 checks passed and its own and 34 view checks
 passing.
 
-3.6 What was not run
+4.6 What was not run
 --------------------
 
 - No ECO has used the pool yet, so no metal-only change has been made or
@@ -398,13 +617,13 @@ passing.
   does not test them until an ECO takes them into a chain.
 - The clock slew of a long branch to a spare flip-flop at the west end was
   estimated in the review, not measured (design review, R4-5).
-- The items of sections 4.6 and 5.6 hold for release 1.2 as well.
+- The items of sections 5.6 and 6.6 hold for release 1.2 as well.
 
 
-4 Release 1.1
+5 Release 1.1
 =============
 
-4.1 Change
+5.1 Change
 ----------
 
 Release 1.1 adds the SUBARRAY_MASK register at address 0x007 (interface,
@@ -421,7 +640,7 @@ mask. THRESHOLD is compared with the masked sum as it stands, so firmware
 scales it with the number of subarrays in the mask, and after a ring reset
 firmware writes the mask again (interface, section 7.2).
 
-4.2 How it is built
+5.2 How it is built
 -------------------
 
 The change is ECO 1 on the routed database of release 1.0, whose RTL and
@@ -436,10 +655,10 @@ includes the block's limits under its own name, freezes the ports, pins, pin
 order, outline and placement of release 1.0, and bounds the cells that the
 ECO adds, moves and removes. The hand-off views of release 1.1 are written
 into ``build/flow/eco1/views``, with the same names and contents as those of
-release 1.0 (section 5.3). How the ECO was made, and its figures before and
+release 1.0 (section 6.3). How the ECO was made, and its figures before and
 after, are in run record R06.
 
-4.3 What changed in the layout
+5.3 What changed in the layout
 ------------------------------
 
 The ECO added 138 cells, moved none and removed none, and routed 291 nets
@@ -450,7 +669,7 @@ the integration notes' pin table still hold. The timing models of release
 1.1 agree with the flat netlist as closely as those of release 1.0 (Timing
 models and the flat design, release 1.1).
 
-4.4 What was run
+5.4 What was run
 ----------------
 
 The checks run for release 1.1, and their results, are listed below.
@@ -478,7 +697,7 @@ the list of RTL files of the ECO sign-off's four-state check, which a clean
 checkout left empty (the check failed there). The sign-off run's summary
 lines are kept in the run records as the sign-off excerpt of release 1.1.
 
-4.5 Sign-off
+5.5 Sign-off
 ------------
 
 ``make eco-signoff`` from a clean checkout of 08f8e75, with ``build/`` empty
@@ -494,19 +713,19 @@ release 1.0 in the same checkout then ended in SIGNOFF PASS with 30 checks
 passed, its own checks and 34 view checks passing, so release 1.0 still
 rebuilds and signs off as before.
 
-4.6 What was not run
+5.6 What was not run
 --------------------
 
 - The bench runs at S = 4 only. The model checks the masked sums at S = 2
   and 8.
 - No capture patterns were run on the new registers. The scan shift check
   shifts every chain at its new length.
-- The items of section 5.6 hold for release 1.1 as well.
+- The items of section 6.6 hold for release 1.1 as well.
 
-5 Release 1.0
+6 Release 1.0
 =============
 
-5.1 Release
+6.1 Release
 -----------
 
 Release 1.0 of ``razorbill_acq`` is commit 29e3be0, whose clean rebuild (run
@@ -518,9 +737,9 @@ freeze (specification, section 13), the frozen outline of
 and repair scripts. In run be7 the four correlators fill the middle band,
 and the sum, scheduler and register ring sit at mid-length above the beam
 command and status pins. The runs behind each figure are named in section
-6.
+7.
 
-5.2 Contents
+6.2 Contents
 ------------
 
 The release contains the items below. The layout views are not stored in
@@ -540,7 +759,7 @@ Run table and records        ``runs/``
 Hand-off views               built by ``make signoff`` or ``make views``
 ===========================  =====================================================
 
-5.3 Building the views
+6.3 Building the views
 ----------------------
 
 ``make signoff`` rebuilds the block from the RTL to GDS in
@@ -565,7 +784,7 @@ The tables and the picture of the integration notes are written by
 by ``make views-agreement`` and the running-best loop excerpt by
 ``make loop-slack``, each from a finished run.
 
-5.4 What was run
+6.4 What was run
 ----------------
 
 The checks that were run for the release, and their results, are listed
@@ -590,7 +809,7 @@ Own checks in the same run                      skew, utilization, scan, four-st
 ``.ci/run`` on a clean clone of 29e3be0         passed, 5 minutes on 6 threads
 ==============================================  ==========================================
 
-5.5 Sign-off
+6.5 Sign-off
 ------------
 
 ``make signoff`` from a clean checkout of 29e3be0, with ``build/`` empty and
@@ -600,12 +819,12 @@ project's own clock skew, utilization, scan shift, four-state and 34 view
 checks passed in the same run. ``signoff run --release`` on the same
 database ended in SIGNOFF PASS with 30 checks passed, and ``.ci/run`` passed
 on a clean clone of the commit. The block is signed off at the targets of
-section 6 inside the frozen outline. The RTL is frozen at commit f4c867c,
+section 7 inside the frozen outline. The RTL is frozen at commit f4c867c,
 and its one change since, the partial correlator's register arrays, is
 proved equal to it. Its RTL and scripts stay as they are, and
 ``make signoff`` still rebuilds and signs off its database.
 
-5.6 What was not run
+6.6 What was not run
 --------------------
 
 - No capture test patterns were generated or simulated. The scan shift
@@ -619,7 +838,7 @@ proved equal to it. Its RTL and scripts stay as they are, and
 - The IR drop was measured with ideal sources at the ends of the TopMetal1
   straps, not with the chip's own grid.
 
-5.7 Known limits
+6.7 Known limits
 ----------------
 
 The open items stand in the sign-off's pending list with their reasons, and
@@ -633,7 +852,7 @@ in the integration notes (section 8). In short:
   The equivalence check of the placed netlist proves them.
 - The SRAM inputs keep 696 hold buffers, which the macros' hold time needs.
 
-6 Figures of releases 1.0 to 1.3
+7 Figures of releases 1.0 to 1.3
 ================================
 
 The table below compares the specification's targets with the measured
