@@ -187,12 +187,20 @@ set groups [list \
   "SRAM to read_data" [list -from [get_cells {u_metric*.u_sram.u_macro}] -to [get_cells {u_metric*.read_data*}]] \
 ]
 lappend lines "" "worst $check slack of port, crossing and gate paths (ns)" [format "%-18s %8s  %s" Paths Slack "Start -> end"]
-# The SRAM read paths exist in every layout of the block, so a search that
-# finds none of them has gone wrong.
+# The reads into read_word and read_data exist in every layout of the block.
+# The replay register is reached from the macro only with the two-cycle read
+# of release 3.0, whose read_capture registers pick the macro's word; with a
+# one-cycle read it loads from read_word. A search that finds no path where
+# one must be has gone wrong.
+set two_cycle_read [expr {[llength [get_cells -quiet {u_capture*.read_capture*}]] > 0}]
 foreach {label arguments} $groups {
   lassign [worst_path $side {*}$arguments] slack start end
   if { $slack eq "none" && [string match "SRAM to *" $label] } {
-    error "no path found for $label"
+    if { $label ne "SRAM to replay" || $two_cycle_read } {
+      error "no path found for $label"
+    }
+    set start "(one-cycle read: the replay register loads from read_word)"
+    set end "-"
   }
   lappend lines [format "%-18s %8s  %s -> %s" $label $slack $start $end]
 }
