@@ -22,8 +22,8 @@ diff -ru a/rtl/acq_capture.sv b/rtl/acq_capture.sv
 -  always_ff @(posedge clk) begin
 +  // Two-cycle read. The macro's access takes 5.26 ns or more at the slow
 +  // corner, nearly all of a 5.55 ns period, so its output is taken two
-+  // edges after the read edge: the first replay sample of the word goes
-+  // straight from the macro to the replay register, and the word is kept
++  // edges after the read edge: the first replay sample of the word passes
++  // the word and sample selects to the replay register, and the word is kept
 +  // in read_word for the other three. The macro changes its output only on
 +  // a read and holds it between reads, and reads come at least 32 cycles
 +  // apart (one word for four replay samples, one sample every 8 cycles).
