@@ -464,7 +464,8 @@ and its sign-off.
 - R7-1: ``constraints/reads_v3.sdc`` cites the specification's section
   12.5. The sign-off's exceptions check passes (3 of 3).
 - R7-2: section 12.5 states that the replay register takes the first sample
-  through the selects. The path from the SRAM clock pins to the replay
+  through the selects, and so does the capture buffer's comment in release
+  3.0's RTL patch. The path from the SRAM clock pins to the replay
   registers is given in run record R10 with the other SRAM paths.
 - R7-3: the core's reset stretch is 10 cycles, stated in section 12.5 and in
   release 3.0's interface specification (section 7). The bench's

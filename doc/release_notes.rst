@@ -159,10 +159,10 @@ Run                                           Result
 Release 2.0's netlist, workload at 5.55 ns    37.15 mW (typical), 38,020 nJ
 Trials v3a, v3b and v3c, whole sign-off each  +0.089, +0.184 and +0.024 ns setup (slow);
                                               38.83, 35.82 and 36.65 mW (run record R10)
-``make v3-signoff``, clean, d06180d           SIGNOFF PASS, 32 checks with the record and 2
-                                              of 2 faults caught; own checks and 34 view
-                                              checks pass; 2,036 s, 8 threads
-``signoff run --release`` on that database    SIGNOFF PASS, 32 checks, 1,390 s
+``make v3-signoff``, clean, 117af50           SIGNOFF PASS, 32 checks with the record and 2
+(release)                                     of 2 faults caught; own checks and 34 view
+                                              checks pass; 1,000 s, 8 threads
+``signoff run --release`` on that database    SIGNOFF PASS, 32 checks, 907 s, 6 cores
 Power goal in that sign-off                   36.65 mW, at most 40.1 mW
 Equivalence in that sign-off                  equiv and rtl pass; 948 of 25,350 points
                                               sampled
@@ -172,25 +172,35 @@ Own checks on run v3-spares                   spare check (269.7 of 300 um), ske
 ``make v3-loop-slack`` on run v3-spares       +1.097 ns setup (slow), +0.255 ns hold (fast)
 ``make corner-power`` on run v3-spares        30.01, 36.65 and 44.79 mW (slow, typical,
                                               fast)
+``.ci/run``, clean clone of 117af50           passed, 511 s, 6 threads, beside the sign-off
+``make signoff`` (1.0), second clean          SIGNOFF PASS, 30 checks, own checks pass, 722
+checkout of 117af50                           s, routed DEF as before
+``make eco-signoff`` (1.1), same checkout     SIGNOFF PASS, 31 checks, own checks pass, 748
+                                              s, routed DEF as before
+``make spares-signoff`` (1.2), same checkout  SIGNOFF PASS, 31 checks, own checks pass, 847
+                                              s, routed DEF as before
+``make eco2-signoff`` (1.3), same checkout    SIGNOFF PASS, 31 checks, own checks pass, 793
+                                              s, routed DEF as before
+``make v2-signoff`` (2.0), same checkout      SIGNOFF PASS, 31 checks, own checks pass, 805
+                                              s, routed DEFs as before
+``make v3-signoff``, clean, d06180d (first    SIGNOFF PASS, 32 checks, own checks and 34
+candidate)                                    view checks pass; 2,036 s, 8 threads
+``signoff run --release`` on that database    SIGNOFF PASS, 32 checks, 1,390 s
 ``.ci/run``, clean clone of d06180d           passed, 911 s, 6 threads, beside the release
                                               run
-``make v2-signoff`` (2.0), clean checkout of  SIGNOFF PASS, 31 checks, own checks pass,
-d06180d                                       1,615 s, routed DEFs as before
-``make signoff`` (1.0), second clean          SIGNOFF PASS, 30 checks, own checks pass, 629
-checkout                                      s, routed DEF as before
-``make eco-signoff`` (1.1), same checkout     SIGNOFF PASS, 31 checks, own checks pass, 680
-                                              s, routed DEF as before
-``make spares-signoff`` (1.2), same checkout  SIGNOFF PASS, 31 checks, own checks pass, 668
-                                              s, routed DEF as before
-``make eco2-signoff`` (1.3), same checkout    SIGNOFF PASS, 31 checks, own checks pass, 715
-                                              s, routed DEF as before
-``make v2-signoff`` (2.0), same checkout      SIGNOFF PASS, 31 checks, own checks pass, 796
-                                              s, routed DEFs as before
+Releases 1.0 to 2.0 at d06180d, clean         ``make v2-signoff`` 1,615 s; then in one
+checkouts                                     checkout ``make signoff``, ``eco-signoff``,
+                                              ``spares-signoff``, ``eco2-signoff``,
+                                              ``v2-signoff`` and ``v3-signoff`` (629, 680,
+                                              668, 715, 796 and 897 s): SIGNOFF PASS each,
+                                              routed DEFs as before
 ============================================  ==============================================
 
 Run v3-spares is trial v3c's layout, rebuilt byte for byte by the clean
-run of ``make v3-signoff`` at d06180d (routed DEFs SHA-256 87e8fe0f for run
-v3 and 1c97eabd for run v3-spares).
+runs of ``make v3-signoff`` at 117af50, the release commit, and at d06180d
+(routed DEFs SHA-256 87e8fe0f for run v3 and 1c97eabd for run v3-spares).
+117af50 differs from d06180d in documents, reports, the period analysis
+script and one comment of the RTL patch (design review, R7-2).
 
 1.5 What was not run
 --------------------
@@ -212,9 +222,6 @@ v3 and 1c97eabd for run v3-spares).
   mW but no run measures it.
 - The combiners' 1,176 flip-flops still run on the free clock (10.19 mW);
   the enable on them that run record R09 names is not in this release.
-- A comment in the capture buffer's RTL says that the first replay sample
-  goes straight from the macro to the replay register; it passes the word
-  and sample selects (design review, R7-2).
 - Release 2.0's netlist at 5.55 ns was timed at each corner, but its power
   was measured at the typical corner only.
 - The items of the sign-off's pending list stay open, with 948 of 25,350

@@ -148,7 +148,7 @@ alone, and its layout moved by that much: setup at the slow corner fell
 from +0.184 to +0.024 ns on the same port path and power rose by 0.8 mW,
 within the layout-to-layout variation of run record R09.
 
-Release 3.0 at commit d06180d was then built and signed off from a clean
+The first release candidate, commit d06180d, was then built and signed off from a clean
 checkout (``build/`` empty, ``HOME`` an empty folder, 8 threads): ``make
 v3-signoff`` exited 0 after 2,036 s with SIGNOFF PASS, 32 checks, and
 every own check passing (spare check, clock skew, utilization, scan shift
@@ -157,14 +157,24 @@ agreement table). Its routed DEFs are byte for byte those of trial v3c
 (SHA-256 87e8fe0f for run v3, 1c97eabd for run v3-spares), so the figures
 of this record are those of the clean run. ``signoff run
 signoff/razorbill_acq_v3.toml --release`` on the same build ended in
-SIGNOFF PASS, 32 checks, after 1,390 s; ``runs/signoff_excerpt_v3.txt``
-holds an excerpt of its report. In a second clean checkout of d06180d the
+SIGNOFF PASS, 32 checks, after 1,390 s. In a second clean checkout of d06180d the
 sign-offs of releases 1.0 to 2.0 (``make signoff``, ``eco-signoff``,
 ``spares-signoff``, ``eco2-signoff`` and ``v2-signoff``) and then ``make
 v3-signoff`` again (897 s) ended in SIGNOFF PASS, with every routed DEF byte
 for byte as released and as in trial v3c; in that build ``make
 v3-period-analysis``, with the script that also reports the replay
 register's SRAM path, gave the figures of sections 2, 5 and 6.
+
+The capture buffer's comment on the two-cycle read still said that the
+first replay sample goes straight from the macro to the replay register.
+Commit 117af50 corrects it in the RTL patch (comment only, same lines) and
+is release 3.0: ``make v3-signoff`` from a clean checkout of it ended in
+SIGNOFF PASS, 32 checks, with every own check passing, in 1,000 s, with the
+routed DEFs of trial v3c; ``--release`` ended in SIGNOFF PASS, 32 checks
+(907 s), the sign-offs of releases 1.0 to 2.0 passed in a second clean
+checkout of it with their routed DEFs byte for byte, and ``.ci/run`` passed
+(511 s). ``runs/signoff_excerpt_v3.txt`` holds an excerpt of the report of
+its ``--release`` run.
 
 5 Failing classes and their fixes
 =================================
@@ -362,13 +372,8 @@ islands at both ends.
   datasheet suggests up to about 1.24 mW for the capture buffers' writes,
   which the margin to 40.1 mW covers but no run measures.
 - Layout-to-layout variation of the workload power is about 0.8 mW
-  (trials v3b and v3c, which differ only in the core's stretch counter), so the margin to
-  the goal is larger than that.
-- A comment in the capture buffer's RTL still says that the first replay
-  sample goes straight from the macro to the replay register; it passes
-  the word and sample selects (design review, R7-2, and the table of
-  section 6). The comment is left as released, since a change of the RTL
-  would need a new sign-off.
+  (trials v3b and v3c, which differ only in the core's stretch counter),
+  so the margin to the goal is larger than that.
 - Release 2.0's netlist at 5.55 ns was timed at each corner, but its power
   only at the typical corner.
 - The items of the sign-off's pending list stay open, with release 3.0's

@@ -68,6 +68,7 @@ v3b     86e134e-  GDS, spare stage, sign-  +0.184    0.00      +0.085  n/a      
 v3c     aa16b69-  GDS, spare stage, sign-  +0.024    0.00      +0.079  n/a       0    1,338,835
                   off
 v3      d06180d   v3-signoff, clean        +0.024    0.00      +0.079  2 edges   0    1,338,835
+v3      117af50   v3-signoff, clean        +0.024    0.00      +0.079  2 edges   0    1,338,835
 ======  ========  =======================  ========  ========  ======  ========  ===  ==========
 
 Runs eco1a to eco1 are the ECO stage of release 1.1 on the routed database
@@ -145,30 +146,41 @@ Runs v3a to v3c are trials of release 3.0, the 180 MHz grade (``clk`` at
 5.55 ns), and run record R10 gives what each decided. Each ran the whole
 flow from the patched copy's synthesis, the spare stage and the sign-off of
 ``signoff/razorbill_acq_v3.toml``, from files that the marked commit took.
-WNS and hold are the sign-off's at the slow and fast corners. Release 3.0
-is commit d06180d. ``make v3-signoff`` from a clean checkout of it
-(``build/`` empty, ``HOME`` an empty folder, 8 threads) rebuilt release
-1.0's layout, release 1.3's patched copy, release 3.0's patched copy, its
-layout and its spare stage in 2,036 s. Its routed DEFs are byte for byte
-those of trial v3c (SHA-256 87e8fe0f for run v3, 1c97eabd for run
-v3-spares), and its sign-off ended in SIGNOFF PASS with 32 checks passed,
-the record and the two faults included. The spare check, clock skew,
-utilization, scan shift, four-state and 34 view checks passed in the same
-run, and ``signoff run --release`` with the configuration of release 3.0
-on that database ended in SIGNOFF PASS with 32 checks passed (1,390 s).
-Its summary lines are kept in this folder as the sign-off excerpt of
-release 3.0. In clean checkouts of d06180d ``make v2-signoff`` (1,615
-s) ended in SIGNOFF PASS with 31 checks passed, and, one after another in
-a second checkout, ``make signoff`` (629 s), ``make eco-signoff`` (680 s),
-``make spares-signoff`` (668 s), ``make eco2-signoff`` (715 s) and ``make
+WNS and hold are the sign-off's at the slow and fast corners. The first
+release candidate was commit d06180d. ``make v3-signoff`` from a clean
+checkout of it (``build/`` empty, ``HOME`` an empty folder, 8 threads)
+rebuilt release 1.0's layout, release 1.3's patched copy, release 3.0's
+patched copy, its layout and its spare stage in 2,036 s. Its routed DEFs
+are byte for byte those of trial v3c (SHA-256 87e8fe0f for run v3, 1c97eabd
+for run v3-spares), and its sign-off ended in SIGNOFF PASS with 32 checks
+passed, the record and the two faults included. The spare check, clock
+skew, utilization, scan shift, four-state and 34 view checks passed in the
+same run, and ``signoff run --release`` with the configuration of release
+3.0 on that database ended in SIGNOFF PASS with 32 checks passed (1,390 s).
+In clean checkouts of d06180d ``make v2-signoff`` (1,615 s) ended in
+SIGNOFF PASS with 31 checks passed, and, one after another in a second
+checkout, ``make signoff`` (629 s), ``make eco-signoff`` (680 s), ``make
+spares-signoff`` (668 s), ``make eco2-signoff`` (715 s) and ``make
 v2-signoff`` (796 s) ended in SIGNOFF PASS with 30, 31, 31, 31 and 31
 checks passed, their own checks and 34 view checks passing. Every routed
-DEF of releases 1.0 to 2.0 is byte for byte that of its release (runs
-main, eco1, spares, eco2, v2 and v2-spares). In that second checkout
-``make v3-signoff`` (897 s, reusing release 1.0's layout and release 1.3's
-copy) ended in SIGNOFF PASS with 32 checks passed, and its routed DEFs are
-again those of trial v3c. Overflow for run v3 is that of the last global
-routing's last iteration before its final report, which shows none.
+DEF of releases 1.0 to 2.0 is byte for byte that of its release (runs main,
+eco1, spares, eco2, v2 and v2-spares). In that second checkout ``make
+v3-signoff`` (897 s, reusing release 1.0's layout and release 1.3's copy)
+ended in SIGNOFF PASS with 32 checks passed, and its routed DEFs are again
+those of trial v3c. Overflow for run v3 is that of the last global
+routing's last iteration before its final report, which shows none. Release
+3.0 is commit 117af50, which corrects one comment of the RTL patch (design
+review, R7-2) and otherwise differs from d06180d in documents, reports and
+the period analysis script. ``make v3-signoff`` from a clean checkout of it
+ended in SIGNOFF PASS with 32 checks passed and every own check passing in
+1,000 s, with the routed DEFs of trial v3c; ``signoff run --release`` ended
+in SIGNOFF PASS, 32 checks (907 s); in a second clean checkout ``make
+signoff`` (722 s), ``make eco-signoff`` (748 s), ``make spares-signoff``
+(847 s), ``make eco2-signoff`` (793 s) and ``make v2-signoff`` (805 s)
+ended in SIGNOFF PASS with every routed DEF byte for byte as released; and
+``.ci/run`` passed with an empty ``HOME`` (511 s, 6 threads). Its
+``--release`` summary lines are kept in this folder as the sign-off excerpt
+of release 3.0.
 
 Release 2.0 is commit 4867245. ``make v2-signoff`` from a clean checkout of
 it (``build/`` empty, ``HOME`` an empty folder, 8 threads) rebuilt release
