@@ -98,7 +98,7 @@ diff -ru a/rtl/acq_metric.sv b/rtl/acq_metric.sv
 -  // high), its output is registered one cycle later, and read_done marks
 -  // the registered data.
 +  // Two-cycle read. The read is in the macro in the cycle after the issue
-+  // (memory_read high). The macro's access takes 5.26 ns or more at the
++  // (memory_read high). The macro's access takes 5.13 ns or more at the
 +  // slow corner, nearly all of a 5.55 ns period, so its output is
 +  // registered two cycles later (read_capture high), and read_done marks
 +  // the registered data. The macro changes its output only on a read, and
