@@ -86,7 +86,7 @@ $(STAMP_DIR)/$(1).sha256: stage-scripts
 endef
 
 $(eval $(call stage_scripts,2_1_floorplan,$(FLOW_DIR)/scan_replace.tcl $(FLOW_DIR)/tracks.tcl $(FLOW_DIR)/fastroute.tcl))
-$(eval $(call stage_scripts,2_2_floorplan_macro,$(FLOW_DIR)/macro_place.tcl $(FLOW_DIR)/pins.tcl))
+$(eval $(call stage_scripts,2_2_floorplan_macro,$(MACRO_PLACEMENT_TCL) $(POST_MACRO_PLACE_TCL) $(FLOW_DIR)/pin_rows.tcl))
 $(eval $(call stage_scripts,2_3_floorplan_tapcell,$(FLOW_DIR)/rows.tcl))
 $(eval $(call stage_scripts,2_4_floorplan_pdn,$(FLOW_DIR)/pdn.tcl $(FLOW_DIR)/pdn_check.tcl $(FLOW_DIR)/supply_check.tcl))
 $(eval $(call stage_scripts,3_1_place_gp_skip_io,$(FLOW_DIR)/scan_stitch.tcl $(FLOW_DIR)/netlist.tcl))

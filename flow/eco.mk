@@ -114,7 +114,7 @@ $(eval $(call copy_targets,eco,$(ECO_DIR),$(ECO_PATCHES),$(ECO_CONFIG),$(ECO_OUT
 
 # The flow's stages in run folder $(1)
 orfs_in = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+  DESIGN_CONFIG=$(CURDIR)/$(if $(2),$(2),flow/config.mk) \
   FLOW_HOME=$(FLOW_HOME) \
   WORK_HOME=$(1) \
   RESULTS_DIR=$(1)/results \

@@ -169,7 +169,7 @@ clock-skew:
 
 # Utilization of the routed layout inside the frozen outline
 utilization:
-	python3 scripts/utilization.py --def $(FLOW_RESULTS)/6_final.def --config flow/config.mk \
+	python3 scripts/utilization.py --def $(FLOW_RESULTS)/6_final.def --config $(FLOW_CONFIG) \
 	  --lef $(KIT_LEFS) $(SRAM_LEFS) --out $(FLOW_ROOT)/reports/utilization.txt
 
 # Hold buffers of the routed layout by endpoint and clock tap, with those
@@ -226,9 +226,12 @@ signoff-timing:
 
 # ---------------------------------------------------------------- checks
 
+# The strip's plan for releases 1.0 to 3.0; release 4.0 names its own.
+CHECK_PLAN ?= strip
+
 check-floorplan: placed-def
-	python3 scripts/check_floorplan.py --def $(FLOW_ROOT)/placed.def \
-	  --config flow/config.mk --fastroute flow/fastroute.tcl --synth $(FLOW_ROOT)/synth/synth_cells.txt \
+	python3 scripts/check_floorplan.py --def $(FLOW_ROOT)/placed.def --plan $(CHECK_PLAN) \
+	  --config $(FLOW_CONFIG) --fastroute flow/fastroute.tcl --synth $(FLOW_ROOT)/synth/synth_cells.txt \
 	  --lef $(KIT_LEFS) $(SRAM_LEFS)
 
 equivalence: placed-def

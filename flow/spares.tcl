@@ -428,11 +428,15 @@ proc take_site {master point} {
 # make one subarray column. Between the quarter points of the strip, where
 # the sum, the scheduler and the register ring sit, the two southern rows
 # are cut to half the column pitch, since control and register-map fixes
-# land there. Each grid cell holds one island.
+# land there. Each grid cell holds one island. A layout of another outline
+# sets its own grid in SPARE_GRID: columns, rows, southern rows cut, parts.
 set grid_columns 12
 set grid_rows    3
 set dense_rows   2
 set dense_split  2
+if {[info exists ::env(SPARE_GRID)]} {
+  lassign $::env(SPARE_GRID) grid_columns grid_rows dense_rows dense_split
+}
 set pitch_x [expr {($core_x1 - $core_x0) / double($grid_columns)}]
 set pitch_y [expr {($core_y1 - $core_y0) / double($grid_rows)}]
 set quarter_west [expr {$core_x0 + ($core_x1 - $core_x0) / 4.0}]
@@ -498,8 +502,12 @@ foreach cell $grid_cells {
   lappend points $point
 }
 set points [lsort -integer -index 0 $points]
-puts $report "grid: $grid_columns x $grid_rows, pitch [format %.2f [um $pitch_x]] x [format %.2f [um $pitch_y]] um,\
-  half pitch in the $dense_rows southern rows from x = [format %.2f [um $quarter_west]] to [format %.2f [um $quarter_east]] um"
+if {$dense_rows > 0} {
+  puts $report "grid: $grid_columns x $grid_rows, pitch [format %.2f [um $pitch_x]] x [format %.2f [um $pitch_y]] um,\
+    half pitch in the $dense_rows southern rows from x = [format %.2f [um $quarter_west]] to [format %.2f [um $quarter_east]] um"
+} else {
+  puts $report "grid: $grid_columns x $grid_rows, pitch [format %.2f [um $pitch_x]] x [format %.2f [um $pitch_y]] um"
+}
 puts $report "islands: [llength $points]"
 
 # ---------------------------------------------------------------- spare cells
