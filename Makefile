@@ -18,6 +18,7 @@ include flow/spares.mk
 include flow/eco2.mk
 include flow/v2.mk
 include flow/v3.mk
+include flow/v4.mk
 
 .PHONY: all model cases cases-check bench function early scan-placed ci
 
@@ -57,4 +58,4 @@ scan-placed: placed-def
 
 # ---------------------------------------------------------------- continuous integration
 
-ci: model cases-check function flow-ci early scan-placed xcheck xcheck-unreset eco-ci spares-ci eco2-ci v2-ci v3-ci
+ci: model cases-check function flow-ci early scan-placed xcheck xcheck-unreset eco-ci spares-ci eco2-ci v2-ci v3-ci v4-ci

@@ -5,6 +5,7 @@
 """Holds the placed DEF and the flow settings to the floorplan and scan targets."""
 
 import argparse
+import os
 import re
 import sys
 from collections import defaultdict
@@ -27,6 +28,13 @@ SIGNAL_LAYERS = {"Metal1", "Metal2", "Metal3", "Metal4", "Metal5"}
 GRID_WIRE_LAYERS = {"Metal1", "Metal5", "TopMetal1"}
 CHIP_LAYER = "TopMetal2"
 CORE_CHAINS = 8
+
+# Release 4.0, the 2:1 derivative (specification, section 10.5)
+DERIVATIVE_ASPECT = (1.99, 2.01)
+DERIVATIVE_AREA = (2240400.0, 2240450.0)
+PLACED_UTILIZATION_MAX = 70.0
+SOUTH_GAP_MIN = 200.0
+LANE_REACH = 100.0
 
 
 class CannotRun(Exception):
@@ -56,9 +64,13 @@ def unescape(name):
     return name.replace("\\", "")
 
 
-def read_make_settings(path):
-    settings = {}
+def read_make_settings(path, settings=None):
+    settings = {} if settings is None else settings
     for line in read_text(path).splitlines():
+        included = re.match(r"\s*include\s+\$\(dir\s+\$\(\w+\)\)(\S+)\s*$", line)
+        if included:
+            read_make_settings(os.path.join(os.path.dirname(path), included.group(1)), settings)
+            continue
         match = re.match(r"\s*export\s+(\w+)\s*[:?]?=\s*(.*)$", line)
         if match:
             value = match.group(2).strip()
@@ -329,7 +341,12 @@ def check_macros(design, masters, settings):
         gap = found[("metric", 2)][0] - found[("metric", 1)][2]
         check(gap >= CENTRE_GAP, f"centre gap of the south row {gap:.1f} um (300 or more)")
 
-    # Keep-outs: no row and no cell inside a halo
+    check_keep_outs(design, masters, boxes, halo)
+    return found, column, core
+
+
+# Keep-outs: no row and no cell inside a halo
+def check_keep_outs(design, masters, boxes, halo):
     names = sorted(boxes)
     for first in range(len(names)):
         for second in range(first + 1, len(names)):
@@ -353,7 +370,6 @@ def check_macros(design, masters, settings):
             if x < box[2] + halo - 0.01 and x + size[0] > box[0] - halo + 0.01 and y < box[3] + halo - 0.01 and y + size[1] > box[1] - halo + 0.01:
                 cells_inside += 1
     check(cells_inside == 0, f"cells inside a macro halo: {cells_inside}")
-    return found, column, core
 
 
 def side_of(location, die):
@@ -362,7 +378,7 @@ def side_of(location, die):
     return min(distances, key=distances.get)
 
 
-def check_pins(design, found, column, core):
+def check_pin_layers(design):
     die = design["die"]
     sides = defaultdict(list)
     for name, pin in design["pins"].items():
@@ -373,6 +389,12 @@ def check_pins(design, found, column, core):
             continue
         sides[side_of(pin["location"], die)].append(name)
         check(pin["layer"] in SIGNAL_LAYERS, f"pin {name} on {pin['layer']}")
+    return sides
+
+
+def check_pins(design, found, column, core):
+    die = design["die"]
+    sides = check_pin_layers(design)
 
     def on(name, side):
         return name in sides[side]
@@ -391,6 +413,15 @@ def check_pins(design, found, column, core):
 
     gap_x0 = found[("metric", 1)][2] if ("metric", 1) in found else die[0]
     gap_x1 = found[("metric", 2)][0] if ("metric", 2) in found else die[2]
+    check_side_pins(design, sides, gap_x0, gap_x1)
+
+
+# Beam command, status, clock, reset and scan in the south centre gap, ring
+# input on the west edge and ring output on the east edge
+def check_side_pins(design, sides, gap_x0, gap_x1):
+    def on(name, side):
+        return name in sides[side]
+
     south = [name for name in design["pins"] if re.match(r"(beam_|stat_|scan_|clk$|rst_n$)", name)]
     check(all(on(name, "south") for name in south), "beam, status, clock, reset and scan pins on the south edge")
     xs = [design["pins"][name]["location"][0] for name in south]
@@ -464,6 +495,83 @@ def check_layers(design, settings, fastroute):
     check(CHIP_LAYER not in design["special_layers"] | design["signal_layers"], f"{CHIP_LAYER} left to the chip")
 
 
+# ---------------------------------------------------------------- the 2:1 derivative
+
+def check_placed_utilization(design, masters, settings):
+    core = [float(value) for value in settings["CORE_AREA"].split()]
+    core_area = (core[2] - core[0]) * (core[3] - core[1])
+    area = 0.0
+    for component in design["components"].values():
+        if component["location"] is None:
+            continue
+        size = masters.get(component["master"], {}).get("size")
+        if size is None:
+            raise CannotRun(f"no LEF size for {component['master']}")
+        area += size[0] * size[1]
+    utilization = 100.0 * area / core_area
+    print(f"      cells and SRAMs {area:.0f} um2, core {core_area:.0f} um2")
+    check(utilization <= PLACED_UTILIZATION_MAX, f"placed utilization {utilization:.1f}% ({PLACED_UTILIZATION_MAX}% or less)")
+
+
+def check_derivative_outline(design, settings):
+    x0, y0, x1, y1 = design["die"]
+    aspect = (x1 - x0) / (y1 - y0)
+    area = (x1 - x0) * (y1 - y0)
+    check(DERIVATIVE_ASPECT[0] <= aspect <= DERIVATIVE_ASPECT[1], f"die {x1 - x0:.2f} x {y1 - y0:.2f} um, aspect {aspect:.4f} (1.99 to 2.01)")
+    check(DERIVATIVE_AREA[0] <= area <= DERIVATIVE_AREA[1], f"die area {area:.0f} um2 (2,240,400 to 2,240,450)")
+    die_setting = [float(value) for value in settings["DIE_AREA"].split()]
+    check(all(abs(a - b) < 0.01 for a, b in zip(die_setting, design["die"])), "die of the DEF equals DIE_AREA of the flow settings")
+
+
+def check_derivative_macros(design, masters, settings):
+    boxes = macro_boxes(design, masters)
+    core = [float(value) for value in settings["CORE_AREA"].split()]
+    halo = float(settings["MACRO_PLACE_HALO"].split()[0])
+    lane_channel = float(settings["LANE_CHANNEL"])
+    check(len(boxes) == 8, f"{len(boxes)} SRAMs found (8 expected)")
+    found = {}
+    for name, (master, orient, box) in sorted(boxes.items()):
+        kind = "capture" if master == CAPTURE_CELL else "metric"
+        match = re.search(rf"u_{kind}([0-3])\.", name)
+        check(match is not None, f"{name} belongs to a {kind} unit by name")
+        if match:
+            found[(kind, int(match.group(1)))] = box
+            wanted = "N" if kind == "capture" else "FS"
+            check(orient == wanted, f"{name} orientation {'R0' if kind == 'capture' else 'MX'} (DEF {orient})")
+    if len(found) != 8:
+        raise CannotRun("the SRAMs cannot be told apart by unit")
+    capture = [found[("capture", index)] for index in range(4)]
+    metric = [found[("metric", index)] for index in range(4)]
+    check(abs(capture[0][0] - core[0]) < 0.48 and abs(capture[0][3] - core[3]) < 3.78, "capture buffer 0 in the north-west corner")
+    check(abs(capture[3][2] - core[2]) < 0.48 and abs(capture[3][3] - core[3]) < 3.78, "capture buffer 3 in the north-east corner")
+    check(capture[1][1] == capture[2][1] and capture[1][3] < capture[0][1] - 2 * halo, "capture buffers 1 and 2 in a second row below the north row's halos")
+    channel = capture[2][0] - capture[1][2]
+    check(channel >= lane_channel, f"lane channel between capture buffers 1 and 2 {channel:.1f} um ({lane_channel:.0f} or more)")
+    check(all(abs(box[1] - core[1]) < 3.78 for box in metric), "metric banks in the south row")
+    check(all(metric[index][2] <= metric[index + 1][0] for index in range(3)), "metric banks in subarray order from west to east")
+    gap = metric[2][0] - metric[1][2]
+    check(gap >= SOUTH_GAP_MIN, f"south centre gap between metric banks 1 and 2 {gap:.1f} um ({SOUTH_GAP_MIN:.0f} or more)")
+    check_keep_outs(design, masters, boxes, halo)
+    return found
+
+
+def check_derivative_pins(design, found):
+    die = design["die"]
+    sides = check_pin_layers(design)
+    spans = []
+    for lane in range(4):
+        names = [name for name in design["pins"] if name.startswith(f"lane{lane}_")]
+        check(len(names) == 14, f"lane {lane} has {len(names)} pins (14)")
+        check(all(name in sides["north"] for name in names), f"lane {lane} pins on the north edge")
+        xs = [design["pins"][name]["location"][0] for name in names]
+        box = found[("capture", lane)]
+        reach = max(box[0] - max(xs), min(xs) - box[2], 0.0)
+        check(reach <= LANE_REACH, f"lane {lane} pins ({min(xs):.1f} to {max(xs):.1f} um) within {LANE_REACH:.0f} um of capture buffer {lane} ({reach:.1f} um)")
+        spans.append((min(xs), max(xs)))
+    check(all(spans[lane][1] < spans[lane + 1][0] for lane in range(3)), "lanes in order from west to east")
+    check_side_pins(design, sides, found[("metric", 1)][2], found[("metric", 2)][0])
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True)
@@ -471,6 +579,8 @@ def main():
     parser.add_argument("--fastroute", required=True)
     parser.add_argument("--synth", required=True, help="cell report of the synthesis")
     parser.add_argument("--lef", nargs="+", required=True, help="cell and macro LEF files")
+    parser.add_argument("--plan", choices=("strip", "derivative"), default="strip",
+                        help="the 4:1 strip of releases 1.0 to 3.0, or the 2:1 derivative of release 4.0")
     arguments = parser.parse_args()
     try:
         masters = read_lef_masters(arguments.lef)
@@ -483,13 +593,22 @@ def main():
                 raise CannotRun(f"{name} is missing from {arguments.config}")
         design = read_def(arguments.def_file)
 
-        print("-- utilization and outline")
-        check_utilization(settings, arguments.synth, masters)
-        check_outline(design, settings)
-        print("-- macros and keep-outs")
-        found, column, core = check_macros(design, masters, settings)
-        print("-- pins")
-        check_pins(design, found, column, core)
+        if arguments.plan == "strip":
+            print("-- utilization and outline")
+            check_utilization(settings, arguments.synth, masters)
+            check_outline(design, settings)
+            print("-- macros and keep-outs")
+            found, column, core = check_macros(design, masters, settings)
+            print("-- pins")
+            check_pins(design, found, column, core)
+        else:
+            print("-- utilization and outline")
+            check_placed_utilization(design, masters, settings)
+            check_derivative_outline(design, settings)
+            print("-- macros and keep-outs")
+            found = check_derivative_macros(design, masters, settings)
+            print("-- pins")
+            check_derivative_pins(design, found)
         print("-- scan chains")
         check_scan(design, masters)
         print("-- layers")
