@@ -472,6 +472,141 @@ to the island's TIEHI. The distance from each island to the nearest leaf
 with room is given in the integration notes. At the west end it reaches 694
 um, and there the ECO's own sign-off must time the longer clock branch.
 
+10.5 Release 4.0, the 2:1 derivative
+------------------------------------
+
+Release 4.0 places release 3.0's design (section 12.5) in a 2:1 slot of a
+second SoC. The RTL, netlist, clocks, modes, port budgets, layers and IR
+limit are release 3.0's, and the ports keep their edges and their order on
+each edge. The floorplan, pins, power grid, clock tree and spare grid are
+laid out anew for the outline below.
+
+==============  =========================  ===============================
+Item            Size (um)                  Note
+==============  =========================  ===============================
+die             2,116.80 x 1,058.40        2,240,421 um2, aspect 2.000
+core            2,076.48 x 1,020.60        origin (20.16, 18.90)
+core sites      4,326 by 270 rows          margins of 42 sites and 5 rows
+column          519.12 wide                one per subarray, clock taps
+halo            35 around each SRAM        as in releases 1.0 to 3.0
+==============  =========================  ===============================
+
+Release 3.0's placed cells (857,482 um2) and SRAMs (481,354 um2) fill
+63.2% of this core, against 57.6% of the strip. A capture buffer is
+596.48 um wide and a column 519.12 um, so the four capture buffers no
+longer fit side by side along the north edge (2,385.92 um against
+2,076.48 um without halos). They are placed in two rows instead. Rotating
+them by 90 degrees was not taken, because the SRAMs' supply pins would then
+run along Metal4 against its preferred direction, and four 596.48 um
+columns would cut the core into strips across the cross-subarray sum.
+
+The SRAMs are placed as listed below (lower-left corner, DEF orientation
+names in parentheses).
+
+=================  ==================  ===========  ====================
+SRAM               Place (um)          Orientation  Pins face
+=================  ==================  ===========  ====================
+capture buffer 0   (20.16, 918.54)     R0 (N)       south
+capture buffer 1   (411.84, 699.30)    R0 (N)       south
+capture buffer 2   (1,108.80, 699.30)  R0 (N)       south
+capture buffer 3   (1,500.00, 918.54)  R0 (N)       south
+metric bank 0      (20.16, 18.90)      MX (FS)      north
+metric bank 1      (506.88, 18.90)     MX (FS)      north
+metric bank 2      (1,193.28, 18.90)   MX (FS)      north
+metric bank 3      (1,680.00, 18.90)   MX (FS)      north
+=================  ==================  ===========  ====================
+
+Capture buffers 0 and 3 fill the north-west and north-east corners, where
+their halos fall mostly outside the core. Capture buffers 1 and 2 form a
+second row below the first row's pin channel, which takes that row's halo,
+its 30 um read-register band and the second row's halo (100.46 um). Between
+buffers 1 and 2 a lane channel of 100.48 um (two halos and 30.48 um of rows)
+brings lanes 1 and 2 down to their correlators. Each correlator then lies
+below its capture buffer: correlators 0 and 3 in the west and east thirds
+under the corner buffers, 1 and 2 under the second row. The metric banks
+stand in pairs from the south corners, two halos apart, and the gap of
+269.76 um between banks 1 and 2 (199.76 um of rows) keeps the centre of the
+south edge for the beam command and status pins with the scheduler, the
+sum and the register ring behind them. The running-best register and the
+sum thus sit within about 780 um of the farthest correlator centre, against
+about 1,160 um in the strip.
+
+Every SRAM has its 266 (256 x 48) or 186 (256 x 32) signal pins on Metal2
+along its pin edge, 2.24 um apart on average. The 35 um halo on that side
+gives each pin its own vertical track (a Metal2 track every 0.48 um) and
+about 80 horizontal Metal3 tracks to fan out before the read-register band,
+which route releases 1.0 to 3.0 showed to be enough. The same halo on the
+other sides keeps the rows clear of the corners that the fan-out turns
+round. Halos and bands are keep-outs for placement only, and Metal5 and
+wires over the halos stay free for routing.
+
+The pins keep the edges and the order of the earlier releases, on Metal2 at
+a pitch of 1.92 um on the north and south edges and on Metal3 at 2.52 um on
+the west and east edges. Each lane enters next to its capture buffer. Lanes
+0 and 3 enter 20 um beyond the halos of the corner buffers (centres at x =
+684.1 and 1,432.5 um), and lanes 1 and 2 sit side by side over the lane
+channel (centres at 1,044.1 and 1,073.0 um, 4 um apart). The beam command,
+status, clock, reset and scan pins are centred on the south edge (1,015.2
+to 1,101.6 um), and the ring input and output pins are centred on the west
+and east edges (505.3 to 553.1 um and 507.8 to 550.6 um). The positions of
+every pin are given in the integration notes.
+
+The scheduler registers that ``beam_cmd_ready`` reaches through logic are
+held in a region behind the south pins, between the halos of banks 1 and 2
+and within 100 um of the south edge. The port leaves 1.75 ns of the period
+after its input delay, while these registers' other inputs start at
+registers and have the whole period.
+
+The power grid keeps release 3.0's straps and via stacks: Metal1 rails,
+TopMetal1 straps of 4 um at a pitch of 75.6 um (28 a net) and Metal5 straps
+of 2 um between them, and each SRAM's own Metal5 straps over its supply
+bands. The chip feeds both ends of each TopMetal1 strap, which now runs
+1,020.6 um. At the sizing current of section 11 (185 mA a rail) the block's
+own drop is estimated below.
+
+==============================  ===========================  ========
+Element                         Size                         Drop
+==============================  ===========================  ========
+Metal1 rail between straps      0.44 um wide, 75.6 um span   0.15 mV
+Via stack at a crossing         Via1 to TopVia1, 3 cuts      1.3 mV
+TopMetal1 strap, fed at ends    4 um wide, 1,020.6 um long   4.4 mV
+==============================  ===========================  ========
+
+The sum, about 5.9 mV (0.55% of 1.08 V), leaves most of the 3% to the
+chip's grid. Each strap carries 6.6 mA over 5.4 ohm, against 4.5 mA over
+3.9 ohm in the strip, so the strap's share of the drop doubles. The ring
+that the kit's grid can add is left out, as in the earlier releases,
+because the chip connects to the strap ends.
+
+The ``clk`` trunk of section 12 is kept: a buffer at the pin, a root at the
+core's centre (1,058.40, 529.20) and a balanced trunk east and west along
+the core's middle to one tap a column (x = 279.72, 798.84, 1,317.96 and
+1,837.08 um). The farthest sink of a tap lies 769.9 um away (half a column
+and half the core height), against 762.3 um in the strip. The SRAM clock
+pins are on the pin edges, 170 um (second row) to 392 um (north row, metric
+banks) from the trunk's line, and they are counted with the flip-flops in
+the 0.6 ns skew bound. The tree builder's bound stays 0.3 ns. The scan
+chains keep their plan: eight ``clk`` chains, two to each tap's group of
+flip-flops, and one ``ring_clk`` chain. Their lengths follow the
+flip-flops in each column, from about 850 to 1,110 (1,110 cycles of the
+25 MHz shift, 44.4 us a load).
+
+The spare pool of section 10.4 sits on a grid of 9 columns and 6 rows at a
+pitch of 230.72 x 170.10 um. Six of the 54 grid cells lie wholly in SRAMs,
+halos and read-register bands, so the pool keeps its 48 islands of 17 spare
+cells. A flip-flop is at most 200.4 um from its grid cell's centre, and the
+bound of 300 um to a spare of every kind stands. The islands follow the
+rules of section 10.4, including the distance to a ``clk`` leaf with room.
+
+The cells fill 63.6% of the rows outside the halos and bands at global
+placement, so the placement density is 0.70, which keeps release 3.0's
+margin of about 13% above the average. Release 3.0's global routing used
+18.6% of the tracks on Metal2 to Metal5 with no gcell over capacity, and the
+same wires in a core 8.8% smaller are expected to use about 20%. The
+narrowest channels with rows are the lane channel and the north row's pin
+channel, each about 100 um wide with 30 um of rows, and they carry the two
+lanes' 28 wires and the north buffers' pin fan-out.
+
 11 Power grid
 =============
 
