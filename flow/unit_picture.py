@@ -254,6 +254,26 @@ def bus_groups(pins):
     return groups
 
 
+def edge_labels(groups, die_y1):
+    """Joins the labels of lanes whose pins sit closer than their labels are wide."""
+    north = sorted((label, points) for label, points in groups.items()
+                   if label.startswith("lane") and min(point[1] for point in points) >= die_y1 - 1)
+    north.sort(key=lambda item: min(point[0] for point in item[1]))
+    joined = []
+    for label, points in north:
+        centre = sum(point[0] for point in points) / len(points)
+        if joined:
+            last_label, last_points = joined[-1]
+            last_centre = sum(point[0] for point in last_points) / len(last_points)
+            if centre - last_centre < 0.6 * TEXT_SIZE * (len(last_label) + len(label)) / 2 + TEXT_SIZE:
+                lanes = last_label.replace("lanes ", "").replace("lane ", "")
+                joined[-1] = (f"lanes {lanes}, {label.split()[-1]}", last_points + points)
+                continue
+        joined.append((label, points))
+    others = [(label, points) for label, points in groups.items() if label not in dict(north)]
+    return joined + others
+
+
 def draw(die, components, pins, sizes, pin_boxes, unit, run, out, width):
     layout = db.Layout()
     layout.dbu = 0.001
@@ -304,7 +324,7 @@ def draw(die, components, pins, sizes, pin_boxes, unit, run, out, width):
         else:
             x0 = die_x1 - tick / 2 if px >= die_x1 - 1 else die_x0 - tick / 2
             top.shapes(layer("pins")).insert(box_um(x0, py - 0.4, x0 + tick, py + 0.4))
-    for label, points in bus_groups(pins).items():
+    for label, points in edge_labels(bus_groups(pins), die_y1):
         xs = [point[0] for point in points]
         ys = [point[1] for point in points]
         if min(ys) >= die_y1 - 1:
@@ -322,7 +342,7 @@ def draw(die, components, pins, sizes, pin_boxes, unit, run, out, width):
          die_x0, die_y0 - tick - TEXT_SIZE - 1.5 * line, TEXT_SIZE)
     entries = [(index, name, colour) for index, (name, colour, _) in enumerate(UNITS)]
     entries += [(-1, OTHER[0], OTHER[1]), ("sram", "SRAM, pin side dark", SRAM_FILL)]
-    columns = 3
+    columns = 3 if (die_x1 - die_x0) / 3 >= 24 * TEXT_SIZE else 2
     column_width = (die_x1 - die_x0) / columns
     for position, (key, name, _) in enumerate(entries):
         column = position % columns
