@@ -203,10 +203,10 @@
 +apart. The cells used, their islands and the pool that is left are given in
 +run record R08.
 +
- 11 Power grid
- =============
+ 10.5 Release 4.0, the 2:1 derivative
+ ------------------------------------
  
-@@ -590,6 +610,12 @@
+@@ -725,6 +745,12 @@
  scheduler's four mask bits alone. The integration notes give the length of
  every chain.
  
@@ -219,7 +219,7 @@
  12.4 Release 2.0
  ----------------
  
-@@ -804,6 +830,13 @@
+@@ -939,6 +965,13 @@
  the routed design of release 1.0, after a review of its own (design review,
  section 4). The outline is unchanged.
  
