@@ -44,13 +44,19 @@ $(DOC_BUILD)/power_%.json: scripts/corner_power.tcl
 # ---------------------------------------------------------------- integration tables
 
 # Pins, supply pins, scan chains and workload power of the integration
-# notes, written into doc/ with the run's name
+# notes, written into doc/ with the run's name. A release of its own grade
+# names its mode files, sign-off configuration and the tables' suffix.
+INTEGRATION_SDC    ?= constraints/func.sdc constraints/shift.sdc
+INTEGRATION_CONFIG ?= signoff/razorbill_acq.toml
+INTEGRATION_SUFFIX ?=
+
 integration-tables: $(DOC_POWER)
 	$(call doc_inputs,$(DOC_LEF) $(DOC_DEF) $(DOC_SCAN)/chains.txt $(DOC_SCAN)/shift.log)
 	python3 scripts/integration_tables.py --run $(FLOW_RUN) --lef $(DOC_LEF) --def $(DOC_DEF) \
-	  --sdc constraints/func.sdc constraints/shift.sdc --config signoff/razorbill_acq.toml \
+	  --sdc $(INTEGRATION_SDC) --config $(INTEGRATION_CONFIG) \
 	  --chains $(DOC_SCAN)/chains.txt --shift-log $(DOC_SCAN)/shift.log \
-	  --power $(foreach corner,$(VIEWS_CORNERS),$(corner)=$(DOC_BUILD)/power_$(corner).json) --out doc
+	  --power $(foreach corner,$(VIEWS_CORNERS),$(corner)=$(DOC_BUILD)/power_$(corner).json) --out doc \
+	  $(if $(INTEGRATION_SUFFIX),--suffix $(INTEGRATION_SUFFIX))
 
 # ---------------------------------------------------------------- floorplan picture
 

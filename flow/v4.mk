@@ -119,3 +119,17 @@ v4-views-agreement:
 
 v4-loop-slack:
 	$(MAKE) -f flow/flow.mk $(V4_CHECKS) loop-slack LOOP_TEXT=runs/loop_slack_v4.txt
+
+# Tables, power and pictures of release 4.0 from its sign-off run, for the
+# integration notes and run record R11
+V4_DOC = FLOW_RUN=$(V4_SPARES) SIGNOFF_OUT=$(V4_OUT) MODE_SUFFIX=_v3 \
+  INTEGRATION_SDC="constraints/func_v3.sdc constraints/shift_v3.sdc" INTEGRATION_CONFIG=$(V4_CONFIG) INTEGRATION_SUFFIX=_v4
+
+.PHONY: v4-reports
+
+v4-reports:
+	$(MAKE) v4-spares-tables
+	$(MAKE) $(V4_DOC) integration-tables
+	$(MAKE) $(V4_DOC) power-analysis POWER_RST=runs/power_v4.rst
+	$(MAKE) $(V4_DOC) unit-picture
+	$(MAKE) v4-views-agreement v4-loop-slack

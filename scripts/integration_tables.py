@@ -415,6 +415,7 @@ def main():
     parser.add_argument("--shift-log", required=True, help="scan shift simulation log")
     parser.add_argument("--power", nargs="+", required=True, metavar="CORNER=JSON", help="workload power by corner")
     parser.add_argument("--out", required=True, help="folder of the generated tables")
+    parser.add_argument("--suffix", default="", help="added to each table's file name (_v4 for release 4.0)")
     arguments = parser.parse_args()
 
     try:
@@ -452,7 +453,7 @@ def main():
         body.append([f"``{base}{bits_text(row['bits'])}``", direction.lower().replace("put", ""), layer, edge,
                      position_text(edge, row["positions"]), clock, *budgets])
     lines += table(["Pin", "Dir", "Layer", "Edge", "Position (um)", "Clock", "func (ns)", "shift (ns)"], body)
-    write(f"{arguments.out}/integration_pins.rst", run, "abstract, layout and constraints", lines)
+    write(f"{arguments.out}/integration_pins{arguments.suffix}.rst", run, "abstract, layout and constraints", lines)
 
     # Supply pins
     lines = [f"The supply pins of run {run} are upright TopMetal1 straps over the height of the core, listed "
@@ -462,7 +463,7 @@ def main():
              f"{row['sources']} on {row['fed']} straps"] for row in supplies]
     lines += table(["Pin", "Use", "Layer", "Straps", "Width (um)", "Pitch (um)", "Centres x (um)",
                     "Common y (um)", "IR sources"], body)
-    write(f"{arguments.out}/integration_supply.rst", run, "abstract and sign-off configuration", lines)
+    write(f"{arguments.out}/integration_supply{arguments.suffix}.rst", run, "abstract and sign-off configuration", lines)
 
     # Scan chains
     lines = [f"The scan chains of run {run} are listed below, as traced through the routed netlist. The last "
@@ -470,7 +471,7 @@ def main():
     body = [[chain["chain"], f"``scan_in[{chain['chain']}]``", f"``scan_out[{chain['chain']}]``", chain["clock"],
              chain["length"], f"``{chain['first']}``", f"``{chain['last']}``", chain["shift"]] for chain in chains]
     lines += table(["Chain", "In", "Out", "Clock", "Length", "First flip-flop", "Last flip-flop", "Shift"], body)
-    write(f"{arguments.out}/integration_chains.rst", run, "scan chain trace and shift simulation", lines)
+    write(f"{arguments.out}/integration_chains{arguments.suffix}.rst", run, "scan chain trace and shift simulation", lines)
 
     # Workload power
     lines = [f"The workload power of run {run} at each corner is listed below. Each figure is the routed "
@@ -479,7 +480,7 @@ def main():
     body = [[corner, f"{total:.2f}", f"{internal:.2f}", f"{switching:.2f}", f"{leakage:.3f}"]
             for corner, total, internal, switching, leakage in power]
     lines += table(["Corner", "Total (mW)", "Internal (mW)", "Switching (mW)", "Leakage (mW)"], body)
-    write(f"{arguments.out}/integration_power.rst", run, "workload power by corner", lines)
+    write(f"{arguments.out}/integration_power{arguments.suffix}.rst", run, "workload power by corner", lines)
     return 0
 
 
