@@ -527,9 +527,12 @@ under the corner buffers, 1 and 2 under the second row. The metric banks
 stand in pairs from the south corners, two halos apart, and the gap of
 269.76 um between banks 1 and 2 (199.76 um of rows) keeps the centre of the
 south edge for the beam command and status pins with the scheduler, the
-sum and the register ring behind them. The running-best register and the
-sum thus sit within about 780 um of the farthest correlator centre, against
-about 1,160 um in the strip.
+sum and the register ring behind them. No region holds the sum or the
+running-best register: the placer puts them between the correlators, where
+their nets pull them. In trial v4b the best register stands at (866, 282)
+um, 1,343 um (Manhattan) from correlator 3's farthest flip-flops, and the
+paths into the pair sums and the loop keep more than 0.5 ns of setup slack
+at the slow corner (run record R11).
 
 Every SRAM has its 266 (256 x 48) or 186 (256 x 32) signal pins on Metal2
 along its pin edge, 2.24 um apart on average. The 35 um halo on that side
@@ -555,7 +558,12 @@ The scheduler registers that ``beam_cmd_ready`` reaches through logic are
 held in a region behind the south pins, between the halos of banks 1 and 2
 and within 100 um of the south edge. The port leaves 1.75 ns of the period
 after its input delay, while these registers' other inputs start at
-registers and have the whole period.
+registers and have the whole period. Of the 1.75 ns, the setup uncertainty
+takes 0.23 ns and the register's setup 0.34 ns, and the registers' clock
+arrives about 0.17 ns before the mean clock that the budget counts from,
+which leaves about 1.0 ns for the input buffer and seven cells of logic
+(0.79 ns in trial v4b). The wire takes 0.03 ns, so placement can gain no
+more on this path.
 
 The power grid keeps release 3.0's straps and via stacks: Metal1 rails,
 TopMetal1 straps of 4 um at a pitch of 75.6 um (28 a net) and Metal5 straps
@@ -597,15 +605,24 @@ halos and read-register bands, so the pool keeps its 48 islands of 17 spare
 cells. A flip-flop is at most 200.4 um from its grid cell's centre, and the
 bound of 300 um to a spare of every kind stands. The islands follow the
 rules of section 10.4, including the distance to a ``clk`` leaf with room.
+The ``ring_clk`` tree stays in the register ring at the centre, so islands
+away from it are farther than 300 um from a ``ring_clk`` leaf with room
+(35 of 48 in trial v4b, up to 1,198 um), and a metal-only fix that takes a
+spare flip-flop there must time that branch.
 
-The cells fill 63.6% of the rows outside the halos and bands at global
-placement, so the placement density is 0.70, which keeps release 3.0's
-margin of about 13% above the average. Release 3.0's global routing used
+The cells fill 64.6% of the rows outside the halos, bands and the
+``beam_cmd_ready`` region at global placement (the placer's figure), and
+the placement density of 0.70 stands 8% above that, against 12% in release
+3.0 (0.60 over 53.7%). The trials routed with no gcell over capacity at
+this density. Release 3.0's global routing used
 18.6% of the tracks on Metal2 to Metal5 with no gcell over capacity, and the
 same wires in a core 8.8% smaller are expected to use about 20%. The
 narrowest channels with rows are the lane channel and the north row's pin
 channel, each about 100 um wide with 30 um of rows, and they carry the two
-lanes' 28 wires and the north buffers' pin fan-out.
+lanes' 28 wires and the north buffers' pin fan-out. The trials' tightest
+global-routing area is instead one gcell at the boundary of correlators 0
+and 1, about (432 to 475, 504 to 533) um, at 97 to 98% of what detailed
+routing can fill.
 
 11 Power grid
 =============

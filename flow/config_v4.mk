@@ -38,9 +38,10 @@ export LANE_CHANNEL         = 100
 
 # ---------------------------------------------------------------- placement
 
-# The rows left outside the halos hold the cells at 62% on average, against
-# 53% in release 3.0's strip, whose 0.60 kept the same 13% above the
-# average.
+# The cells fill 64.6% of the rows left outside the halos, bands and the
+# beam_cmd_ready region (placer, run v4b), and 0.70 stands 8% above that,
+# against 12% in release 3.0 (0.60 over 53.7%); the trials routed with no
+# gcell over capacity.
 export PLACE_DENSITY        = 0.70
 
 # The scheduler registers that beam_cmd_ready reaches are held within

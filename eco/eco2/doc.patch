@@ -206,7 +206,7 @@
  10.5 Release 4.0, the 2:1 derivative
  ------------------------------------
  
-@@ -725,6 +745,12 @@
+@@ -742,6 +762,12 @@
  scheduler's four mask bits alone. The integration notes give the length of
  every chain.
  
@@ -219,7 +219,7 @@
  12.4 Release 2.0
  ----------------
  
-@@ -939,6 +965,13 @@
+@@ -956,6 +982,13 @@
  the routed design of release 1.0, after a review of its own (design review,
  section 4). The outline is unchanged.
  
