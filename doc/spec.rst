@@ -566,9 +566,11 @@ which leaves about 1.0 ns for the input buffer and seven cells of logic
 more on this path.
 
 The power grid keeps release 3.0's straps and via stacks: Metal1 rails,
-TopMetal1 straps of 4 um at a pitch of 75.6 um (28 a net) and Metal5 straps
+TopMetal1 straps of 4 um at a pitch of 75.6 um (27 a net) and Metal5 straps
 of 2 um between them, and each SRAM's own Metal5 straps over its supply
-bands. The chip feeds both ends of each TopMetal1 strap, which now runs
+bands. The TopMetal1 straps stand half a pitch east of release 3.0's, so
+that a VSS and VDD pair (x = 1,054.36 and 1,062.36 um) crosses the rows of
+the lane channel, which no strap reached otherwise. The chip feeds both ends of each TopMetal1 strap, which now runs
 1,020.6 um. At the sizing current of section 11 (185 mA a rail) the block's
 own drop is estimated below.
 
@@ -577,11 +579,11 @@ Element                         Size                         Drop
 ==============================  ===========================  ========
 Metal1 rail between straps      0.44 um wide, 75.6 um span   0.15 mV
 Via stack at a crossing         Via1 to TopVia1, 3 cuts      1.3 mV
-TopMetal1 strap, fed at ends    4 um wide, 1,020.6 um long   4.4 mV
+TopMetal1 strap, fed at ends    4 um wide, 1,020.6 um long   4.6 mV
 ==============================  ===========================  ========
 
-The sum, about 5.9 mV (0.55% of 1.08 V), leaves most of the 3% to the
-chip's grid. Each strap carries 6.6 mA over 5.4 ohm, against 4.5 mA over
+The sum, about 6.1 mV (0.56% of 1.08 V), leaves most of the 3% to the
+chip's grid. Each strap carries 6.9 mA over 5.4 ohm, against 4.5 mA over
 3.9 ohm in the strip, so the strap's share of the drop doubles. The ring
 that the kit's grid can add is left out, as in the earlier releases,
 because the chip connects to the strap ends.

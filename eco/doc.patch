@@ -211,7 +211,7 @@
  
  HEADER, the REPLAY mode and h* are read by the correlators from cycle 1 to
  cycle 13 of every counted slot, so the scheduler changes them only at a start
-@@ -698,17 +722,26 @@
+@@ -700,17 +724,26 @@
  
  Every flip-flop is a scan flip-flop, swapped in after the floorplan. The
  chains are stitched by location after the first global placement, eight on
@@ -244,7 +244,7 @@
  12.4 Release 2.0
  ----------------
  
-@@ -919,6 +952,10 @@
+@@ -921,6 +954,10 @@
  f4c867c passed (mode replace, registers free, scan_en held at 0), and the
  bench, coverage and mutant runs passed again on the new RTL.
  

@@ -36,6 +36,15 @@ export MACRO_PLACEMENT_TCL  = $(FLOW_DIR)/macro_place_v4.tcl
 export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/pins_v4.tcl
 export LANE_CHANNEL         = 100
 
+# ---------------------------------------------------------------- power grid
+
+# The TopMetal1 straps move half a pitch (37.8 um) east of release 3.0's, so
+# that a VSS and VDD pair (x = 1,054.36 and 1,062.36 um) crosses the 30.48 um
+# of rows in the lane channel. With release 3.0's offset no strap reached
+# them, and the grid generator added strap pieces there that are no supply
+# pin of the abstract (trial v4b).
+export PDN_STRAP_OFFSET     = 51.4
+
 # ---------------------------------------------------------------- placement
 
 # The cells fill 64.6% of the rows left outside the halos, bands and the

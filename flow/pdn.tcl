@@ -35,9 +35,16 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 
+# A layout of another outline can shift the TopMetal1 straps (PDN_STRAP_OFFSET)
+# so that a pair of them crosses every narrow row channel between its macros.
+set strap_offset 13.6
+if { [info exists ::env(PDN_STRAP_OFFSET)] } {
+  set strap_offset $::env(PDN_STRAP_OFFSET)
+}
+
 add_pdn_stripe -grid core -layer Metal1    -width 0.44 -followpins
 add_pdn_stripe -grid core -layer Metal5    -width 2.0  -spacing 1.78 -pitch 75.6 -offset 39.69
-add_pdn_stripe -grid core -layer TopMetal1 -width 4.0  -spacing 4.0 -pitch 75.6 -offset 13.6
+add_pdn_stripe -grid core -layer TopMetal1 -width 4.0  -spacing 4.0 -pitch 75.6 -offset $strap_offset
 
 # The rail-to-strap stacks have three cuts a level. A stack as wide as the
 # strap takes 4 um of every Metal2 and Metal4 track under it at each rail,

@@ -152,41 +152,41 @@ reason = "ring reset, asserted asynchronously and released through the two-stage
 
 # The chip feeds the block at both ends of each TopMetal1 strap, as the
 # grid's strap sizes assume (specification, section 10.5). The straps sit
-# at a pitch of 75.6 um, VDD from x = 41.76 um and VSS from x = 33.76 um,
-# and run from y = 18.7 to 1,039.7 um. The list is written out from these
-# three figures.
+# at a pitch of 75.6 um, VDD from x = 79.56 um and VSS from x = 71.56 um,
+# 27 of each, and run from y = 18.7 to 1,039.7 um. The list is written out
+# from these figures.
 [power]
 sources.VDD = [
-  ["TopMetal1", 41.76, 20.0], ["TopMetal1", 41.76, 1038.0], ["TopMetal1", 117.36, 20.0], ["TopMetal1", 117.36, 1038.0],
-  ["TopMetal1", 192.96, 20.0], ["TopMetal1", 192.96, 1038.0], ["TopMetal1", 268.56, 20.0], ["TopMetal1", 268.56, 1038.0],
-  ["TopMetal1", 344.16, 20.0], ["TopMetal1", 344.16, 1038.0], ["TopMetal1", 419.76, 20.0], ["TopMetal1", 419.76, 1038.0],
-  ["TopMetal1", 495.36, 20.0], ["TopMetal1", 495.36, 1038.0], ["TopMetal1", 570.96, 20.0], ["TopMetal1", 570.96, 1038.0],
-  ["TopMetal1", 646.56, 20.0], ["TopMetal1", 646.56, 1038.0], ["TopMetal1", 722.16, 20.0], ["TopMetal1", 722.16, 1038.0],
-  ["TopMetal1", 797.76, 20.0], ["TopMetal1", 797.76, 1038.0], ["TopMetal1", 873.36, 20.0], ["TopMetal1", 873.36, 1038.0],
-  ["TopMetal1", 948.96, 20.0], ["TopMetal1", 948.96, 1038.0], ["TopMetal1", 1024.56, 20.0], ["TopMetal1", 1024.56, 1038.0],
-  ["TopMetal1", 1100.16, 20.0], ["TopMetal1", 1100.16, 1038.0], ["TopMetal1", 1175.76, 20.0], ["TopMetal1", 1175.76, 1038.0],
-  ["TopMetal1", 1251.36, 20.0], ["TopMetal1", 1251.36, 1038.0], ["TopMetal1", 1326.96, 20.0], ["TopMetal1", 1326.96, 1038.0],
-  ["TopMetal1", 1402.56, 20.0], ["TopMetal1", 1402.56, 1038.0], ["TopMetal1", 1478.16, 20.0], ["TopMetal1", 1478.16, 1038.0],
-  ["TopMetal1", 1553.76, 20.0], ["TopMetal1", 1553.76, 1038.0], ["TopMetal1", 1629.36, 20.0], ["TopMetal1", 1629.36, 1038.0],
-  ["TopMetal1", 1704.96, 20.0], ["TopMetal1", 1704.96, 1038.0], ["TopMetal1", 1780.56, 20.0], ["TopMetal1", 1780.56, 1038.0],
-  ["TopMetal1", 1856.16, 20.0], ["TopMetal1", 1856.16, 1038.0], ["TopMetal1", 1931.76, 20.0], ["TopMetal1", 1931.76, 1038.0],
-  ["TopMetal1", 2007.36, 20.0], ["TopMetal1", 2007.36, 1038.0], ["TopMetal1", 2082.96, 20.0], ["TopMetal1", 2082.96, 1038.0],
+  ["TopMetal1", 79.56, 20.0], ["TopMetal1", 79.56, 1038.0], ["TopMetal1", 155.16, 20.0], ["TopMetal1", 155.16, 1038.0],
+  ["TopMetal1", 230.76, 20.0], ["TopMetal1", 230.76, 1038.0], ["TopMetal1", 306.36, 20.0], ["TopMetal1", 306.36, 1038.0],
+  ["TopMetal1", 381.96, 20.0], ["TopMetal1", 381.96, 1038.0], ["TopMetal1", 457.56, 20.0], ["TopMetal1", 457.56, 1038.0],
+  ["TopMetal1", 533.16, 20.0], ["TopMetal1", 533.16, 1038.0], ["TopMetal1", 608.76, 20.0], ["TopMetal1", 608.76, 1038.0],
+  ["TopMetal1", 684.36, 20.0], ["TopMetal1", 684.36, 1038.0], ["TopMetal1", 759.96, 20.0], ["TopMetal1", 759.96, 1038.0],
+  ["TopMetal1", 835.56, 20.0], ["TopMetal1", 835.56, 1038.0], ["TopMetal1", 911.16, 20.0], ["TopMetal1", 911.16, 1038.0],
+  ["TopMetal1", 986.76, 20.0], ["TopMetal1", 986.76, 1038.0], ["TopMetal1", 1062.36, 20.0], ["TopMetal1", 1062.36, 1038.0],
+  ["TopMetal1", 1137.96, 20.0], ["TopMetal1", 1137.96, 1038.0], ["TopMetal1", 1213.56, 20.0], ["TopMetal1", 1213.56, 1038.0],
+  ["TopMetal1", 1289.16, 20.0], ["TopMetal1", 1289.16, 1038.0], ["TopMetal1", 1364.76, 20.0], ["TopMetal1", 1364.76, 1038.0],
+  ["TopMetal1", 1440.36, 20.0], ["TopMetal1", 1440.36, 1038.0], ["TopMetal1", 1515.96, 20.0], ["TopMetal1", 1515.96, 1038.0],
+  ["TopMetal1", 1591.56, 20.0], ["TopMetal1", 1591.56, 1038.0], ["TopMetal1", 1667.16, 20.0], ["TopMetal1", 1667.16, 1038.0],
+  ["TopMetal1", 1742.76, 20.0], ["TopMetal1", 1742.76, 1038.0], ["TopMetal1", 1818.36, 20.0], ["TopMetal1", 1818.36, 1038.0],
+  ["TopMetal1", 1893.96, 20.0], ["TopMetal1", 1893.96, 1038.0], ["TopMetal1", 1969.56, 20.0], ["TopMetal1", 1969.56, 1038.0],
+  ["TopMetal1", 2045.16, 20.0], ["TopMetal1", 2045.16, 1038.0],
 ]
 sources.VSS = [
-  ["TopMetal1", 33.76, 20.0], ["TopMetal1", 33.76, 1038.0], ["TopMetal1", 109.36, 20.0], ["TopMetal1", 109.36, 1038.0],
-  ["TopMetal1", 184.96, 20.0], ["TopMetal1", 184.96, 1038.0], ["TopMetal1", 260.56, 20.0], ["TopMetal1", 260.56, 1038.0],
-  ["TopMetal1", 336.16, 20.0], ["TopMetal1", 336.16, 1038.0], ["TopMetal1", 411.76, 20.0], ["TopMetal1", 411.76, 1038.0],
-  ["TopMetal1", 487.36, 20.0], ["TopMetal1", 487.36, 1038.0], ["TopMetal1", 562.96, 20.0], ["TopMetal1", 562.96, 1038.0],
-  ["TopMetal1", 638.56, 20.0], ["TopMetal1", 638.56, 1038.0], ["TopMetal1", 714.16, 20.0], ["TopMetal1", 714.16, 1038.0],
-  ["TopMetal1", 789.76, 20.0], ["TopMetal1", 789.76, 1038.0], ["TopMetal1", 865.36, 20.0], ["TopMetal1", 865.36, 1038.0],
-  ["TopMetal1", 940.96, 20.0], ["TopMetal1", 940.96, 1038.0], ["TopMetal1", 1016.56, 20.0], ["TopMetal1", 1016.56, 1038.0],
-  ["TopMetal1", 1092.16, 20.0], ["TopMetal1", 1092.16, 1038.0], ["TopMetal1", 1167.76, 20.0], ["TopMetal1", 1167.76, 1038.0],
-  ["TopMetal1", 1243.36, 20.0], ["TopMetal1", 1243.36, 1038.0], ["TopMetal1", 1318.96, 20.0], ["TopMetal1", 1318.96, 1038.0],
-  ["TopMetal1", 1394.56, 20.0], ["TopMetal1", 1394.56, 1038.0], ["TopMetal1", 1470.16, 20.0], ["TopMetal1", 1470.16, 1038.0],
-  ["TopMetal1", 1545.76, 20.0], ["TopMetal1", 1545.76, 1038.0], ["TopMetal1", 1621.36, 20.0], ["TopMetal1", 1621.36, 1038.0],
-  ["TopMetal1", 1696.96, 20.0], ["TopMetal1", 1696.96, 1038.0], ["TopMetal1", 1772.56, 20.0], ["TopMetal1", 1772.56, 1038.0],
-  ["TopMetal1", 1848.16, 20.0], ["TopMetal1", 1848.16, 1038.0], ["TopMetal1", 1923.76, 20.0], ["TopMetal1", 1923.76, 1038.0],
-  ["TopMetal1", 1999.36, 20.0], ["TopMetal1", 1999.36, 1038.0], ["TopMetal1", 2074.96, 20.0], ["TopMetal1", 2074.96, 1038.0],
+  ["TopMetal1", 71.56, 20.0], ["TopMetal1", 71.56, 1038.0], ["TopMetal1", 147.16, 20.0], ["TopMetal1", 147.16, 1038.0],
+  ["TopMetal1", 222.76, 20.0], ["TopMetal1", 222.76, 1038.0], ["TopMetal1", 298.36, 20.0], ["TopMetal1", 298.36, 1038.0],
+  ["TopMetal1", 373.96, 20.0], ["TopMetal1", 373.96, 1038.0], ["TopMetal1", 449.56, 20.0], ["TopMetal1", 449.56, 1038.0],
+  ["TopMetal1", 525.16, 20.0], ["TopMetal1", 525.16, 1038.0], ["TopMetal1", 600.76, 20.0], ["TopMetal1", 600.76, 1038.0],
+  ["TopMetal1", 676.36, 20.0], ["TopMetal1", 676.36, 1038.0], ["TopMetal1", 751.96, 20.0], ["TopMetal1", 751.96, 1038.0],
+  ["TopMetal1", 827.56, 20.0], ["TopMetal1", 827.56, 1038.0], ["TopMetal1", 903.16, 20.0], ["TopMetal1", 903.16, 1038.0],
+  ["TopMetal1", 978.76, 20.0], ["TopMetal1", 978.76, 1038.0], ["TopMetal1", 1054.36, 20.0], ["TopMetal1", 1054.36, 1038.0],
+  ["TopMetal1", 1129.96, 20.0], ["TopMetal1", 1129.96, 1038.0], ["TopMetal1", 1205.56, 20.0], ["TopMetal1", 1205.56, 1038.0],
+  ["TopMetal1", 1281.16, 20.0], ["TopMetal1", 1281.16, 1038.0], ["TopMetal1", 1356.76, 20.0], ["TopMetal1", 1356.76, 1038.0],
+  ["TopMetal1", 1432.36, 20.0], ["TopMetal1", 1432.36, 1038.0], ["TopMetal1", 1507.96, 20.0], ["TopMetal1", 1507.96, 1038.0],
+  ["TopMetal1", 1583.56, 20.0], ["TopMetal1", 1583.56, 1038.0], ["TopMetal1", 1659.16, 20.0], ["TopMetal1", 1659.16, 1038.0],
+  ["TopMetal1", 1734.76, 20.0], ["TopMetal1", 1734.76, 1038.0], ["TopMetal1", 1810.36, 20.0], ["TopMetal1", 1810.36, 1038.0],
+  ["TopMetal1", 1885.96, 20.0], ["TopMetal1", 1885.96, 1038.0], ["TopMetal1", 1961.56, 20.0], ["TopMetal1", 1961.56, 1038.0],
+  ["TopMetal1", 2037.16, 20.0], ["TopMetal1", 2037.16, 1038.0],
 ]
 
 # ---------------------------------------------------------------- decks

@@ -206,7 +206,7 @@
  10.5 Release 4.0, the 2:1 derivative
  ------------------------------------
  
-@@ -742,6 +762,12 @@
+@@ -744,6 +764,12 @@
  scheduler's four mask bits alone. The integration notes give the length of
  every chain.
  
@@ -219,7 +219,7 @@
  12.4 Release 2.0
  ----------------
  
-@@ -956,6 +982,13 @@
+@@ -958,6 +984,13 @@
  the routed design of release 1.0, after a review of its own (design review,
  section 4). The outline is unchanged.
  
