@@ -474,3 +474,52 @@ and its sign-off.
 - R7-4: section 12.5 gives the datasheet's estimate. The sign-off's power
   check gives 36.65 mW, so the goal holds with the estimate's 1.24 mW added
   (37.89 mW against 40.1 mW).
+
+9 Review of the 2:1 derivative (release 4.0)
+============================================
+
+The floorplan plan of release 4.0 (specification, section 10.5, in its
+draft before the release runs) was reviewed against the requirements, the
+issue text of the derivative and the specification. The review recomputed
+the plan's figures and checked them on the routed databases of trials v4a
+and v4b, with their sign-off timing runs, which it did not run again.
+
+The SRAM places match the script's arithmetic, no two halos overlap, and
+six grid cells of the spare grid lie wholly in kept-out areas. The lanes
+enter in order, 23.3 to 55.4 um from their own capture buffers. In trial
+v4b the pair sums keep +0.980 ns of setup and the running-best loop
++1.096 ns at a gate's enable, the lane inputs +0.736 ns and the outputs
++0.687 ns or more, and hold from the ports +0.081 ns at the fast corner.
+The two-cycle SRAM reads keep +4.535 ns of setup and +1.649 ns of hold at
+the read edge, and the SRAM inputs +0.133 ns of hold. Global routing used
+19.98% of the tracks with no gcell over capacity. The grid's drop adds to
+about 6 mV by the plan's derivation, every flip-flop has a spare of each
+kind within 230.7 um and a ``clk`` leaf with room within 256.0 um of every
+island (i02 at 166.1 um), and the chains hold 855 to 1,109 flip-flops.
+The faults are listed below.
+
+=====  =================================================  ========  ==================================================  ==============================
+Case   Failing case                                       Severity  Fix                                                 Covered by
+=====  =================================================  ========  ==================================================  ==============================
+R8-1   The plan gave the placement density's margin as    minor     Section 10.5 takes the placer's figure: 64.6% at    global placement and routing
+       release 3.0's 13% over 63.6%, but the placer                 global placement, 0.70 stands 8% above it, against  of run v4-spares (run record
+       counts 64.6% once the ``beam_cmd_ready`` region              12% in release 3.0; the trials routed with no       R11)
+       is set, and 0.70 stands 8% above that.                       gcell over capacity.
+R8-2   The plan put the sum and running-best register     minor     Section 10.5 says that the placer places them and   pair-sum and loop slack of run
+       within about 780 um of the farthest correlator,              gives the measured distance; no region is set,      v4-spares (run record R11)
+       an x distance that no script holds; in trial v4b             since those paths keep more than 0.5 ns.
+       the best register is 1,343 um (Manhattan) from
+       correlator 3's farthest flip-flops.
+R8-3   ``beam_cmd_ready`` had no budget in the plan; in   minor     Section 10.5 gives the budget cell by cell. The     port paths of run v4-spares
+       trial v4b it keeps +0.213 ns, 0.05 ns above the              margin is listed in run record R11 with what        against the mean clock (run
+       0.16 ns that release 3.0's trials moved it, and              limits it; no clock or synthesis change was made.   record R11)
+       its wire takes only 0.03 ns.
+R8-4   The plan named the ``clk`` leaf reach only; 35 of  minor     Section 10.5 and the integration notes give the     spare check of run v4-spares
+       48 islands are over 300 um from a ``ring_clk``               ``ring_clk`` figure; it stays an open item.
+       leaf with room (up to 1,197.6 um).
+R8-5   The plan named the lane channel and the north      minor     Section 10.5 names the tightest area. The trunk is  global routing of run
+       row's pin channel as the narrowest; the trials'              one net, detailed routing left no violation there,  v4-spares (run record R11)
+       tightest global-routing area is one gcell at                 and the pins and trunk were not moved.
+       (432 to 475, 504 to 533) um, 97 to 98%, on the
+       ``clk`` trunk's line.
+=====  =================================================  ========  ==================================================  ==============================

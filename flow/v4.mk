@@ -133,3 +133,16 @@ v4-reports:
 	$(MAKE) $(V4_DOC) power-analysis POWER_RST=runs/power_v4.rst
 	$(MAKE) $(V4_DOC) unit-picture
 	$(MAKE) v4-views-agreement v4-loop-slack
+
+# Failing endpoints by class, clock arrivals and port, crossing and gate
+# paths of release 4.0 with its sign-off's parasitics, one corner and mode a
+# session (run record R11)
+V4_PERIOD_SESSIONS = $(foreach mode,func shift,$(foreach corner,slow_1p08V_125C fast_1p32V_m40C, \
+  v4_$(mode)_$(firstword $(subst _, ,$(corner)))_555:$(V4_FINAL):$(V4_OUT):$(corner):$(if $(findstring fast,$(corner)),hold,setup):$(mode):5.55:_v3))
+
+.PHONY: v4-period-analysis
+
+v4-period-analysis: $(foreach session,$(V4_PERIOD_SESSIONS),$(PERIOD_DIR)/$(call period_field,$(session),1).txt)
+
+$(foreach session,$(V4_PERIOD_SESSIONS),$(eval $(PERIOD_DIR)/$(call period_field,$(session),1).txt: scripts/period_analysis.tcl $(call period_field,$(session),2)/results/6_final.def ; \
+  @mkdir -p $(PERIOD_DIR) ; $$(call period_session,$(call period_field,$(session),2),$(call period_field,$(session),3),$(call period_field,$(session),4),$(call period_field,$(session),5),$(call period_field,$(session),6),$(call period_field,$(session),7),$(call period_field,$(session),1),$(call period_field,$(session),8))))

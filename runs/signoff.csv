@@ -96,3 +96,20 @@ razorbill_acq_v3,setup_slack_ns,0.024082
 razorbill_acq_v3,synth_cells,34525
 razorbill_acq_v3,timed_endpoints,33629
 razorbill_acq_v3,wire_length_um,2.14375e+06
+razorbill_acq_v4,bench_beam_latency_cycles,21
+razorbill_acq_v4,bench_metrics_per_8_cycles,32
+razorbill_acq_v4,cell_area_um2,855520
+razorbill_acq_v4,core_area_um2,2.11926e+06
+razorbill_acq_v4,die_area_um2,2.24042e+06
+razorbill_acq_v4,die_aspect_ratio,2
+razorbill_acq_v4,excepted_endpoints,1532
+razorbill_acq_v4,exceptions,11
+razorbill_acq_v4,hold_slack_ns,0.079807
+razorbill_acq_v4,max_delays_ns,5.55
+razorbill_acq_v4,multicycles,3
+razorbill_acq_v4,period_ns,5.55
+razorbill_acq_v4,power_mw,35.6105
+razorbill_acq_v4,setup_slack_ns,0.262007
+razorbill_acq_v4,synth_cells,34525
+razorbill_acq_v4,timed_endpoints,33629
+razorbill_acq_v4,wire_length_um,2.05327e+06
