@@ -352,7 +352,13 @@ def read_chains(table_path, log_path):
         if match:
             chains.append({"chain": int(match.group(1)), "clock": match.group(2), "length": int(match.group(3)),
                            "first": flop_name(match.group(5)), "last": flop_name(match.group(6)), "shift": None})
-    if not chains or not any(re.fullmatch(r"(\d+) of \1 scan flip-flops on chains", line) for line in lines):
+    # Spare flip-flops of the spare pool stand on no chain and are counted
+    # apart by the trace; every other scan flip-flop must be on a chain.
+    counts = [re.fullmatch(r"(\d+) of (\d+) scan flip-flops on chains", line) for line in lines]
+    counts = [match for match in counts if match]
+    spares = [re.fullmatch(r"(\d+) spare flip-flops on no chain, counted apart", line) for line in lines]
+    spare_count = sum(int(match.group(1)) for match in spares if match)
+    if not chains or len(counts) != 1 or int(counts[0].group(1)) + spare_count != int(counts[0].group(2)):
         raise CannotRun(f"{table_path}: no chains, or not every scan flip-flop on one")
     with open(log_path) as handle:
         log = handle.read()
