@@ -404,8 +404,8 @@ unless a trial is named.
 ==========================================
 
 The timing plan of release 3.0 (specification, section 12.5, in its draft
-before the release runs) was reviewed against the requirements, issue
-text of the grade, the specification and interface specification of release
+before the release runs) was reviewed against the requirements, the change
+request of the grade, the specification and interface specification of release
 1.3, and the analysis of run record R10. The review worked its cases on
 trial v3a (two-cycle reads without the read registers' gates), with timing
 runs one corner a session on its routed database and the sign-off's
@@ -480,7 +480,7 @@ and its sign-off.
 
 The floorplan plan of release 4.0 (specification, section 10.5, in its
 draft before the release runs) was reviewed against the requirements, the
-issue text of the derivative and the specification. The review recomputed
+change request of the derivative and the specification. The review recomputed
 the plan's figures and checked them on the routed databases of trials v4a
 and v4b, with their sign-off timing runs, which it did not run again.
 
@@ -523,3 +523,25 @@ R8-5   The plan named the lane channel and the north      minor     Section 10.5
        (432 to 475, 504 to 533) um, 97 to 98%, on the
        ``clk`` trunk's line.
 =====  =================================================  ========  ==================================================  ==============================
+
+Each row was covered as follows, on release 4.0's layout (run v4-spares)
+and its sign-off.
+
+- R8-1: section 10.5 and the settings give the placer's 64.6% at global
+  placement and the 8% margin of 0.70. Global routing of run v4-spares left
+  no gcell over capacity, and detailed routing no violation (run record
+  R11).
+- R8-2: section 10.5 states that the placer places the sum and the
+  running-best register. The pair and final sums keep +0.495 ns and the
+  loop +1.200 ns of setup slack at the slow corner (run record R11,
+  ``runs/loop_slack_v4.txt``).
+- R8-3: section 10.5 gives the budget of ``beam_cmd_ready`` cell by cell.
+  The port path keeps +0.269 ns at the slow corner and +0.159 ns of hold at
+  the fast corner (``make v4-period-analysis``), and run record R11 names
+  the scheduler's logic depth as its limit.
+- R8-4: section 10.5 and the integration notes give the ``ring_clk`` leaf
+  reach, 1,203.1 um at most with 36 islands over 300 um in run v4-spares
+  (``make v4-spares-check``). It stays open, as R6-6.
+- R8-5: section 10.5 names the tightest area. In run v4-spares, after the
+  straps moved half a pitch, it is at 93% of what detailed routing can
+  fill, with no gcell over capacity.

@@ -531,3 +531,64 @@ for it. What integration sees differently is listed below.
 .. include:: integration_spares_v3.rst
 
 .. include:: views_agreement_v3.rst
+
+14 Release 4.0
+==============
+
+Release 4.0 is release 3.0 in the 2:1 slot of a second SoC (specification,
+section 10.5, run ``v4-spares``, run record R11). Its register map,
+clocks, modes, port budgets and timing constraints are release 3.0's, and
+section 13 holds for it except where this section says otherwise. What
+integration sees differently is listed below.
+
+- Outline and abstract. The macro is 2,116.80 x 1,058.40 um (2,240,421
+  um2, aspect 2.00). The LEF abstract is new, with the pins below, the
+  supply straps on TopMetal1 and obstructions on Metal1 to Metal5 over the
+  whole macro. TopMetal2 stays free for the chip.
+- Pins. Every port of release 1.0 stays on its edge in the same order:
+  lanes 0 to 3 on the north edge in lane order, each next to its capture
+  buffer (lanes 0 and 3 at x = 684.1 and 1,432.5 um, lanes 1 and 2 side by
+  side at 1,044.1 and 1,073.0 um), the beam command, status, clock, reset
+  and scan pins at the centre of the south edge, the ring input, ring
+  clock and ring reset at the middle of the west edge and the ring output
+  at the middle of the east edge. The positions of every pin follow.
+
+.. include:: integration_pins_v4.rst
+
+- Power grid. The supply pins are 27 TopMetal1 straps a net, 4 um wide at
+  a pitch of 75.6 um over the core's height, VDD from x = 79.56 um and VSS
+  from x = 71.56 um (half a pitch east of release 3.0's). The chip connects
+  to them at their ends, where the sign-off fed the IR analysis. The
+  static drop on the workload is 0.216% (2.59 mV) on VSS and 0.204% on
+  VDD, and the derivation gives about 6 mV at the grid's sizing current.
+
+.. include:: integration_supply_v4.rst
+
+- Timing views. The GDS, LEF, netlist, SPEF, the three Liberty models and
+  the constraints of both modes at each corner are new and written the
+  same way, with ``clk`` at 5.55 ns. The sign-off's setup slack at the slow
+  corner is +0.262 ns (a combiner path) and its hold slack at the fast
+  corner +0.080 ns; the port path from ``beam_cmd_ready`` keeps +0.269 ns
+  against its 3.8 ns budget. The ``clk`` skew is 0.353, 0.226 and 0.157 ns at the slow,
+  typical and fast corners. The models' agreement with the flat netlist is
+  given at the end of this section.
+- Power. On the bench's workload at 5.55 ns the block draws the figures
+  below, within the goal of 40.1 mW at the typical corner.
+
+.. include:: integration_power_v4.rst
+
+- Scan. The chains are stitched anew by location; their lengths follow.
+  A full load takes 1,109 shift cycles (44.4 us at 25 MHz), against 1,072 in release 3.0.
+
+.. include:: integration_chains_v4.rst
+
+- Spare pool. The 48 islands sit on a grid of 9 x 6 cells. Every
+  flip-flop has a spare of each kind within 217.8 um and a spare
+  flip-flop within 197.4 um, and every island has a ``clk`` leaf with room
+  within 246.9 um. The nearest ``ring_clk`` leaf with room is up to
+  1,203.1 um away (36 islands over 300 um), so a metal-only fix that takes
+  a spare flip-flop there must time that branch. The islands follow.
+
+.. include:: integration_spares_v4.rst
+
+.. include:: views_agreement_v4.rst

@@ -529,8 +529,8 @@ stand in pairs from the south corners, two halos apart, and the gap of
 south edge for the beam command and status pins with the scheduler, the
 sum and the register ring behind them. No region holds the sum or the
 running-best register: the placer puts them between the correlators, where
-their nets pull them. In trial v4b the best register stands at (866, 282)
-um, 1,343 um (Manhattan) from correlator 3's farthest flip-flops, and the
+their nets pull them. In run v4-spares the best register stands at (858,
+280) um, up to 1,741 um (Manhattan) from correlator 3's flip-flops, and the
 paths into the pair sums and the loop keep more than 0.5 ns of setup slack
 at the slow corner (run record R11).
 
@@ -570,9 +570,9 @@ TopMetal1 straps of 4 um at a pitch of 75.6 um (27 a net) and Metal5 straps
 of 2 um between them, and each SRAM's own Metal5 straps over its supply
 bands. The TopMetal1 straps stand half a pitch east of release 3.0's, so
 that a VSS and VDD pair (x = 1,054.36 and 1,062.36 um) crosses the rows of
-the lane channel, which no strap reached otherwise. The chip feeds both ends of each TopMetal1 strap, which now runs
-1,020.6 um. At the sizing current of section 11 (185 mA a rail) the block's
-own drop is estimated below.
+the lane channel, which no strap reached otherwise. The chip feeds both ends
+of each TopMetal1 strap, which now runs 1,020.6 um. At the sizing current of
+section 11 (185 mA a rail) the block's own drop is estimated below.
 
 ==============================  ===========================  ========
 Element                         Size                         Drop
