@@ -2,10 +2,154 @@
 Razorbill acquisition engine release notes
 ===========================================
 
-1 Release 3.0
+1 Release 4.0
 =============
 
 1.1 Change
+----------
+
+Release 4.0 is release 3.0 in a second outline: the 2:1 slot of 2,116.80
+x 1,058.40 um (2,240,421 um2) that a second SoC gives the block. Its RTL,
+netlist, register map, clocks, modes and port budgets are release 3.0's,
+so a driver of release 3.0 runs unchanged, and the core clock ``clk``
+stays at 5.55 ns at the slow corner. The ports are release 1.0's, on the
+same edges and in the same order: the lanes on the north edge in lane
+order, beam command and status with clock, reset and scan on the south
+edge, ring input on the west edge and ring output on the east edge. Pin
+shapes and positions are new, and the integration notes list every pin's
+position (section 14).
+
+The chip's integrator sees a new outline and abstract (LEF), new pin
+positions, a new power grid with its supply straps at new places, new
+timing views and new chain lengths. The TopMetal1 supply straps, 27 a net
+at a pitch of 75.6 um, run the core's height (y = 18.7 to 1,039.7 um),
+VDD from x = 79.56 um and VSS from x = 71.56 um, and the chip connects to
+them at their ends as before. On the bench's workload at 5.55 ns the block
+draws 35.61 mW at the typical corner, within the goal of 40.1 mW, and
+29.20 and 43.51 mW at the slow and fast corners. The chains on ``clk``
+hold 871, 871, 1,109, 1,109, 921, 921, 855 and 856 flip-flops, and chain 8
+on ``ring_clk`` 426.
+
+1.2 How it is built
+-------------------
+
+``make v4-signoff`` rebuilds release 1.0's layout, whose ports and pin
+order the frozen check compares, and release 3.0's patched copy under
+``build/v3/src``. Synthesis runs with release 3.0's settings in the run's
+own folder and gives release 3.0's netlist byte for byte. The layout is
+made in ``build/flow/v4`` with the settings of ``flow/config_v4.mk``:
+release 3.0's, with the die and core of the slot, the floorplan and pin
+scripts of the derivative, the region of the ``beam_cmd_ready`` registers,
+the straps' offset and the spare grid. The spare stage adds the spare pool
+in ``build/flow/v4-spares``. The sign-off configuration,
+``signoff/razorbill_acq_v4.toml``, includes the specification's limits of
+the derivative (release 3.0's with the new outline), compares the ports and
+pin order with release 1.0's routed DEF, sets the goal of at most 40.1 mW,
+feeds the IR analysis at the 54 strap ends, and keeps release 3.0's faults,
+crossings and equivalence references. The own checks follow, and the
+hand-off views are written into ``build/flow/v4-spares/views`` with the
+same names as before (section 7.3). The plan is the specification's
+section 10.5, and the trials and figures are in run record R11.
+
+1.3 What changed
+----------------
+
+The SRAMs and channels of the derivative are listed below (lower-left
+corners in um).
+
+==================================  ========================  ===========================================
+Item                                Place or size             Note
+==================================  ========================  ===========================================
+capture buffers 0 and 3             (20.16, 918.54),          R0, north corners, pins facing south
+                                    (1,500.00, 918.54)
+capture buffers 1 and 2             (411.84, 699.30),         R0, second row, pins facing south
+                                    (1,108.80, 699.30)
+metric banks 0 to 3                 x = 20.16, 506.88,        MX on the south edge, pins facing north
+                                    1,193.28, 1,680.00
+lane channel                        100.48 um                 between capture buffers 1 and 2
+north row's pin channel             100.46 um                 halo, read-register band, halo
+south centre gap                    269.76 um                 beam command, status, clock, reset, scan
+==================================  ========================  ===========================================
+
+The design's figures against release 3.0 are listed below (sign-off
+figures of runs v3-spares and v4-spares).
+
+==================================  ======================  ======================
+Figure                              Release 3.0             Release 4.0
+==================================  ======================  ======================
+setup, slow corner                  +0.024 ns               +0.262 ns
+``beam_cmd_ready`` path, slow       +0.024 ns               +0.269 ns
+hold, fast corner                   +0.079 ns               +0.080 ns
+running-best loop, setup and hold   +1.097, +0.255 ns       +1.200, +0.249 ns
+``clk`` skew, slow to fast          0.471 to 0.203 ns       0.353 to 0.157 ns
+power, slow, typical, fast          30.01, 36.65, 44.79 mW  29.20, 35.61, 43.51 mW
+static IR drop                      0.153% (1.83 mV)        0.216% (2.59 mV)
+placed cells, utilization           43,251, 57.6%           43,021, 63.1%
+``clk`` leaf with room, farthest    351.6 um (i02)          246.9 um (i47)
+==================================  ======================  ======================
+
+The trials failed or came short three times before the release, each
+fixed at its cause: the port path from ``beam_cmd_ready`` (+0.098 ns,
+its registers 450 um from the pin; they are now held behind the south
+pins), the spare grid (8 x 6 left 40 islands; 9 x 6 leaves 48), and the
+abstract, which stopped on strap pieces that the grid generator put into
+the lane channel (the straps now stand half a pitch east, so that a pair
+crosses the channel's rows).
+
+1.4 What was run
+----------------
+
+The checks run for release 4.0, and their results, are listed below.
+
+============================================  ==============================================
+Run                                           Result
+============================================  ==============================================
+Trials v4a, v4b and v4c, sign-off timing      +0.098, +0.213 and +0.262 ns setup (slow),
+each                                          no overflow (run record R11)
+Fresh review of the plan                      5 minor faults, rows R8-1 to R8-5
+``make v4-signoff``, clean, 453ff33           SIGNOFF PASS, 31 checks with the record and 2
+(release)                                     of 2 faults caught; own checks and 34 view
+                                              checks pass; 1,029 s, 8 threads; routed DEFs
+                                              of trial v4c
+``signoff run --release`` on that database    SIGNOFF PASS, 32 checks, 947 s, 6 cores
+Power goal in that sign-off                   35.61 mW, at most 40.1 mW
+Equivalence in that sign-off                  equiv and rtl pass; 947 of 25,350 points
+                                              sampled
+Own checks on run v4-spares                   spare check (217.8 of 300 um), skew 0.353 ns
+                                              at most, utilization 63.1%, scan 9 of 9
+                                              chains, four-state check pass
+``make v4-ci`` (in ``.ci/run``)               early run, floorplan check of the derivative,
+                                              scan shift of the placed netlist and
+                                              equivalence proof pass
+Period analysis, loop slack and corner power  port paths, classes, loop and power of run
+of run v4-spares                              record R11
+Releases 1.0 to 3.0, a second clean           ``make signoff``, ``eco-signoff``,
+checkout of 453ff33, one after another        ``spares-signoff``, ``eco2-signoff``,
+                                              ``v2-signoff`` and ``v3-signoff`` (814, 794,
+                                              835, 770, 817 and 962 s): SIGNOFF PASS each,
+                                              routed DEFs as released
+``.ci/run``, clean clone of 4f985df           passed, 582 s, 6 threads
+============================================  ==============================================
+
+1.5 What was not run
+--------------------
+
+- No capture patterns were made, as in release 3.0.
+- The bench is release 3.0's and runs at S = 4 only.
+- The nearest ``ring_clk`` leaf with room is up to 1,203.1 um from a spare
+  island (36 islands over 300 um, design review R6-6 and R8-4).
+- No clock or synthesis change was tried for the ``beam_cmd_ready`` path;
+  its margin rests on the scheduler's logic depth.
+- The SRAM access power is the sign-off's 0.04 mW for eight macros, as in
+  release 3.0.
+- The items of the sign-off's pending list stay open, with 947 of 25,350
+  compare points sampled, and the items of section 2.5 hold for release
+  4.0 as well.
+
+2 Release 3.0
+=============
+
+2.1 Change
 ----------
 
 Release 3.0 is the 180 MHz grade of the block: release 1.3's function, laid
@@ -34,7 +178,7 @@ model and both modes' constraints for each corner. The chains on ``clk``
 hold 859, 859, 1,063, 1,063, 1,071, 1,072, 763 and 763 flip-flops (release
 2.0: up to 1,094), and chain 8 on ``ring_clk`` 426.
 
-1.2 How it is built
+2.2 How it is built
 -------------------
 
 ``make v3-signoff`` rebuilds release 1.0's layout, whose pins and outline
@@ -64,7 +208,7 @@ spare check among them. The hand-off views of release 3.0 are written into
 6.3). The analysis of release 2.0 at 5.55 ns, the trials and the figures
 before and after are in run record R10.
 
-1.3 What changed
+2.3 What changed
 ----------------
 
 Release 2.0's routed layout, timed at 5.55 ns with its sign-off's
@@ -145,7 +289,7 @@ IR drop 0.153% (1.83 mV). Every flip-flop has a spare of each kind within
 269.7 um (the delay cell the farthest) and a spare flip-flop within 247.0
 um.
 
-1.4 What was run
+2.4 What was run
 ----------------
 
 The checks run for release 3.0, and their results, are listed below.
@@ -202,7 +346,7 @@ runs of ``make v3-signoff`` at 117af50, the release commit, and at d06180d
 117af50 differs from d06180d in documents, reports, the period analysis
 script and one comment of the RTL patch (design review, R7-2).
 
-1.5 What was not run
+2.5 What was not run
 --------------------
 
 - No capture patterns were made, so capture through the inferred gates and
@@ -225,13 +369,13 @@ script and one comment of the RTL patch (design review, R7-2).
 - Release 2.0's netlist at 5.55 ns was timed at each corner, but its power
   was measured at the typical corner only.
 - The items of the sign-off's pending list stay open, with 948 of 25,350
-  compare points sampled, and the items of sections 2.5 and 6.6 hold for
+  compare points sampled, and the items of sections 3.5 and 7.6 hold for
   release 3.0 as well.
 
-2 Release 2.0
+3 Release 2.0
 =============
 
-2.1 Change
+3.1 Change
 ----------
 
 Release 2.0 is release 1.3's function in a new layout. Its RTL, register
@@ -252,7 +396,7 @@ release 1.3, so the longest chain and the shift of a pattern grow by 16%.
 Chain 8 on ``ring_clk`` keeps 426 flip-flops, and the 96 spare flip-flops
 are on no chain.
 
-2.2 How it is built
+3.2 How it is built
 -------------------
 
 ``make v2-signoff`` rebuilds release 1.0's layout, whose pins and outline
@@ -276,11 +420,11 @@ routed DEF, sets a goal of at most 32.39 mW on the workload power, proves
 the routed netlist equal to release 2.0's synthesis and checks the registers
 against release 1.3's RTL. The own checks follow, the spare check among
 them. The hand-off views of release 2.0 are written into
-``build/flow/v2-spares/views``, with the same names as before (section 6.3).
+``build/flow/v2-spares/views``, with the same names as before (section 7.3).
 The analysis of release 1.3's power, the trials and the figures before and
 after are in run record R09.
 
-2.3 What changed in the layout
+3.3 What changed in the layout
 ------------------------------
 
 Every cell was placed and routed anew in the floorplan of the earlier
@@ -321,7 +465,7 @@ utilization. Every flip-flop has a spare of each kind within 250.4 um
 has a ``clk`` leaf with room within 294.8 um, which closes the west end's
 reach (design review, R4-5).
 
-2.4 What was run
+3.4 What was run
 ----------------
 
 The checks run for release 2.0, and their results, are listed below.
@@ -363,7 +507,7 @@ Run v2-spares was made from the files of commit 92d961c. Release 2.0 is
 commit 4867245, whose clean ``make v2-signoff`` rebuilt both runs' routed
 DEFs byte for byte.
 
-2.5 What was not run
+3.5 What was not run
 --------------------
 
 - No capture patterns were made, so capture through the inferred gates is
@@ -389,14 +533,14 @@ DEFs byte for byte.
   of the cross-subarray sum, eight mutants that no port test can kill, the
   register check's 952 of 25,311 compare points on random cycles and the IR
   share at the grid's sizing current.
-- The bench's gaps of release 1.3 (section 3.6, first two items) and the
-  items of section 6.6 hold for release 2.0 as well.
+- The bench's gaps of release 1.3 (section 4.6, first two items) and the
+  items of section 7.6 hold for release 2.0 as well.
 
 
-3 Release 1.3
+4 Release 1.3
 =============
 
-3.1 Change
+4.1 Change
 ----------
 
 Release 1.3 adds the CONFIG_LOCK register at address 0x014 (interface,
@@ -411,7 +555,7 @@ unchanged as long as it does not write 0x014. After a ring reset, firmware
 writes the settings, reads STATUS, and then writes 0x0001 to CONFIG_LOCK;
 a core reset keeps the lock.
 
-3.2 How it is built
+4.2 How it is built
 -------------------
 
 The RTL, model, bench and documents of release 1.3 are patches in
@@ -426,11 +570,11 @@ includes the block's limits under its own name, freezes the ports, pins,
 pin order, outline and base layers of release 1.2 and the layers TopVia1 to
 TopMetal2, and allows no cell to be added, removed, moved or resized. The
 hand-off views of release 1.3 are written into ``build/flow/eco2/views``,
-with the same names and contents as before (section 6.3). The change, its
+with the same names and contents as before (section 7.3). The change, its
 mapping onto the spare cells and its figures before and after are in run
 record R08.
 
-3.3 What changed in the layout
+4.3 What changed in the layout
 ------------------------------
 
 The stage connected 22 spare cells of islands i23, i25 and i28 and routed 57
@@ -443,7 +587,7 @@ and supply grid are unchanged, so the abstract's pins and the integration
 notes' tables still hold. The pool keeps 794 spare cells, and every kind
 still reaches every flip-flop within 300 um.
 
-3.4 What was run
+4.4 What was run
 ----------------
 
 The checks run for release 1.3, and their results, are listed below.
@@ -477,7 +621,7 @@ Release 1.3 is commit 75327ea, and the commits after it change only the
 documents that report these runs. The summary lines of its ``--release``
 run are kept in the run records as the sign-off excerpt of release 1.3.
 
-3.5 Sign-off
+4.5 Sign-off
 ------------
 
 ``make eco2-signoff`` from a clean checkout of 75327ea, with ``build/``
@@ -504,7 +648,7 @@ and left them in place. A first clean run of candidate 79927ab had passed
 the same way. Commit 41b32dd then shared the ECO stages' queries and copy
 targets, which left every routed DEF and netlist byte for byte as it was.
 
-3.6 What was not run
+4.6 What was not run
 --------------------
 
 - The bench runs at S = 4 only, and does not test a refused START or bank
@@ -516,14 +660,14 @@ targets, which left every routed DEF and netlist byte for byte as it was.
   whole and three of the nets that gained a load ran on Metal5.
 - The west end's ``clk`` leaf reach stays as in release 1.2 (design review,
   R4-5), since this change took a ``ring_clk`` flip-flop.
-- The items of section 4.6 after its first, which this release closes,
-  and those of sections 5.6 and 6.6 hold for release 1.3 as well.
+- The items of section 5.6 after its first, which this release closes,
+  and those of sections 6.6 and 7.6 hold for release 1.3 as well.
 
 
-4 Release 1.2
+5 Release 1.2
 =============
 
-4.1 Change
+5.1 Change
 ----------
 
 Release 1.2 is release 1.1 with a pool of spare cells in its base layers
@@ -532,7 +676,7 @@ in the metal and via layers alone. The function, RTL, register map, pins,
 outline, supply grid, clocks and scan chains are those of release 1.1, and
 a driver of release 1.1 runs unchanged.
 
-4.2 How it is built
+5.2 How it is built
 -------------------
 
 The pool is a stage on release 1.1's routed database
@@ -545,10 +689,10 @@ name, freezes the ports, pins, pin order, outline and placement of release
 1.1, and bounds the cells that the stage adds, moves and removes. The
 hand-off views of release 1.2 are written into
 ``build/flow/spares/views``, with the same names and contents as before
-(section 6.3). How the pool was derived and placed, and its figures before
+(section 7.3). How the pool was derived and placed, and its figures before
 and after, are in run record R07.
 
-4.3 What changed in the layout
+5.3 What changed in the layout
 ------------------------------
 
 The stage added 48 islands of 17 spare cells and 5 tie cells, 1,056 cells in
@@ -565,7 +709,7 @@ change as wide as ECO 1's gating of 56 metric bits stays an all-layer change
 leaf with room is up to 694 um away, and the ECO that takes it must time
 that branch (R4-5).
 
-4.4 What was run
+5.4 What was run
 ----------------
 
 The checks run for release 1.2, and their results, are listed below.
@@ -596,7 +740,7 @@ Release 1.2 is commit 9cb4259, and the commits after it change only the
 documents that report these runs. The summary lines of its ``--release``
 run are kept in the run records as the sign-off excerpt of release 1.2.
 
-4.5 Sign-off
+5.5 Sign-off
 ------------
 
 ``make spares-signoff`` from a clean checkout of 9cb4259, with ``build/``
@@ -615,7 +759,7 @@ its own and 34 view checks passing, and ``make signoff`` of release 1.0
 ended in SIGNOFF PASS with 30 checks passed and its own and 34 view checks
 passing.
 
-4.6 What was not run
+5.6 What was not run
 --------------------
 
 - No ECO has used the pool yet, so no metal-only change has been made or
@@ -624,13 +768,13 @@ passing.
   does not test them until an ECO takes them into a chain.
 - The clock slew of a long branch to a spare flip-flop at the west end was
   estimated in the review, not measured (design review, R4-5).
-- The items of sections 5.6 and 6.6 hold for release 1.2 as well.
+- The items of sections 6.6 and 7.6 hold for release 1.2 as well.
 
 
-5 Release 1.1
+6 Release 1.1
 =============
 
-5.1 Change
+6.1 Change
 ----------
 
 Release 1.1 adds the SUBARRAY_MASK register at address 0x007 (interface,
@@ -647,7 +791,7 @@ mask. THRESHOLD is compared with the masked sum as it stands, so firmware
 scales it with the number of subarrays in the mask, and after a ring reset
 firmware writes the mask again (interface, section 7.2).
 
-5.2 How it is built
+6.2 How it is built
 -------------------
 
 The change is ECO 1 on the routed database of release 1.0, whose RTL and
@@ -662,10 +806,10 @@ includes the block's limits under its own name, freezes the ports, pins, pin
 order, outline and placement of release 1.0, and bounds the cells that the
 ECO adds, moves and removes. The hand-off views of release 1.1 are written
 into ``build/flow/eco1/views``, with the same names and contents as those of
-release 1.0 (section 6.3). How the ECO was made, and its figures before and
+release 1.0 (section 7.3). How the ECO was made, and its figures before and
 after, are in run record R06.
 
-5.3 What changed in the layout
+6.3 What changed in the layout
 ------------------------------
 
 The ECO added 138 cells, moved none and removed none, and routed 291 nets
@@ -676,7 +820,7 @@ the integration notes' pin table still hold. The timing models of release
 1.1 agree with the flat netlist as closely as those of release 1.0 (Timing
 models and the flat design, release 1.1).
 
-5.4 What was run
+6.4 What was run
 ----------------
 
 The checks run for release 1.1, and their results, are listed below.
@@ -704,7 +848,7 @@ the list of RTL files of the ECO sign-off's four-state check, which a clean
 checkout left empty (the check failed there). The sign-off run's summary
 lines are kept in the run records as the sign-off excerpt of release 1.1.
 
-5.5 Sign-off
+6.5 Sign-off
 ------------
 
 ``make eco-signoff`` from a clean checkout of 08f8e75, with ``build/`` empty
@@ -720,19 +864,19 @@ release 1.0 in the same checkout then ended in SIGNOFF PASS with 30 checks
 passed, its own checks and 34 view checks passing, so release 1.0 still
 rebuilds and signs off as before.
 
-5.6 What was not run
+6.6 What was not run
 --------------------
 
 - The bench runs at S = 4 only. The model checks the masked sums at S = 2
   and 8.
 - No capture patterns were run on the new registers. The scan shift check
   shifts every chain at its new length.
-- The items of section 6.6 hold for release 1.1 as well.
+- The items of section 7.6 hold for release 1.1 as well.
 
-6 Release 1.0
+7 Release 1.0
 =============
 
-6.1 Release
+7.1 Release
 -----------
 
 Release 1.0 of ``razorbill_acq`` is commit 29e3be0, whose clean rebuild (run
@@ -746,7 +890,7 @@ and the sum, scheduler and register ring sit at mid-length above the beam
 command and status pins. The runs behind each figure are named in section
 7.
 
-6.2 Contents
+7.2 Contents
 ------------
 
 The release contains the items below. The layout views are not stored in
@@ -766,7 +910,7 @@ Run table and records        ``runs/``
 Hand-off views               built by ``make signoff`` or ``make views``
 ===========================  =====================================================
 
-6.3 Building the views
+7.3 Building the views
 ----------------------
 
 ``make signoff`` rebuilds the block from the RTL to GDS in
@@ -791,7 +935,7 @@ The tables and the picture of the integration notes are written by
 by ``make views-agreement`` and the running-best loop excerpt by
 ``make loop-slack``, each from a finished run.
 
-6.4 What was run
+7.4 What was run
 ----------------
 
 The checks that were run for the release, and their results, are listed
@@ -816,7 +960,7 @@ Own checks in the same run                      skew, utilization, scan, four-st
 ``.ci/run`` on a clean clone of 29e3be0         passed, 5 minutes on 6 threads
 ==============================================  ==========================================
 
-6.5 Sign-off
+7.5 Sign-off
 ------------
 
 ``make signoff`` from a clean checkout of 29e3be0, with ``build/`` empty and
@@ -826,12 +970,12 @@ project's own clock skew, utilization, scan shift, four-state and 34 view
 checks passed in the same run. ``signoff run --release`` on the same
 database ended in SIGNOFF PASS with 30 checks passed, and ``.ci/run`` passed
 on a clean clone of the commit. The block is signed off at the targets of
-section 7 inside the frozen outline. The RTL is frozen at commit f4c867c,
+section 8 inside the frozen outline. The RTL is frozen at commit f4c867c,
 and its one change since, the partial correlator's register arrays, is
 proved equal to it. Its RTL and scripts stay as they are, and
 ``make signoff`` still rebuilds and signs off its database.
 
-6.6 What was not run
+7.6 What was not run
 --------------------
 
 - No capture test patterns were generated or simulated. The scan shift
@@ -845,7 +989,7 @@ proved equal to it. Its RTL and scripts stay as they are, and
 - The IR drop was measured with ideal sources at the ends of the TopMetal1
   straps, not with the chip's own grid.
 
-6.7 Known limits
+7.7 Known limits
 ----------------
 
 The open items stand in the sign-off's pending list with their reasons, and
@@ -859,7 +1003,7 @@ in the integration notes (section 8). In short:
   The equivalence check of the placed netlist proves them.
 - The SRAM inputs keep 696 hold buffers, which the macros' hold time needs.
 
-7 Figures of releases 1.0 to 1.3
+8 Figures of releases 1.0 to 1.3
 ================================
 
 The table below compares the specification's targets with the measured

@@ -69,6 +69,13 @@ v3c     aa16b69-  GDS, spare stage, sign-  +0.024    0.00      +0.079  n/a      
                   off
 v3      d06180d   v3-signoff, clean        +0.024    0.00      +0.079  2 edges   0    1,338,835
 v3      117af50   v3-signoff, clean        +0.024    0.00      +0.079  2 edges   0    1,338,835
+v4a     cdb9ca1-  GDS, spare stage, sign-  +0.098    0.00      +0.056  0         0    n/a
+                  off timing
+v4b     cdb9ca1   GDS, spare stage, sign-  +0.213    0.00      +0.081  0         0    n/a
+                  off
+v4c     b41ac46   GDS, spare stage, sign-  +0.262    0.00      +0.080  0         0    1,337,905
+                  off (run v4-spares)
+v4      453ff33   v4-signoff, clean        +0.262    0.00      +0.080  0         0    1,337,905
 ======  ========  =======================  ========  ========  ======  ========  ===  ==========
 
 Runs eco1a to eco1 are the ECO stage of release 1.1 on the routed database
@@ -182,6 +189,34 @@ ended in SIGNOFF PASS with every routed DEF byte for byte as released; and
 ``--release`` summary lines are kept in this folder as the sign-off excerpt
 of release 3.0.
 
+Runs v4a to v4c are trials of release 4.0, the 2:1 derivative, and run
+record R11 gives what each decided. Each ran release 3.0's synthesis in its
+own folder and the whole layout flow in the 2:1 outline, the spare stage and
+the sign-off's timing of ``signoff/razorbill_acq_v4.toml``; v4a ran without
+the ``beam_cmd_ready`` region and with release 3.0's strap offset, from the
+files of cdb9ca1 otherwise. v4b's whole sign-off ended in SIGNOFF FAIL on
+the record alone, and its abstract could not be written. v4c's whole
+sign-off with the record (at e43b8ea) ended in SIGNOFF PASS with 31 checks
+passed. Release 4.0 is commit 453ff33. ``make v4-signoff`` from a clean
+checkout of it (``build/`` empty, ``HOME`` an empty folder, 8 threads) ended
+in SIGNOFF PASS with 31 checks passed and every own check passing in 1,029
+s, and its routed DEFs are byte for byte those of trial v4c (SHA-256
+b136a8d9 for run v4, 1273ea1f for run v4-spares). ``signoff run --release``
+on that database ended in SIGNOFF PASS with 32 checks passed (947 s). In a
+second clean checkout of 453ff33, one after another with 8 threads, ``make
+signoff`` (814 s), ``make eco-signoff`` (794 s), ``make spares-signoff``
+(835 s), ``make eco2-signoff`` (770 s), ``make v2-signoff`` (817 s) and
+``make v3-signoff`` (962 s) ended in SIGNOFF PASS with 29, 31, 31, 31, 31
+and 32 checks passed (release 1.0's lock check had no lock beside the
+checkout when it started), their own checks and view checks passing, and
+every routed DEF of releases 1.0 to 3.0 is byte for byte as released
+(SHA-256 67bba959 for run main, 5dbc6df2 for eco1, 6866dd65 for spares,
+48de75ec for eco2, 51d1b987 for v2, 51af50b1 for v2-spares, 87e8fe0f for v3
+and 1c97eabd for v3-spares). They had passed the same way at 7f0a8f9, before
+the grid's strap offset became a setting. ``.ci/run`` passed with an empty
+``HOME`` on a clean clone of 4f985df, whose scripts are the release's (582
+s, 6 threads).
+
 Release 2.0 is commit 4867245. ``make v2-signoff`` from a clean checkout of
 it (``build/`` empty, ``HOME`` an empty folder, 8 threads) rebuilt release
 1.0's layout, release 1.3's patched copy, the layout of release 2.0 and its
@@ -258,3 +293,4 @@ Area is cells plus SRAMs.
 - e2a to eco2 Configuration lock, a metal-only change on release 1.2 (R08)
 - v2a to v2-spares Power recovery, release 2.0, a new layout of release 1.3's function (R09)
 - v3a to v3-spares The 180 MHz grade, release 3.0 (R10)
+- v4a to v4-spares The 2:1 derivative, release 4.0 (R11)
