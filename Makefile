@@ -19,6 +19,7 @@ include flow/eco2.mk
 include flow/v2.mk
 include flow/v3.mk
 include flow/v4.mk
+include flow/v5.mk
 
 .PHONY: all model cases cases-check bench function early scan-placed ci
 

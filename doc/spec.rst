@@ -928,3 +928,209 @@ The 16-bit saturation of the cross-subarray sum cannot be reached by any
 lane input since the two-bit product shift (section 3.6). The bench drives
 the largest reachable sum instead, and the miss is listed among the open
 items.
+
+15 Memory built-in self-test (release 5.0)
+==========================================
+
+Release 5.0 adds a memory built-in self-test (BIST) of the eight SRAMs to
+release 3.0, the 180 MHz grade, in release 3.0's strip, ports, pin places
+and outline. Scan reaches no SRAM cell, so the BIST is the production test
+of the 81,920 bits. Firmware or the tester starts it through the register
+ring and reads its result there. No port is added. While no BIST runs, the
+block behaves as release 3.0 at every port in mode ``func``, cycle for
+cycle, reads of the new registers aside. The register map, the requests
+that meet a BIST and the resets are specified in the interface
+specification of release 5.0 (sections 5.6, 6 and 7). Release 4.0 has no
+BIST.
+
+15.1 Algorithm
+--------------
+
+Each SRAM is tested with March C- for each of seven data backgrounds, at the
+core clock, all eight macros at once on their BIST ports. Writes and reads
+use the whole word. N is 256, the word count of every macro. The elements
+run in the order below, with D the background and ~D its complement.
+
+=======  =========  ======================  ==========
+Element  Order      Operations per address  Cycles
+=======  =========  ======================  ==========
+M0       up         write D                 N
+M1       up         read D, write ~D        2N
+M2       up         read ~D, write D        2N
+M3       down       read D, write ~D        2N
+M4       down       read ~D, write D        2N
+M5       up         read D, no access       2N
+=======  =========  ======================  ==========
+
+Up runs the addresses 0 to 255 and down 255 to 0. In M1 to M4 the read is
+in one cycle and the write to the same address in the next, and the next
+address is read in the cycle after that. M5 leaves one cycle without access
+after each read, because the two-cycle read (section 12.5) allows no read
+at the edge after a read. A background therefore takes 11N = 2,816 cycles.
+Every cell is written and read with both values and both transitions in
+each address order, so that stuck-at, transition, address-decoder and
+coupling faults between words are detected.
+
+Bit i of background k (k = 1 to 6) is bit k - 1 of the bit index i, and
+background 0 is all zeros. Any two bits i and j of a word differ in at least
+one bit of their indices, so some background gives them opposite values,
+and background 0 gives them equal ones. With D and ~D written, each pair of
+bits of a word takes all four value combinations, so a coupling between two
+bits of one word is detected. For the 48-bit words these are the usual
+ceil(log2 48) + 1 = 7 backgrounds. For the 32-bit words six suffice, and
+background 6 equals background 0, so the metric banks repeat the solid
+background. The backgrounds run in the order 1, 2, 3, 4, 5, 6, 0, so that
+after a complete BIST every word of every macro holds zero.
+
+15.2 Schedule
+-------------
+
+The controller sits beside the scheduler at mid-length and sends each
+cycle's operation (enables, address, background and the complement flag) to
+the eight macros. A port unit beside each macro registers the operation,
+drives the macro's BIST pins from that register and forms the write data
+from the background and flag. The operation therefore reaches the macro
+pins one cycle after the controller issues it, and the macro performs it at
+the next edge.
+
+A read's output is taken at the second edge after the read edge, as for
+functional reads (section 12.5), and compared at that edge with the expected
+word, which the port unit forms from the same background and flag, delayed
+by two cycles. The compare result is registered at the port unit. A failing
+compare sets the macro's fail bit, and the controller records the first
+failure one cycle later. The data path from the macro to the compare
+register is a two-cycle path, and the only timing exception that the BIST
+adds is that of the paths from the ``A_BIST_CLK`` pins, with the same reason
+and assertion as those from ``A_CLK``.
+
+A BIST runs in the phases below, counted from the cycle in which the core
+accepts the start.
+
+=============  ========  ==================================================
+Phase          Cycles    Action
+=============  ========  ==================================================
+accept         1         results cleared, running set, functional SRAM
+                         accesses held
+drain          16        a bank write burst or bank read in progress ends
+enter          4         ``A_BIST_EN`` rises between two idle cycles on
+                         each side
+test           19,712    seven backgrounds of 2,816 cycles
+exit           6         last checks, ``A_BIST_EN`` falls between two idle
+                         cycles on each side
+end            1         done set, running cleared, accesses released
+=============  ========  ==================================================
+
+A complete BIST therefore takes 19,740 core cycles from the accepting cycle
+to the cycle in which done is set, 109.6 us at 5.55 ns. Seen from the ring,
+the start and the result each cross the clock boundary, so firmware sees
+done up to about 30 ring cycles (0.75 us) later.
+
+The kit allows no read or write in the cycle before and the cycle after
+``A_BIST_EN`` changes (its operation table). The enter and exit phases give
+each change two idle cycles on both sides, and an assertion in each SRAM
+wrapper fails any access in the cycle before or after a change of its
+``A_BIST_EN``.
+
+15.3 Results
+------------
+
+The controller keeps the results below in the core domain, and status
+snapshots copy them to the ring's registers MBIST_STATUS and MBIST_FAIL.
+
+================  =====  ====================================================
+Result            Bits   Meaning
+================  =====  ====================================================
+running           1      a BIST has been accepted and has not ended
+done              1      a BIST ended since the core reset
+fail mask         8      bit n set: capture buffer n (n = 0 to 3) or metric
+                         bank n - 4 (n = 4 to 7) failed at least one compare
+first address     8      address of the first failing compare
+first macro       3      its macro, the lowest index when several fail at once
+first background  3      its background
+================  =====  ====================================================
+
+The fail mask and the first failure are valid when done is set. A start
+clears every result. A core reset clears them too, and abandons a BIST in
+progress.
+
+After a complete BIST every word of every macro holds zero, so a firmware
+bank read returns the entry 0 until a sweep writes it. The capture buffers
+are written by every dwell before REPLAY reads them, so their contents after
+a BIST are not visible. The sweep's result registers, done, found, aborted,
+the sweep tag and ``stat_phase`` are not changed by a BIST.
+
+15.4 Control and requests
+-------------------------
+
+A BIST is started by CONTROL bit 2 (MBIST), which crosses with the command
+handshake as START does. The core accepts it only in IDLE and DONE, with no
+BIST running. While the BIST runs the scheduler stays in its phase, the join
+keeps pairing lane samples, which are accepted and discarded as in IDLE and
+DONE, and no capture write or bank write burst takes place. The core ignores
+a START and a second MBIST while a BIST runs. An ABORT does not stop a BIST.
+It reaches the scheduler, which in IDLE and DONE does nothing (section 4.4).
+A firmware bank read waits until the BIST has ended and then reads the macro,
+so it returns the entry that the BIST left (zero). The ring refuses an MBIST
+start while a command is crossing, a bank read is pending, a sweep is
+running or a BIST runs, so nothing crosses while a BIST starts.
+
+In mode ``shift`` no macro is enabled on either port: the wrappers hold
+``A_MEN``, ``A_BIST_MEN`` and ``A_BIST_EN`` low while ``scan_mode`` is high.
+
+15.5 Resets
+-----------
+
+A core reset in the middle of a BIST clears the controller, the port units
+and the results at once, so that no macro is enabled in the reset's first
+cycle, on either port, and ``A_BIST_EN`` falls with the enables. The access
+of the last edge before the reset is the only one that can meet the change
+of ``A_BIST_EN``, and the contents of every macro are then undefined until
+a sweep or a complete BIST writes them. After the reset the ring sees
+core_ready low, and MBIST_STATUS and MBIST_FAIL return to zero with the
+other status copies.
+
+A ring reset does not reach the core, so a BIST in progress runs to its
+end. The ring's copies return to zero and are renewed by the next snapshot,
+which shows the BIST running and later its result. An MBIST start whose
+request is in flight is discarded by the core's three-cycle check, as a
+START is.
+
+15.6 Layout
+-----------
+
+The BIST keeps release 3.0's floorplan (section 12.5). Each macro's BIST
+pins sit beside its functional pins on the pin edge, at the pin pitch of
+0.85 um, and release 3.0 already routes a net to each of them from a tie
+cell. Release 5.0 replaces those ties by the port unit's registers and
+pattern logic, so the pin channels carry about as many nets as before. The
+port unit of each macro (about 20 flip-flops, the write-data and expected
+patterns and the 48-bit or 32-bit compare) is placed in the band beside the
+macro's pin edge, with the functional read registers. Only the operation
+(15 bits) goes out from the controller and the fail bits come back, so the
+strip carries 15 nets out to each macro and two back. The controller's
+operation register drives the port units up to 1,550 um away in one cycle.
+At about 0.45 ns for each 500 um of buffered wire at the slow corner, that
+takes about 1.4 ns of the 5.55 ns period.
+
+``A_BIST_CLK`` is joined to ``A_CLK`` on the macro's clock net. Both pins
+then take the same clock edge, so the macro's internal clock multiplexer,
+which ``A_BIST_EN`` switches, sees no step at the change. The kit's Liberty
+times ``A_DOUT`` only from ``A_CLK``, and with one net the BIST's reads are
+timed by that arc at the same arrival. The skew bound of 0.6 ns applies to
+both pins. No clock gate is added for the BIST.
+
+15.7 Power during a BIST
+------------------------
+
+All eight macros work together in the test phase, in ten of every eleven
+cycles. The kit's datasheet gives 55.14 uW/MHz for the 256 x 48 macro and
+37.73 uW/MHz for the 256 x 32 macro at the typical corner (44.34 and 30.36 at
+the slow, 68.08 and 46.53 at the fast corner). At 180.2 MHz this is 60.9 mW
+at the typical corner (49.0 mW slow, 75.1 mW fast), on top of the logic and
+clock tree, against 37 mW for the whole block on the workload. The block
+then draws about 80 mA at the typical corner and 100 mA at the fast
+corner, within the 185 mA for which the grid was sized (section 11), so the
+static drop stays within the block's share of the 3%. The sign-off's power
+check takes the macros' power from their Liberty, which has no access
+energy, so the BIST run's power is estimated by the project's own analysis
+from the run's activity and the datasheet's figures.

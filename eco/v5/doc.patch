@@ -1,0 +1,134 @@
+--- a/doc/interface.rst
++++ b/doc/interface.rst
+@@ -146,7 +146,8 @@
+ Address  Name            Access  Reset     Contents
+ =======  ==============  ======  ========  ===============================================
+ 0x000    ID              R       0x5241    block identifier
+-0x001    CONTROL         W       0         bit 0 START, bit 1 ABORT; reads 0
++0x001    CONTROL         W       0         bit 0 START, bit 1 ABORT, bit 2 MBIST;
++                                           reads 0
+ 0x002    DWELL           RW      256       bits 10:2, dwell in samples; bits 1:0 read 0
+ 0x003    SETTLE          RW      2         bits 7:0, settle slots
+ 0x004    THRESHOLD       RW      16384     bits 15:0
+@@ -168,6 +169,9 @@
+ 0x012    BANK_DATA0      R       0         entry bits 15:0
+ 0x013    BANK_DATA1      R       0         entry bits 31:16
+ 0x014    CONFIG_LOCK     RW      0         bit 0 LOCK, set by a write of 1 (section 5.5)
++0x015    MBIST_STATUS    R       0         memory self-test state and fail mask
++                                           (section 5.6)
++0x016    MBIST_FAIL      R       0         first failing compare (section 5.6)
+ =======  ==============  ======  ========  ===============================================
+ 
+ 5.3 STATUS
+@@ -188,6 +192,8 @@
+                        refused while LOCK was set (section 6)
+ 4     aborted          the last sweep ended by ABORT
+ 5     core_ready       the core is out of reset and answers the ring
++6     mbist            a memory self-test is running, or its start is on
++                       its way (section 5.6)
+ 10:8  phase            the phase code
+ ====  ===============  ======================================================
+ 
+@@ -248,6 +254,50 @@
+ chain 8, the ``ring_clk`` chain, holds the LOCK flip-flop and is one
+ flip-flop longer than in release 1.1 (specification, section 12.3).
+ 
++5.6 Memory self-test
++--------------------
++
++A write of CONTROL with bit 2 (MBIST) set and bit 1 clear starts the memory
++built-in self-test of the eight SRAMs (specification, section 15). Bit 0 is
++then ignored. The test runs in the core for 19,740 core cycles (109.6 us at
++5.55 ns) and needs no other register. STATUS bit 6 (mbist) is set at once by
++the accepted write and falls once a snapshot shows the test ended, and
++MBIST_STATUS then holds the result.
++
++=====  ==========  =========================================================
++Bits   Name        Meaning
++=====  ==========  =========================================================
++0      running     the test runs in the core
++1      done        a test ended since the core reset
++2      fail        at least one compare failed in the last test
++7:3    reserved    read 0
++11:8   capture     bit 8 + n set: capture buffer n failed
++15:12  metric      bit 12 + n set: metric bank n failed
++=====  ==========  =========================================================
++
++MBIST_FAIL gives the first failing compare of the last test, while fail is
++set. Where several macros fail in the same cycle, the lowest macro number is
++given. It reads 0 while fail is clear.
++
++=====  ==========  =========================================================
++Bits   Name        Meaning
++=====  ==========  =========================================================
++7:0    address     word address of the failing read
++10:8   macro       0 to 3 capture buffer n, 4 to 7 metric bank n - 4
++13:11  background  data background (specification, section 15.1)
++15:14  reserved    read 0
++=====  ==========  =========================================================
++
++Both registers are the ring domain's copies of the core's results, renewed
++by snapshots like STATUS. A start clears the core's results, and the copies
++show the clear with the first snapshot after the core has answered the
++start. Firmware starts the test with the block in IDLE or DONE, waits until
++STATUS bit 6 is clear, and reads MBIST_STATUS. The test passed when done is
++set and fail is clear. After a complete test every word of every SRAM holds
++zero, so a bank read returns the entry 0 until a sweep writes that entry.
++The sweep's results, the status outputs and the phase are not changed by the
++test.
++
+ 6 Requests that meet
+ ====================
+ 
+@@ -288,6 +338,26 @@
+ - Packets are handled in ring order. A settings write in any packet after
+   the CONFIG_LOCK write that sets LOCK, the very next packet included, is
+   refused, and one in a packet before it takes effect.
++- An MBIST start is accepted only with STATUS busy and mbist clear, core_ready
++  set, no command crossing and no bank read pending. Otherwise it is refused
++  (refused set, mbist stays clear), so nothing crosses while a test starts.
++  An accepted MBIST start clears refused and leaves busy, done, found,
++  aborted and the results as they are.
++- The core takes an MBIST start only in IDLE and DONE with no test running,
++  and ignores it otherwise. A start that the ring accepted but the core
++  ignores leaves MBIST_STATUS as it was, and mbist falls with the first
++  snapshot after the core's answer.
++- A START while mbist is set is refused (refused set, busy stays clear). A
++  START that reaches the core while a test runs is ignored.
++- An ABORT while a test runs is accepted and does not stop the test. The
++  scheduler, in IDLE or DONE, does nothing with it.
++- A second MBIST start while a test runs is refused by the ring, and ignored
++  by the core if it reaches it.
++- A bank read that reaches the core while a test runs waits until the test
++  has ended (BANK_STATUS pending set) and then returns the entry that the
++  test left, 0 after a complete test.
++- Lane transfers while a test runs are accepted and discarded, as in IDLE
++  and DONE. The join keeps pairing lane samples.
+ 
+ 7 Crossings and resets
+ ======================
+@@ -327,7 +397,11 @@
+ or bank read in flight is refused, and a pending snapshot is sent again once
+ the core is ready. SUBARRAY_MASK, LOCK and the other ring registers keep
+ their values, so the first START after the reset takes the mask as written
+-and locked settings stay locked. After the reset ends, the first lane
++and locked settings stay locked. A memory self-test in progress is
++abandoned. No SRAM is enabled in the reset's first cycle, the SRAMs'
++contents are undefined until a sweep or a complete test writes them, and
++MBIST_STATUS and MBIST_FAIL read 0 once core_ready is low. An MBIST start
++in flight is refused as a START is. After the reset ends, the first lane
+ transfer can take place in the first cycle in which ``tready`` is high, and
+ alignment (section 3.2) applies.
+ 
+@@ -341,7 +415,10 @@
+ three-cycle check when the reset reaches the core's synchronizer before the
+ third check cycle, about two core cycles after the copy. A later reset finds
+ the START already answered, and the sweep runs on the copied settings. A packet that enters in the first ring cycle after the
+-reset ends is handled normally.
++reset ends is handled normally. A memory self-test in progress runs to its
++end. MBIST_STATUS and MBIST_FAIL read 0 after the reset until a snapshot
++renews them, and then show the test running or its result. An MBIST start
++whose request was in flight is discarded as a START is.
+ 
+ The ring reset returns SUBARRAY_MASK to 0xF, while a START that the core has
+ already taken keeps its copied mask. No register shows the mask in use.
