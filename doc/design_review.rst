@@ -545,3 +545,161 @@ and its sign-off.
 - R8-5: section 10.5 names the tightest area. In run v4-spares, after the
   straps moved half a pitch, it is at 93% of what detailed routing can
   fill, with no gcell over capacity.
+
+10 Review of the memory self-test (release 5.0)
+===============================================
+
+The plan of release 5.0, the memory built-in self-test (specification,
+section 15, with sections 6, 10.2, 10.3, 11, 12 and 12.5, and the interface
+specification of release 5.0, sections 5.2, 5.3, 5.6, 6, 7, 7.1 and 7.2),
+was reviewed against the requirements and the change request of the release.
+The review read release 3.0's RTL and read constraints, the grade's new read
+constraints, the kit's SRAM datasheet, Liberty, LEF and behavioral model,
+run record R10, the SRAM timing and power tables of release 3.0, the
+integration notes and the release's sign-off limits, and recomputed the
+plan's figures from them. No flow, simulation or sign-off was run. Figures
+that rest on release 3.0's layout or on the kit's abstract SRAM views are
+estimates.
+
+A background takes 11N = 2,816 cycles, and a BIST takes 19,740 core cycles
+(109.6 us) with its 1 accept, 16 drain, 4 enter, 7 x 2,816 test, 6 exit and
+1 end cycles, 30% of the goal of 65,536. A testbench that counts from the
+CONTROL write on the ring to STATUS bit 6 clear sees about 19,830 core
+cycles, since the start reaches the core about 6 ring cycles after the write
+and the first snapshot that shows the end arrives up to about 14 ring cycles
+after it. Bits 0 and 47 of a capture buffer word (indices 000000 and 101111)
+take opposite values in backgrounds 1, 2, 3, 4 and 6 and equal values in
+backgrounds 0 and 5, and bits 0 and 31 of a metric bank word differ in
+backgrounds 1 to 5. With D and ~D each pair of bits is therefore read in all
+four value combinations after both transitions of each bit, and March C- in
+the plan's element order detects the stuck-at, transition, address-decoder,
+inter-word and intra-word coupling faults that the change request lists. The
+last background, 0, leaves every word at zero.
+
+A BIST read and its check keep about +3.2 ns of setup at the slow corner.
+The SRAM clock arrives at up to 1.58 ns and ``A_DOUT`` follows 5.45 ns later
+on release 3.0's layout (5.72 ns with the 5% derate), and the 48 XOR gates,
+an OR tree of three levels and about 300 um of wire along the pin edge add
+about 1.4 ns, an arrival of 8.70 ns. The compare register's earliest clock
+of 1.47 ns (1.40 ns derated), less its setup of 0.32 ns and the 0.23 ns of
+uncertainty, puts the required time at 11.95 ns. Release 3.0's ``read_word``
+keeps +4.904 ns on the same pins. Hold at the read edge keeps at least
+release 3.0's +1.705 ns at the fast corner, because the compare only adds
+delay to the 1.86 ns that ``A_DOUT`` takes at least. In M1 to M4 the write
+between two reads leaves ``A_DOUT`` as it is, since its read enable is low
+(the kit's behavioral model), so the next read, two cycles after the first,
+changes ``A_DOUT`` only after the capture edge.
+
+The port register delays ``A_BIST_EN`` and the enables by the same cycle, so
+the macro pins see two idle edges on each side of each change in the enter
+and exit phases. The last read is compared at the second edge after its read
+edge and recorded as the first failure in the fifth of the six exit cycles.
+The ring refuses an MBIST start while a bank read is pending or busy is set,
+so no bank read or write burst is in progress when the core accepts it, and
+a bank read written behind the start crosses at least two ring cycles later
+and waits for the end. After a core reset the ring refuses an MBIST start
+and a START, and a bank read ends with error set, until core_ready returns,
+as the interface specification states.
+
+The operation reaches capture buffer 3's control pins (x = 2,822 um, y = 646
+um) 1,600 to 1,750 um (Manhattan) from the scheduler's area, a little more
+than the plan's 1,550 um. At the plan's 0.45 ns for each 500 um that is at
+most 1.6 ns, 1.7 ns derated, and with 0.4 ns from clock to output, 0.32 ns
+of setup, 0.23 ns of uncertainty and 0.6 ns of skew the path takes about 3.2
+ns of the 5.55 ns period, which leaves about +2.3 ns.
+
+``A_BIST_CLK`` and ``A_CLK`` stand 1.53 um apart on each pin edge (x =
+291.00 and 292.53 um on the 256 x 48 macro, 201.08 and 202.61 um on the 256
+x 32 macro), so one leaf net gives them one arrival, and the macro's clock
+multiplexer sees the same edge on both inputs when ``A_BIST_EN`` switches
+it. The kit's Liberty times ``A_DOUT`` from ``A_CLK`` and the BIST inputs
+against ``A_BIST_CLK``, which on one net are the same edge.
+
+With the workload's logic power added to the plan's bound for the macros,
+the block draws at most about 81 mA at the typical corner and 91 mA at the
+fast corner during a BIST, half the 185 mA for which the grid was sized.
+Release 3.0's measured drop of 1.83 mV at 30.5 mA scales to about 5 mV
+(0.41%), within the 3%. The macros sit at the north and south edges, where
+the TopMetal1 straps are fed, so the scaling does not understate their
+share. The faults are listed below.
+
+=====  =================================================  ========  ==================================================  ==============================
+Case   Failing case                                       Severity  Fix                                                 Covered by
+=====  =================================================  ========  ==================================================  ==============================
+R9-1   A core reset asserted 1 ns after a read edge of    serious   Section 15.5. The reset clears ``A_BIST_MEN``,      bench runs with a core reset 1
+       M1 clears the port unit at once, so ``A_BIST_EN``            ``A_BIST_WEN`` and ``A_BIST_REN`` at once, but the  ns after a read edge and after
+       falls less than a cycle after an access. The                 register of ``A_BIST_EN`` has no asynchronous       a write edge of M1, with the
+       kit's operation table allows no read or write in             reset and takes the controller's cleared enable at  assertion live, and a fault
+       the cycle before or after a change of                        the first ``clk`` edge in reset, so the edges just  patch that resets
+       ``A_BIST_EN``. The wrapper assertion that the                before and after its change see both enables low.   ``A_BIST_EN`` at once
+       change request asks for then fails in the bench's            With ``clk`` stopped it falls at the first edge
+       core reset run, or has to be turned off during               once ``clk`` runs, still with both enables low.
+       reset.                                                       The assertion stays active during reset.
+R9-2   A BIST passes, a sweep starts, and a ring reset    serious   In sections 5.3, 5.6, 6 and 7 of the interface      bench runs with a ring reset
+       comes during COARSE. The ring's copies are 0, so             specification, bit 6 is set while an accepted       in mid-BIST and in mid-sweep,
+       STATUS shows phase IDLE with busy and mbist                  start awaits its answer or the last snapshot used   each followed by MBIST and by
+       clear, and an MBIST start in the first packet                shows running, and clears with core_ready. The      START in the first packet
+       after the reset is accepted. The core ignores it,            ring refuses MBIST until it has used the first      after the reset
+       mbist falls with the first snapshot, and                     snapshot after its reset, and START keeps release
+       MBIST_STATUS shows the earlier test's done set               3.0's behaviour. MBIST_STATUS bits 7:3 count the
+       and fail clear, a pass for a test that did not               tests that the core accepted (modulo 32, cleared
+       run. After a ring reset in mid-BIST, bit 6 reads             by the core reset), so firmware matches its start
+       0 while MBIST_STATUS shows running, which bit 6's            to its result. The acceptance rule reads "busy and
+       definition does not allow.                                   mbist both clear".
+R9-3   The kit's Liberty gives ``A_BIST_EN`` no setup or  minor     Section 15.6 states that the kit leaves             run record R12, arrival at
+       hold check, while the datasheet samples it at the            ``A_BIST_EN`` untimed, gives the reason why that    every ``A_BIST_EN`` pin from
+       clock edge and it switches the macro's clock                 is safe (it changes only between idle edges, which  its register at the slow and
+       multiplexer. Its path from the port register is              the wrapper assertion checks, and both clock        fast corners, from an
+       therefore in no timing report, and the timer's               inputs carry one net), and places its register      unconstrained timing report
+       search for unconstrained endpoints does not list             beside the pin. Section 15.2 drops the exception
+       it, since the pin has no check. Section 15.2                 from ``A_BIST_CLK``, since the two-cycle lines
+       instead names an exception for paths from                    from ``A_CLK`` cover the BIST reads.
+       ``A_BIST_CLK``, from which the Liberty has no
+       arc.
+R9-4   Section 15.6 says that release 3.0 already routes  minor     Section 15.6 gives these counts, keeps              global route of release 5.0's
+       a net to each BIST pin. Synthesis maps every                 ``A_BIST_BM`` on ties high, one for each pin as     first trial, gcells along the
+       constant pin to a tie cell of its own, so those              for ``A_BM``, puts each bit's pattern and XOR       eight pin edges against run
+       nets are stubs beside the pins. In the kit's LEF             gates at its bit group and the port registers at    v3-spares (run record R12)
+       the 22.4 um control group of the 256 x 48 macro              the control group, and judges the gcells along
+       goes from 12 to 25 driven pins, 0.51 um apart                each pin edge at global route against release
+       (not 0.85 um) against Metal2 tracks every 0.48               3.0's before detailed routing starts.
+       um, and each 12.23 um bit group from 2 to 3
+       routed pins, with ``A_DOUT`` now taken twice. A
+       256 x 48 macro goes from 108 to 169 routed pins,
+       a 256 x 32 macro from 76 to 121. ``A_BIST_BM`` is
+       not named, and tied low as in release 3.0 it
+       masks every BIST write.
+R9-5   Section 15.7 says that the Liberty has no access   minor     Section 15.7 gives 40.2, 47.7 and 60.6 mW for the   own BIST power and IR analysis
+       energy. The kit's Liberty gives ``A_CLK`` and                eight macros at the slow, typical and fast corners  at three corners from the BIST
+       ``A_BIST_CLK`` an energy for each operation under            from the Liberty's read and write energies, with    run's activity (run record
+       their enables, at the typical corner 48.44 pJ a              the datasheet's 49.0, 60.9 and 75.1 mW as the       R12)
+       write, 37.82 pJ a read and 55.14 pJ a                        bound, the block's current of at most 81 mA
+       write-through for the 256 x 48 macro (33.45,                 (typical) and 91 mA (fast), and the drop of about
+       26.01 and 37.73 pJ for the 256 x 32 macro). The              5 mV (0.41%) scaled from release 3.0. The own
+       plan takes the write-through figure for every                analysis is compared with the sign-off's power
+       access, 28% above the 47.7 mW of five writes and             check on the BIST run's activity.
+       five reads in every eleven cycles, and gives no
+       figure for the drop.
+=====  =================================================  ========  ==================================================  ==============================
+
+Each row is to be covered as follows, on release 5.0's bench and layout.
+
+- R9-1: the bench's core reset runs assert the reset 1 ns after a read edge
+  and 1 ns after a write edge of M1, with the wrapper assertion active
+  during reset, and a fault patch that clears ``A_BIST_EN`` with the
+  asynchronous reset is seen failing on it.
+- R9-2: the bench runs a ring reset in mid-BIST and one in mid-sweep after a
+  passing BIST, each followed in the first packet after the reset by an
+  MBIST start and by a START, and checks refused, STATUS bit 6 and the test
+  count of MBIST_STATUS.
+- R9-3: run record R12 gives the arrival at every ``A_BIST_EN`` pin from its
+  register at the slow and fast corners against one period, from a timing
+  report of the unconstrained paths through those pins.
+- R9-4: global routing of release 5.0's first trial reports the gcells along
+  the eight pin edges against run v3-spares, and detailed routing starts
+  only when none is over capacity. The bench's fault-free BIST run on all
+  eight macros shows the write masks high.
+- R9-5: the project's BIST power analysis gives the eight macros' power at
+  three corners from the BIST run's activity and the Liberty's energies,
+  beside the sign-off's power check on the same activity, and the static
+  drop at the block's current (run record R12).

@@ -999,9 +999,11 @@ word, which the port unit forms from the same background and flag, delayed
 by two cycles. The compare result is registered at the port unit. A failing
 compare sets the macro's fail bit, and the controller records the first
 failure one cycle later. The data path from the macro to the compare
-register is a two-cycle path, and the only timing exception that the BIST
-adds is that of the paths from the ``A_BIST_CLK`` pins, with the same reason
-and assertion as those from ``A_CLK``.
+register is a two-cycle path. The BIST adds no timing exception, because
+``A_BIST_CLK`` shares the macro's clock net with ``A_CLK``, from which the
+kit's Liberty times ``A_DOUT``, and release 3.0's two-cycle paths from
+``A_CLK`` therefore cover the BIST's reads. An assertion in each port unit
+fails a BIST read at the edge after a BIST read.
 
 A BIST runs in the phases below, counted from the cycle in which the core
 accepts the start.
@@ -1027,9 +1029,10 @@ done up to about 30 ring cycles (0.75 us) later.
 
 The kit allows no read or write in the cycle before and the cycle after
 ``A_BIST_EN`` changes (its operation table). The enter and exit phases give
-each change two idle cycles on both sides, and an assertion in each SRAM
-wrapper fails any access in the cycle before or after a change of its
-``A_BIST_EN``.
+each change two idle cycles on both sides. An assertion in each SRAM wrapper
+fails an access at the last edge at which the macro sees the old value of
+``A_BIST_EN`` or at the first edge at which it sees the new one. The
+assertion stays active during a reset.
 
 15.3 Results
 ------------
@@ -1042,6 +1045,7 @@ Result            Bits   Meaning
 ================  =====  ====================================================
 running           1      a BIST has been accepted and has not ended
 done              1      a BIST ended since the core reset
+count             5      BISTs accepted since the core reset, modulo 32
 fail mask         8      bit n set: capture buffer n (n = 0 to 3) or metric
                          bank n - 4 (n = 4 to 7) failed at least one compare
 first address     8      address of the first failing compare
@@ -1050,8 +1054,9 @@ first background  3      its background
 ================  =====  ====================================================
 
 The fail mask and the first failure are valid when done is set. A start
-clears every result. A core reset clears them too, and abandons a BIST in
-progress.
+clears every result but the count, which it advances, so that firmware can
+match its start to the result. A core reset clears every result, and
+abandons a BIST in progress.
 
 After a complete BIST every word of every macro holds zero, so a firmware
 bank read returns the entry 0 until a sweep writes it. The capture buffers
@@ -1080,37 +1085,60 @@ In mode ``shift`` no macro is enabled on either port: the wrappers hold
 15.5 Resets
 -----------
 
-A core reset in the middle of a BIST clears the controller, the port units
-and the results at once, so that no macro is enabled in the reset's first
-cycle, on either port, and ``A_BIST_EN`` falls with the enables. The access
-of the last edge before the reset is the only one that can meet the change
-of ``A_BIST_EN``, and the contents of every macro are then undefined until
-a sweep or a complete BIST writes them. After the reset the ring sees
-core_ready low, and MBIST_STATUS and MBIST_FAIL return to zero with the
-other status copies.
+A core reset in the middle of a BIST clears the controller, the results and
+the port units' enables, write and read flags at once, so that no macro is
+enabled in the reset's first cycle, on either port. The register of
+``A_BIST_EN`` has no reset. It takes the controller's cleared mode at the
+first ``clk`` edge in the reset, so the macro sees the change one edge
+later, with both enables low at the edges on each side of it. With ``clk``
+stopped it falls at the first edge once ``clk`` runs, still with both
+enables low. The access at the last edge before the reset leaves the word
+that it wrote or read as the BIST left it, and the contents of every macro
+are undefined until a sweep or a complete BIST writes them. After the reset
+the ring sees core_ready low, and MBIST_STATUS and MBIST_FAIL return to zero
+with the other status copies.
 
 A ring reset does not reach the core, so a BIST in progress runs to its
 end. The ring's copies return to zero and are renewed by the next snapshot,
-which shows the BIST running and later its result. An MBIST start whose
-request is in flight is discarded by the core's three-cycle check, as a
-START is.
+which shows the BIST running and later its result. The ring refuses an MBIST
+start until it has used the first snapshot after its reset, because until
+then its copies cannot show a sweep or a BIST in progress. A START keeps
+release 3.0's behaviour. An MBIST start whose request is in flight is
+discarded by the core's three-cycle check, as a START is.
 
 15.6 Layout
 -----------
 
 The BIST keeps release 3.0's floorplan (section 12.5). Each macro's BIST
-pins sit beside its functional pins on the pin edge, at the pin pitch of
-0.85 um, and release 3.0 already routes a net to each of them from a tie
-cell. Release 5.0 replaces those ties by the port unit's registers and
-pattern logic, so the pin channels carry about as many nets as before. The
-port unit of each macro (about 20 flip-flops, the write-data and expected
-patterns and the 48-bit or 32-bit compare) is placed in the band beside the
-macro's pin edge, with the functional read registers. Only the operation
-(15 bits) goes out from the controller and the fail bits come back, so the
-strip carries 15 nets out to each macro and two back. The controller's
-operation register drives the port units up to 1,550 um away in one cycle.
-At about 0.45 ns for each 500 um of buffered wire at the slow corner, that
-takes about 1.4 ns of the 5.55 ns period.
+pins sit beside its functional pins on the pin edge. In each bit group of
+12.2 um (256 x 48) ``A_BIST_DIN`` stands 0.855 um from ``A_DIN`` and
+``A_BIST_BM`` 0.865 um from ``A_DOUT``, and the control group of 22.4 um
+holds the address, enable and clock pins of both ports 0.51 um apart.
+Release 3.0 gives each unused BIST pin a tie cell of its own beside it. In
+release 5.0 the control group goes from 12 to 25 driven pins and each bit
+group from 2 to 3 routed pins, with ``A_DOUT`` taken by the read register
+and the compare, so a 256 x 48 macro goes from 108 to 169 routed pins and a
+256 x 32 macro from 76 to 121. ``A_BIST_BM`` is tied high, one tie cell a
+pin, as ``A_BM`` is. The port unit of each macro (about 20 flip-flops, the
+write-data and expected patterns and the 48-bit or 32-bit compare) is
+placed in the band beside the macro's pin edge with the functional read
+registers, each bit's pattern and XOR gates at its bit group and the
+registers at the control group. The gcells along each pin edge are judged
+at global route against release 3.0's before detailed routing starts. Only
+the operation (15 bits) goes out from the controller and the fail bits come
+back, so the strip carries 15 nets out to each macro and two back. The
+controller's operation register drives the port units up to about 1,750 um
+away (Manhattan) in one cycle. At about 0.45 ns for each 500 um of buffered
+wire at the slow corner, with the derate, clock to output, setup,
+uncertainty and skew, the path takes about 3.2 ns of the 5.55 ns period.
+
+The kit's Liberty gives ``A_BIST_EN`` no setup or hold check, although the
+macro samples it at the clock edge and it switches the macro's clock
+multiplexer, so no timing report holds its path. It changes only between
+idle edges, which the wrapper assertion checks, and both clock inputs carry
+one net, so a late arrival cannot meet an access. Its register stands in
+the port unit beside the pin, and run record R12 gives the arrival at every
+``A_BIST_EN`` pin at the slow and fast corners.
 
 ``A_BIST_CLK`` is joined to ``A_CLK`` on the macro's clock net. Both pins
 then take the same clock edge, so the macro's internal clock multiplexer,
@@ -1122,15 +1150,21 @@ both pins. No clock gate is added for the BIST.
 15.7 Power during a BIST
 ------------------------
 
-All eight macros work together in the test phase, in ten of every eleven
-cycles. The kit's datasheet gives 55.14 uW/MHz for the 256 x 48 macro and
-37.73 uW/MHz for the 256 x 32 macro at the typical corner (44.34 and 30.36 at
-the slow, 68.08 and 46.53 at the fast corner). At 180.2 MHz this is 60.9 mW
-at the typical corner (49.0 mW slow, 75.1 mW fast), on top of the logic and
-clock tree, against 37 mW for the whole block on the workload. The block
-then draws about 80 mA at the typical corner and 100 mA at the fast
-corner, within the 185 mA for which the grid was sized (section 11), so the
-static drop stays within the block's share of the 3%. The sign-off's power
-check takes the macros' power from their Liberty, which has no access
-energy, so the BIST run's power is estimated by the project's own analysis
-from the run's activity and the datasheet's figures.
+All eight macros work together in the test phase, with five writes and
+five reads in every eleven cycles. The kit's Liberty gives each operation an
+energy under the enables on ``A_CLK`` and ``A_BIST_CLK``, at the typical
+corner 48.44 pJ a write and 37.82 pJ a read for the 256 x 48 macro (33.45
+and 26.01 pJ for the 256 x 32 macro). At 180.2 MHz the eight macros then
+draw 47.7 mW at the typical corner (40.2 mW slow, 60.6 mW fast), on top of
+the logic and clock tree, against 37 mW for the whole block on the
+workload. The datasheet's figure of 55.14 uW/MHz (37.73 for the 256 x 32
+macro), a write-through at every access, bounds them at 60.9 mW (49.0 mW
+slow, 75.1 mW fast). With the workload's logic power the block draws at
+most about 81 mA at the typical corner and 91 mA at the fast corner, half
+the 185 mA for which the grid was sized (section 11). Release 3.0's
+measured drop of 1.83 mV at 30.5 mA scales to about 5 mV (0.41%) at that
+current, within the block's share of the 3%. The macros sit at the north
+and south edges, where the TopMetal1 straps are fed. The project's own
+analysis gives the BIST run's power at three corners from the run's
+activity and the Liberty's energies, beside the sign-off's power check on
+the same activity, and the static drop at that current.

@@ -20,16 +20,17 @@
  =======  ==============  ======  ========  ===============================================
  
  5.3 STATUS
-@@ -188,6 +192,8 @@
+@@ -188,6 +192,9 @@
                         refused while LOCK was set (section 6)
  4     aborted          the last sweep ended by ABORT
  5     core_ready       the core is out of reset and answers the ring
-+6     mbist            a memory self-test is running, or its start is on
-+                       its way (section 5.6)
++6     mbist            an accepted MBIST start awaits the core's answer, or
++                       the last snapshot used shows the test running
++                       (section 5.6)
  10:8  phase            the phase code
  ====  ===============  ======================================================
  
-@@ -248,6 +254,50 @@
+@@ -248,6 +255,51 @@
  chain 8, the ``ring_clk`` chain, holds the LOCK flip-flop and is one
  flip-flop longer than in release 1.1 (specification, section 12.3).
  
@@ -41,7 +42,7 @@
 +then ignored. The test runs in the core for 19,740 core cycles (109.6 us at
 +5.55 ns) and needs no other register. STATUS bit 6 (mbist) is set at once by
 +the accepted write and falls once a snapshot shows the test ended, and
-+MBIST_STATUS then holds the result.
++MBIST_STATUS then holds the result. Bit 6 clears when core_ready falls.
 +
 +=====  ==========  =========================================================
 +Bits   Name        Meaning
@@ -49,7 +50,8 @@
 +0      running     the test runs in the core
 +1      done        a test ended since the core reset
 +2      fail        at least one compare failed in the last test
-+7:3    reserved    read 0
++7:3    count       tests accepted by the core since the core reset, modulo
++                   32
 +11:8   capture     bit 8 + n set: capture buffer n failed
 +15:12  metric      bit 12 + n set: metric bank n failed
 +=====  ==========  =========================================================
@@ -72,7 +74,7 @@
 +show the clear with the first snapshot after the core has answered the
 +start. Firmware starts the test with the block in IDLE or DONE, waits until
 +STATUS bit 6 is clear, and reads MBIST_STATUS. The test passed when done is
-+set and fail is clear. After a complete test every word of every SRAM holds
++set, fail is clear and count has advanced by one since the start. After a complete test every word of every SRAM holds
 +zero, so a bank read returns the entry 0 until a sweep writes that entry.
 +The sweep's results, the status outputs and the phase are not changed by the
 +test.
@@ -80,13 +82,14 @@
  6 Requests that meet
  ====================
  
-@@ -288,6 +338,26 @@
+@@ -288,6 +340,27 @@
  - Packets are handled in ring order. A settings write in any packet after
    the CONFIG_LOCK write that sets LOCK, the very next packet included, is
    refused, and one in a packet before it takes effect.
-+- An MBIST start is accepted only with STATUS busy and mbist clear, core_ready
-+  set, no command crossing and no bank read pending. Otherwise it is refused
-+  (refused set, mbist stays clear), so nothing crosses while a test starts.
++- An MBIST start is accepted only with STATUS busy and mbist both clear,
++  core_ready set, no command crossing, no bank read pending, and a snapshot
++  used since the ring reset. Otherwise it is refused (refused set, mbist
++  stays as it was), so nothing crosses while a test starts.
 +  An accepted MBIST start clears refused and leaves busy, done, found,
 +  aborted and the results as they are.
 +- The core takes an MBIST start only in IDLE and DONE with no test running,
@@ -107,7 +110,7 @@
  
  7 Crossings and resets
  ======================
-@@ -327,7 +397,11 @@
+@@ -327,7 +400,11 @@
  or bank read in flight is refused, and a pending snapshot is sent again once
  the core is ready. SUBARRAY_MASK, LOCK and the other ring registers keep
  their values, so the first START after the reset takes the mask as written
@@ -120,15 +123,18 @@
  transfer can take place in the first cycle in which ``tready`` is high, and
  alignment (section 3.2) applies.
  
-@@ -341,7 +415,10 @@
+@@ -341,7 +418,13 @@
  three-cycle check when the reset reaches the core's synchronizer before the
  third check cycle, about two core cycles after the copy. A later reset finds
  the START already answered, and the sweep runs on the copied settings. A packet that enters in the first ring cycle after the
 -reset ends is handled normally.
 +reset ends is handled normally. A memory self-test in progress runs to its
 +end. MBIST_STATUS and MBIST_FAIL read 0 after the reset until a snapshot
-+renews them, and then show the test running or its result. An MBIST start
-+whose request was in flight is discarded as a START is.
++renews them, and then show the test running or its result, with STATUS bit
++6 set while it runs. The ring refuses an MBIST start until it has used the
++first snapshot after the reset, since its copies cannot show a sweep or a
++test in progress before. A START is handled as in release 3.0. An MBIST
++start whose request was in flight is discarded as a START is.
  
  The ring reset returns SUBARRAY_MASK to 0xF, while a START that the core has
  already taken keeps its copied mask. No register shows the mask in use.
