@@ -63,6 +63,29 @@ proc first_stage {inst clock} {
   return 0
 }
 
+# The last stage of a reset synchronizer samples a first stage that samples
+# a constant. Its output is the root of a reset tree, which may take no
+# other load (reset_tree.tcl), so no chain ends on it either.
+proc reset_stage {inst} {
+  set driver [source_of [$inst findITerm D]]
+  if { $driver eq "" || [string match *dbBTerm* $driver] } {
+    return 0
+  }
+  set first [$driver getInst]
+  if { ![[$first getMaster] isSequential] || [$first findITerm D] eq "NULL" } {
+    return 0
+  }
+  set origin [source_of [$first findITerm D]]
+  if { $origin eq "" || [string match *dbBTerm* $origin] } {
+    return 0
+  }
+  expr {[[[$origin getInst] getMaster] getName] in {sg13g2_tiehi sg13g2_tielo}}
+}
+
+proc kept_off_end {inst clock} {
+  expr {[first_stage $inst $clock] || [reset_stage $inst]}
+}
+
 # ---------------------------------------------------------------- tap groups
 
 # The clk trunk has one tap for each of the four columns (clock_trunk.tcl).
@@ -188,9 +211,9 @@ foreach entry $chains {
   }
 
   # Keep a synchronizer stage off the end
-  if { [first_stage [lindex $members end] $clock] } {
+  if { [kept_off_end [lindex $members end] $clock] } {
     set last [expr {[llength $members] - 2}]
-    while { $last >= 0 && [first_stage [lindex $members $last] $clock] } {
+    while { $last >= 0 && [kept_off_end [lindex $members $last] $clock] } {
       incr last -1
     }
     if { $last < 0 } {
