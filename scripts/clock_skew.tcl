@@ -32,17 +32,39 @@ if { $routed } {
 
 # ---------------------------------------------------------------- sinks
 
-# Every flip-flop clocked by clk, and every SRAM clock pin. Clock gates are
-# no sinks: their registers are counted behind them.
+# Every flip-flop clocked by clk, and every SRAM clock pin that is used.
+# Clock gates are no sinks: their registers are counted behind them. An
+# SRAM's A_BIST_CLK counts unless a tie cell drives it (the releases without
+# a self-test tie it low); a used one that no clock reaches fails below.
 set sinks [dict create]
 foreach pin [get_pins -quiet -of_objects [all_registers -clock clk -edge_triggered] -filter "is_register_clock==1"] {
   dict set sinks [get_full_name $pin] $pin
 }
+
+proc tied {iterm} {
+  set net [$iterm getNet]
+  if { $net eq "NULL" } {
+    return 1
+  }
+  foreach driver [$net getITerms] {
+    if { [$driver isOutputSignal] && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]] } {
+      return 1
+    }
+  }
+  return 0
+}
+
 set srams 0
+set bist_clocks 0
 foreach inst [[ord::get_db_block] getInsts] {
   if { [[$inst getMaster] isBlock] && [$inst findITerm A_CLK] ne "NULL" } {
     dict set sinks "[$inst getName]/A_CLK" [get_pins "[$inst getName]/A_CLK"]
     incr srams
+    set bist_clock [$inst findITerm A_BIST_CLK]
+    if { $bist_clock ne "NULL" && ![tied $bist_clock] } {
+      dict set sinks "[$inst getName]/A_BIST_CLK" [get_pins "[$inst getName]/A_BIST_CLK"]
+      incr bist_clocks
+    }
   }
 }
 if { [dict size $sinks] < 100 || $srams == 0 } {
@@ -73,6 +95,9 @@ set skew [expr {$latest - $earliest}]
 
 set line [format "%-16s sinks %5d  srams %d  latency %.3f .. %.3f ns  skew %.3f ns  limit %.3f ns  %s" \
   $corner [dict size $sinks] $srams $earliest $latest $skew $limit [expr {$skew <= $limit ? "PASS" : "FAIL"}]]
+if { $bist_clocks > 0 } {
+  append line "  A_BIST_CLK pins $bist_clocks"
+}
 set report [open $::env(SKEW_OUT) w]
 puts $report $line
 puts $report "  earliest $early_pin"
