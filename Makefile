@@ -59,4 +59,4 @@ scan-placed: placed-def
 
 # ---------------------------------------------------------------- continuous integration
 
-ci: model cases-check function flow-ci early scan-placed xcheck xcheck-unreset eco-ci spares-ci eco2-ci v2-ci v3-ci v4-ci
+ci: model cases-check function flow-ci early scan-placed xcheck xcheck-unreset eco-ci spares-ci eco2-ci v2-ci v3-ci v4-ci v5-ci
