@@ -1067,8 +1067,8 @@ the sweep tag and ``stat_phase`` are not changed by a BIST.
 15.4 Control and requests
 -------------------------
 
-A BIST is started by CONTROL bit 2 (MBIST), which crosses with the command
-handshake as START does. The core accepts it only in IDLE and DONE, with no
+A BIST is started by CONTROL bit 2 (MBIST), written with bits 15:3 clear,
+which crosses with the command handshake as START does. The core accepts it only in IDLE and DONE, with no
 BIST running. While the BIST runs the scheduler stays in its phase, the join
 keeps pairing lane samples, which are accepted and discarded as in IDLE and
 DONE, and no capture write or bank write burst takes place. The core ignores

@@ -30,16 +30,18 @@
  10:8  phase            the phase code
  ====  ===============  ======================================================
  
-@@ -248,6 +255,51 @@
+@@ -248,6 +255,53 @@
  chain 8, the ``ring_clk`` chain, holds the LOCK flip-flop and is one
  flip-flop longer than in release 1.1 (specification, section 12.3).
  
 +5.6 Memory self-test
 +--------------------
 +
-+A write of CONTROL with bit 2 (MBIST) set and bit 1 clear starts the memory
-+built-in self-test of the eight SRAMs (specification, section 15). Bit 0 is
-+then ignored. The test runs in the core for 19,740 core cycles (109.6 us at
++A write of CONTROL with bit 2 (MBIST) set, bit 1 clear and bits 15:3 clear
++starts the memory built-in self-test of the eight SRAMs (specification,
++section 15). Bit 0 is then ignored. A write with any of bits 15:3 set is
++taken by bits 1:0 alone, as in release 3.0, so that a value that release
++3.0 ignored (0xFFFC, for example) still does nothing. The test runs in the core for 19,740 core cycles (109.6 us at
 +5.55 ns) and needs no other register. STATUS bit 6 (mbist) is set at once by
 +the accepted write and falls once a snapshot shows the test ended, and
 +MBIST_STATUS then holds the result. Bit 6 clears when core_ready falls.
@@ -82,7 +84,7 @@
  6 Requests that meet
  ====================
  
-@@ -288,6 +340,27 @@
+@@ -288,6 +342,27 @@
  - Packets are handled in ring order. A settings write in any packet after
    the CONFIG_LOCK write that sets LOCK, the very next packet included, is
    refused, and one in a packet before it takes effect.
@@ -110,7 +112,7 @@
  
  7 Crossings and resets
  ======================
-@@ -327,7 +400,11 @@
+@@ -327,7 +402,11 @@
  or bank read in flight is refused, and a pending snapshot is sent again once
  the core is ready. SUBARRAY_MASK, LOCK and the other ring registers keep
  their values, so the first START after the reset takes the mask as written
@@ -123,7 +125,7 @@
  transfer can take place in the first cycle in which ``tready`` is high, and
  alignment (section 3.2) applies.
  
-@@ -341,7 +418,13 @@
+@@ -341,7 +420,13 @@
  three-cycle check when the reset reaches the core's synchronizer before the
  third check cycle, about two core cycles after the copy. A later reset finds
  the START already answered, and the sweep runs on the copied settings. A packet that enters in the first ring cycle after the
