@@ -593,7 +593,8 @@ changes ``A_DOUT`` only after the capture edge.
 The port register delays ``A_BIST_EN`` and the enables by the same cycle, so
 the macro pins see two idle edges on each side of each change in the enter
 and exit phases. The last read is compared at the second edge after its read
-edge and recorded as the first failure in the fifth of the six exit cycles.
+edge, at the end of the second exit cycle, and recorded at the end of the
+third.
 The ring refuses an MBIST start while a bank read is pending or busy is set,
 so no bank read or write burst is in progress when the core accepts it, and
 a bank read written behind the start crosses at least two ring cycles later

@@ -996,9 +996,10 @@ the next edge.
 A read's output is taken at the second edge after the read edge, as for
 functional reads (section 12.5), and compared at that edge with the expected
 word, which the port unit forms from the same background and flag, delayed
-by two cycles. The compare result is registered at the port unit. A failing
-compare sets the macro's fail bit, and the controller records the first
-failure one cycle later. The data path from the macro to the compare
+by two cycles. The compare result is registered at the port unit, where a
+failing compare sets the fail bit for one cycle. At the next edge the
+controller adds it to the fail mask and, for the first failure, records its
+address, macro and background. The data path from the macro to the compare
 register is a two-cycle path. The BIST adds no timing exception, because
 ``A_BIST_CLK`` shares the macro's clock net with ``A_CLK``, from which the
 kit's Liberty times ``A_DOUT``, and release 3.0's two-cycle paths from
@@ -1044,7 +1045,7 @@ snapshots copy them to the ring's registers MBIST_STATUS and MBIST_FAIL.
 Result            Bits   Meaning
 ================  =====  ====================================================
 running           1      a BIST has been accepted and has not ended
-done              1      a BIST ended since the core reset
+done              1      the last BIST accepted since the core reset ended
 count             5      BISTs accepted since the core reset, modulo 32
 fail mask         8      bit n set: capture buffer n (n = 0 to 3) or metric
                          bank n - 4 (n = 4 to 7) failed at least one compare
@@ -1119,14 +1120,14 @@ release 5.0 the control group goes from 12 to 25 driven pins and each bit
 group from 2 to 3 routed pins, with ``A_DOUT`` taken by the read register
 and the compare, so a 256 x 48 macro goes from 108 to 169 routed pins and a
 256 x 32 macro from 76 to 121. ``A_BIST_BM`` is tied high, one tie cell a
-pin, as ``A_BM`` is. The port unit of each macro (about 20 flip-flops, the
+pin, as ``A_BM`` is. The port unit of each macro (27 flip-flops, the
 write-data and expected patterns and the 48-bit or 32-bit compare) is
 placed in the band beside the macro's pin edge with the functional read
 registers, each bit's pattern and XOR gates at its bit group and the
 registers at the control group. The gcells along each pin edge are judged
 at global route against release 3.0's before detailed routing starts. Only
-the operation (15 bits) goes out from the controller and the fail bits come
-back, so the strip carries 15 nets out to each macro and two back. The
+the operation (16 bits) goes out from the controller and the fail bit comes
+back, so the strip carries 16 nets out to each macro and one back. The
 controller's operation register drives the port units up to about 1,750 um
 away (Manhattan) in one cycle. At about 0.45 ns for each 500 um of buffered
 wire at the slow corner, with the derate, clock to output, setup,

@@ -50,7 +50,7 @@
 +Bits   Name        Meaning
 +=====  ==========  =========================================================
 +0      running     the test runs in the core
-+1      done        a test ended since the core reset
++1      done        the last test accepted since the core reset ended
 +2      fail        at least one compare failed in the last test
 +7:3    count       tests accepted by the core since the core reset, modulo
 +                   32
@@ -84,6 +84,17 @@
  6 Requests that meet
  ====================
  
+@@ -265,8 +319,8 @@
+ - A START while core_ready is low is refused: it sets refused and clears
+   busy. A bank read while core_ready is low is accepted and completes at once
+   with error set. BANK_DATA is meaningful only while valid is set.
+-- A CONTROL write with neither bit set does nothing and leaves refused as it
+-  was.
++- A CONTROL write with none of START, ABORT and MBIST does nothing and
++  leaves refused as it was.
+ - An accepted CONTROL or BANK_SELECT write clears refused, also when a
+   settings write refused by the lock set it. A write to CONFIG_LOCK neither
+   sets nor clears refused.
 @@ -288,6 +342,27 @@
  - Packets are handled in ring order. A settings write in any packet after
    the CONFIG_LOCK write that sets LOCK, the very next packet included, is
