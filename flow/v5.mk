@@ -12,7 +12,7 @@
 V5_NAME    = v5
 V5_DIR     = build/$(V5_NAME)
 V5_SRC     = $(V5_DIR)/src
-V5_PATCHES = $(V3_PATCHES) eco/v5/rtl.patch eco/v5/design.patch eco/v5/doc.patch
+V5_PATCHES = $(V3_PATCHES) eco/v5/rtl.patch eco/v5/bench.patch eco/v5/design.patch eco/v5/doc.patch
 V5_CONFIG  = signoff/razorbill_acq_v5.toml
 V5_FLOW    = build/flow/$(V5_NAME)
 V5_SPARES  = $(V5_NAME)-spares
@@ -91,7 +91,7 @@ v5-early: v5-placed-def
 	signoff run $(V5_CONFIG) --early $(V5_FLOW)/placed.def --out $(V5_OUT)-early
 
 v5-check-floorplan: v5-placed-def
-	python3 scripts/check_floorplan.py --def $(V5_FLOW)/placed.def --plan strip \
+	python3 scripts/check_floorplan.py --def $(V5_FLOW)/placed.def --plan strip-grown \
 	  --config flow/config_v5.mk --fastroute flow/fastroute.tcl --synth $(V5_FLOW)/synth/synth_cells.txt \
 	  --lef $(KIT_LEFS) $(SRAM_LEFS)
 
@@ -114,7 +114,7 @@ v5-ci: v5-early v5-check-floorplan v5-scan-placed v5-equivalence
 # from the kit's datasheet for the accesses that the run's enables count,
 # and scales the drop to each corner's current. V5_BIST_RUN names the
 # bench's BIST run as the sign-off names it.
-V5_BIST_RUN    ?= test=mbist,cases=cases
+V5_BIST_RUN    ?= test=mbist_pass,bank_collide,cases=cases
 V5_BIST_CONFIG  = signoff/razorbill_acq_v5_bist.toml
 V5_BIST_OUT     = build/signoff/$(V5_NAME)-bist
 V5_BIST_DIR     = build/doc/$(V5_SPARES)/bist_power
@@ -197,3 +197,29 @@ v5-reports:
 	$(MAKE) $(V5_DOC) power-analysis POWER_RST=runs/power_v5.rst
 	$(MAKE) $(V5_DOC) unit-picture
 	$(MAKE) v5-views-agreement v5-loop-slack
+
+# ---------------------------------------------------------------- self-test paths
+
+# The worst path of each group of the self-test (operation, SRAM pins,
+# compare, fail bits) and the arrival at each A_BIST_EN pin, at the slow
+# corner for setup and the fast corner for hold, with the sign-off's
+# parasitics of run v5-spares, one corner a session
+V5_BIST_PATHS = build/doc/$(V5_SPARES)/bist_paths
+
+define bist_paths_corner
+BIST_CORNER=$(1) BIST_CHECK=$(2) BIST_LIBS="$(call skew_libs,$(1))" BIST_LEFS="$(VIEWS_LEFS)" \
+  BIST_DEF=$(V5_FINAL)/results/6_final.def BIST_SPEF=$(V5_OUT)/parasitics/$(1).spef BIST_SDC=constraints/func_v5.sdc \
+  BIST_OUT=$(V5_BIST_PATHS)/$(1)_$(2).txt \
+  openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit scripts/bist_paths.tcl > $(V5_BIST_PATHS)/$(1)_$(2).log 2>&1 \
+  || { tail -3 $(V5_BIST_PATHS)/$(1)_$(2).log; exit 1; };
+endef
+
+.PHONY: v5-bist-paths
+
+v5-bist-paths:
+	@for file in $(V5_FINAL)/results/6_final.def $(V5_OUT)/parasitics/slow_1p08V_125C.spef $(V5_OUT)/parasitics/fast_1p32V_m40C.spef; do \
+	  test -s $$file || { echo "No file $$file"; exit 1; }; done
+	@mkdir -p $(V5_BIST_PATHS)
+	rm -f $(V5_BIST_PATHS)/*.txt
+	$(call bist_paths_corner,slow_1p08V_125C,setup) $(call bist_paths_corner,fast_1p32V_m40C,hold) true
+	cat $(V5_BIST_PATHS)/slow_1p08V_125C_setup.txt $(V5_BIST_PATHS)/fast_1p32V_m40C_hold.txt

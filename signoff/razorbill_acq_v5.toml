@@ -102,8 +102,75 @@ fails = "bench"
 patch = "tests/faults/v5_read_twice_metric.patch"
 fails = "bench"
 
-# Memory faults, each in a copy of one SRAM wrapper, caught by the bench
-# because the BIST reports them (specification, section 15), go here.
+# Memory faults, each in a copy of one SRAM wrapper (all four capture
+# buffers or all four metric banks), at bits 13 and 14 of word 0x5A and at
+# word 0xA5. The run that starts with a test right after its reset fails,
+# because the test reports the fault in MBIST_STATUS and MBIST_FAIL before
+# any sweep reads the memories (specification, section 15).
+
+[[fault]]
+patch = "tests/faults/v5_stuck_at_0_capture.patch"
+fails = "bench:run/test=mbist_pass,bank_collide,cases=cases"
+
+[[fault]]
+patch = "tests/faults/v5_stuck_at_0_metric.patch"
+fails = "bench:run/test=mbist_pass,bank_collide,cases=cases"
+
+[[fault]]
+patch = "tests/faults/v5_stuck_at_1_capture.patch"
+fails = "bench:run/test=mbist_pass,bank_collide,cases=cases"
+
+[[fault]]
+patch = "tests/faults/v5_stuck_at_1_metric.patch"
+fails = "bench:run/test=mbist_pass,bank_collide,cases=cases"
+
+[[fault]]
+patch = "tests/faults/v5_no_rise_capture.patch"
+fails = "bench:run/test=mbist_pass,bank_collide,cases=cases"
+
+[[fault]]
+patch = "tests/faults/v5_no_rise_metric.patch"
+fails = "bench:run/test=mbist_pass,bank_collide,cases=cases"
+
+[[fault]]
+patch = "tests/faults/v5_no_fall_capture.patch"
+fails = "bench:run/test=mbist_pass,bank_collide,cases=cases"
+
+[[fault]]
+patch = "tests/faults/v5_no_fall_metric.patch"
+fails = "bench:run/test=mbist_pass,bank_collide,cases=cases"
+
+[[fault]]
+patch = "tests/faults/v5_address_alias_capture.patch"
+fails = "bench:run/test=mbist_pass,bank_collide,cases=cases"
+
+[[fault]]
+patch = "tests/faults/v5_address_alias_metric.patch"
+fails = "bench:run/test=mbist_pass,bank_collide,cases=cases"
+
+[[fault]]
+patch = "tests/faults/v5_word_coupling_capture.patch"
+fails = "bench:run/test=mbist_pass,bank_collide,cases=cases"
+
+[[fault]]
+patch = "tests/faults/v5_word_coupling_metric.patch"
+fails = "bench:run/test=mbist_pass,bank_collide,cases=cases"
+
+[[fault]]
+patch = "tests/faults/v5_bit_coupling_capture.patch"
+fails = "bench:run/test=mbist_pass,bank_collide,cases=cases"
+
+[[fault]]
+patch = "tests/faults/v5_bit_coupling_metric.patch"
+fails = "bench:run/test=mbist_pass,bank_collide,cases=cases"
+
+# The kit allows no access at the edges around a change of A_BIST_EN. In
+# this copy the port unit's A_BIST_EN register takes the core reset at
+# once, so a reset just after an access changes it next to that access, and
+# only the wrapper's assertion can fail the bench (design review, R9-1).
+[[fault]]
+patch = "tests/faults/v5_mode_reset_at_once.patch"
+fails = "bench:run/test=mbist_core_reset,core_reset,cases=cases"
 
 # ---------------------------------------------------------------- clock-domain crossings
 

@@ -9,6 +9,22 @@
      "rtl/acq_metric.sv",
      "rtl/acq_reset_sync.sv",
      "rtl/acq_ring.sv",
+@@ -66,11 +68,11 @@
+       "+test=dwell_limits",
+       "+test=full_scale",
+       "+test=lane_jitter",
+-      "+test=ready_low",
++      "+test=mbist_meet,ready_low",
+       "+test=control",
+-      "+test=bank_collide",
+-      "+test=core_reset",
+-      "+test=ring_reset",
++      "+test=mbist_pass,bank_collide",
++      "+test=mbist_core_reset,core_reset",
++      "+test=mbist_ring_reset,ring_reset",
+       "+test=mask_single,mask_pair,lock_sweep",
+       "+test=mask_zero,mask_during_sweep,lock_registers",
+       "+test=mask_ring_reset,lock_resets"
 @@ -84,9 +86,9 @@
    ],
    "platform": "ihp-sg13g2",
