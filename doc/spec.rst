@@ -1026,7 +1026,7 @@ end            1         done set, running cleared, accesses released
 A complete BIST therefore takes 19,740 core cycles from the accepting cycle
 to the cycle in which done is set, 109.6 us at 5.55 ns. Seen from the ring,
 the start and the result each cross the clock boundary, so firmware sees
-done up to about 30 ring cycles (0.75 us) later.
+done at most 30 ring cycles (0.75 us, 136 core cycles) later.
 
 The kit allows no read or write in the cycle before and the cycle after
 ``A_BIST_EN`` changes (its operation table). The enter and exit phases give

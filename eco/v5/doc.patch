@@ -30,7 +30,7 @@
  10:8  phase            the phase code
  ====  ===============  ======================================================
  
-@@ -248,6 +255,53 @@
+@@ -248,6 +255,56 @@
  chain 8, the ``ring_clk`` chain, holds the LOCK flip-flop and is one
  flip-flop longer than in release 1.1 (specification, section 12.3).
  
@@ -74,7 +74,10 @@
 +Both registers are the ring domain's copies of the core's results, renewed
 +by snapshots like STATUS. A start clears the core's results, and the copies
 +show the clear with the first snapshot after the core has answered the
-+start. Firmware starts the test with the block in IDLE or DONE, waits until
++start. Seen from the ring, the start and the result each cross the clock
++boundary, and the two crossings add at most 30 ring cycles (136 core cycles)
++to the 19,740 core cycles between the accepted write and the fall of STATUS
++bit 6. Firmware starts the test with the block in IDLE or DONE, waits until
 +STATUS bit 6 is clear, and reads MBIST_STATUS. The test passed when done is
 +set, fail is clear and count has advanced by one since the start. After a complete test every word of every SRAM holds
 +zero, so a bank read returns the entry 0 until a sweep writes that entry.
@@ -84,7 +87,7 @@
  6 Requests that meet
  ====================
  
-@@ -265,8 +319,8 @@
+@@ -265,8 +322,8 @@
  - A START while core_ready is low is refused: it sets refused and clears
    busy. A bank read while core_ready is low is accepted and completes at once
    with error set. BANK_DATA is meaningful only while valid is set.
@@ -95,7 +98,7 @@
  - An accepted CONTROL or BANK_SELECT write clears refused, also when a
    settings write refused by the lock set it. A write to CONFIG_LOCK neither
    sets nor clears refused.
-@@ -288,6 +342,27 @@
+@@ -288,6 +345,27 @@
  - Packets are handled in ring order. A settings write in any packet after
    the CONFIG_LOCK write that sets LOCK, the very next packet included, is
    refused, and one in a packet before it takes effect.
@@ -123,7 +126,7 @@
  
  7 Crossings and resets
  ======================
-@@ -327,7 +402,11 @@
+@@ -327,7 +405,15 @@
  or bank read in flight is refused, and a pending snapshot is sent again once
  the core is ready. SUBARRAY_MASK, LOCK and the other ring registers keep
  their values, so the first START after the reset takes the mask as written
@@ -132,11 +135,15 @@
 +abandoned. No SRAM is enabled in the reset's first cycle, the SRAMs'
 +contents are undefined until a sweep or a complete test writes them, and
 +MBIST_STATUS and MBIST_FAIL read 0 once core_ready is low. An MBIST start
-+in flight is refused as a START is. After the reset ends, the first lane
++in flight is refused as a START is. The ring sees core_ready again about 12
++core cycles and two ring cycles after ``rst_n`` rises, so a START, an MBIST
++start or a bank read in the first ring cycles after the reset ends is
++refused (a bank read ends with error set) or taken, depending on the phase
++of the two clocks. After the reset ends, the first lane
  transfer can take place in the first cycle in which ``tready`` is high, and
  alignment (section 3.2) applies.
  
-@@ -341,7 +420,13 @@
+@@ -341,7 +427,16 @@
  three-cycle check when the reset reaches the core's synchronizer before the
  third check cycle, about two core cycles after the copy. A later reset finds
  the START already answered, and the sweep runs on the copied settings. A packet that enters in the first ring cycle after the
@@ -146,7 +153,10 @@
 +renews them, and then show the test running or its result, with STATUS bit
 +6 set while it runs. The ring refuses an MBIST start until it has used the
 +first snapshot after the reset, since its copies cannot show a sweep or a
-+test in progress before. A START is handled as in release 3.0. An MBIST
++test in progress before. A START is refused while the ring does not yet see
++core_ready, or once a snapshot that it has used shows a test running, and
++is taken otherwise. The core ignores a START that reaches it while a test
++runs. An MBIST
 +start whose request was in flight is discarded as a START is.
  
  The ring reset returns SUBARRAY_MASK to 0xF, while a START that the core has
