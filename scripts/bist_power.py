@@ -68,11 +68,12 @@ def read_activity(path):
 
 
 def read_corner_power(path):
-    """Total power in mW from the timer's report_power in JSON."""
-    total = read_json(path).get("Total", {})
-    if "total" not in total:
-        raise CannotRun(f"{path}: no Total")
-    return total["total"] * 1e3
+    """Total power and the macros' share in mW from the timer's report_power in JSON."""
+    report = read_json(path)
+    total, macro = report.get("Total", {}), report.get("Macro", {})
+    if "total" not in total or "total" not in macro:
+        raise CannotRun(f"{path}: no Total or no Macro group")
+    return total["total"] * 1e3, macro["total"] * 1e3
 
 
 def read_signoff(path, run):
@@ -164,15 +165,21 @@ def main():
     for name, count in accesses.items():
         lines.append(f"{name:32s} {srams[name]:34s} {count:9.0f}")
 
-    # Power by corner: the timer's logic and clock power on the run's
-    # activity, with the datasheet's energy for each access.
+    # Power by corner on the run's activity: the timer's total, whose macro
+    # group holds the Liberty's read and write energies, and a bound with
+    # the datasheet's write-through energy for every access in place of
+    # that group.
     lines.append("")
-    lines.append(f"{'corner':18s} {'logic_mw':>9s} {'sram_mw':>8s} {'total_mw':>9s} {'current_ma':>10s}")
-    totals = {}
+    lines.append(f"{'corner':18s} {'logic_mw':>9s} {'sram_lib':>9s} {'total_mw':>9s} {'current_ma':>10s} "
+                 f"{'sram_bound':>10s} {'bound_mw':>9s} {'bound_ma':>9s}")
+    totals, bounds = {}, {}
     for corner in DATASHEET_CORNER:
-        sram_mw = sum(count * energy[srams[name]][DATASHEET_CORNER[corner]] for name, count in accesses.items()) / window_ns
-        totals[corner] = logic[corner] + sram_mw
-        lines.append(f"{corner:18s} {logic[corner]:9.2f} {sram_mw:8.2f} {totals[corner]:9.2f} {totals[corner] / SUPPLY_V[corner]:10.1f}")
+        total_mw, macro_mw = logic[corner]
+        sram_bound = sum(count * energy[srams[name]][DATASHEET_CORNER[corner]] for name, count in accesses.items()) / window_ns
+        totals[corner] = total_mw
+        bounds[corner] = total_mw - macro_mw + sram_bound
+        lines.append(f"{corner:18s} {total_mw - macro_mw:9.2f} {macro_mw:9.2f} {total_mw:9.2f} {total_mw / SUPPLY_V[corner]:10.1f} "
+                     f"{sram_bound:10.2f} {bounds[corner]:9.2f} {bounds[corner] / SUPPLY_V[corner]:9.1f}")
 
     # The sign-off's drop at its corner's logic current, scaled to each
     # corner's total current. The SRAMs' current enters at their own pins,
@@ -182,16 +189,18 @@ def main():
     lines.append("")
     lines.append(f"static drop: sign-off {', '.join(f'{net} {mv:.2f} mV' for net, mv in drops.items())} at {signoff_ma:.1f} mA "
                  f"({signoff_mw:.2f} mW, {SIGNOFF_CORNER}), scaled to each corner's current (estimate)")
-    lines.append(f"{'corner':18s} {'net':4s} {'drop_mv':>8s} {'drop_pct':>8s} {'limit':>6s}")
+    lines.append(f"{'corner':18s} {'net':4s} {'drop_mv':>8s} {'drop_pct':>8s} {'bound_mv':>8s} {'bound_pct':>9s} {'limit':>6s}")
     for corner in DATASHEET_CORNER:
-        current = totals[corner] / SUPPLY_V[corner]
         for net, millivolts in drops.items():
-            scaled = millivolts * current / signoff_ma
+            scaled = millivolts * totals[corner] / SUPPLY_V[corner] / signoff_ma
+            bound = millivolts * bounds[corner] / SUPPLY_V[corner] / signoff_ma
             percent = scaled / (SUPPLY_V[corner] * 10.0)
-            ok = percent <= limit_pct
-            lines.append(f"{corner:18s} {net:4s} {scaled:8.2f} {percent:8.3f} {limit_pct:6.1f}  {'PASS' if ok else 'FAIL'}")
+            bound_percent = bound / (SUPPLY_V[corner] * 10.0)
+            ok = bound_percent <= limit_pct
+            lines.append(f"{corner:18s} {net:4s} {scaled:8.2f} {percent:8.3f} {bound:8.2f} {bound_percent:9.3f} {limit_pct:6.1f}  "
+                         f"{'PASS' if ok else 'FAIL'}")
             if not ok:
-                failures.append(f"{net} at {corner}: {percent:.3f}% over {limit_pct}%")
+                failures.append(f"{net} at {corner}: {bound_percent:.3f}% over {limit_pct}%")
 
     lines.append(f"BIST POWER {'PASS' if not failures else 'FAIL: ' + '; '.join(failures)}")
     with open(arguments.out, "w") as handle:

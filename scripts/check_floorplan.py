@@ -12,6 +12,9 @@ from collections import defaultdict
 
 UTILIZATION_TARGET = 53.0
 UTILIZATION_TOLERANCE = 1.0
+# A release that adds logic to the frozen strip (5.0) is held to a ceiling
+# at synthesis instead of the starting figure.
+UTILIZATION_GROWN_MAX = 57.0
 ASPECT_MIN = 3.99
 ASPECT_MAX = 4.01
 CAPTURE_CELL = "RM_IHPSG13_1P_256x48_c2_bm_bist"
@@ -266,7 +269,7 @@ class Netlist:
 
 # ---------------------------------------------------------------- checks
 
-def check_utilization(settings, synth_cells, masters):
+def check_utilization(settings, synth_cells, masters, grown=False):
     core = [float(value) for value in settings["CORE_AREA"].split()]
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     area = 0.0
@@ -288,8 +291,12 @@ def check_utilization(settings, synth_cells, masters):
         raise CannotRun(f"no cell total in {synth_cells}")
     utilization = 100.0 * (area + scan_extra) / core_area
     print(f"      synthesis area {area:.0f} um2, scan flip-flops add {scan_extra:.0f} um2, core {core_area:.0f} um2")
-    check(abs(utilization - UTILIZATION_TARGET) <= UTILIZATION_TOLERANCE,
-          f"utilization at synthesis {utilization:.1f}% (target {UTILIZATION_TARGET}% +/- {UTILIZATION_TOLERANCE})")
+    if grown:
+        check(UTILIZATION_TARGET - UTILIZATION_TOLERANCE <= utilization <= UTILIZATION_GROWN_MAX,
+              f"utilization at synthesis {utilization:.1f}% ({UTILIZATION_TARGET - UTILIZATION_TOLERANCE}% to {UTILIZATION_GROWN_MAX}%)")
+    else:
+        check(abs(utilization - UTILIZATION_TARGET) <= UTILIZATION_TOLERANCE,
+              f"utilization at synthesis {utilization:.1f}% (target {UTILIZATION_TARGET}% +/- {UTILIZATION_TOLERANCE})")
 
 
 def check_outline(design, settings):
@@ -579,8 +586,9 @@ def main():
     parser.add_argument("--fastroute", required=True)
     parser.add_argument("--synth", required=True, help="cell report of the synthesis")
     parser.add_argument("--lef", nargs="+", required=True, help="cell and macro LEF files")
-    parser.add_argument("--plan", choices=("strip", "derivative"), default="strip",
-                        help="the 4:1 strip of releases 1.0 to 3.0, or the 2:1 derivative of release 4.0")
+    parser.add_argument("--plan", choices=("strip", "derivative", "strip-grown"), default="strip",
+                        help="the 4:1 strip of releases 1.0 to 3.0, the 2:1 derivative of release 4.0, "
+                             "or the strip with release 5.0's added logic")
     arguments = parser.parse_args()
     try:
         masters = read_lef_masters(arguments.lef)
@@ -593,9 +601,9 @@ def main():
                 raise CannotRun(f"{name} is missing from {arguments.config}")
         design = read_def(arguments.def_file)
 
-        if arguments.plan == "strip":
+        if arguments.plan in ("strip", "strip-grown"):
             print("-- utilization and outline")
-            check_utilization(settings, arguments.synth, masters)
+            check_utilization(settings, arguments.synth, masters, grown=arguments.plan == "strip-grown")
             check_outline(design, settings)
             print("-- macros and keep-outs")
             found, column, core = check_macros(design, masters, settings)
