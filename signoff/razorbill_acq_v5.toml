@@ -58,11 +58,16 @@ sdc  = ["constraints/shift_v5.sdc"]
 
 # ---------------------------------------------------------------- macros
 
+# The bench's models are the kit's functional models, on the kit's own
+# behavioral core, with a read fault that a run's plusarg can place for the
+# BIST's report (acq_tb_sram.sv in the patched copy's bench).
 [[macro]]
-name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+name  = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+model = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v", "build/v5/src/tb/acq_tb_sram.sv"]
 
 [[macro]]
-name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+name  = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+model = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v", "build/v5/src/tb/acq_tb_sram.sv"]
 
 # ---------------------------------------------------------------- scan
 

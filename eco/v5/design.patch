@@ -9,9 +9,14 @@
      "rtl/acq_metric.sv",
      "rtl/acq_reset_sync.sv",
      "rtl/acq_ring.sv",
-@@ -66,11 +68,11 @@
-       "+test=dwell_limits",
-       "+test=full_scale",
+@@ -63,17 +65,17 @@
+     "seconds": 40,
+     "plusargs": [
+       "+test=workload",
+-      "+test=dwell_limits",
+-      "+test=full_scale",
++      "+test=mbist_scan,dwell_limits",
++      "+test=mbist_ring_start,full_scale",
        "+test=lane_jitter",
 -      "+test=ready_low",
 +      "+test=mbist_meet,ready_low",
@@ -24,7 +29,11 @@
 +      "+test=mbist_ring_reset,ring_reset",
        "+test=mask_single,mask_pair,lock_sweep",
        "+test=mask_zero,mask_during_sweep,lock_registers",
-       "+test=mask_ring_reset,lock_resets"
+-      "+test=mask_ring_reset,lock_resets"
++      "+test=mbist_report,mask_ring_reset,lock_resets +sram_fault=u_metric1.u_sram,u_metric3.u_sram:69:2:1"
+     ]
+   },
+   "spec": "doc/spec.rst",
 @@ -84,9 +86,9 @@
    ],
    "platform": "ihp-sg13g2",

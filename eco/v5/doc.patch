@@ -30,7 +30,7 @@
  10:8  phase            the phase code
  ====  ===============  ======================================================
  
-@@ -248,6 +255,56 @@
+@@ -248,6 +255,61 @@
  chain 8, the ``ring_clk`` chain, holds the LOCK flip-flop and is one
  flip-flop longer than in release 1.1 (specification, section 12.3).
  
@@ -84,10 +84,15 @@
 +The sweep's results, the status outputs and the phase are not changed by the
 +test.
 +
++While ``scan_mode`` is high no SRAM is enabled on either port, so a bank
++read with ``scan_en`` low completes and returns the word of that bank's last
++read before ``scan_mode`` rose, and the entry is read again once
++``scan_mode`` is low.
++
  6 Requests that meet
  ====================
  
-@@ -265,8 +322,8 @@
+@@ -265,8 +327,8 @@
  - A START while core_ready is low is refused: it sets refused and clears
    busy. A bank read while core_ready is low is accepted and completes at once
    with error set. BANK_DATA is meaningful only while valid is set.
@@ -98,7 +103,7 @@
  - An accepted CONTROL or BANK_SELECT write clears refused, also when a
    settings write refused by the lock set it. A write to CONFIG_LOCK neither
    sets nor clears refused.
-@@ -288,6 +345,27 @@
+@@ -288,6 +350,27 @@
  - Packets are handled in ring order. A settings write in any packet after
    the CONFIG_LOCK write that sets LOCK, the very next packet included, is
    refused, and one in a packet before it takes effect.
@@ -126,7 +131,7 @@
  
  7 Crossings and resets
  ======================
-@@ -327,7 +405,15 @@
+@@ -327,7 +410,15 @@
  or bank read in flight is refused, and a pending snapshot is sent again once
  the core is ready. SUBARRAY_MASK, LOCK and the other ring registers keep
  their values, so the first START after the reset takes the mask as written
@@ -143,7 +148,7 @@
  transfer can take place in the first cycle in which ``tready`` is high, and
  alignment (section 3.2) applies.
  
-@@ -341,7 +427,16 @@
+@@ -341,7 +432,16 @@
  three-cycle check when the reset reaches the core's synchronizer before the
  third check cycle, about two core cycles after the copy. A later reset finds
  the START already answered, and the sweep runs on the copied settings. A packet that enters in the first ring cycle after the
