@@ -113,3 +113,23 @@ razorbill_acq_v4,setup_slack_ns,0.262007
 razorbill_acq_v4,synth_cells,34525
 razorbill_acq_v4,timed_endpoints,33629
 razorbill_acq_v4,wire_length_um,2.05327e+06
+razorbill_acq_v5,bench_beam_latency_cycles,21
+razorbill_acq_v5,bench_mbist_cycles,19802
+razorbill_acq_v5,bench_mbist_end_ns,110941
+razorbill_acq_v5,bench_mbist_start_ns,991
+razorbill_acq_v5,bench_metrics_per_8_cycles,32
+razorbill_acq_v5,cell_area_um2,913304
+razorbill_acq_v5,core_area_um2,2.32364e+06
+razorbill_acq_v5,die_area_um2,2.47269e+06
+razorbill_acq_v5,die_aspect_ratio,4
+razorbill_acq_v5,excepted_endpoints,1668
+razorbill_acq_v5,exceptions,11
+razorbill_acq_v5,hold_slack_ns,0.088335
+razorbill_acq_v5,max_delays_ns,5.55
+razorbill_acq_v5,multicycles,3
+razorbill_acq_v5,period_ns,5.55
+razorbill_acq_v5,power_mw,38.7119
+razorbill_acq_v5,setup_slack_ns,0.11401
+razorbill_acq_v5,synth_cells,37241
+razorbill_acq_v5,timed_endpoints,35455
+razorbill_acq_v5,wire_length_um,2.39233e+06
