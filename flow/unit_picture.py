@@ -25,6 +25,7 @@ UNITS = [
     ("capture control", "#2ca02c", ("u_capture0", "u_capture1", "u_capture2", "u_capture3")),
     ("metric control",  "#9467bd", ("u_metric0", "u_metric1", "u_metric2", "u_metric3")),
     ("register ring",   "#e377c2", ("u_ring",)),
+    ("memory self-test", "#111111", ("u_mbist",)),
 ]
 OTHER = ("clock, reset and port buffers", "#b8b8b8")
 SRAM_FILL = "#e8e8e8"
@@ -35,6 +36,12 @@ TEXT_SIZE = 32.0
 TEXT_COLOUR = "#202020"
 
 PREFIX_UNIT = {prefix: index for index, (_, _, prefixes) in enumerate(UNITS) for prefix in prefixes}
+
+# The self-test's port units sit inside the capture and metric units but are
+# drawn with the controller. Releases without a self-test have none of its
+# cells, and the unit then stays out of the legend.
+SELF_TEST = len(UNITS) - 1
+SELF_TEST_PORT = ".u_bist_port."
 
 # Cells that the flow adds on the clock and reset trees and at the ports
 # keep their own colour; buffers added for slew, fanout or hold take the unit
@@ -48,6 +55,8 @@ VOTE_FANOUT = 24
 
 
 def unit_of(name):
+    if SELF_TEST_PORT in name:
+        return SELF_TEST
     match = re.match(r"^(u_[a-z]+[0-9]?)\.", name)
     if match and match.group(1) in PREFIX_UNIT:
         return PREFIX_UNIT[match.group(1)]
@@ -340,7 +349,8 @@ def draw(die, components, pins, sizes, pin_boxes, unit, run, out, width):
     line = 1.7 * TEXT_SIZE
     text(labels, f"razorbill_acq floorplan, run {run}: cells coloured by unit, routing not drawn",
          die_x0, die_y0 - tick - TEXT_SIZE - 1.5 * line, TEXT_SIZE)
-    entries = [(index, name, colour) for index, (name, colour, _) in enumerate(UNITS)]
+    drawn = set(unit.values())
+    entries = [(index, name, colour) for index, (name, colour, _) in enumerate(UNITS) if index != SELF_TEST or index in drawn]
     entries += [(-1, OTHER[0], OTHER[1]), ("sram", "SRAM, pin side dark", SRAM_FILL)]
     columns = 3 if (die_x1 - die_x0) / 3 >= 24 * TEXT_SIZE else 2
     column_width = (die_x1 - die_x0) / columns
@@ -415,7 +425,7 @@ def main():
     names = [name for name, _, _ in UNITS]
     for index in list(range(len(UNITS))) + [-1]:
         print(f"{names[index] if index >= 0 else OTHER[0]:<32} {counts[index]:>6} cells")
-    if any(counts[index] == 0 for index in range(len(UNITS))):
+    if any(counts[index] == 0 for index in range(len(UNITS)) if index != SELF_TEST):
         print("unit_picture: a unit has no cells")
         return 1
     print(f"{unassigned} cells reach no unit and are drawn grey")

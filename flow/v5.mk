@@ -223,3 +223,21 @@ v5-bist-paths:
 	rm -f $(V5_BIST_PATHS)/*.txt
 	$(call bist_paths_corner,slow_1p08V_125C,setup) $(call bist_paths_corner,fast_1p32V_m40C,hold) true
 	cat $(V5_BIST_PATHS)/slow_1p08V_125C_setup.txt $(V5_BIST_PATHS)/fast_1p32V_m40C_hold.txt
+
+# ---------------------------------------------------------------- analysis of release 5.0 (run record R12)
+
+# Failing endpoints by class, clock arrivals and port, crossing and gate
+# paths of release 5.0 with its sign-off's parasitics, one corner and mode a
+# session, and the workload's power at each corner
+V5_PERIOD_SESSIONS = $(foreach mode,func shift,$(foreach corner,slow_1p08V_125C fast_1p32V_m40C, \
+  v5_$(mode)_$(firstword $(subst _, ,$(corner)))_555:$(V5_FINAL):$(V5_OUT):$(corner):$(if $(findstring fast,$(corner)),hold,setup):$(mode):5.55:_v5))
+
+.PHONY: v5-period-analysis v5-corner-power
+
+v5-period-analysis: $(foreach session,$(V5_PERIOD_SESSIONS),$(PERIOD_DIR)/$(call period_field,$(session),1).txt)
+
+$(foreach session,$(V5_PERIOD_SESSIONS),$(eval $(PERIOD_DIR)/$(call period_field,$(session),1).txt: scripts/period_analysis.tcl $(call period_field,$(session),2)/results/6_final.def ; \
+  @mkdir -p $(PERIOD_DIR) ; $$(call period_session,$(call period_field,$(session),2),$(call period_field,$(session),3),$(call period_field,$(session),4),$(call period_field,$(session),5),$(call period_field,$(session),6),$(call period_field,$(session),7),$(call period_field,$(session),1),$(call period_field,$(session),8))))
+
+v5-corner-power:
+	$(MAKE) $(V5_DOC) corner-power
