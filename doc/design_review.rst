@@ -683,24 +683,34 @@ R9-5   Section 15.7 says that the Liberty has no access   minor     Section 15.7
        figure for the drop.
 =====  =================================================  ========  ==================================================  ==============================
 
-Each row is to be covered as follows, on release 5.0's bench and layout.
+Each row was covered as follows, on release 5.0's bench and layout (run
+v5-spares) and its sign-off.
 
-- R9-1: the bench's core reset runs assert the reset 1 ns after a read edge
-  and 1 ns after a write edge of M1, with the wrapper assertion active
-  during reset, and a fault patch that clears ``A_BIST_EN`` with the
-  asynchronous reset is seen failing on it.
-- R9-2: the bench runs a ring reset in mid-BIST and one in mid-sweep after a
-  passing BIST, each followed in the first packet after the reset by an
-  MBIST start and by a START, and checks refused, STATUS bit 6 and the test
-  count of MBIST_STATUS.
-- R9-3: run record R12 gives the arrival at every ``A_BIST_EN`` pin from its
-  register at the slow and fast corners against one period, from a timing
-  report of the unconstrained paths through those pins.
-- R9-4: global routing of release 5.0's first trial reports the gcells along
-  the eight pin edges against run v3-spares, and detailed routing starts
-  only when none is over capacity. The bench's fault-free BIST run on all
-  eight macros shows the write masks high.
-- R9-5: the project's BIST power analysis gives the eight macros' power at
-  three corners from the BIST run's activity and the Liberty's energies,
-  beside the sign-off's power check on the same activity, and the static
-  drop at the block's current (run record R12).
+- R9-1: the run ``mbist_core_reset,core_reset`` asserts a core reset in
+  mid-test and four more 1 ns after consecutive edges of M1's first
+  background, two after write edges and two after read edges (placed by
+  the bench's estimate of the crossing delay, which a debug probe outside
+  the bench confirmed once), with the wrapper assertions active in reset.
+  The fault ``tests/faults/v5_mode_reset_at_once.patch``, an ``A_BIST_EN``
+  register with an asynchronous reset, fails that run through the wrapper
+  assertion, and the sign-off's faults check caught it.
+- R9-2: the run ``mbist_ring_reset,ring_reset`` makes a ring reset in
+  mid-test followed in the first packet by an MBIST start and a START, a
+  second one followed by a bank read, and one in COARSE after a passing
+  test followed by an MBIST start, and checks refused, STATUS bit 6 and the
+  count in MBIST_STATUS. The run ``mbist_ring_start,
+  full_scale`` writes STARTs in the first packets after a ring reset in
+  mid-test until the ring takes one, and checks that no sweep starts.
+- R9-3: run record R12 gives the arrival at every ``A_BIST_EN`` pin at the
+  slow and fast corners (``make v5-bist-paths``), 2.278 to 2.407 ns and
+  0.840 to 0.880 ns, each within the cycle of its change.
+- R9-4: global routing of run v5-spares used 20.64% of the tracks with no
+  gcell over capacity, and its tightest gcell, at 91%, lies at the pin edge
+  of metric bank 3 (release 3.0: 18.64%, tightest 88%). Detailed routing
+  left no violation. The test right after reset passes on all eight
+  macros, so every BIST write reached its cells with the masks high.
+- R9-5: ``make v5-bist-power`` gives the block's power during a test at
+  three corners from the test run's own activity, 57.06, 70.09 and 90.27
+  mW with the Liberty's access energies and at most 110.67 mW with the
+  datasheet's, and the sign-off's drop check on that activity measured
+  0.158% (run record R12).

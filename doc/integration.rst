@@ -592,3 +592,89 @@ integration sees differently is listed below.
 .. include:: integration_spares_v4.rst
 
 .. include:: views_agreement_v4.rst
+
+15 Release 5.0
+==============
+
+Release 5.0 is release 3.0 with a memory built-in self-test (BIST) of the
+eight SRAMs (specification, section 15, run ``v5-spares``, run record R12).
+Its ports, pins, pin order, outline, supply straps, clocks, modes, port
+budgets and timing constraints are release 3.0's, and section 13 holds for
+it except where this section says otherwise. What integration sees
+differently is listed below.
+
+- Registers. CONTROL bit 2 (MBIST) starts a test when it is written with
+  bit 1 and bits 15:3 clear. STATUS bit 6 is set while a test runs or its
+  start awaits the core's answer. MBIST_STATUS (0x015) gives running, done,
+  fail, a count of accepted tests and the failed macros, and MBIST_FAIL
+  (0x016) the address, macro and background of the first failing compare
+  (interface specification of release 5.0, section 5.6). Every other
+  register and every port behaves as in release 3.0 while no test runs.
+- Test sequence. With the block in IDLE or DONE, firmware or the tester
+  writes 0x0004 to CONTROL, polls STATUS until bit 6 is clear, and reads
+  MBIST_STATUS. The test passed when done is set, fail is clear and count
+  has advanced by one. It runs March C- with seven data backgrounds on all
+  eight SRAMs at once at the core clock and takes 19,740 core cycles
+  (109.6 us at 5.55 ns), and the two crossings add at most 30 ring cycles. A
+  start is refused (STATUS refused set) while a sweep or a test runs, a
+  command crosses, a bank read is pending, the core is in reset, or before
+  the first status snapshot after a ring reset.
+- Memories and results afterwards. A complete test leaves every SRAM word
+  at zero, so a bank read returns 0 until a sweep writes that entry. The
+  sweep's results, ``stat_*`` outputs and phase are unchanged. A core reset
+  in mid-test abandons it, clears MBIST_STATUS and MBIST_FAIL and leaves
+  the SRAMs' contents undefined until a sweep or a complete test writes
+  them. A ring reset does not stop a test.
+- Clock. Each SRAM's ``A_BIST_CLK`` is on the same ``clk`` net as its
+  ``A_CLK``, so the block's clock tree has 16 SRAM clock pins. The ``clk``
+  skew over 7,860 flip-flops and the 16 pins is 0.453, 0.289 and 0.198 ns
+  at the slow, typical and fast corners. The BIST adds no timing exception,
+  and its worst path keeps +0.166 ns of setup slack at the slow corner.
+- Test mode. In scan mode (``scan_mode`` high) no SRAM is enabled on
+  either port, so the SRAMs keep their contents through scan shift and
+  capture. The BIST's flip-flops, about 408, are on the chains. No capture
+  patterns are delivered.
+- Power. On the bench's workload with the BIST idle the block draws the
+  figures below, within the goal of 40.1 mW at the typical corner.
+
+.. include:: integration_power_v5.rst
+
+- Power during a test. All eight SRAMs work in ten of every eleven cycles.
+  From the bench's test run's own activity, with the Liberty's access
+  energies, the block draws 57.06, 70.09 and 90.27 mW at the slow, typical
+  and fast corners (52.8, 58.4 and 68.4 mA a rail), and at most 72.55,
+  90.10 and 110.67 mW with the datasheet's write-through energy for every
+  access. The sign-off's static drop at the test's activity is 0.158%
+  (1.90 mV) at the typical corner, and at most 0.207% scaled to the
+  datasheet's bound at the fast corner. The chip's supply must carry that
+  current for the 110 us of a test.
+- Supply. The straps are release 3.0's, fed at their ends as before.
+
+.. include:: integration_supply_v5.rst
+
+- Scan. The chains are stitched anew by location; their lengths follow.
+  A full load takes 1,093 shift cycles (43.7 us at 25 MHz), against 1,072 in
+  release 3.0.
+
+.. include:: integration_chains_v5.rst
+
+- Spare pool. The 48 islands of section 10 are in the new layout. Every
+  flip-flop has a spare of each kind within 264.3 um and a spare flip-flop
+  within 233.8 um, and every island has a ``clk`` leaf with room within
+  297.3 um, i02 included (215.1 um). The nearest ``ring_clk`` leaf with
+  room is up to 1,415.9 um away (29 islands over 300 um), so a metal-only
+  fix that takes a spare flip-flop there must time that branch. The
+  islands follow.
+
+.. include:: integration_spares_v5.rst
+
+- Timing views. ``make v5-signoff`` writes the views of release 5.0 into
+  ``build/flow/v5-spares/views`` under the same names, checked the same
+  way, with ``clk`` at 5.55 ns. The GDS, netlist, SPEF and the three
+  Liberty models are new. The LEF abstract has release 3.0's pins, outline
+  and supply straps. The sign-off's setup slack at the slow corner is
+  +0.114 ns, on the port path from ``beam_cmd_ready``, and its hold slack
+  at the fast corner +0.088 ns. The models' agreement with the flat
+  netlist follows.
+
+.. include:: views_agreement_v5.rst

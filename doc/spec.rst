@@ -1141,6 +1141,14 @@ one net, so a late arrival cannot meet an access. Its register stands in
 the port unit beside the pin, and run record R12 gives the arrival at every
 ``A_BIST_EN`` pin at the slow and fast corners.
 
+The self-test adds about 2,700 cells at synthesis, and synthesis fills
+55.6% of the core against release 3.0's 53.6%. The floorplan check of
+release 5.0 therefore holds the utilization at synthesis between 52% and
+57% instead of the starting figure of 53% (section 13). In run v5-spares
+the placed cells and SRAMs fill 60.0% of the core, global routing uses
+20.6% of the tracks with no gcell over capacity, and the tightest gcell,
+at 91%, lies at the pin edge of metric bank 3 (run record R12).
+
 ``A_BIST_CLK`` is joined to ``A_CLK`` on the macro's clock net. Both pins
 then take the same clock edge, so the macro's internal clock multiplexer,
 which ``A_BIST_EN`` switches, sees no step at the change. The kit's Liberty
