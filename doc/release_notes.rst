@@ -2,10 +2,170 @@
 Razorbill acquisition engine release notes
 ===========================================
 
-1 Release 4.0
+1 Release 5.0
 =============
 
 1.1 Change
+----------
+
+Release 5.0 adds a memory built-in self-test (BIST) of the eight SRAMs to
+release 3.0, the 180 MHz grade, in release 3.0's strip, outline, ports, pin
+places and macro places. The chip's wafer test or firmware starts it
+through the register ring and reads its result there, and each macro is
+tested at the core clock of 5.55 ns. No port is added, removed or moved.
+While no test runs, the block behaves as release 3.0 at every port in mode
+``func``, cycle for cycle, reads of the new registers aside, and every test
+of release 3.0's bench passes unchanged. Release 4.0, the 2:1 derivative,
+has no BIST.
+
+Firmware sees the registers below (interface specification of release 5.0,
+section 5.6).
+
+==============  ==========  ======  ====================================================
+Register        Address     Access  Contents
+==============  ==========  ======  ====================================================
+CONTROL         0x001       W       bit 2 MBIST starts a test when written with bit 1
+                                    and bits 15:3 clear (0x0004 or 0x0005)
+STATUS          0x008       R       bit 6 mbist: a test runs or its start awaits the
+                                    core's answer
+MBIST_STATUS    0x015       R       bit 0 running, bit 1 done, bit 2 fail, bits 7:3
+                                    count, bits 11:8 capture buffers failed, bits
+                                    15:12 metric banks failed
+MBIST_FAIL      0x016       R       bits 7:0 address, bits 10:8 macro, bits 13:11
+                                    background of the first failing compare
+==============  ==========  ======  ====================================================
+
+To run a test, firmware waits for IDLE or DONE (STATUS busy clear), writes
+0x0004 to CONTROL, reads STATUS until bit 6 is clear, and reads
+MBIST_STATUS. The test passed when done is set, fail is clear and count
+has advanced by one. The ring refuses a start (refused set) while a sweep
+runs, a test runs, a command crosses, a bank read is pending, the core is
+in reset, or before the first status snapshot after a ring reset. The test
+is March C- with seven data backgrounds on all eight macros at once and
+takes 19,740 core cycles (109.6 us) in the core, 19,802 as the bench sees
+it from the ring. Afterwards every word of every SRAM holds zero, so a
+bank read returns 0 until a sweep writes that entry, while the sweep's
+results, status outputs and phase are unchanged. During a test a START and
+a second MBIST are refused, an ABORT does not stop it, a bank read waits
+for its end, and lane samples are accepted and discarded. A core reset
+abandons the test and clears its results, and a ring reset does not stop it.
+
+On the bench's workload with the BIST idle the block draws 38.71 mW at the
+typical corner, within the goal of 40.1 mW (release 3.0: 36.65 mW), and
+31.67 and 47.30 mW at the slow and fast corners. During a test it draws
+57.06, 70.09 and 90.27 mW at the slow, typical and fast corners (the
+datasheet's bound 72.55, 90.10 and 110.67 mW), with a static drop of
+0.158% (1.90 mV) measured at the typical corner and at most 0.207% on the
+bound. The timing views, abstract and chain lengths are new.
+
+1.2 How it is built
+-------------------
+
+``make v5-signoff`` rebuilds release 1.0's layout, whose ports, pins, pin
+order and outline the frozen check compares, and release 5.0's patched copy
+under ``build/v5/src``: release 3.0's patches, then ``eco/v5/rtl.patch``
+(the controller ``acq_mbist``, the port unit ``acq_mbist_port`` and the
+changes to the wrappers, the capture and metric units and the ring),
+``eco/v5/bench.patch``, ``eco/v5/design.patch`` and ``eco/v5/doc.patch``
+(the interface specification). Synthesis and layout run in
+``build/flow/v5`` with release 3.0's settings (``flow/config_v5.mk``), and
+the spare stage in ``build/flow/v5-spares``. The sign-off configuration,
+``signoff/razorbill_acq_v5.toml``, includes the specification's limits of
+release 5.0, sets the goals of 40.1 mW and of 65,536 cycles for
+``bench_mbist_cycles``, lists 17 faults (14 memory faults, the
+``A_BIST_EN`` reset fault and the two read faults), and names the bench's
+SRAM models (the kit's behavioral core with a read fault that a plusarg
+places). The own checks follow, the hand-off views are written into
+``build/flow/v5-spares/views`` with the same names as before (section
+8.3), and ``make v5-bist-activity v5-bist-power`` gives the power and drop
+of a test. The plan is the specification's section 15, the review the
+design review's section 10, and the trials and figures are in run record
+R12.
+
+1.3 What changed
+----------------
+
+The design's figures against release 3.0 are listed below (sign-off
+figures of runs v3-spares and v5-spares).
+
+==================================  ======================  ======================
+Figure                              Release 3.0             Release 5.0
+==================================  ======================  ======================
+setup, slow corner                  +0.024 ns               +0.114 ns
+hold, fast corner                   +0.079 ns               +0.088 ns
+self-test's worst path, slow        none                    +0.166 ns
+running-best loop, setup and hold   +1.097, +0.255 ns       +1.060, +0.245 ns
+``clk`` skew, slow to fast          0.471 to 0.203 ns       0.453 to 0.198 ns
+power, slow, typical, fast          30.01, 36.65, 44.79 mW  31.67, 38.71, 47.30 mW
+static IR drop, workload            0.153% (1.83 mV)        0.152% (1.82 mV)
+cells at synthesis, placed          34,525, 43,251          37,241, 46,426
+utilization                         57.6%                   60.0%
+``clk`` leaf with room, farthest    351.6 um (i02)          297.3 um (i45)
+==================================  ======================  ======================
+
+The trials failed or came short four times, each fixed at its cause: a
+chain that ended on the core reset synchronizer's last stage stopped the
+tree stage (scan stitching now keeps it off a chain's end), the floorplan
+check held the grown design to the starting utilization of 53% (release
+5.0 is held to 52% to 57% at synthesis, 55.8% measured), three mutants
+survived the first bench (three tests were added), and the self-test's
+registers, clocked in every cycle, cost 2.85 mW (they now load only when
+used, 2.06 mW above release 3.0).
+
+1.4 What was run
+----------------
+
+The checks run for release 5.0, and their results, are listed below.
+
+============================================  ==============================================
+Run                                           Result
+============================================  ==============================================
+Fresh review of the plan                      2 serious and 3 minor faults, rows R9-1 to
+                                              R9-5, fixed before the RTL
+Trials v5a, v5b and v5c                       +0.099, +0.068 and +0.114 ns setup (slow), no
+                                              overflow (run record R12)
+Whole sign-off of run v5-spares with the      SIGNOFF PASS, 32 checks, 17 of 17 faults
+record, 8ac39dc                               caught, mutants 27 of 30
+``make v5-signoff``, clean, 49c6ed7           SIGNOFF PASS, 32 checks with the lock, the
+(release)                                     record and 17 of 17 faults; own checks, 34
+                                              view checks and the self-test's power pass;
+                                              1,738 s, 8 threads; routed DEFs of trial v5c
+``signoff run --release`` on that database    SIGNOFF PASS, 32 checks, 1,254 s, 8 cores
+Own checks on run v5-spares                   spare check (264.3 of 300 um), skew 0.453 ns
+                                              at most, utilization 60.0%, scan 9 of 9
+                                              chains, four-state check, 34 view checks,
+                                              BIST power pass
+``make v5-ci`` (in ``.ci/run``)               early run, floorplan check of the grown strip,
+                                              scan shift of the placed netlist and
+                                              equivalence proof pass
+Releases 1.0 to 4.0, a clean checkout of      ``make signoff``, ``eco-signoff``,
+0683dcd, one after another                    ``spares-signoff``, ``eco2-signoff``,
+                                              ``v2-signoff``, ``v3-signoff`` and
+                                              ``v4-signoff`` (713, 771, 761, 771, 886,
+                                              1,088 and 834 s): SIGNOFF PASS each, routed
+                                              DEFs as released
+``.ci/run``, clean clone of 49c6ed7           passed, 694 s, 6 threads
+============================================  ==============================================
+
+1.5 What was not run
+--------------------
+
+- No capture patterns were made, as in release 3.0.
+- The macros' contents after a core reset in mid-test are undefined, and
+  no run checks them.
+- The power and drop during a test are the sign-off's activity and drop
+  at the typical corner, scaled to the other corners, with the Liberty's
+  and the datasheet's access energies, and no other figure exists.
+- The nearest ``ring_clk`` leaf with room is up to 1,415.9 um from a spare
+  island (29 islands over 300 um, design review R6-6).
+- The items of the sign-off's pending list stay open, with 945 of 8,347
+  registers' next states sampled by the register check, and the items of
+  section 3.5 hold for release 5.0 as well.
+
+2 Release 4.0
+=============
+
+2.1 Change
 ----------
 
 Release 4.0 is release 3.0 in a second outline: the 2:1 slot of 2,116.80
@@ -30,7 +190,7 @@ draws 35.61 mW at the typical corner, within the goal of 40.1 mW, and
 hold 871, 871, 1,109, 1,109, 921, 921, 855 and 856 flip-flops, and chain 8
 on ``ring_clk`` 426.
 
-1.2 How it is built
+2.2 How it is built
 -------------------
 
 ``make v4-signoff`` rebuilds release 1.0's layout, whose ports and pin
@@ -48,10 +208,10 @@ pin order with release 1.0's routed DEF, sets the goal of at most 40.1 mW,
 feeds the IR analysis at the 54 strap ends, and keeps release 3.0's faults,
 crossings and equivalence references. The own checks follow, and the
 hand-off views are written into ``build/flow/v4-spares/views`` with the
-same names as before (section 7.3). The plan is the specification's
+same names as before (section 8.3). The plan is the specification's
 section 10.5, and the trials and figures are in run record R11.
 
-1.3 What changed
+2.3 What changed
 ----------------
 
 The SRAMs and channels of the derivative are listed below (lower-left
@@ -96,7 +256,7 @@ abstract, which stopped on strap pieces that the grid generator put into
 the lane channel (the straps now stand half a pitch east, so that a pair
 crosses the channel's rows).
 
-1.4 What was run
+2.4 What was run
 ----------------
 
 The checks run for release 4.0, and their results, are listed below.
@@ -131,7 +291,7 @@ checkout of 453ff33, one after another        ``spares-signoff``, ``eco2-signoff
 ``.ci/run``, clean clone of 4f985df           passed, 582 s, 6 threads
 ============================================  ==============================================
 
-1.5 What was not run
+2.5 What was not run
 --------------------
 
 - No capture patterns were made, as in release 3.0.
@@ -143,13 +303,13 @@ checkout of 453ff33, one after another        ``spares-signoff``, ``eco2-signoff
 - The SRAM access power is the sign-off's 0.04 mW for eight macros, as in
   release 3.0.
 - The items of the sign-off's pending list stay open, with 947 of 25,350
-  compare points sampled, and the items of section 2.5 hold for release
+  compare points sampled, and the items of section 3.5 hold for release
   4.0 as well.
 
-2 Release 3.0
+3 Release 3.0
 =============
 
-2.1 Change
+3.1 Change
 ----------
 
 Release 3.0 is the 180 MHz grade of the block: release 1.3's function, laid
@@ -178,7 +338,7 @@ model and both modes' constraints for each corner. The chains on ``clk``
 hold 859, 859, 1,063, 1,063, 1,071, 1,072, 763 and 763 flip-flops (release
 2.0: up to 1,094), and chain 8 on ``ring_clk`` 426.
 
-2.2 How it is built
+3.2 How it is built
 -------------------
 
 ``make v3-signoff`` rebuilds release 1.0's layout, whose pins and outline
@@ -208,7 +368,7 @@ spare check among them. The hand-off views of release 3.0 are written into
 6.3). The analysis of release 2.0 at 5.55 ns, the trials and the figures
 before and after are in run record R10.
 
-2.3 What changed
+3.3 What changed
 ----------------
 
 Release 2.0's routed layout, timed at 5.55 ns with its sign-off's
@@ -289,7 +449,7 @@ IR drop 0.153% (1.83 mV). Every flip-flop has a spare of each kind within
 269.7 um (the delay cell the farthest) and a spare flip-flop within 247.0
 um.
 
-2.4 What was run
+3.4 What was run
 ----------------
 
 The checks run for release 3.0, and their results, are listed below.
@@ -346,7 +506,7 @@ runs of ``make v3-signoff`` at 117af50, the release commit, and at d06180d
 117af50 differs from d06180d in documents, reports, the period analysis
 script and one comment of the RTL patch (design review, R7-2).
 
-2.5 What was not run
+3.5 What was not run
 --------------------
 
 - No capture patterns were made, so capture through the inferred gates and
@@ -369,13 +529,13 @@ script and one comment of the RTL patch (design review, R7-2).
 - Release 2.0's netlist at 5.55 ns was timed at each corner, but its power
   was measured at the typical corner only.
 - The items of the sign-off's pending list stay open, with 948 of 25,350
-  compare points sampled, and the items of sections 3.5 and 7.6 hold for
+  compare points sampled, and the items of sections 4.5 and 8.6 hold for
   release 3.0 as well.
 
-3 Release 2.0
+4 Release 2.0
 =============
 
-3.1 Change
+4.1 Change
 ----------
 
 Release 2.0 is release 1.3's function in a new layout. Its RTL, register
@@ -396,7 +556,7 @@ release 1.3, so the longest chain and the shift of a pattern grow by 16%.
 Chain 8 on ``ring_clk`` keeps 426 flip-flops, and the 96 spare flip-flops
 are on no chain.
 
-3.2 How it is built
+4.2 How it is built
 -------------------
 
 ``make v2-signoff`` rebuilds release 1.0's layout, whose pins and outline
@@ -420,11 +580,11 @@ routed DEF, sets a goal of at most 32.39 mW on the workload power, proves
 the routed netlist equal to release 2.0's synthesis and checks the registers
 against release 1.3's RTL. The own checks follow, the spare check among
 them. The hand-off views of release 2.0 are written into
-``build/flow/v2-spares/views``, with the same names as before (section 7.3).
+``build/flow/v2-spares/views``, with the same names as before (section 8.3).
 The analysis of release 1.3's power, the trials and the figures before and
 after are in run record R09.
 
-3.3 What changed in the layout
+4.3 What changed in the layout
 ------------------------------
 
 Every cell was placed and routed anew in the floorplan of the earlier
@@ -465,7 +625,7 @@ utilization. Every flip-flop has a spare of each kind within 250.4 um
 has a ``clk`` leaf with room within 294.8 um, which closes the west end's
 reach (design review, R4-5).
 
-3.4 What was run
+4.4 What was run
 ----------------
 
 The checks run for release 2.0, and their results, are listed below.
@@ -507,7 +667,7 @@ Run v2-spares was made from the files of commit 92d961c. Release 2.0 is
 commit 4867245, whose clean ``make v2-signoff`` rebuilt both runs' routed
 DEFs byte for byte.
 
-3.5 What was not run
+4.5 What was not run
 --------------------
 
 - No capture patterns were made, so capture through the inferred gates is
@@ -533,14 +693,14 @@ DEFs byte for byte.
   of the cross-subarray sum, eight mutants that no port test can kill, the
   register check's 952 of 25,311 compare points on random cycles and the IR
   share at the grid's sizing current.
-- The bench's gaps of release 1.3 (section 4.6, first two items) and the
-  items of section 7.6 hold for release 2.0 as well.
+- The bench's gaps of release 1.3 (section 5.6, first two items) and the
+  items of section 8.6 hold for release 2.0 as well.
 
 
-4 Release 1.3
+5 Release 1.3
 =============
 
-4.1 Change
+5.1 Change
 ----------
 
 Release 1.3 adds the CONFIG_LOCK register at address 0x014 (interface,
@@ -555,7 +715,7 @@ unchanged as long as it does not write 0x014. After a ring reset, firmware
 writes the settings, reads STATUS, and then writes 0x0001 to CONFIG_LOCK;
 a core reset keeps the lock.
 
-4.2 How it is built
+5.2 How it is built
 -------------------
 
 The RTL, model, bench and documents of release 1.3 are patches in
@@ -570,11 +730,11 @@ includes the block's limits under its own name, freezes the ports, pins,
 pin order, outline and base layers of release 1.2 and the layers TopVia1 to
 TopMetal2, and allows no cell to be added, removed, moved or resized. The
 hand-off views of release 1.3 are written into ``build/flow/eco2/views``,
-with the same names and contents as before (section 7.3). The change, its
+with the same names and contents as before (section 8.3). The change, its
 mapping onto the spare cells and its figures before and after are in run
 record R08.
 
-4.3 What changed in the layout
+5.3 What changed in the layout
 ------------------------------
 
 The stage connected 22 spare cells of islands i23, i25 and i28 and routed 57
@@ -587,7 +747,7 @@ and supply grid are unchanged, so the abstract's pins and the integration
 notes' tables still hold. The pool keeps 794 spare cells, and every kind
 still reaches every flip-flop within 300 um.
 
-4.4 What was run
+5.4 What was run
 ----------------
 
 The checks run for release 1.3, and their results, are listed below.
@@ -621,7 +781,7 @@ Release 1.3 is commit 75327ea, and the commits after it change only the
 documents that report these runs. The summary lines of its ``--release``
 run are kept in the run records as the sign-off excerpt of release 1.3.
 
-4.5 Sign-off
+5.5 Sign-off
 ------------
 
 ``make eco2-signoff`` from a clean checkout of 75327ea, with ``build/``
@@ -648,7 +808,7 @@ and left them in place. A first clean run of candidate 79927ab had passed
 the same way. Commit 41b32dd then shared the ECO stages' queries and copy
 targets, which left every routed DEF and netlist byte for byte as it was.
 
-4.6 What was not run
+5.6 What was not run
 --------------------
 
 - The bench runs at S = 4 only, and does not test a refused START or bank
@@ -660,14 +820,14 @@ targets, which left every routed DEF and netlist byte for byte as it was.
   whole and three of the nets that gained a load ran on Metal5.
 - The west end's ``clk`` leaf reach stays as in release 1.2 (design review,
   R4-5), since this change took a ``ring_clk`` flip-flop.
-- The items of section 5.6 after its first, which this release closes,
-  and those of sections 6.6 and 7.6 hold for release 1.3 as well.
+- The items of section 6.6 after its first, which this release closes,
+  and those of sections 7.6 and 8.6 hold for release 1.3 as well.
 
 
-5 Release 1.2
+6 Release 1.2
 =============
 
-5.1 Change
+6.1 Change
 ----------
 
 Release 1.2 is release 1.1 with a pool of spare cells in its base layers
@@ -676,7 +836,7 @@ in the metal and via layers alone. The function, RTL, register map, pins,
 outline, supply grid, clocks and scan chains are those of release 1.1, and
 a driver of release 1.1 runs unchanged.
 
-5.2 How it is built
+6.2 How it is built
 -------------------
 
 The pool is a stage on release 1.1's routed database
@@ -689,10 +849,10 @@ name, freezes the ports, pins, pin order, outline and placement of release
 1.1, and bounds the cells that the stage adds, moves and removes. The
 hand-off views of release 1.2 are written into
 ``build/flow/spares/views``, with the same names and contents as before
-(section 7.3). How the pool was derived and placed, and its figures before
+(section 8.3). How the pool was derived and placed, and its figures before
 and after, are in run record R07.
 
-5.3 What changed in the layout
+6.3 What changed in the layout
 ------------------------------
 
 The stage added 48 islands of 17 spare cells and 5 tie cells, 1,056 cells in
@@ -709,7 +869,7 @@ change as wide as ECO 1's gating of 56 metric bits stays an all-layer change
 leaf with room is up to 694 um away, and the ECO that takes it must time
 that branch (R4-5).
 
-5.4 What was run
+6.4 What was run
 ----------------
 
 The checks run for release 1.2, and their results, are listed below.
@@ -740,7 +900,7 @@ Release 1.2 is commit 9cb4259, and the commits after it change only the
 documents that report these runs. The summary lines of its ``--release``
 run are kept in the run records as the sign-off excerpt of release 1.2.
 
-5.5 Sign-off
+6.5 Sign-off
 ------------
 
 ``make spares-signoff`` from a clean checkout of 9cb4259, with ``build/``
@@ -759,7 +919,7 @@ its own and 34 view checks passing, and ``make signoff`` of release 1.0
 ended in SIGNOFF PASS with 30 checks passed and its own and 34 view checks
 passing.
 
-5.6 What was not run
+6.6 What was not run
 --------------------
 
 - No ECO has used the pool yet, so no metal-only change has been made or
@@ -768,13 +928,13 @@ passing.
   does not test them until an ECO takes them into a chain.
 - The clock slew of a long branch to a spare flip-flop at the west end was
   estimated in the review, not measured (design review, R4-5).
-- The items of sections 6.6 and 7.6 hold for release 1.2 as well.
+- The items of sections 7.6 and 8.6 hold for release 1.2 as well.
 
 
-6 Release 1.1
+7 Release 1.1
 =============
 
-6.1 Change
+7.1 Change
 ----------
 
 Release 1.1 adds the SUBARRAY_MASK register at address 0x007 (interface,
@@ -791,7 +951,7 @@ mask. THRESHOLD is compared with the masked sum as it stands, so firmware
 scales it with the number of subarrays in the mask, and after a ring reset
 firmware writes the mask again (interface, section 7.2).
 
-6.2 How it is built
+7.2 How it is built
 -------------------
 
 The change is ECO 1 on the routed database of release 1.0, whose RTL and
@@ -806,10 +966,10 @@ includes the block's limits under its own name, freezes the ports, pins, pin
 order, outline and placement of release 1.0, and bounds the cells that the
 ECO adds, moves and removes. The hand-off views of release 1.1 are written
 into ``build/flow/eco1/views``, with the same names and contents as those of
-release 1.0 (section 7.3). How the ECO was made, and its figures before and
+release 1.0 (section 8.3). How the ECO was made, and its figures before and
 after, are in run record R06.
 
-6.3 What changed in the layout
+7.3 What changed in the layout
 ------------------------------
 
 The ECO added 138 cells, moved none and removed none, and routed 291 nets
@@ -820,7 +980,7 @@ the integration notes' pin table still hold. The timing models of release
 1.1 agree with the flat netlist as closely as those of release 1.0 (Timing
 models and the flat design, release 1.1).
 
-6.4 What was run
+7.4 What was run
 ----------------
 
 The checks run for release 1.1, and their results, are listed below.
@@ -848,7 +1008,7 @@ the list of RTL files of the ECO sign-off's four-state check, which a clean
 checkout left empty (the check failed there). The sign-off run's summary
 lines are kept in the run records as the sign-off excerpt of release 1.1.
 
-6.5 Sign-off
+7.5 Sign-off
 ------------
 
 ``make eco-signoff`` from a clean checkout of 08f8e75, with ``build/`` empty
@@ -864,19 +1024,19 @@ release 1.0 in the same checkout then ended in SIGNOFF PASS with 30 checks
 passed, its own checks and 34 view checks passing, so release 1.0 still
 rebuilds and signs off as before.
 
-6.6 What was not run
+7.6 What was not run
 --------------------
 
 - The bench runs at S = 4 only. The model checks the masked sums at S = 2
   and 8.
 - No capture patterns were run on the new registers. The scan shift check
   shifts every chain at its new length.
-- The items of section 7.6 hold for release 1.1 as well.
+- The items of section 8.6 hold for release 1.1 as well.
 
-7 Release 1.0
+8 Release 1.0
 =============
 
-7.1 Release
+8.1 Release
 -----------
 
 Release 1.0 of ``razorbill_acq`` is commit 29e3be0, whose clean rebuild (run
@@ -890,7 +1050,7 @@ and the sum, scheduler and register ring sit at mid-length above the beam
 command and status pins. The runs behind each figure are named in section
 7.
 
-7.2 Contents
+8.2 Contents
 ------------
 
 The release contains the items below. The layout views are not stored in
@@ -910,7 +1070,7 @@ Run table and records        ``runs/``
 Hand-off views               built by ``make signoff`` or ``make views``
 ===========================  =====================================================
 
-7.3 Building the views
+8.3 Building the views
 ----------------------
 
 ``make signoff`` rebuilds the block from the RTL to GDS in
@@ -935,7 +1095,7 @@ The tables and the picture of the integration notes are written by
 by ``make views-agreement`` and the running-best loop excerpt by
 ``make loop-slack``, each from a finished run.
 
-7.4 What was run
+8.4 What was run
 ----------------
 
 The checks that were run for the release, and their results, are listed
@@ -960,7 +1120,7 @@ Own checks in the same run                      skew, utilization, scan, four-st
 ``.ci/run`` on a clean clone of 29e3be0         passed, 5 minutes on 6 threads
 ==============================================  ==========================================
 
-7.5 Sign-off
+8.5 Sign-off
 ------------
 
 ``make signoff`` from a clean checkout of 29e3be0, with ``build/`` empty and
@@ -970,12 +1130,12 @@ project's own clock skew, utilization, scan shift, four-state and 34 view
 checks passed in the same run. ``signoff run --release`` on the same
 database ended in SIGNOFF PASS with 30 checks passed, and ``.ci/run`` passed
 on a clean clone of the commit. The block is signed off at the targets of
-section 8 inside the frozen outline. The RTL is frozen at commit f4c867c,
+section 9 inside the frozen outline. The RTL is frozen at commit f4c867c,
 and its one change since, the partial correlator's register arrays, is
 proved equal to it. Its RTL and scripts stay as they are, and
 ``make signoff`` still rebuilds and signs off its database.
 
-7.6 What was not run
+8.6 What was not run
 --------------------
 
 - No capture test patterns were generated or simulated. The scan shift
@@ -989,7 +1149,7 @@ proved equal to it. Its RTL and scripts stay as they are, and
 - The IR drop was measured with ideal sources at the ends of the TopMetal1
   straps, not with the chip's own grid.
 
-7.7 Known limits
+8.7 Known limits
 ----------------
 
 The open items stand in the sign-off's pending list with their reasons, and
@@ -1003,7 +1163,7 @@ in the integration notes (section 8). In short:
   The equivalence check of the placed netlist proves them.
 - The SRAM inputs keep 696 hold buffers, which the macros' hold time needs.
 
-8 Figures of releases 1.0 to 1.3
+9 Figures of releases 1.0 to 1.3
 ================================
 
 The table below compares the specification's targets with the measured

@@ -1142,7 +1142,7 @@ the port unit beside the pin, and run record R12 gives the arrival at every
 ``A_BIST_EN`` pin at the slow and fast corners.
 
 The self-test adds about 2,700 cells at synthesis, and synthesis fills
-55.6% of the core against release 3.0's 53.6%. The floorplan check of
+55.8% of the core against release 3.0's 53.6%. The floorplan check of
 release 5.0 therefore holds the utilization at synthesis between 52% and
 57% instead of the starting figure of 53% (section 13). In run v5-spares
 the placed cells and SRAMs fill 60.0% of the core, global routing uses

@@ -92,7 +92,8 @@ power, 2.85 mW over release 3.0       v5b               about 250 self-test flip
 ====================================  ================  =============================================  ==================
 
 The floorplan check of the grown strip was seen failing at 58.2% on a cell
-report whose total was scaled by 5%. The release 1.0 routed DEF stayed
+report whose total was scaled by 5%, and passes at 55.8% on the release's
+RTL (``.ci/run`` at 49c6ed7). The release 1.0 routed DEF stayed
 byte for byte with the new scan stitching rule (67bba959), and every
 release's DEF did in the later clean runs.
 

@@ -76,6 +76,13 @@ v4b     cdb9ca1   GDS, spare stage, sign-  +0.213    0.00      +0.081  0        
 v4c     b41ac46   GDS, spare stage, sign-  +0.262    0.00      +0.080  0         0    1,337,905
                   off (run v4-spares)
 v4      453ff33   v4-signoff, clean        +0.262    0.00      +0.080  0         0    1,337,905
+v5a     0683dcd-  GDS, spare stage, sign-  +0.099    0.00      +0.056  0         0    n/a
+                  off
+v5b     07eb31c   GDS, spare stage, sign-  +0.068    0.00      +0.074  0         0    n/a
+                  off
+v5c     8ac39dc   GDS, spare stage, sign-  +0.114    0.00      +0.088  0         0    1,394,658
+                  off (run v5-spares)
+v5      49c6ed7   v5-signoff, clean        +0.114    0.00      +0.088  0         0    1,394,658
 ======  ========  =======================  ========  ========  ======  ========  ===  ==========
 
 Runs eco1a to eco1 are the ECO stage of release 1.1 on the routed database
@@ -217,6 +224,29 @@ the grid's strap offset became a setting. ``.ci/run`` passed with an empty
 ``HOME`` on a clean clone of 4f985df, whose scripts are the release's (582
 s, 6 threads).
 
+Runs v5a to v5c are trials of release 5.0, the memory self-test, and run
+record R12 gives what each decided. Each ran the synthesis and the whole
+layout flow of release 5.0 in release 3.0's strip, the spare stage and the
+sign-off of ``signoff/razorbill_acq_v5.toml``. Run v5a ran release 3.0's RTL
+with ``A_BIST_CLK`` on ``clk`` from the files before 0683dcd. v5b's whole
+sign-off ended in SIGNOFF FAIL on the mutants and the record. v5c's whole
+sign-off with the record (at 8ac39dc) ended in SIGNOFF PASS with 32 checks
+passed. Release 5.0 is commit 49c6ed7. ``make v5-signoff`` from a clean
+checkout of it (``build/`` empty, ``HOME`` an empty folder, 8 threads, the
+lock beside it) ended in SIGNOFF PASS with 32 checks passed and every own
+check passing in 1,738 s, and its routed DEFs are byte for byte those of
+trial v5c (SHA-256 2f2d12ea for run v5, f0ee04bb for run v5-spares).
+``signoff run signoff/razorbill_acq_v5.toml --release`` on that database,
+with the lock beside it, ended in SIGNOFF PASS with 32 checks passed (1,254
+s on 8 cores), and its summary lines are kept in ``runs/`` as the sign-off
+excerpt of release 5.0. In a clean checkout of 0683dcd, one after another
+with 6 threads, ``make signoff`` (713 s), ``make eco-signoff`` (771 s),
+``make spares-signoff`` (761 s), ``make eco2-signoff`` (771 s), ``make
+v2-signoff`` (886 s), ``make v3-signoff`` (1,088 s) and ``make v4-signoff``
+(834 s) ended in SIGNOFF PASS, and every routed DEF of releases 1.0 to 4.0
+is byte for byte as released. ``.ci/run`` passed on a clean clone of 49c6ed7
+(694 s, 6 threads).
+
 Release 2.0 is commit 4867245. ``make v2-signoff`` from a clean checkout of
 it (``build/`` empty, ``HOME`` an empty folder, 8 threads) rebuilt release
 1.0's layout, release 1.3's patched copy, the layout of release 2.0 and its
@@ -294,3 +324,4 @@ Area is cells plus SRAMs.
 - v2a to v2-spares Power recovery, release 2.0, a new layout of release 1.3's function (R09)
 - v3a to v3-spares The 180 MHz grade, release 3.0 (R10)
 - v4a to v4-spares The 2:1 derivative, release 4.0 (R11)
+- v5a to v5-spares Memory self-test, release 5.0 (R12)
