@@ -714,3 +714,74 @@ v5-spares) and its sign-off.
   mW with the Liberty's access energies and at most 110.67 mW with the
   datasheet's, and the sign-off's drop check on that activity measured
   0.158% (run record R12).
+
+11 Review of the memory derivative (release 6.0)
+================================================
+
+The plan of release 6.0, the memory derivative (specification, section 16,
+with sections 4 to 6, 12.5 and 15, and the interface specification of
+release 6.0, sections 5.6, 6 and 7), was reviewed against the requirements
+and the change request of the release. The review read release 5.0's RTL,
+the kit's Liberty, LEF and datasheets of the 1024-word macros and the
+standard cells, and recomputed the plan's figures from them. No flow,
+simulation or sign-off was run, so the density and power figures are
+estimates.
+
+The four words of a capture slot are written in cycles s + 2 to s + 5, four
+cycles before the next slot can reload field 0. A burst writes its 32
+entries in cycles L + 3 to L + 34, and the peak registers are reloaded no
+earlier than cycle L + 517, 492 cycles later at the smallest DWELL and
+SETTLE. The capture memory's read path keeps +2.76 ns at the slow corner
+with an access of 7.35 ns at the layout's transition and load (+2.79 ns for
+the metric memory), and its hold at the fast corner +2.46 ns (+2.45 ns).
+The replay's farthest delay line lies about 2,260 um from the replay
+registers, which leaves about +1.8 ns, and the broadcast hypothesis index
+keeps about +1.4 ns. A self-test takes 1 + 40 + 4 + 7 x 11,264 + 6 + 1 =
+78,900 core cycles, and with at most 136 cycles of crossings the bench's
+figure stays below 79,036, 3.5% under the goal of 81,920. The free rows
+are within 0.3% of release 5.0's, and the placed cells and SRAMs fill about
+64% of the core. The two macros draw about 1.06 mW on the workload against
+0.48 mW, within the 1.39 mW that release 5.0 left below the goal, and 25.4
+mW during a self-test at the typical corner, for a drop of about 1.5 mV
+(0.12%). The pin counts (350 and 190 on Metal2 along each macro's south
+edge), the pin order and the register fields pass. The faults are listed
+below.
+
+=====  =================================================  ========  ==================================================  ==============================
+Case   Failing case                                       Severity  Fix                                                 Covered by
+=====  =================================================  ========  ==================================================  ==============================
+R10-1  The plan read word 0 of the replay from cycle n +  serious   Section 16.4. The reads of word 0 start in cycle    locked bench runs with REPLAY
+       5 of REPLAY and started the first replay slot 16             r, three cycles before REPLAY is entered, 16        at DWELL 64 and 1,024; bench
+       cycles after REPLAY was entered, against 8 in                cycles after the slot start of the CONFIRM dwell's  test of the cycle of DONE
+       release 5.0, because word 0 could not be read                last slot (14 at S = 2), and a stop before r        after CONFIRM; ABORT around
+       before the decision to enter REPLAY. CONFIRM                 prevents them. The first replay slot starts 8       cycle r
+       always moves to REPLAY at its dwell's end unless             cycles after REPLAY is entered, as in release 5.0,
+       a stop comes first, and the port is free from the            and the 8-cycle change is taken out of section
+       CONFIRM dwell's last write (cycle 7 of section 5)            16.1 and the interface specification.
+       to REPLAY. As planned, the phase code of DONE and
+       stat_done come 8 cycles late, a change that the
+       change request does not allow at the ports.
+R10-2  A bank read of entry {row, 0} that reaches the     serious   Section 16.6 and the interface specification,       bench test with bank reads
+       core in the burst's first cycle L waited behind              section 6. The port is held from L to L + 33, so a  arriving before, at the first
+       release 5.0's burst, which held the port from L,             read in cycle L returns the new entry as in         cycle of, during and at the
+       and returned the new entry. The plan held the                release 5.0. The longest wait becomes 34 core       last entry of a burst
+       port only from L + 2, so the read is performed               cycles and done follows the request by at most 38
+       first and returns the previous sweep's entry and             cycles.
+       tag, a data difference at the ports.
+R10-3  The plan centred the capture memory and put the    serious   Section 16.11. The pair of macros, with two halos   floorplan check of each area's
+       metric memory west of it, which leaves 524,355               and the channel between them, is centred on the     fill, seen failing once; first
+       um2 of rows (35%) west of the two macros for                 strip, which gives about 693,000 um2 of rows west   global placement; area table
+       correlators 0 and 1, metric units 0 and 1 and the            and 799,000 um2 east. The floorplan check holds     of run record R13
+       metric memory unit. The correlators take at least            the fill of each area at global placement against
+       70% of the cell area, about 146,000 um2 each, so             the density.
+       the west area fills to at least 64.5%, above the
+       placement density of 0.60, while the east area
+       sits near 51%.
+R10-4  Two capture buffers fail, buffer 1 at word 3 and   minor     Sections 16.8 and 16.10 and the interface           bench test of the self-test's
+       buffer 0 at word 200, both seen in M1 of                     specification, section 5.6, state that the first    report of faults in the lower
+       background 1. Release 5.0 tested the buffers in              failure is the failing compare of the earliest      and upper halves of each macro
+       parallel and reported buffer 1, word 3. Release              cycle, give the order within an element and the
+       6.0 reads {0, 200} before {1, 3} and reports it,             capture memory on a tie, and limit the claim to a
+       while section 16.10 claimed that every failure               single failure.
+       decodes as in release 5.0.
+=====  =================================================  ========  ==================================================  ==============================
