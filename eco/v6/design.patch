@@ -19,7 +19,25 @@
      "rtl/acq_sum.sv",
      "rtl/acq_sync.sv",
      "rtl/razorbill_acq.sv"
-@@ -81,14 +82,14 @@
+@@ -66,7 +67,7 @@
+     "plusargs": [
+       "+test=workload",
+       "+test=mbist_scan,dwell_limits",
+-      "+test=mbist_ring_start,full_scale",
++      "+test=mbist_ring_start,mbist_map,full_scale",
+       "+test=lane_jitter",
+       "+test=mbist_meet,ready_low",
+       "+test=control",
+@@ -74,21 +75,21 @@
+       "+test=mbist_core_reset,core_reset",
+       "+test=mbist_ring_reset,ring_reset",
+       "+test=mask_single,mask_pair,lock_sweep",
+-      "+test=mask_zero,mask_during_sweep,lock_registers",
+-      "+test=mbist_report,mask_ring_reset,lock_resets +sram_fault=u_metric1.u_sram,u_metric3.u_sram:69:2:1"
++      "+test=mask_zero,mask_during_sweep,burst_read,write_resets,replay_abort,lock_registers",
++      "+test=mbist_report,mask_ring_reset,lock_resets +sram_fault=u_metric_memory.u_sram:169:2:1:1@u_metric_memory.u_sram:369:2:1:1@u_capture.u_sram:2A5:50:1:2@u_metric_memory.u_sram:2A5:2:1:2@u_metric_memory.u_sram:3C3:31:0:3@u_capture.u_sram:3C4:0:1:3"
+     ]
+   },
    "spec": "doc/spec.rst",
    "model": "model/acq_model.py",
    "macros": [
