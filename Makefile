@@ -20,6 +20,7 @@ include flow/v2.mk
 include flow/v3.mk
 include flow/v4.mk
 include flow/v5.mk
+include flow/v6.mk
 
 .PHONY: all model cases cases-check bench function early scan-placed ci
 
@@ -59,4 +60,4 @@ scan-placed: placed-def
 
 # ---------------------------------------------------------------- continuous integration
 
-ci: model cases-check function flow-ci early scan-placed xcheck xcheck-unreset eco-ci spares-ci eco2-ci v2-ci v3-ci v4-ci v5-ci
+ci: model cases-check function flow-ci early scan-placed xcheck xcheck-unreset eco-ci spares-ci eco2-ci v2-ci v3-ci v4-ci v5-ci v6-ci

@@ -25,7 +25,11 @@ FLOW_PARAMS  := $(if $(SEGMENTS),SEGMENTS=$(SEGMENTS))
 RTL_FILES = $(wildcard rtl/*.sv)
 SDC_FILES = $(wildcard constraints/*.sdc)
 KIT_LEFS  = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
-SRAM_LEFS = $(wildcard $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_256x*_c2_bm_bist.lef)
+# The SRAM macros of the release and the pattern of their abstracts;
+# release 6.0 names its own.
+FLOW_SRAMS   ?= RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
+FLOW_SRAM_LEF_PATTERN ?= RM_IHPSG13_1P_256x*_c2_bm_bist
+SRAM_LEFS = $(wildcard $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(FLOW_SRAM_LEF_PATTERN).lef)
 
 # The layout settings; release 2.0 has a file of its own that includes these.
 FLOW_CONFIG  ?= flow/config.mk
@@ -145,7 +149,7 @@ SKEW_LIMIT   = 0.6
 SKEW_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 PLATFORM_LIB = $(FLOW_HOME)/platforms/ihp-sg13g2/lib
 SRAM_LIB     = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
-SRAM_CELLS   = RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
+SRAM_CELLS   = $(FLOW_SRAMS)
 SKEW_DB     ?= $(FLOW_RESULTS)/6_final.odb
 
 # One corner's Liberty files; the SRAMs' fast view is characterized at

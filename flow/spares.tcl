@@ -512,7 +512,21 @@ puts $report "islands: [llength $points]"
 
 # ---------------------------------------------------------------- spare cells
 
-# Incremental global routing records the nets made from here on.
+# Incremental global routing records the nets made from here on. Markers
+# that the routed design already holds come from the flow's last repair,
+# which can leave one on an edge that still has free tracks, and only those
+# that the tie routing adds count against it.
+proc route_markers {block} {
+  set count 0
+  foreach category [$block getMarkerCategories] {
+    if {[$category getName] eq "Global route"} {
+      incr count [$category getMarkerCount]
+    }
+  }
+  return $count
+}
+set earlier_markers [route_markers $block]
+
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 
@@ -642,11 +656,9 @@ if {$moved > 0} {
 
 # The tie nets are new, so incremental global routing takes them alone.
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/spares_congestion.rpt
-set overflow 0
-foreach category [$block getMarkerCategories] {
-  if {[$category getName] eq "Global route"} {
-    incr overflow [$category getMarkerCount]
-  }
+set overflow [expr {[route_markers $block] - $earlier_markers}]
+if {$earlier_markers > 0} {
+  puts $report "global route markers of the routed design before the tie routing: $earlier_markers"
 }
 puts $report "global routing of the tie nets: $overflow gcell edges over capacity"
 if {$overflow > 0} {

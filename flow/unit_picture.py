@@ -22,8 +22,8 @@ UNITS = [
     ("correlator 3",    "#57b8a6", ("u_corr3",)),
     ("metric sum",      "#d62728", ("u_sum",)),
     ("sweep scheduler", "#f0a020", ("u_sched",)),
-    ("capture control", "#2ca02c", ("u_capture0", "u_capture1", "u_capture2", "u_capture3")),
-    ("metric control",  "#9467bd", ("u_metric0", "u_metric1", "u_metric2", "u_metric3")),
+    ("capture control", "#2ca02c", ("u_capture0", "u_capture1", "u_capture2", "u_capture3", "u_capture")),
+    ("metric control",  "#9467bd", ("u_metric0", "u_metric1", "u_metric2", "u_metric3", "u_metric_memory")),
     ("register ring",   "#e377c2", ("u_ring",)),
     ("memory self-test", "#111111", ("u_mbist",)),
 ]
@@ -57,7 +57,7 @@ VOTE_FANOUT = 24
 def unit_of(name):
     if SELF_TEST_PORT in name:
         return SELF_TEST
-    match = re.match(r"^(u_[a-z]+[0-9]?)\.", name)
+    match = re.match(r"^(u_[a-z_]*[a-z][0-9]?)\.", name)
     if match and match.group(1) in PREFIX_UNIT:
         return PREFIX_UNIT[match.group(1)]
     return None
@@ -312,8 +312,12 @@ def draw(die, components, pins, sizes, pin_boxes, unit, run, out, width):
                 top.shapes(layer("sram pins")).insert(box_um(x + px0, y, x + px1, y + band))
             else:
                 top.shapes(layer("sram pins")).insert(box_um(x + px0, y + h - band, x + px1, y + h))
+            unit_name = name.split(".")[0]
             kind = "capture buffer" if "capture" in name else "metric bank"
-            label = f"{kind} {name.split('.')[0][-1]}"
+            if unit_name[-1].isdigit():
+                label = f"{kind} {unit_name[-1]}"
+            else:
+                label = "capture memory" if "capture" in name else "metric memory"
             text(top.shapes(layer("sram text")), label, x + w / 2, y + (h - TEXT_SIZE) / 2, TEXT_SIZE, "centre")
             continue
         index = unit[name]

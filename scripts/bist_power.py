@@ -122,6 +122,7 @@ def main():
     parser.add_argument("--limits", required=True, help="sign-off limits, for ir_drop_pct")
     parser.add_argument("--period", type=float, required=True, help="core clock period in ns")
     parser.add_argument("--datasheet", nargs="+", required=True, help="the kit's SRAM datasheets")
+    parser.add_argument("--srams", type=int, default=SRAMS_EXPECTED, help="SRAM macros in the netlist")
     parser.add_argument("--power", nargs="+", required=True, help="CORNER=FILE, the timer's power at each corner")
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
@@ -132,8 +133,8 @@ def main():
         duties = read_activity(arguments.activity)
         energy = dict(read_datasheet(path) for path in arguments.datasheet)
         srams = {name: master for master, name in SRAM_INSTANCE.findall(read_text(arguments.netlist))}
-        if len(srams) != SRAMS_EXPECTED:
-            raise CannotRun(f"{arguments.netlist}: {len(srams)} SRAMs, not {SRAMS_EXPECTED}")
+        if len(srams) != arguments.srams:
+            raise CannotRun(f"{arguments.netlist}: {len(srams)} SRAMs, not {arguments.srams}")
         if missing := sorted({master for master in srams.values()} - energy.keys()):
             raise CannotRun(f"no datasheet for {missing}")
         logic = {}

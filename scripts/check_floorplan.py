@@ -39,6 +39,13 @@ PLACED_UTILIZATION_MAX = 70.0
 SOUTH_GAP_MIN = 200.0
 LANE_REACH = 100.0
 
+# Release 6.0, the memory derivative (specification, release 6.0 floorplan)
+MEMORY_CAPTURE_CELL = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
+MEMORY_METRIC_CELL = "RM_IHPSG13_1P_1024x32_c2_bm_bist"
+MEMORY_AREA = (2173000.0, 2173200.0)
+MEMORY_UTILIZATION = (57.0, 62.0)
+WALL_CENTRE_TOLERANCE = 1.0
+
 
 class CannotRun(Exception):
     pass
@@ -269,7 +276,7 @@ class Netlist:
 
 # ---------------------------------------------------------------- checks
 
-def check_utilization(settings, synth_cells, masters, grown=False):
+def check_utilization(settings, synth_cells, masters, grown=False, window=None):
     core = [float(value) for value in settings["CORE_AREA"].split()]
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     area = 0.0
@@ -291,7 +298,9 @@ def check_utilization(settings, synth_cells, masters, grown=False):
         raise CannotRun(f"no cell total in {synth_cells}")
     utilization = 100.0 * (area + scan_extra) / core_area
     print(f"      synthesis area {area:.0f} um2, scan flip-flops add {scan_extra:.0f} um2, core {core_area:.0f} um2")
-    if grown:
+    if window:
+        check(window[0] <= utilization <= window[1], f"utilization at synthesis {utilization:.1f}% ({window[0]}% to {window[1]}%)")
+    elif grown:
         check(UTILIZATION_TARGET - UTILIZATION_TOLERANCE <= utilization <= UTILIZATION_GROWN_MAX,
               f"utilization at synthesis {utilization:.1f}% ({UTILIZATION_TARGET - UTILIZATION_TOLERANCE}% to {UTILIZATION_GROWN_MAX}%)")
     else:
@@ -307,11 +316,11 @@ def check_outline(design, settings):
     check(all(abs(a - b) < 0.01 for a, b in zip(die_setting, design["die"])), "die of the DEF equals DIE_AREA of the flow settings")
 
 
-def macro_boxes(design, masters):
+def macro_boxes(design, masters, cells=(CAPTURE_CELL, METRIC_CELL)):
     boxes = {}
     for name, component in design["components"].items():
         master = component["master"]
-        if master not in (CAPTURE_CELL, METRIC_CELL):
+        if master not in cells:
             continue
         width, height = masters[master]["size"]
         if component["orient"] in ("E", "W", "FE", "FW"):
@@ -369,7 +378,7 @@ def check_keep_outs(design, masters, boxes, halo):
     check(rows_inside == 0, f"rows inside a macro halo: {rows_inside}")
     cells_inside = 0
     for name, component in design["components"].items():
-        if component["master"] in (CAPTURE_CELL, METRIC_CELL) or component["location"] is None:
+        if name in boxes or component["location"] is None:
             continue
         x, y = component["location"]
         size = masters.get(component["master"], {"size": (0.0, 0.0)})["size"]
@@ -579,6 +588,102 @@ def check_derivative_pins(design, found):
     check_side_pins(design, sides, found[("metric", 1)][2], found[("metric", 2)][0])
 
 
+# ---------------------------------------------------------------- release 6.0, the memory derivative
+
+def check_memory_outline(design, settings):
+    x0, y0, x1, y1 = design["die"]
+    area = (x1 - x0) * (y1 - y0)
+    check_outline(design, settings)
+    check(MEMORY_AREA[0] <= area <= MEMORY_AREA[1], f"die area {area:.0f} um2 (2,173,000 to 2,173,200)")
+
+
+def check_memory_macros(design, masters, settings):
+    boxes = macro_boxes(design, masters, (MEMORY_CAPTURE_CELL, MEMORY_METRIC_CELL))
+    core = [float(value) for value in settings["CORE_AREA"].split()]
+    halo = float(settings["MACRO_PLACE_HALO"].split()[0])
+    channel = float(settings["MACRO_CHANNEL"])
+    check(len(boxes) == 2, f"{len(boxes)} SRAMs found (2 expected)")
+    found = {}
+    for name, (master, orient, box) in sorted(boxes.items()):
+        kind = "capture" if master == MEMORY_CAPTURE_CELL else "metric"
+        prefix = "u_capture." if kind == "capture" else "u_metric_memory."
+        check(name.startswith(prefix), f"{name} belongs to the {kind} memory unit by name")
+        found[kind] = box
+        if kind == "capture":
+            check(orient == "N", f"{name} orientation R0 (DEF {orient})")
+            check(abs(box[3] - core[3]) < 3.78, f"{name} at the north edge of the core")
+        else:
+            check(orient == "FS", f"{name} orientation MX (DEF {orient})")
+            check(abs(box[1] - core[1]) < 0.01, f"{name} at the south edge of the core")
+    if len(found) != 2:
+        raise CannotRun("the capture and metric memories cannot be told apart")
+    capture, metric = found["capture"], found["metric"]
+    apart = capture[0] - metric[2]
+    check(apart >= 2 * halo + channel, f"metric memory west of the capture memory by {apart:.2f} um (two halos and the channel, {2 * halo + channel:.0f})")
+    wall_centre = (metric[0] + capture[2]) / 2.0
+    core_centre = (core[0] + core[2]) / 2.0
+    check(abs(wall_centre - core_centre) <= WALL_CENTRE_TOLERANCE, f"wall centred on the strip ({wall_centre:.2f} um against {core_centre:.2f})")
+    check_keep_outs(design, masters, boxes, halo)
+    return found, halo
+
+
+def check_memory_pins(design, found, halo, core):
+    sides = check_pin_layers(design)
+    quarter = (core[2] - core[0]) / 4.0
+    capture = found["capture"]
+    spans = []
+    for lane in range(4):
+        names = [name for name in design["pins"] if name.startswith(f"lane{lane}_")]
+        check(len(names) == 14, f"lane {lane} has {len(names)} pins (14)")
+        check(all(name in sides["north"] for name in names), f"lane {lane} pins on the north edge")
+        xs = [design["pins"][name]["location"][0] for name in names]
+        spans.append((min(xs), max(xs)))
+    lane_places = [
+        (core[0] <= spans[0][0] and spans[0][1] <= core[0] + quarter, "in the west quarter of the core"),
+        (0.0 <= capture[0] - halo - spans[1][1] <= LANE_REACH, f"within {LANE_REACH:.0f} um west of the capture memory's halo"),
+        (0.0 <= spans[2][0] - capture[2] - halo <= LANE_REACH, f"within {LANE_REACH:.0f} um east of the capture memory's halo"),
+        (core[2] - quarter <= spans[3][0] and spans[3][1] <= core[2], "in the east quarter of the core"),
+    ]
+    for lane, (condition, text) in enumerate(lane_places):
+        check(condition, f"lane {lane} pins ({spans[lane][0]:.1f} to {spans[lane][1]:.1f} um) {text}")
+    check(all(spans[lane][1] < spans[lane + 1][0] for lane in range(3)), "lanes in order from west to east")
+    check_side_pins(design, sides, capture[0], capture[2])
+
+
+# Cells in the rows west of the wall and east of it, each against the
+# placement density; a row belongs to the side of its centre, taken from
+# the middle of the channel between the two halos
+def check_memory_fill(design, masters, settings, found, halo):
+    density = float(settings["PLACE_DENSITY"])
+    middle = (found["metric"][2] + found["capture"][0]) / 2.0
+    rows = defaultdict(list)
+    row_area = {"west": 0.0, "east": 0.0}
+    for x0, y0, x1 in design["rows"]:
+        side = "west" if (x0 + x1) / 2.0 < middle else "east"
+        rows[round(y0, 3)].append((x0, x1, side))
+        row_area[side] += (x1 - x0) * 3.78
+    if not rows:
+        raise CannotRun("the DEF has no rows")
+    cell_area = {"west": 0.0, "east": 0.0}
+    outside = 0
+    for name, component in design["components"].items():
+        if name.startswith(("u_capture.u_sram.", "u_metric_memory.u_sram.")) or component["location"] is None:
+            continue
+        size = masters.get(component["master"], {}).get("size")
+        if size is None:
+            raise CannotRun(f"no LEF size for {component['master']}")
+        x, y = component["location"]
+        side = next((side for x0, x1, side in rows.get(round(y, 3), []) if x0 - 0.01 <= x < x1), None)
+        if side is None:
+            outside += 1
+            continue
+        cell_area[side] += size[0] * size[1]
+    check(outside == 0, f"cells off the rows: {outside}")
+    for side in ("west", "east"):
+        fill = cell_area[side] / row_area[side] if row_area[side] else float("inf")
+        check(fill <= density, f"cells {side} of the wall fill {100 * fill:.1f}% of its rows ({cell_area[side]:.0f} of {row_area[side]:.0f} um2, density {density:.2f})")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True)
@@ -586,17 +691,19 @@ def main():
     parser.add_argument("--fastroute", required=True)
     parser.add_argument("--synth", required=True, help="cell report of the synthesis")
     parser.add_argument("--lef", nargs="+", required=True, help="cell and macro LEF files")
-    parser.add_argument("--plan", choices=("strip", "derivative", "strip-grown"), default="strip",
+    parser.add_argument("--plan", choices=("strip", "derivative", "strip-grown", "memory"), default="strip",
                         help="the 4:1 strip of releases 1.0 to 3.0, the 2:1 derivative of release 4.0, "
-                             "or the strip with release 5.0's added logic")
+                             "the strip with release 5.0's added logic, or release 6.0's strip with two SRAMs")
     arguments = parser.parse_args()
     try:
         masters = read_lef_masters(arguments.lef)
-        for cell in list(SCAN_TWIN) + list(SCAN_CELLS) + [CAPTURE_CELL, METRIC_CELL]:
+        srams = [MEMORY_CAPTURE_CELL, MEMORY_METRIC_CELL] if arguments.plan == "memory" else [CAPTURE_CELL, METRIC_CELL]
+        for cell in list(SCAN_TWIN) + list(SCAN_CELLS) + srams:
             if cell not in masters or masters[cell]["size"] is None:
                 raise CannotRun(f"no LEF size for {cell}")
         settings = read_make_settings(arguments.config)
-        for name in ("DIE_AREA", "CORE_AREA", "MACRO_PLACE_HALO"):
+        needed = ("DIE_AREA", "CORE_AREA", "MACRO_PLACE_HALO") + (("MACRO_CHANNEL", "PLACE_DENSITY") if arguments.plan == "memory" else ())
+        for name in needed:
             if name not in settings:
                 raise CannotRun(f"{name} is missing from {arguments.config}")
         design = read_def(arguments.def_file)
@@ -609,6 +716,18 @@ def main():
             found, column, core = check_macros(design, masters, settings)
             print("-- pins")
             check_pins(design, found, column, core)
+        elif arguments.plan == "memory":
+            core = [float(value) for value in settings["CORE_AREA"].split()]
+            print("-- utilization and outline")
+            check_utilization(settings, arguments.synth, masters, window=MEMORY_UTILIZATION)
+            check_placed_utilization(design, masters, settings)
+            check_memory_outline(design, settings)
+            print("-- macros and keep-outs")
+            found, halo = check_memory_macros(design, masters, settings)
+            print("-- pins")
+            check_memory_pins(design, found, halo, core)
+            print("-- fill west and east of the wall")
+            check_memory_fill(design, masters, settings, found, halo)
         else:
             print("-- utilization and outline")
             check_placed_utilization(design, masters, settings)

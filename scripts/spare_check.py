@@ -109,6 +109,12 @@ def main():
     parser.add_argument("--bound", type=float, required=True, help="largest distance in um")
     parser.add_argument("--fanout", type=int, default=8, help="largest number of sinks of a clock leaf")
     parser.add_argument("--out", required=True, help="report file")
+    parser.add_argument("--leaf-bound", type=float,
+                        help="largest distance in um from an island to a clk leaf with room (release 6.0)")
+    parser.add_argument("--ring-reach", type=float,
+                        help="reach in um of a ring-domain change (release 6.0): every island within it of a "
+                             "ring_clk flip-flop must have a ring_clk leaf with room within it")
+    parser.add_argument("--ring-islands", type=int, default=2, help="fewest islands within the ring's reach")
     parser.add_argument("--rst", help="island table for the integration notes")
     parser.add_argument("--run", default="", help="run name for the table's heading")
     arguments = parser.parse_args()
@@ -171,9 +177,14 @@ def main():
     for domain, found in open_leaves.items():
         if not found:
             failures.append(f"no {domain} leaf with fewer than {arguments.fanout} sinks")
+    ring_flops = [places[sink] for name, sinks in leaves.items() if domains["ring_clk"].match(name) for sink in sinks]
+    if arguments.ring_reach is not None and not ring_flops:
+        failures.append("no ring_clk flip-flop on a leaf to measure the ring's reach from")
+    ring_islands = 0
     rows = []
+    ring_head = f" {'ring flop um':>12}" if arguments.ring_reach is not None else ""
     lines.append(f"{'island':<7} {'x um':>9} {'y um':>7} {'spares':>6} {'ties':>4} {'spread um':>9} "
-                 f"{'clk leaf um':>11} {'ring leaf um':>12}  missing or extra")
+                 f"{'clk leaf um':>11} {'ring leaf um':>12}{ring_head}  missing or extra")
     for island in sorted(islands):
         kinds = islands[island]
         problems = []
@@ -190,11 +201,29 @@ def main():
         spread = max(abs(cell[0] - x) + abs(cell[1] - y) for cell in cells)
         reach = [min((abs(sx - x) + abs(sy - y) for _, sinks in found for sx, sy in sinks), default=float("nan"))
                  for found in open_leaves.values()]
+        if arguments.leaf_bound is not None and reach[0] != reach[0]:
+            problems.append("no clk leaf with room")
+        elif arguments.leaf_bound is not None and reach[0] > arguments.leaf_bound:
+            problems.append(f"clk leaf with room {reach[0]:.1f} um away")
+        ring_column = ""
+        if arguments.ring_reach is not None:
+            ring_flop = min((abs(fx - x) + abs(fy - y) for fx, fy in ring_flops), default=float("nan"))
+            ring_column = f" {ring_flop:>12.1f}"
+            if ring_flop <= arguments.ring_reach:
+                ring_islands += 1
+                if reach[1] != reach[1]:
+                    problems.append("ring island with no ring_clk leaf with room")
+                elif reach[1] > arguments.ring_reach:
+                    problems.append(f"ring island with its ring_clk leaf with room {reach[1]:.1f} um away")
         lines.append(f"{island:<7} {x:>9.2f} {y:>7.2f} {spares:>6} {ties:>4} {spread:>9.1f} "
-                     f"{reach[0]:>11.1f} {reach[1]:>12.1f}  {', '.join(problems) or '-'}")
+                     f"{reach[0]:>11.1f} {reach[1]:>12.1f}{ring_column}  {', '.join(problems) or '-'}")
         rows.append((island, f"{x:,.1f}", f"{y:,.1f}", f"{spread:.1f}", f"{reach[0]:,.0f}", f"{reach[1]:,.0f}"))
         if problems:
             failures.append(f"island {island}: {', '.join(problems)}")
+
+    if arguments.ring_reach is not None and ring_islands < arguments.ring_islands:
+        failures.append(f"{ring_islands} islands within {arguments.ring_reach:g} um of a ring_clk flip-flop, "
+                        f"{arguments.ring_islands} or more expected")
 
     # Used cells, which leave the pool
     if used:
@@ -237,6 +266,11 @@ def main():
     lines.append(f"{len(flops)} flip-flops of the block measured against a bound of {arguments.bound:g} um (Manhattan, cell centres)")
     lines.append(f"Leaf columns: distance from the island's centre to the nearest sink of a leaf net that clocks "
                  f"flip-flops alone and has fewer than {arguments.fanout} sinks")
+    if arguments.leaf_bound is not None:
+        lines.append(f"Bound from every island to a clk leaf with room: {arguments.leaf_bound:g} um")
+    if arguments.ring_reach is not None:
+        lines.append(f"Ring flop column: distance to the nearest ring_clk flip-flop; {ring_islands} ring islands lie within "
+                     f"{arguments.ring_reach:g} um of one and need a ring_clk leaf with room within {arguments.ring_reach:g} um")
     lines += [f"error: {failure}" for failure in failures]
     pool = f"{total_count} cells in the pool, {len(used)} used" if used else f"{total_count} cells"
     lines.append(f"SPARES {'FAIL' if failures else 'PASS'}: {len(islands)} islands, {pool}")

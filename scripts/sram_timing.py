@@ -136,13 +136,14 @@ def figures(path):
 
 
 def main():
-    if len(sys.argv) != 3:
-        raise SystemExit("usage: sram_timing.py LIBERTY_DIR OUT.rst")
+    if len(sys.argv) < 3:
+        raise SystemExit("usage: sram_timing.py LIBERTY_DIR OUT.rst [MACRO ...]")
     directory = Path(sys.argv[1])
+    cells = sys.argv[3:] or CELLS
     header = ["Macro", "Corner", "Access small", "Access mid"] + \
         [f"{pin} {check}" for pin in INPUTS for check in ("su", "hd")] + ["Pulse high", "Pulse low", "Min period"]
     rows = []
-    for cell in CELLS:
+    for cell in cells:
         for corner in CORNERS:
             values = figures(directory / f"{cell}_{corner}.lib")
             row = [cell.split("_")[3], corner, f"{values['access_small']:.3f}", f"{values['access_middle']:.3f}"]
