@@ -21,13 +21,14 @@ stages_dir=${STAGES_DIR:-$(dirname "$netlist")/synth/stages}
 constants=${EQCHECK_CONSTANTS:-"{scan_en: 0}"}
 extra_keys=${EQCHECK_KEYS:-}
 
+# The SRAM macros of the release; release 6.0 names its own in EQUIVALENCE_SRAMS.
 platform=$FLOW_HOME/platforms/ihp-sg13g2
 sram_dir=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram
-libs=(
-  "$platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib"
-  "$sram_dir/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_slow_1p08V_125C.lib"
-  "$sram_dir/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib"
-)
+srams=(${EQUIVALENCE_SRAMS:-RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist})
+libs=("$platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib")
+for sram in "${srams[@]}"; do
+  libs+=("$sram_dir/lib/${sram}_slow_1p08V_125C.lib")
+done
 parameters=()
 for parameter in "$@"; do
   parameters+=(-G "$parameter")

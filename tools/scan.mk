@@ -10,10 +10,12 @@ SCAN_TIME_LIMIT   ?= 1800
 SCAN_BREAK        ?= tie
 SCAN_BREAK_CHAIN  ?= 3
 
+# The SRAM macros of the release; release 6.0 names its own.
+SCAN_SRAMS ?= RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
+
 SCAN_KIT    = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 SCAN_CELLS  = $(SCAN_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
-  $(SCAN_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x48_c2_bm_bist.v \
-  $(SCAN_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v
+  $(foreach sram,$(SCAN_SRAMS),$(SCAN_KIT)/sg13g2_sram/verilog/$(sram).v)
 SCAN_MODELS = $(SCAN_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(SCAN_CELLS) \
   $(SCAN_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 

@@ -10,6 +10,11 @@ set sram_dir   $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 set layout_sdc $::env(LAYOUT_SDC)
 set srams      {RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist}
 
+# A release with other SRAM macros (6.0) names them in SYNTH_SRAMS.
+if { [info exists ::env(SYNTH_SRAMS)] && $::env(SYNTH_SRAMS) ne "" } {
+  set srams $::env(SYNTH_SRAMS)
+}
+
 # Clock gates inferred on registers with an enable (release 2.0): the fewest
 # register bits behind one gate, and the registers that keep their enable
 # multiplexer. Unset, no gate is inferred, as in releases 1.0 to 1.3.

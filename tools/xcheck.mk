@@ -8,11 +8,13 @@
 XCHECK_DIR = build/tb/xcheck
 XCHECK_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 
+# The SRAM macros of the release; release 6.0 names its own.
+XCHECK_SRAMS ?= RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
+
 XCHECK_FILES = tb/xcheck_tb.sv $(wildcard rtl/*.sv) \
   $(XCHECK_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
   $(XCHECK_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
-  $(XCHECK_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x48_c2_bm_bist.v \
-  $(XCHECK_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
+  $(foreach sram,$(XCHECK_SRAMS),$(XCHECK_KIT)/sg13g2_sram/verilog/$(sram).v) \
   $(XCHECK_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 
 XCHECK_SIM = poppy sim --top xcheck_tb +define+FUNCTIONAL -nospecify
