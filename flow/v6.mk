@@ -263,6 +263,7 @@ V6_BIST_PATHS = build/doc/$(V6_SPARES)/bist_paths
 
 define v6_bist_paths_corner
 BIST_CORNER=$(1) BIST_CHECK=$(2) BIST_LIBS="$(call v6_skew_libs,$(1))" BIST_LEFS="$(KIT_LEFS) $(V6_SRAM_LEFS)" \
+  BIST_SRAMS=2 BIST_READ_REGISTERS="u_capture.read_word* u_metric_memory.read_data*" \
   BIST_DEF=$(V6_FINAL)/results/6_final.def BIST_SPEF=$(V6_OUT)/parasitics/$(1).spef BIST_SDC=constraints/func_v6.sdc \
   BIST_OUT=$(V6_BIST_PATHS)/$(1)_$(2).txt \
   openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit scripts/bist_paths.tcl > $(V6_BIST_PATHS)/$(1)_$(2).log 2>&1 \
@@ -291,6 +292,8 @@ V6_PERIOD_SESSIONS = $(foreach mode,func shift,$(foreach corner,slow_1p08V_125C 
 
 v6-period-analysis: FLOW_SRAMS = $(V6_SRAMS)
 v6-period-analysis: FLOW_SRAM_LEF_PATTERN = RM_IHPSG13_1P_1024x*_c2_bm_bist
+v6-period-analysis: export PERIOD_SRAMS = 2
+v6-period-analysis: export PERIOD_REPLAY_FROM_WORDS = 1
 
 v6-period-analysis: $(foreach session,$(V6_PERIOD_SESSIONS),$(PERIOD_DIR)/$(call period_field,$(session),1).txt)
 

@@ -33,16 +33,19 @@ proc require {pins what minimum} {
 
 set clock_pins [all_registers -clock_pins]
 set data_pins  [all_registers -data_pins]
+# Release 6.0 has two SRAMs and compares the registered read word, so its
+# settings name the count and the read registers.
+set sram_count [expr {[info exists ::env(BIST_SRAMS)] ? $::env(BIST_SRAMS) : 8}]
 set srams      [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*"]
-if { [llength $srams] != 8 } {
-  error "[llength $srams] SRAMs, 8 expected"
+if { [llength $srams] != $sram_count } {
+  error "[llength $srams] SRAMs, $sram_count expected"
 }
 
 set controller    [require [matching $clock_pins u_mbist.*] "the controller's registers" 20]
 set controller_in [require [matching $data_pins u_mbist.*] "the controller's inputs" 20]
-set port_clocks   [require [matching $clock_pins *.u_bist_port.*] "the port units' registers" 8]
-set port_data     [require [matching $data_pins *.u_bist_port.*] "the port units' inputs" 8]
-set compare_data  [require [matching $data_pins *.u_bist_port.fail*] "the compare registers" 8]
+set port_clocks   [require [matching $clock_pins *.u_bist_port.*] "the port units' registers" $sram_count]
+set port_data     [require [matching $data_pins *.u_bist_port.*] "the port units' inputs" $sram_count]
+set compare_data  [require [matching $data_pins *.u_bist_port.fail*] "the compare registers" $sram_count]
 set sram_clocks   [get_pins -of_objects $srams -filter "name == A_CLK"]
 set bist_inputs   {}
 foreach name {A_BIST_MEN A_BIST_WEN A_BIST_REN A_BIST_ADDR* A_BIST_DIN* A_BIST_BM*} {
@@ -66,7 +69,19 @@ proc group {title from to} {
 
 group "operation to the port units"   $controller $port_data
 group "port units to the SRAM pins"   $port_clocks $bist_inputs
-group "SRAM output to the compare"    $sram_clocks $compare_data
+if { [info exists ::env(BIST_READ_REGISTERS)] } {
+  set read_data  {}
+  set read_clock {}
+  foreach pattern $::env(BIST_READ_REGISTERS) {
+    set read_data  [concat $read_data [matching $data_pins $pattern]]
+    set read_clock [concat $read_clock [matching $clock_pins $pattern]]
+  }
+  require $read_data "the read registers" $sram_count
+  group "SRAM output to the read register" $sram_clocks $read_data
+  group "read register to the compare"     $read_clock $compare_data
+} else {
+  group "SRAM output to the compare"    $sram_clocks $compare_data
+}
 group "fail bits to the controller"   $port_clocks $controller_in
 
 # ---------------------------------------------------------------- A_BIST_EN

@@ -127,7 +127,8 @@ if { $mode eq "func" } {
     }
   }
   set srams [get_pins -quiet */A_CLK]
-  if { [llength $flops] < 1000 || [llength $srams] != 8 } {
+  set sram_count [expr {[info exists ::env(PERIOD_SRAMS)] ? $::env(PERIOD_SRAMS) : 8}]
+  if { [llength $flops] < 1000 || [llength $srams] != $sram_count } {
     error "[llength $flops] flip-flop clock pins and [llength $srams] SRAM clock pins on clk"
   }
   lappend lines "" "clk arrival in ns (rising edge; min is the early arrival, max the late one)" \
@@ -192,15 +193,23 @@ lappend lines "" "worst $check slack of port, crossing and gate paths (ns)" [for
 # of release 3.0, whose read_capture registers pick the macro's word; with a
 # one-cycle read it loads from read_word. A search that finds no path where
 # one must be has gone wrong.
+# In release 6.0 the replay registers load from the word registers, which
+# load from read_word, so its settings say that no path is to be found.
 set two_cycle_read [expr {[llength [get_cells -quiet {u_capture*.read_capture*}]] > 0}]
+set replay_from_words [expr {[info exists ::env(PERIOD_REPLAY_FROM_WORDS)] && $::env(PERIOD_REPLAY_FROM_WORDS)}]
 foreach {label arguments} $groups {
   lassign [worst_path $side {*}$arguments] slack start end
   if { $slack eq "none" && [string match "SRAM to *" $label] } {
-    if { $label ne "SRAM to replay" || $two_cycle_read } {
+    if { $label eq "SRAM to replay" && $replay_from_words } {
+      set start "(the replay registers load from the word registers, behind read_word)"
+    } elseif { $label ne "SRAM to replay" || $two_cycle_read } {
       error "no path found for $label"
+    } else {
+      set start "(one-cycle read: the replay register loads from read_word)"
     }
-    set start "(one-cycle read: the replay register loads from read_word)"
     set end "-"
+  } elseif { $label eq "SRAM to replay" && $replay_from_words } {
+    error "a path from the SRAM to the replay registers, which release 6.0 does not have"
   }
   lappend lines [format "%-18s %8s  %s -> %s" $label $slack $start $end]
 }
