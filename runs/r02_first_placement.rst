@@ -1,6 +1,6 @@
-============================
+==============================
 R02 First placement at 7.52 ns
-============================
+==============================
 
 1 Run
 =====

@@ -83,6 +83,15 @@ v5b     07eb31c   GDS, spare stage, sign-  +0.068    0.00      +0.074  0        
 v5c     8ac39dc   GDS, spare stage, sign-  +0.114    0.00      +0.088  0         0    1,394,658
                   off (run v5-spares)
 v5      49c6ed7   v5-signoff, clean        +0.114    0.00      +0.088  0         0    1,394,658
+v6s-a   scratch   placement                n/a       n/a       n/a     n/a       n/a  n/a
+v6s-a2  scratch   global placement,        n/a       n/a       n/a     n/a       n/a  n/a
+                  stopped
+v6s-b   scratch   placement                n/a       n/a       n/a     n/a       n/a  n/a
+v6s-c   scratch   global route             +0.136    n/a       n/a     11 edges  n/a  n/a
+v6s-d   scratch   grid                     n/a       n/a       n/a     n/a       n/a  n/a
+v6s-e   scratch   routed, sign-off timing  -0.006    n/a       n/a     n/a       n/a  n/a
+v6a     cd470e4-  GDS, spare stage, sign-  +0.049    0.00      +0.075  0         0    1,265,595
+                  off (run v6-spares)
 ======  ========  =======================  ========  ========  ======  ========  ===  ==========
 
 Runs eco1a to eco1 are the ECO stage of release 1.1 on the routed database
@@ -247,6 +256,27 @@ v2-signoff`` (886 s), ``make v3-signoff`` (1,088 s) and ``make v4-signoff``
 is byte for byte as released. ``.ci/run`` passed on a clean clone of 49c6ed7
 (694 s, 6 threads).
 
+Runs v6s-a to v6a are trials of release 6.0, the memory derivative, and run
+record R13 gives what each decided. Trials v6s-a to v6s-e ran the layout
+flow of release 6.0 in the second SoC's strip on a scratch netlist, with the
+two 1024-word macros in place of two of release 5.0's and register
+stand-ins for the other six, before the RTL existed. That netlist was never
+committed and its builds were not kept, so only the figures of their
+decisions remain, and n/a marks a figure that was not measured or not kept.
+v6s-c's WNS is that of global routing, before a 35 um channel between the
+macros' halos cleared its overflow, and v6s-e's is the sign-off's timing on
+the routed scratch netlist, before the ``beam_cmd_ready`` region. Trial v6a
+ran release 6.0's RTL through synthesis, the whole layout flow, the spare
+stage and the sign-off of ``signoff/razorbill_acq_v6.toml``, from the files
+that commits 72d34ec and cd470e4 took (marked cd470e4-). Its WNS and hold
+are the sign-off's at the slow and fast corners, and its overflow that of
+the last global routing (22.24% of the tracks). Its whole sign-off ended in
+SIGNOFF FAIL with 28 checks passed, failing gatesim on the bench's SRAM
+model and the record, which needs a run with ``--record``. With the model
+fixed, the design, bench and gatesim checks alone passed on the same
+netlist. A later layout of v6a's files gave a routed DEF byte for byte that
+of the sign-off (SHA-256 b09fafb2 for run v6-spares).
+
 Release 2.0 is commit 4867245. ``make v2-signoff`` from a clean checkout of
 it (``build/`` empty, ``HOME`` an empty folder, 8 threads) rebuilt release
 1.0's layout, release 1.3's patched copy, the layout of release 2.0 and its
@@ -325,3 +355,4 @@ Area is cells plus SRAMs.
 - v3a to v3-spares The 180 MHz grade, release 3.0 (R10)
 - v4a to v4-spares The 2:1 derivative, release 4.0 (R11)
 - v5a to v5-spares Memory self-test, release 5.0 (R12)
+- v6s-a to v6-spares Memory derivative, release 6.0 (R13)
