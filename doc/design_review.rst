@@ -785,3 +785,40 @@ R10-4  Two capture buffers fail, buffer 1 at word 3 and   minor     Sections 16.
        while section 16.10 claimed that every failure               single failure.
        decodes as in release 5.0.
 =====  =================================================  ========  ==================================================  ==============================
+
+Each row was covered as follows, on release 6.0's bench and layout (run
+v6-spares) and its sign-off.
+
+- R10-1: the bench checks REPLAY's timing in every complete sweep. In the
+  sign-off's bench runs of v6-spares all 47 such sweeps entered REPLAY 19
+  cycles after the slot start of the CONFIRM dwell's last slot and left it
+  after 8 x DWELL + 19 cycles, 531 cycles at DWELL 64 and 8,211 at DWELL
+  1,024, so DONE and ``stat_done`` come at release 5.0's cycles. The test
+  ``replay_abort`` steps an ABORT across cycle r in six sweeps, from r - 6
+  to r + 4. Four ended the sweep in CONFIRM and two in REPLAY, each with
+  aborted set, no DONE and no beam command, and the sweep after them
+  replayed to the model's results (run v6-gatesim-fix, on the RTL and on
+  v6a's synthesized and routed netlists).
+- R10-2: the test ``burst_read`` places bank reads before a burst, at its
+  first cycle L, in its middle and at its last entry, and steps them from
+  L - 4 to L + 60 in the FINE dwells. Every read that reached the core from
+  L on returned the entry as the burst wrote it, and every earlier one the
+  previous sweep's. The read at L waited 36 cycles as the bench measures
+  it, by STATUS polls about 9 core cycles apart, against the specified 34.
+  The test ``write_resets`` made a core reset and an ABORT in the middle of
+  a burst and after a word's first capture write, and the sweeps after them
+  read back all 1,024 entries.
+- R10-3: the floorplan check of v6a's placement holds the cells west of
+  the wall to 54.8% of their rows and those east of it to 51.8%, against
+  the density of 0.60, with the wall centred (1,473.92 um against
+  1,474.08 um). On the broken input of ``make v6-check-floorplan-broken``,
+  which moves correlator 2's registers west, the west area fills to 66.7%
+  and the check fails. Run record R13 gives the area table.
+- R10-4: the test ``mbist_report`` runs three self-tests with placed read
+  faults. Faults at metric addresses 0x169 and 0x369 gave MBIST_STATUS
+  0x100E and MBIST_FAIL 0x0D69, the lower address. Faults at address 0x2A5
+  of both macros gave 0x1116 and 0x0AA5, the capture memory on a tie.
+  Faults at metric address 0x3C3 and capture address 0x3C4 gave 0x111E and
+  0x0FC3, the earlier read. The test ``mbist_map`` read 172 entries over all
+  four banks at their addresses after a passing test and a sweep. Both
+  passed in the sign-off's bench runs of v6-spares.

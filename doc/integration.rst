@@ -678,3 +678,221 @@ differently is listed below.
   netlist follows.
 
 .. include:: views_agreement_v5.rst
+
+16 Release 6.0
+==============
+
+Release 6.0 is release 5.0's function on two 1024-word SRAMs in the strip
+of a second SoC (specification, section 16, run ``v6-spares``, run record
+R13). Its register addresses, clocks, modes, port budgets and the order of
+the pins on each edge are release 5.0's, and section 15 holds for it except
+where this section says otherwise. What the integrator and firmware see
+differently is listed below.
+
+- Outline and abstract. The macro is 2,948.16 x 737.10 um (2,173,089 um2,
+  aspect 4.00), and its core is 2,907.84 x 699.30 um at (20.16, 18.90). The
+  LEF abstract is new, with 140 signal pins on Metal2 and Metal3, the
+  supply straps on TopMetal1 and obstructions on Metal1 to Metal5 over the
+  whole macro. TopMetal2 stays free for the chip.
+- Pins. Every port of release 1.0 stays on its edge in the same order.
+  Lanes 1 and 2 enter 20 um west and east of the capture memory's halo,
+  lanes 0 and 3 at the middle of the outer quarters, each over its
+  correlator. The groups are listed below (centres of the first and last
+  pin), and every pin follows.
+
+  ====================================================================  ======  ========================  =======
+  Group                                                                 Edge    Span (um)                 Layer
+  ====================================================================  ======  ========================  =======
+  ``lane0_tdata[11:0]``, ``tvalid``, ``tready``                         north   x 371.04 to 396.00        Metal2
+  ``lane1_*``                                                           north   x 1,262.40 to 1,287.36    Metal2
+  ``lane2_*``                                                           north   x 2,182.08 to 2,207.04    Metal2
+  ``lane3_*``                                                           north   x 2,552.16 to 2,577.12    Metal2
+  ``scan_*``, ``clk``, ``rst_n``, ``beam_cmd_*``, ``stat_*`` (46 pins)  south   x 1,430.88 to 1,517.28    Metal2
+  ``ring_clk``, ``ring_rst_n``, ``ring_in_*`` (20 pins)                 west    y 344.82 to 392.70        Metal3
+  ``ring_out_*`` (18 pins)                                              east    y 347.34 to 390.18        Metal3
+  ====================================================================  ======  ========================  =======
+
+.. include:: integration_pins_v6.rst
+
+- Power grid. The supply pins are 38 TopMetal1 straps a net, 4 um wide at
+  a pitch of 75.6 um over the core's height, VSS from x = 71.56 um and VDD
+  from x = 79.56 um, half a pitch east of release 5.0's, so that a VSS and
+  VDD pair (x = 1,281.16 and 1,289.16 um) crosses the channel between the
+  macros. Metal5 straps run across at the same pitch from y = 58.59 um, and
+  each macro has Metal5 straps of its own over its supply bands. The chip
+  feeds both ends of every TopMetal1 strap (y = 20.0 and 717.0 um), where
+  the sign-off fed the IR analysis at 76 points a net. On the workload the
+  static drop is 0.197% (2.36 mV) on VDD and 0.164% (1.97 mV) on VSS, and
+  the specification derives about 3.8 mV (0.35%) at the grid's sizing
+  current, within the block's share of 0.4% (section 5.2).
+
+.. include:: integration_supply_v6.rst
+
+- Memories. The two macros stand side by side at mid-length as one wall,
+  with a halo of 35 um around each and a routing channel of 35 um between
+  the halos (x = 1,272.44 to 1,307.56 um). The metric memory is
+  ``u_metric_memory.u_sram.u_macro`` and the capture memory
+  ``u_capture.u_sram.u_macro``. Places are lower-left corners.
+
+  ==========  =====================================  ====================  ===============  ==============================
+  Memory      Macro and size                         Place (um)            Orientation      Contents
+  ==========  =====================================  ====================  ===============  ==============================
+  metric      ``RM_IHPSG13_1P_1024x32_c2_bm_bist``,  (820.80, 18.90)       MX, pins north   metric bank n at addresses
+              416.64 x 336.46 um                                                            256n to 256n + 255
+  capture     ``RM_IHPSG13_1P_1024x64_c2_bm_bist``,  (1,342.56, 378.00)    R0, pins south   capture buffer k at addresses
+              784.48 x 336.46 um                                                            256k to 256k + 255, bits 63:48
+                                                                                            zero
+  ==========  =====================================  ====================  ===============  ==============================
+
+  Both macros keep release 5.0's connections: ``A_DLY`` tied high,
+  ``A_BM`` and ``A_BIST_BM`` tied to all ones, and a two-cycle read whose
+  ``A_DOUT`` drives only a read register beside the macro. In the
+  sign-off's timing of run v6-spares the capture memory's read path keeps
+  +2.705 ns of setup at the slow corner and +2.443 ns of hold at the fast
+  corner, and the metric memory's +3.027 and +2.431 ns. In scan mode
+  (``scan_mode`` high) no SRAM is enabled on either port, so both keep
+  their contents through scan shift and capture.
+- Clocks. Each macro's ``A_BIST_CLK`` is on the same ``clk`` net as its
+  ``A_CLK``, so the clock tree has 4 SRAM clock pins beside 7,597
+  flip-flops. The ``clk`` skew over them is 0.338, 0.207 and 0.134 ns at the
+  slow, typical and fast corners. The mean arrivals that the sign-off
+  measured on run v6-spares in mode ``func`` are listed below, and the
+  timing models and the hand-off constraints hold them as in section 4.1.
+
+  ============  ========  ========  ========
+  Clock         slow      typ       fast
+  ============  ========  ========  ========
+  ``clk``       1.715 ns  1.087 ns  0.737 ns
+  ``ring_clk``  0.865 ns  0.552 ns  0.379 ns
+  ============  ========  ========  ========
+
+- Registers. MBIST_STATUS (0x015) and MBIST_FAIL (0x016) are restated for
+  two macros (interface specification of release 6.0, section 5.6), and
+  every other register keeps its fields. MBIST_STATUS reads as below.
+
+  ======  ==========  ====================================================
+  Bits    Name        Meaning
+  ======  ==========  ====================================================
+  0       running     the test runs in the core
+  1       done        the last test accepted since the core reset ended
+  2       fail        at least one compare failed in the last test
+  7:3     count       tests accepted by the core since the core reset,
+                      modulo 32
+  8       capture     the capture memory failed
+  11:9    reserved    read 0
+  12      metric      the metric memory failed
+  15:13   reserved    read 0
+  ======  ==========  ====================================================
+
+  MBIST_FAIL holds the first failing compare while fail is set, and reads 0
+  otherwise.
+
+  ======  ============  ==================================================
+  Bits    Name          Meaning
+  ======  ============  ==================================================
+  9:0     address       address of the failing read, bits 9:8 the subarray
+  10      macro         0 capture memory, 1 metric memory
+  13:11   background    data background
+  15:14   reserved      read 0
+  ======  ============  ==================================================
+
+  Bits 10:8 of MBIST_FAIL therefore read as release 5.0's macro number (0
+  to 3 capture buffer n, 4 to 7 metric bank n - 4) and bits 7:0 as its
+  word address, and a test of MBIST_STATUS bits 11:8 or 15:12 as a whole
+  gives release 5.0's verdict. The first failure is the failing compare of
+  the earliest cycle, the capture memory where both fail in the same
+  cycle, so where two buffers or two banks fail it can name another one
+  than release 5.0.
+- Test sequence and duration. The sequence is release 5.0's: with the
+  block in IDLE or DONE, firmware or the tester writes 0x0004 to CONTROL,
+  polls STATUS until bit 6 is clear, and reads MBIST_STATUS. The test
+  passed when done is set, fail is clear and count has advanced by one. It
+  runs March C- on both macros in parallel at the core clock, seven data
+  backgrounds on the capture memory's 64 bits and six different ones on
+  the metric memory's 32 bits, and takes 78,900 core cycles (437.9 us at
+  5.55 ns) in the core. The two crossings add at most 30 ring cycles (136
+  core cycles), and the bench's self-test run saw 78,941 core cycles from
+  the ring. A start is refused in the cases of section 15.
+- Memories and results afterwards. A complete test leaves every word of
+  both macros at zero, bits 63:48 of the capture memory included, so a
+  bank read returns 0 until a sweep writes that entry. The capture memory
+  is written by every dwell before a replay reads it, so its contents after
+  a test are never seen at the ports. The sweep's results, ``stat_*``
+  outputs and phase are unchanged. A core reset in mid-test abandons it,
+  clears MBIST_STATUS and MBIST_FAIL and leaves both macros undefined until
+  a sweep or a complete test writes them, and a ring reset does not stop a
+  test.
+- Bank reads. The four banks share the metric memory's port, and a dwell's
+  32 entries are written in one burst of 32 cycles after its last metric. A
+  bank read that reaches the core while a burst holds the port waits for
+  the whole burst, at most 34 core cycles (189 ns, 8 in release 5.0), and
+  returns the entry as the burst wrote it. Done then follows the request by
+  at most 38 core cycles, against 12, and BANK_STATUS shows pending set
+  meanwhile. The ring sets valid at most 8 ring cycles later than without a
+  burst, so firmware that polls BANK_STATUS needs no change.
+- Power. On the bench's workload with the self-test idle the block draws
+  35.09 mW at the typical corner, 29.2 mA a rail, within the goal of 40.1
+  mW. The sign-off books the two macros at 0.09 mW, and the specification
+  estimates their accesses at up to 1.06 mW (section 16.12), which the
+  figures below leave out.
+
+.. include:: integration_power_v6.rst
+
+- Power during a test. Both macros work in ten of every eleven cycles.
+  From the bench's self-test run's own activity, with the Liberty's access
+  energies and with the datasheet's as the bound, the block draws the
+  figures below (run v6-bist). The sign-off's static drop at the test's
+  activity is 0.200% (2.40 mV) on VDD and 0.303% (3.64 mV) on VSS at the
+  typical corner, and at most 0.369% (4.87 mV) scaled to the bound at the
+  fast corner, against the limit of 3%. The chip's supply must carry that
+  current for the 438 us of a test.
+
+  ================  ==========  ==========  ==========  ============  ==========  ============
+  Corner            Logic       SRAMs       Total       Current       Bound       Bound
+                    (mW)        (mW)        (mW)        (mA)          (mW)        (mA)
+  ================  ==========  ==========  ==========  ============  ==========  ============
+  slow_1p08V_125C   19.82       15.61       35.43       32.8          43.27       40.1
+  typ_1p20V_25C     24.61       20.41       45.02       37.5          54.05       45.0
+  fast_1p32V_m40C   29.93       27.34       57.27       43.4          66.24       50.2
+  ================  ==========  ==========  ==========  ============  ==========  ============
+
+- Scan. The 8,072 flip-flops stand on the nine chains below, stitched anew
+  by location, 7,597 on ``clk`` and 475 on ``ring_clk``. The chains on
+  ``clk`` are uneven (511 to 1,446), because the tap columns that cut them
+  are of equal width while the cells are not, so a full load takes 1,446
+  shift cycles (57.8 us at 25 MHz), against 1,093 in release 5.0.
+
+.. include:: integration_chains_v6.rst
+
+- Spare pool. The 48 islands sit on a grid of 13 x 4 cells, 1,056 cells in
+  all (816 spare and 240 tie cells). Every flip-flop has a spare of each
+  kind within 221.8 um (the delay cell the farthest) and a spare flip-flop
+  within 200.9 um, and every island has a ``clk`` leaf with room within
+  227.8 um. A ring-domain change takes its spare cells from the 21 ring
+  islands, those within 300 um of a ``ring_clk`` flip-flop, and each of
+  them has a ``ring_clk`` leaf with room within 287.5 um (specification,
+  section 16.11.9). The other islands lie up to 1,665.4 um from such a leaf
+  (i47), so a change there stays a change on ``clk``. The islands follow.
+
+.. include:: integration_spares_v6.rst
+
+- Open items. Beside those of section 8, the chains on ``clk`` are
+  uneven, the worst setup path (+0.049 ns at the slow corner) is the
+  self-test's path from the capture memory's port unit to
+  ``A_BIST_DIN[13]``, no capture patterns are delivered, and the power and
+  drop during a test rest on the test run's activity at the typical corner,
+  scaled to the other corners, and on the kit's access energies
+  (estimates).
+- Timing views. ``make v6-signoff`` writes the views of release 6.0 into
+  ``build/flow/v6-spares/views`` under the same names, checked the same
+  way (34 view checks), with ``clk`` at 5.55 ns. The GDS, LEF, netlist,
+  SPEF, the three Liberty models and the constraints of both modes at each
+  corner are new. The sign-off's setup slack at the slow corner is +0.049
+  ns, on the self-test's path from the capture memory's port unit to
+  ``A_BIST_DIN[13]``, and its hold slack at the fast corner +0.075 ns. The
+  port path from ``beam_cmd_ready`` keeps +0.109 ns against its 3.8 ns
+  budget. The running-best loop keeps +0.795 ns of setup at the slow corner
+  and +0.488 ns of hold at the fast corner. The models' agreement with the
+  flat netlist follows.
+
+.. include:: views_agreement_v6.rst

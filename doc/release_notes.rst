@@ -2,10 +2,219 @@
 Razorbill acquisition engine release notes
 ===========================================
 
-1 Release 5.0
+1 Release 6.0
 =============
 
 1.1 Change
+----------
+
+Release 6.0 is release 5.0's function, the 180 MHz grade with the memory
+self-test, on two of the kit's 1024-word single-port SRAMs in the strip of
+2,948.16 x 737.10 um (2,173,089 um2) that a second SoC gives the block. One
+``RM_IHPSG13_1P_1024x64_c2_bm_bist``, the capture memory, holds the four
+subarrays' capture buffers, and one ``RM_IHPSG13_1P_1024x32_c2_bm_bist``,
+the metric memory, holds the four metric banks, in place of the eight
+256-word macros. No port is added or removed, the ports keep release 1.0's
+edges and order, and the register addresses are those of release 5.0. In
+mode ``func`` the block behaves as release 5.0 at every port, cycle for
+cycle, except in the three points below, and every test of the locked bench
+passes unchanged at 5.55 ns.
+
+- A firmware bank read that meets a dwell's 32-entry write burst waits at
+  most 34 core cycles instead of 8, so BANK_STATUS shows done at most 38
+  core cycles after the request reaches the core, against 12.
+- A self-test takes 78,900 core cycles (437.9 us at 5.55 ns) instead of
+  19,740, and reports two macros instead of eight.
+- The first failure that MBIST_FAIL gives is the failing compare of the
+  earliest cycle, so where two capture buffers or two metric banks fail it
+  can name another one than release 5.0.
+
+Firmware sees the self-test's registers below (interface specification of
+release 6.0, section 5.6). The other registers are unchanged.
+
+==============  ==========  ========  ====================================================
+Register        Address     Access    Contents
+==============  ==========  ========  ====================================================
+MBIST_STATUS    0x015       R         bit 0 running, bit 1 done, bit 2 fail, bits 7:3
+                                      count, bit 8 capture memory failed, bit 12 metric
+                                      memory failed, bits 11:9 and 15:13 read 0
+MBIST_FAIL      0x016       R         bits 9:0 address, bit 10 macro (0 capture, 1
+                                      metric), bits 13:11 background of the first failing
+                                      compare
+==============  ==========  ========  ====================================================
+
+Address bits 9:8 are the subarray, so bits 10:8 of MBIST_FAIL read as
+release 5.0's macro number and bits 7:0 as its word address, and a test of
+MBIST_STATUS bits 11:8 or 15:12 as a whole gives release 5.0's verdict. The
+test sequence is release 5.0's: firmware waits for IDLE or DONE, writes
+0x0004 to CONTROL, reads STATUS until bit 6 is clear, and reads
+MBIST_STATUS. The bench sees 78,941 core cycles from the ring. After a
+complete test every word of both macros holds zero.
+
+On the bench's workload with the self-test idle the block draws 35.09 mW
+at the typical corner (run v6-spares), 5.01 mW below the goal of 40.1 mW
+(release 5.0: 38.71 mW). During a test it draws 35.43, 45.02 and 57.27 mW
+at the slow, typical and fast corners with the Liberty's access energies
+(at most 43.27, 54.05 and 66.24 mW with the datasheet's), with a static
+drop of 0.303% (3.64 mV, VSS) at the typical corner. The chip's integrator
+sees a new outline and abstract, new pin places, a new grid with 38
+TopMetal1 straps a net, new timing views and new chain lengths, which the
+integration notes give (section 16).
+
+1.2 How it is built
+-------------------
+
+``make v6-signoff`` rebuilds release 1.0's layout, whose ports and pin order
+the frozen check compares, and release 6.0's patched copy under
+``build/v6/src``: release 5.0's patches, then ``eco/v6/rtl.patch`` (the
+capture memory unit, the metric memory unit, the wrappers of the two
+macros, the per-subarray entry registers and the self-test for two
+macros), ``eco/v6/bench.patch``, ``eco/v6/design.patch`` and
+``eco/v6/doc.patch`` (the specification's section 16 and the interface
+specification). Synthesis and layout run in ``build/flow/v6`` with the
+settings of ``flow/config_v6.mk`` and the constraints
+``constraints/*_v6.sdc``: the strip, the two macros as one wall centred on
+the strip with a channel of 35 um between their halos, the subarray
+columns held during global placement, the region of the ``beam_cmd_ready``
+registers behind the south pins, the straps' offset and a spare grid of 13
+x 4. The spare stage adds the pool in ``build/flow/v6-spares``.
+
+The sign-off configuration, ``signoff/razorbill_acq_v6.toml``, includes the
+specification's limits of release 6.0 (release 5.0's, with the die area of
+2,173,000 to 2,173,200 um2 and the aspect ratio of 3.99 to 4.01), sets the
+goals of 40.1 mW and of 81,920 cycles for ``bench_mbist_cycles``, compares
+the ports and pin order with release 1.0's routed DEF, lists 19 faults (14
+memory faults, the ``A_BIST_EN`` reset fault and four read faults, one for
+each port of each macro) and feeds the IR analysis at the 76 strap ends of
+each net. The own checks follow, among them the spare check with the reach
+of a ring-domain change, the hand-off views are written into
+``build/flow/v6-spares/views`` with the same names as before (section 9.3),
+and ``make v6-bist-activity v6-bist-power`` gives the power and drop of a
+test. The plan is the specification's section 16, the review the design
+review's section 11, and the trials and figures are in run record R13.
+
+1.3 What changed
+----------------
+
+The area of release 6.0 is listed below beside release 5.0's (runs
+v5-spares and v6-spares).
+
+==================================  ======================  ======================
+Figure                              Release 5.0             Release 6.0
+==================================  ======================  ======================
+die (um2)                           2,472,693               2,173,089
+core (um2)                          2,323,637               2,033,453
+SRAMs (um2)                         481,354 (8)             404,129 (2)
+halos in the core (um2)             228,332                 97,239
+free rows (um2)                     1,492,377               1,496,051
+utilization at synthesis            55.8%                   58.1%
+cells and SRAMs over the core       60.0%                   62.2%
+==================================  ======================  ======================
+
+The design's figures against release 5.0 are listed below (sign-off and own
+figures of runs v5-spares and v6-spares).
+
+==================================  ========================  ==============================
+Figure                              Release 5.0               Release 6.0
+==================================  ========================  ==============================
+setup, slow corner                  +0.114 ns                 +0.049 ns
+``beam_cmd_ready`` path, slow       +0.114 ns                 +0.109 ns
+hold, fast corner                   +0.088 ns                 +0.075 ns
+self-test's worst path, slow        +0.166 ns                 +0.049 ns
+SRAM read paths, slow               +4.078 ns or more         +2.705 ns (capture), +3.027 ns
+                                                              (metric)
+``clk`` skew, slow to fast          0.453 to 0.198 ns         0.338 to 0.134 ns
+power, typical                      38.71 mW                  35.09 mW
+power during a test, typical        70.09 mW                  45.02 mW
+static IR drop, workload            0.152% (1.82 mV)          0.197% (2.36 mV)
+cells at synthesis, placed          37,241, 46,426            35,037, 42,658
+longest scan chain                  1,093                     1,446
+``clk`` leaf with room, farthest    297.3 um (i45)            227.8 um (i03)
+``ring_clk`` leaf with room         1,415.9 um (i47)          287.5 um (i15) for ring
+                                                              islands
+==================================  ========================  ==============================
+
+The trials failed or came short seven times, each fixed at its cause. With
+no macro tying a correlator to its lane, the placer put the correlators out
+of lane order, so each subarray is held in a column under its lane during
+global placement. A first global route left 11 gcell edges over capacity
+where both macros' pin corners meet, so a channel of 35 um stands between
+the halos. With release 5.0's strap offset the grid generator added
+TopMetal1 pieces in the channel's rows, so the straps stand half a pitch
+east. The port path from ``beam_cmd_ready`` missed setup by 0.006 ns, so
+its registers are held behind the south pins as in release 4.0. The spare
+stage counted a marker of the post-route repair as its own, and now counts
+only the markers that its tie routing adds. On v6a's netlists the bench's
+SRAM model counted a self-test at the netlist's start from the all-ones
+state, so a fault meant for the second test acted in the first, and the
+model now counts no test there. The frozen check first stopped on release
+1.0's routed DEF, whose 256-word macros the configuration did not name, and
+the configuration now names them.
+
+1.4 What was run
+----------------
+
+The checks run for release 6.0, and their results, are listed below.
+
+============================================  ==============================================
+Run                                           Result
+============================================  ==============================================
+Fresh review of the plan                      3 serious and 1 minor fault, rows R10-1 to
+                                              R10-4, fixed before the RTL
+Scratch trials v6s-a to v6s-e                 floorplan, grid and port path fixes (run
+                                              record R13)
+Whole sign-off of trial v6a (run v6-spares)   28 checks pass; gate simulation failed on one
+                                              run (the bench model), no fault was listed
+                                              yet, and the record needs a ``--record`` run;
+                                              24 min 41 s, 8 threads
+Bench and gate simulation with the bench      16 of 16 bench and 24 of 24 gate simulation
+model fixed (run v6-gatesim-fix)              items pass
+Faults check of the sign-off command on the   19 of 19 faults caught, 14 of them by the
+RTL and bench (run v6-faults)                 self-test's report
+Record run on trial v6a's layout              SIGNOFF PASS, 31 checks, 19 of 19 faults
+(``--record``)                                caught; 34 min 38 s, 8 threads
+Own checks on run v6-spares                   spare check (221.8 of 300 um, 21 ring islands
+                                              within 287.5 um), skew 0.338 ns at most,
+                                              utilization 62.2%, scan 9 of 9 chains,
+                                              four-state check, 34 view checks, self-test
+                                              power pass
+``make v6-check-floorplan-broken`` and        both checks fail on their bad inputs
+``make v6-spares-check-broken``
+``make v6-signoff``, clean, at a89a1cc        exit 0 in 2,454 s, 8 threads: SIGNOFF PASS,
+                                              32 checks (lock, record, 19 of 19 faults),
+                                              every own check passes, routed DEFs byte
+                                              for byte those of trial v6a
+``signoff run --release`` on that database    SIGNOFF PASS, 32 checks, 1,619 s
+Releases 1.0 to 5.0, clean checkout of        SIGNOFF PASS each, 6 threads: signoff 871 s
+cd470e4 (later commits change only release    (30 checks), eco1 962 s, spares 843 s, eco2
+6.0's files, the tool table, two report       850 s, v2 961 s (31 each), v3 943 s, v4 859 s,
+scripts' new settings and the record's rows)  v5 1,635 s (32 each); every routed DEF byte
+                                              for byte as released
+============================================  ==============================================
+
+1.5 What was not run
+--------------------
+
+- No capture patterns were made, as in release 5.0.
+- The scan chains are uneven (511 to 1,446 flip-flops), because the tap
+  columns that cut them are of equal width, so a full load takes 1,446
+  shift cycles (57.8 us at 25 MHz).
+- The setup slack of +0.049 ns at the slow corner is on the self-test's
+  path from the capture memory's port unit to ``A_BIST_DIN[13]``.
+- The power and drop during a test rest on the test run's activity at the
+  typical corner, the Liberty's and the datasheet's access energies, and
+  the drop scaled by current to the other corners.
+- The bench measures a bank read's wait behind a burst by STATUS polls
+  about 9 core cycles apart, so it saw 36 cycles where the specification
+  gives 34.
+- The items of the sign-off's pending list stay open, with 947 of 8,072
+  registers' next states sampled by the register check, and the items of
+  section 2.5 hold for release 6.0 as well.
+
+2 Release 5.0
+=============
+
+2.1 Change
 ----------
 
 Release 5.0 adds a memory built-in self-test (BIST) of the eight SRAMs to
@@ -58,7 +267,7 @@ datasheet's bound 72.55, 90.10 and 110.67 mW), with a static drop of
 0.158% (1.90 mV) measured at the typical corner and at most 0.207% on the
 bound. The timing views, abstract and chain lengths are new.
 
-1.2 How it is built
+2.2 How it is built
 -------------------
 
 ``make v5-signoff`` rebuilds release 1.0's layout, whose ports, pins, pin
@@ -77,12 +286,12 @@ release 5.0, sets the goals of 40.1 mW and of 65,536 cycles for
 SRAM models (the kit's behavioral core with a read fault that a plusarg
 places). The own checks follow, the hand-off views are written into
 ``build/flow/v5-spares/views`` with the same names as before (section
-8.3), and ``make v5-bist-activity v5-bist-power`` gives the power and drop
+9.3), and ``make v5-bist-activity v5-bist-power`` gives the power and drop
 of a test. The plan is the specification's section 15, the review the
 design review's section 10, and the trials and figures are in run record
 R12.
 
-1.3 What changed
+2.3 What changed
 ----------------
 
 The design's figures against release 3.0 are listed below (sign-off
@@ -112,7 +321,7 @@ survived the first bench (three tests were added), and the self-test's
 registers, clocked in every cycle, cost 2.85 mW (they now load only when
 used, 2.06 mW above release 3.0).
 
-1.4 What was run
+2.4 What was run
 ----------------
 
 The checks run for release 5.0, and their results, are listed below.
@@ -147,7 +356,7 @@ Releases 1.0 to 4.0, a clean checkout of      ``make signoff``, ``eco-signoff``,
 ``.ci/run``, clean clone of 49c6ed7           passed, 694 s, 6 threads
 ============================================  ==============================================
 
-1.5 What was not run
+2.5 What was not run
 --------------------
 
 - No capture patterns were made, as in release 3.0.
@@ -160,12 +369,12 @@ Releases 1.0 to 4.0, a clean checkout of      ``make signoff``, ``eco-signoff``,
   island (29 islands over 300 um, design review R6-6).
 - The items of the sign-off's pending list stay open, with 945 of 8,347
   registers' next states sampled by the register check, and the items of
-  section 3.5 hold for release 5.0 as well.
+  section 4.5 hold for release 5.0 as well.
 
-2 Release 4.0
+3 Release 4.0
 =============
 
-2.1 Change
+3.1 Change
 ----------
 
 Release 4.0 is release 3.0 in a second outline: the 2:1 slot of 2,116.80
@@ -190,7 +399,7 @@ draws 35.61 mW at the typical corner, within the goal of 40.1 mW, and
 hold 871, 871, 1,109, 1,109, 921, 921, 855 and 856 flip-flops, and chain 8
 on ``ring_clk`` 426.
 
-2.2 How it is built
+3.2 How it is built
 -------------------
 
 ``make v4-signoff`` rebuilds release 1.0's layout, whose ports and pin
@@ -208,10 +417,10 @@ pin order with release 1.0's routed DEF, sets the goal of at most 40.1 mW,
 feeds the IR analysis at the 54 strap ends, and keeps release 3.0's faults,
 crossings and equivalence references. The own checks follow, and the
 hand-off views are written into ``build/flow/v4-spares/views`` with the
-same names as before (section 8.3). The plan is the specification's
+same names as before (section 9.3). The plan is the specification's
 section 10.5, and the trials and figures are in run record R11.
 
-2.3 What changed
+3.3 What changed
 ----------------
 
 The SRAMs and channels of the derivative are listed below (lower-left
@@ -256,7 +465,7 @@ abstract, which stopped on strap pieces that the grid generator put into
 the lane channel (the straps now stand half a pitch east, so that a pair
 crosses the channel's rows).
 
-2.4 What was run
+3.4 What was run
 ----------------
 
 The checks run for release 4.0, and their results, are listed below.
@@ -291,7 +500,7 @@ checkout of 453ff33, one after another        ``spares-signoff``, ``eco2-signoff
 ``.ci/run``, clean clone of 4f985df           passed, 582 s, 6 threads
 ============================================  ==============================================
 
-2.5 What was not run
+3.5 What was not run
 --------------------
 
 - No capture patterns were made, as in release 3.0.
@@ -303,13 +512,13 @@ checkout of 453ff33, one after another        ``spares-signoff``, ``eco2-signoff
 - The SRAM access power is the sign-off's 0.04 mW for eight macros, as in
   release 3.0.
 - The items of the sign-off's pending list stay open, with 947 of 25,350
-  compare points sampled, and the items of section 3.5 hold for release
+  compare points sampled, and the items of section 4.5 hold for release
   4.0 as well.
 
-3 Release 3.0
+4 Release 3.0
 =============
 
-3.1 Change
+4.1 Change
 ----------
 
 Release 3.0 is the 180 MHz grade of the block: release 1.3's function, laid
@@ -338,7 +547,7 @@ model and both modes' constraints for each corner. The chains on ``clk``
 hold 859, 859, 1,063, 1,063, 1,071, 1,072, 763 and 763 flip-flops (release
 2.0: up to 1,094), and chain 8 on ``ring_clk`` 426.
 
-3.2 How it is built
+4.2 How it is built
 -------------------
 
 ``make v3-signoff`` rebuilds release 1.0's layout, whose pins and outline
@@ -365,10 +574,10 @@ configuration issue every SRAM read twice, and only the assertion
 ``read_spacing`` can fail the bench on them. The own checks follow, the
 spare check among them. The hand-off views of release 3.0 are written into
 ``build/flow/v3-spares/views``, with the same names as before (section
-6.3). The analysis of release 2.0 at 5.55 ns, the trials and the figures
+9.3). The analysis of release 2.0 at 5.55 ns, the trials and the figures
 before and after are in run record R10.
 
-3.3 What changed
+4.3 What changed
 ----------------
 
 Release 2.0's routed layout, timed at 5.55 ns with its sign-off's
@@ -449,7 +658,7 @@ IR drop 0.153% (1.83 mV). Every flip-flop has a spare of each kind within
 269.7 um (the delay cell the farthest) and a spare flip-flop within 247.0
 um.
 
-3.4 What was run
+4.4 What was run
 ----------------
 
 The checks run for release 3.0, and their results, are listed below.
@@ -506,7 +715,7 @@ runs of ``make v3-signoff`` at 117af50, the release commit, and at d06180d
 117af50 differs from d06180d in documents, reports, the period analysis
 script and one comment of the RTL patch (design review, R7-2).
 
-3.5 What was not run
+4.5 What was not run
 --------------------
 
 - No capture patterns were made, so capture through the inferred gates and
@@ -529,13 +738,13 @@ script and one comment of the RTL patch (design review, R7-2).
 - Release 2.0's netlist at 5.55 ns was timed at each corner, but its power
   was measured at the typical corner only.
 - The items of the sign-off's pending list stay open, with 948 of 25,350
-  compare points sampled, and the items of sections 4.5 and 8.6 hold for
+  compare points sampled, and the items of sections 5.5 and 9.6 hold for
   release 3.0 as well.
 
-4 Release 2.0
+5 Release 2.0
 =============
 
-4.1 Change
+5.1 Change
 ----------
 
 Release 2.0 is release 1.3's function in a new layout. Its RTL, register
@@ -556,7 +765,7 @@ release 1.3, so the longest chain and the shift of a pattern grow by 16%.
 Chain 8 on ``ring_clk`` keeps 426 flip-flops, and the 96 spare flip-flops
 are on no chain.
 
-4.2 How it is built
+5.2 How it is built
 -------------------
 
 ``make v2-signoff`` rebuilds release 1.0's layout, whose pins and outline
@@ -580,11 +789,11 @@ routed DEF, sets a goal of at most 32.39 mW on the workload power, proves
 the routed netlist equal to release 2.0's synthesis and checks the registers
 against release 1.3's RTL. The own checks follow, the spare check among
 them. The hand-off views of release 2.0 are written into
-``build/flow/v2-spares/views``, with the same names as before (section 8.3).
+``build/flow/v2-spares/views``, with the same names as before (section 9.3).
 The analysis of release 1.3's power, the trials and the figures before and
 after are in run record R09.
 
-4.3 What changed in the layout
+5.3 What changed in the layout
 ------------------------------
 
 Every cell was placed and routed anew in the floorplan of the earlier
@@ -625,7 +834,7 @@ utilization. Every flip-flop has a spare of each kind within 250.4 um
 has a ``clk`` leaf with room within 294.8 um, which closes the west end's
 reach (design review, R4-5).
 
-4.4 What was run
+5.4 What was run
 ----------------
 
 The checks run for release 2.0, and their results, are listed below.
@@ -667,7 +876,7 @@ Run v2-spares was made from the files of commit 92d961c. Release 2.0 is
 commit 4867245, whose clean ``make v2-signoff`` rebuilt both runs' routed
 DEFs byte for byte.
 
-4.5 What was not run
+5.5 What was not run
 --------------------
 
 - No capture patterns were made, so capture through the inferred gates is
@@ -693,14 +902,14 @@ DEFs byte for byte.
   of the cross-subarray sum, eight mutants that no port test can kill, the
   register check's 952 of 25,311 compare points on random cycles and the IR
   share at the grid's sizing current.
-- The bench's gaps of release 1.3 (section 5.6, first two items) and the
-  items of section 8.6 hold for release 2.0 as well.
+- The bench's gaps of release 1.3 (section 6.6, first two items) and the
+  items of section 9.6 hold for release 2.0 as well.
 
 
-5 Release 1.3
+6 Release 1.3
 =============
 
-5.1 Change
+6.1 Change
 ----------
 
 Release 1.3 adds the CONFIG_LOCK register at address 0x014 (interface,
@@ -715,7 +924,7 @@ unchanged as long as it does not write 0x014. After a ring reset, firmware
 writes the settings, reads STATUS, and then writes 0x0001 to CONFIG_LOCK;
 a core reset keeps the lock.
 
-5.2 How it is built
+6.2 How it is built
 -------------------
 
 The RTL, model, bench and documents of release 1.3 are patches in
@@ -730,11 +939,11 @@ includes the block's limits under its own name, freezes the ports, pins,
 pin order, outline and base layers of release 1.2 and the layers TopVia1 to
 TopMetal2, and allows no cell to be added, removed, moved or resized. The
 hand-off views of release 1.3 are written into ``build/flow/eco2/views``,
-with the same names and contents as before (section 8.3). The change, its
+with the same names and contents as before (section 9.3). The change, its
 mapping onto the spare cells and its figures before and after are in run
 record R08.
 
-5.3 What changed in the layout
+6.3 What changed in the layout
 ------------------------------
 
 The stage connected 22 spare cells of islands i23, i25 and i28 and routed 57
@@ -747,7 +956,7 @@ and supply grid are unchanged, so the abstract's pins and the integration
 notes' tables still hold. The pool keeps 794 spare cells, and every kind
 still reaches every flip-flop within 300 um.
 
-5.4 What was run
+6.4 What was run
 ----------------
 
 The checks run for release 1.3, and their results, are listed below.
@@ -781,7 +990,7 @@ Release 1.3 is commit 75327ea, and the commits after it change only the
 documents that report these runs. The summary lines of its ``--release``
 run are kept in the run records as the sign-off excerpt of release 1.3.
 
-5.5 Sign-off
+6.5 Sign-off
 ------------
 
 ``make eco2-signoff`` from a clean checkout of 75327ea, with ``build/``
@@ -808,7 +1017,7 @@ and left them in place. A first clean run of candidate 79927ab had passed
 the same way. Commit 41b32dd then shared the ECO stages' queries and copy
 targets, which left every routed DEF and netlist byte for byte as it was.
 
-5.6 What was not run
+6.6 What was not run
 --------------------
 
 - The bench runs at S = 4 only, and does not test a refused START or bank
@@ -820,14 +1029,14 @@ targets, which left every routed DEF and netlist byte for byte as it was.
   whole and three of the nets that gained a load ran on Metal5.
 - The west end's ``clk`` leaf reach stays as in release 1.2 (design review,
   R4-5), since this change took a ``ring_clk`` flip-flop.
-- The items of section 6.6 after its first, which this release closes,
-  and those of sections 7.6 and 8.6 hold for release 1.3 as well.
+- The items of section 7.6 after its first, which this release closes,
+  and those of sections 8.6 and 9.6 hold for release 1.3 as well.
 
 
-6 Release 1.2
+7 Release 1.2
 =============
 
-6.1 Change
+7.1 Change
 ----------
 
 Release 1.2 is release 1.1 with a pool of spare cells in its base layers
@@ -836,7 +1045,7 @@ in the metal and via layers alone. The function, RTL, register map, pins,
 outline, supply grid, clocks and scan chains are those of release 1.1, and
 a driver of release 1.1 runs unchanged.
 
-6.2 How it is built
+7.2 How it is built
 -------------------
 
 The pool is a stage on release 1.1's routed database
@@ -849,10 +1058,10 @@ name, freezes the ports, pins, pin order, outline and placement of release
 1.1, and bounds the cells that the stage adds, moves and removes. The
 hand-off views of release 1.2 are written into
 ``build/flow/spares/views``, with the same names and contents as before
-(section 8.3). How the pool was derived and placed, and its figures before
+(section 9.3). How the pool was derived and placed, and its figures before
 and after, are in run record R07.
 
-6.3 What changed in the layout
+7.3 What changed in the layout
 ------------------------------
 
 The stage added 48 islands of 17 spare cells and 5 tie cells, 1,056 cells in
@@ -869,7 +1078,7 @@ change as wide as ECO 1's gating of 56 metric bits stays an all-layer change
 leaf with room is up to 694 um away, and the ECO that takes it must time
 that branch (R4-5).
 
-6.4 What was run
+7.4 What was run
 ----------------
 
 The checks run for release 1.2, and their results, are listed below.
@@ -900,7 +1109,7 @@ Release 1.2 is commit 9cb4259, and the commits after it change only the
 documents that report these runs. The summary lines of its ``--release``
 run are kept in the run records as the sign-off excerpt of release 1.2.
 
-6.5 Sign-off
+7.5 Sign-off
 ------------
 
 ``make spares-signoff`` from a clean checkout of 9cb4259, with ``build/``
@@ -919,7 +1128,7 @@ its own and 34 view checks passing, and ``make signoff`` of release 1.0
 ended in SIGNOFF PASS with 30 checks passed and its own and 34 view checks
 passing.
 
-6.6 What was not run
+7.6 What was not run
 --------------------
 
 - No ECO has used the pool yet, so no metal-only change has been made or
@@ -928,13 +1137,13 @@ passing.
   does not test them until an ECO takes them into a chain.
 - The clock slew of a long branch to a spare flip-flop at the west end was
   estimated in the review, not measured (design review, R4-5).
-- The items of sections 7.6 and 8.6 hold for release 1.2 as well.
+- The items of sections 8.6 and 9.6 hold for release 1.2 as well.
 
 
-7 Release 1.1
+8 Release 1.1
 =============
 
-7.1 Change
+8.1 Change
 ----------
 
 Release 1.1 adds the SUBARRAY_MASK register at address 0x007 (interface,
@@ -951,7 +1160,7 @@ mask. THRESHOLD is compared with the masked sum as it stands, so firmware
 scales it with the number of subarrays in the mask, and after a ring reset
 firmware writes the mask again (interface, section 7.2).
 
-7.2 How it is built
+8.2 How it is built
 -------------------
 
 The change is ECO 1 on the routed database of release 1.0, whose RTL and
@@ -966,10 +1175,10 @@ includes the block's limits under its own name, freezes the ports, pins, pin
 order, outline and placement of release 1.0, and bounds the cells that the
 ECO adds, moves and removes. The hand-off views of release 1.1 are written
 into ``build/flow/eco1/views``, with the same names and contents as those of
-release 1.0 (section 8.3). How the ECO was made, and its figures before and
+release 1.0 (section 9.3). How the ECO was made, and its figures before and
 after, are in run record R06.
 
-7.3 What changed in the layout
+8.3 What changed in the layout
 ------------------------------
 
 The ECO added 138 cells, moved none and removed none, and routed 291 nets
@@ -980,7 +1189,7 @@ the integration notes' pin table still hold. The timing models of release
 1.1 agree with the flat netlist as closely as those of release 1.0 (Timing
 models and the flat design, release 1.1).
 
-7.4 What was run
+8.4 What was run
 ----------------
 
 The checks run for release 1.1, and their results, are listed below.
@@ -1008,7 +1217,7 @@ the list of RTL files of the ECO sign-off's four-state check, which a clean
 checkout left empty (the check failed there). The sign-off run's summary
 lines are kept in the run records as the sign-off excerpt of release 1.1.
 
-7.5 Sign-off
+8.5 Sign-off
 ------------
 
 ``make eco-signoff`` from a clean checkout of 08f8e75, with ``build/`` empty
@@ -1024,19 +1233,19 @@ release 1.0 in the same checkout then ended in SIGNOFF PASS with 30 checks
 passed, its own checks and 34 view checks passing, so release 1.0 still
 rebuilds and signs off as before.
 
-7.6 What was not run
+8.6 What was not run
 --------------------
 
 - The bench runs at S = 4 only. The model checks the masked sums at S = 2
   and 8.
 - No capture patterns were run on the new registers. The scan shift check
   shifts every chain at its new length.
-- The items of section 8.6 hold for release 1.1 as well.
+- The items of section 9.6 hold for release 1.1 as well.
 
-8 Release 1.0
+9 Release 1.0
 =============
 
-8.1 Release
+9.1 Release
 -----------
 
 Release 1.0 of ``razorbill_acq`` is commit 29e3be0, whose clean rebuild (run
@@ -1048,9 +1257,9 @@ freeze (specification, section 13), the frozen outline of
 and repair scripts. In run be7 the four correlators fill the middle band,
 and the sum, scheduler and register ring sit at mid-length above the beam
 command and status pins. The runs behind each figure are named in section
-7.
+10.
 
-8.2 Contents
+9.2 Contents
 ------------
 
 The release contains the items below. The layout views are not stored in
@@ -1070,7 +1279,7 @@ Run table and records        ``runs/``
 Hand-off views               built by ``make signoff`` or ``make views``
 ===========================  =====================================================
 
-8.3 Building the views
+9.3 Building the views
 ----------------------
 
 ``make signoff`` rebuilds the block from the RTL to GDS in
@@ -1095,7 +1304,7 @@ The tables and the picture of the integration notes are written by
 by ``make views-agreement`` and the running-best loop excerpt by
 ``make loop-slack``, each from a finished run.
 
-8.4 What was run
+9.4 What was run
 ----------------
 
 The checks that were run for the release, and their results, are listed
@@ -1120,7 +1329,7 @@ Own checks in the same run                      skew, utilization, scan, four-st
 ``.ci/run`` on a clean clone of 29e3be0         passed, 5 minutes on 6 threads
 ==============================================  ==========================================
 
-8.5 Sign-off
+9.5 Sign-off
 ------------
 
 ``make signoff`` from a clean checkout of 29e3be0, with ``build/`` empty and
@@ -1130,12 +1339,12 @@ project's own clock skew, utilization, scan shift, four-state and 34 view
 checks passed in the same run. ``signoff run --release`` on the same
 database ended in SIGNOFF PASS with 30 checks passed, and ``.ci/run`` passed
 on a clean clone of the commit. The block is signed off at the targets of
-section 9 inside the frozen outline. The RTL is frozen at commit f4c867c,
+section 10 inside the frozen outline. The RTL is frozen at commit f4c867c,
 and its one change since, the partial correlator's register arrays, is
 proved equal to it. Its RTL and scripts stay as they are, and
 ``make signoff`` still rebuilds and signs off its database.
 
-8.6 What was not run
+9.6 What was not run
 --------------------
 
 - No capture test patterns were generated or simulated. The scan shift
@@ -1149,7 +1358,7 @@ proved equal to it. Its RTL and scripts stay as they are, and
 - The IR drop was measured with ideal sources at the ends of the TopMetal1
   straps, not with the chip's own grid.
 
-8.7 Known limits
+9.7 Known limits
 ----------------
 
 The open items stand in the sign-off's pending list with their reasons, and
@@ -1163,8 +1372,8 @@ in the integration notes (section 8). In short:
   The equivalence check of the placed netlist proves them.
 - The SRAM inputs keep 696 hold buffers, which the macros' hold time needs.
 
-9 Figures of releases 1.0 to 1.3
-================================
+10 Figures of releases 1.0 to 1.3
+=================================
 
 The table below compares the specification's targets with the measured
 figures of releases 1.0 to 1.3 and names the run behind each. Run be7 is the
