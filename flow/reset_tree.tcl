@@ -23,8 +23,30 @@ source $::env(FLOW_DIR)/netlist.tcl
 
 # ---------------------------------------------------------------- tree nets
 
+# True when a net reaches only scan data inputs, through repeaters at most.
+proc scan_path_only {net} {
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isInputSignal] } continue
+    set inst [$iterm getInst]
+    if { [is_buffer $inst] } {
+      set below [[$inst findITerm X] getNet]
+    } elseif { [is_inverter $inst] } {
+      set below [[$inst findITerm Y] getNet]
+    } elseif { [[$iterm getMTerm] getName] eq "SCD" } {
+      continue
+    } else {
+      return 0
+    }
+    if { $below eq "NULL" || ![scan_path_only $below] } {
+      return 0
+    }
+  }
+  return 1
+}
+
 # The output of the synchronizer's scan bypass mux, and every net below it
-# that a buffer drives.
+# that a buffer drives. A repeater on the second stage's scan path, which
+# repair adds where the chain runs far, is not a root.
 proc reset_root {block prefix} {
   set stage [$block findInst "$prefix.stage2_n\$_DFF_PN0_"]
   if { $stage eq "NULL" } {
@@ -34,6 +56,8 @@ proc reset_root {block prefix} {
   foreach iterm [[[$stage findITerm Q] getNet] getITerms] {
     set inst [$iterm getInst]
     if { [$iterm isInputSignal] && ![[$inst getMaster] isSequential] } {
+      if { [is_buffer $inst] && [scan_path_only [[$inst findITerm X] getNet]] } continue
+      if { [is_inverter $inst] && [scan_path_only [[$inst findITerm Y] getNet]] } continue
       foreach out [$inst getITerms] {
         if { [$out isOutputSignal] } {
           lappend roots [$out getNet]
