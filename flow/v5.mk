@@ -4,15 +4,17 @@
 
 # The patches in eco/v5/ apply after release 3.0's to a copy of release
 # 1.0's sources under build/v5/src: the BIST's RTL and bench, the design
-# description and the interface specification of release 5.0. Release 5.0
-# synthesizes the copy with release 3.0's clock gating settings and lays it
+# description and the interface specification of release 5.0. Those in
+# eco/v51/ follow them with release 5.1's mends of the ring and core reset
+# boundaries. Release 5.1 synthesizes the copy with release 3.0's clock gating settings and lays it
 # out anew in release 3.0's strip (flow/config_v5.mk) against the constraints
 # of the grade with the BIST (constraints/*_v5.sdc). The spare stage then
 # puts the specification's spare pool into the routed layout.
 V5_NAME    = v5
 V5_DIR     = build/$(V5_NAME)
 V5_SRC     = $(V5_DIR)/src
-V5_PATCHES = $(V3_PATCHES) eco/v5/rtl.patch eco/v5/bench.patch eco/v5/design.patch eco/v5/doc.patch
+V5_RELEASE = $(V3_PATCHES) eco/v5/rtl.patch eco/v5/bench.patch eco/v5/design.patch eco/v5/doc.patch
+V5_PATCHES = $(V5_RELEASE) eco/v51/rtl.patch
 V5_CONFIG  = signoff/razorbill_acq_v5.toml
 V5_FLOW    = build/flow/$(V5_NAME)
 V5_SPARES  = $(V5_NAME)-spares

@@ -5,7 +5,8 @@
 # The patches in eco/v6/ apply after release 5.0's to a copy of release
 # 1.0's sources under build/v6/src: the RTL of one capture memory and one
 # metric memory, its bench, the design description and the interface
-# specification of release 6.0. Release 6.0 synthesizes the copy with
+# specification of release 6.0. Those in eco/v61/ follow them with release
+# 6.1's mends of the ring and core reset boundaries. Release 6.1 synthesizes the copy with
 # release 3.0's clock gating settings and lays it out in the second SoC's
 # strip (flow/config_v6.mk) against the constraints of the grade on the two
 # macros (constraints/*_v6.sdc). The spare stage then puts the
@@ -13,7 +14,7 @@
 V6_NAME    = v6
 V6_DIR     = build/$(V6_NAME)
 V6_SRC     = $(V6_DIR)/src
-V6_PATCHES = $(V5_PATCHES) eco/v6/rtl.patch eco/v6/bench.patch eco/v6/design.patch eco/v6/doc.patch
+V6_PATCHES = $(V5_RELEASE) eco/v6/rtl.patch eco/v6/bench.patch eco/v6/design.patch eco/v6/doc.patch eco/v61/rtl.patch
 V6_CONFIG  = signoff/razorbill_acq_v6.toml
 V6_FLOW    = build/flow/$(V6_NAME)
 V6_SPARES  = $(V6_NAME)-spares
