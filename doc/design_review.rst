@@ -61,9 +61,14 @@ Case   Failing case                                       Severity  Fix         
 R2-1   With a one-bit product shift, a wide beam at       serious   Products shifted by two bits. The largest sum is    model self-check, ``full_scale``
        (+/-17, +/-17) and one 5.2 dB stronger both                  63,008, so strong beams keep their order.           (``wide_beams`` case)
        saturated at 65,535 and the weaker won the tie.
-R2-2   A core reset released inside a skewed group left   serious   At most three cycles of lane skew. After a core     ``core_reset``
-       the lanes paired one sample apart until the next             reset and after REPLAY the join discards samples
-       reset.                                                       until four cycles pass with no transfer.
+R2-2   A core reset released inside a skewed group left   serious   At most three cycles of lane skew. After a core     ``core_reset_cut`` (releases
+       the lanes paired one sample apart until the next             reset and after REPLAY the join discards samples    5.1 and 6.1)
+       reset.                                                       until it has counted four cycles with no transfer
+                                                                    and ``tready`` high on at least one lane. Releases
+                                                                    up to 6.0 counted the cycles before ``tready``
+                                                                    rose, so with a front end that drops refused
+                                                                    samples a group cut by the reset was still paired
+                                                                    one sample apart.
 R2-3   Rotating about the first segment turned each       serious   Rotation about the header's centre, and REPLAY      model self-check,
        hypothesis' total by a different angle, so                   steps 2/3 apart whose rounded phase sets differ.    ``lane_jitter`` (``between_steps``)
        ``|I| + |Q|`` favoured a step two away.

@@ -45,8 +45,10 @@ The four lanes are AXI4-Stream sinks. The front end must deliver the four
 samples of one instant within four consecutive cycles (skew of at most three
 cycles, jitter included), and the first transfers of consecutive instants
 must be at least 8 cycles apart. A front end that drops a refused sample is
-allowed. After a core reset the block discards samples until the lanes have
-been idle for four cycles, so samples of one instant are always combined.
+allowed. After a core reset, and after REPLAY, the block discards samples
+until it has counted four cycles without a transfer, and it counts only
+cycles in which at least one lane is ready (interface specification, section
+3.2). The samples of one instant are therefore always combined.
 
 The beam command link is a valid/ready source whose word is held until the
 handshake. With ready held high the beam command leaves 21 cycles after the
@@ -54,9 +56,19 @@ last sample of a dwell, against the beamformer bound of 28. The status
 outputs are registers and change together.
 
 Every ring word leaves the block three ``ring_clk`` cycles after it enters.
-While ``ring_rst_n`` is low the block holds ``ring_out_valid`` low and
-ignores ``ring_in_*``, so the chip's ring passes nothing through this node
-during its reset.
+While ``ring_rst_n`` is low the block holds ``ring_out_valid`` low. It drops
+every word that enters while ``ring_rst_n`` is low or in the ``ring_clk``
+cycle in which it rises, so the chip's ring passes nothing through this node
+during its reset. A word that enters in the next cycle is handled normally
+(interface specification, section 7.2).
+
+The rules above for the end of a reset hold for releases 5.1 and 6.1.
+Releases 1.0 to 6.0 have two faults there, which releases 5.1 and 6.1 mend:
+
+- A ring word that enters in the first ring cycle after ``ring_rst_n`` rises
+  is lost.
+- After a core reset, a skewed group cut by the reset can be paired one
+  sample apart with a front end that drops refused samples.
 
 4 Clocks and resets
 ===================
