@@ -1,6 +1,19 @@
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -74,12 +74,25 @@
+@@ -55,8 +55,10 @@
+ cycle in which ``laneN_tvalid`` and ``laneN_tready`` are both high.
+ ``laneN_tready`` is high exactly when the core is out of reset and the lane's
+ holding register is empty. The holding register fills in the cycle after a
+-transfer and is emptied two cycles after the slot's last transfer, so a lane
+-that transfers in cycle t is not ready in cycles t+1 and t+2 at least.
++transfer and is emptied when its slot starts, so ``tready`` is high again in
++the cycle after the slot start: three cycles after the slot's last transfer,
++or later when the join delays the slot (section 3.1). A lane that transfers
++in cycle t is therefore not ready in cycles t+1 and t+2 at least.
+ 
+ The four samples of one instant must transfer within four consecutive cycles
+ (a lane skew of at most three cycles, jitter included), and the first
+@@ -74,12 +76,27 @@
  -------------
  
  After a core reset, and after REPLAY, the join accepts and discards lane
@@ -20,7 +33,9 @@
 +a transfer in cycle t is paired when at least four quiet cycles have been
 +counted before t. Pairing then continues until the next REPLAY. This keeps
 +the samples of one instant together when the reset ends in the middle of a
-+skewed group. During REPLAY every lane transfer is discarded.
++skewed group. During REPLAY every lane transfer is discarded. A slot that
++has not started when REPLAY is entered is dropped with its samples, and its
++lanes are ready again by the third cycle of REPLAY.
 +
 +For example, ``rst_n`` rises in cycle 98, so ``tready`` is high from cycle
 +101. A front end that drops refused samples presents an instant on lanes 0,
@@ -32,7 +47,74 @@
  
  4 Beam command link
  ===================
-@@ -393,6 +406,10 @@
+@@ -105,7 +122,13 @@
+ ``stat_busy``      a sweep is running (phases 1 to 4)
+ ``stat_done``      the last sweep ended in DONE; cleared by the next start
+ ``stat_found``     the CONFIRM winner's sum reached THRESHOLD
+-``stat_phase``     the phase code (specification, section 4.1)
++``stat_phase``     the phase code (specification, section 4.1). At the
++                   end of a phase's last dwell, ``stat_phase`` changes in
++                   the cycle in which ``beam_cmd_valid`` rises for the
++                   next phase's first command, 19 cycles after the slot
++                   start of the dwell's last slot (17 at S = 2). REPLAY
++                   has no command and is entered at the same point after
++                   the CONFIRM dwell, with ``stat_found``.
+ =================  ======================================================
+ 
+ 5 Register ring
+@@ -140,7 +163,9 @@
+ -------------
+ 
+ All registers are 16 bits wide and live in the ring domain. Reads of
+-addresses not listed return 0, and writes to them are ignored.
++addresses not listed return 0, and writes to them are ignored. Bits that a
++row does not list are ignored on write and read as 0, except CONTROL bits
++15:3 (section 5.6).
+ 
+ =======  ==============  ======  ========  ===============================================
+ Address  Name            Access  Reset     Contents
+@@ -157,7 +182,8 @@
+                                            (section 5.4)
+ 0x008    STATUS          R       see 5.3   status bits
+ 0x009    COARSE_RESULT   R       0         bits 6:4 hypothesis, bits 3:0 wide beam
+-0x00A    FINE_RESULT     R       0         bits 10:8 hypothesis, bits 7:0 narrow index
++0x00A    FINE_RESULT     R       0         bits 10:8 hypothesis, bits 7:0 beam index
++                                           ``{w*, n*}``, as in the beam command
+ 0x00B    CONFIRM_SUM     R       0         CONFIRM winner's sum
+ 0x00C    CONFIRM_OFFSET  R       0         bits 9:0 CONFIRM winner's offset
+ 0x00D    REPLAY_RESULT   R       0         bits 2:0 REPLAY winner's hypothesis
+@@ -324,21 +350,24 @@
+ - A STATUS read after a START write shows busy set and done and found clear,
+   because the START write sets the copy so at once. Snapshots requested before
+   the core has answered the START are discarded.
+-- A START while core_ready is low is refused: it sets refused and clears
+-  busy. A bank read while core_ready is low is accepted and completes at once
+-  with error set. BANK_DATA is meaningful only while valid is set.
++- A START, an ABORT or an MBIST start while core_ready is low is refused
++  (refused set), and a START also clears busy. A bank read while core_ready
++  is low is accepted and completes at once with error set and valid clear.
++  BANK_DATA is meaningful only while valid is set.
+ - A CONTROL write with none of START, ABORT and MBIST does nothing and
+   leaves refused as it was.
+ - An accepted CONTROL or BANK_SELECT write clears refused, also when a
+   settings write refused by the lock set it. A write to CONFIG_LOCK neither
+   sets nor clears refused.
+-- An accepted START clears the results, done, found and aborted. An ABORT
+-  keeps found.
++- An accepted START clears the results, done, found and aborted. The result
++  registers, SWEEP_TAG and aborted keep their values until the first
++  snapshot after the core has answered the START. An ABORT keeps found.
+ - A firmware bank read that reaches the core while that bank is being written
+   waits for the write burst to finish (at most eight cycles) and returns the
+   entry as written. A read that reaches the core first is performed before
+   the burst.
+-- A write to BANK_SELECT while a read is pending is refused (refused set).
++- A write to BANK_SELECT while a read is pending is refused (refused set)
++  and leaves BANK_SELECT as it was.
+ - Writes to DWELL, SETTLE, THRESHOLD, HEADER and SUBARRAY_MASK during a
+   sweep take effect at the next START. A START takes the values that the
+   registers hold when its CONTROL write is accepted. A later write, even one
+@@ -393,6 +422,10 @@
  release 3.0. The ring's two-stage release already holds its signals for more
  than three core periods.
  
@@ -43,7 +125,24 @@
  Snapshots run continuously, one about every 10 ring cycles. The ring ignores
  snapshots while a command is crossing, and afterwards uses a snapshot only
  when its answer flag matches the command just answered. The core changes that
-@@ -418,30 +435,35 @@
+@@ -406,9 +439,13 @@
+ asserted, not at once. ``rst_n`` low abandons the sweep and clears the sweep tag, so the first START
+ accepted after it gives tag 1. ``laneN_tready``, ``beam_cmd_valid`` and
+ the status outputs fall at the next ``clk`` edge. The ring domain sees
+-core_ready low, its STATUS copy returns to the core's reset values, a START
+-or bank read in flight is refused, and a pending snapshot is sent again once
+-the core is ready. SUBARRAY_MASK, LOCK and the other ring registers keep
++core_ready low, and its STATUS copy returns to the core's reset values in the
++ring cycle after STATUS first shows core_ready clear. A START or bank read in
++flight is refused, and the bank read completes at once with error set and
++valid clear. A pending snapshot is sent again once the core is ready. The
++result registers and SWEEP_TAG keep their values while core_ready is low and
++read 0, the core's reset values, from the first snapshot after core_ready
++returns. SUBARRAY_MASK, LOCK and the other ring registers keep
+ their values, so the first START after the reset takes the mask as written
+ and locked settings stay locked. A memory self-test in progress is
+ abandoned. No SRAM is enabled in the reset's first cycle, the SRAMs'
+@@ -418,30 +455,35 @@
  core cycles and two ring cycles after ``rst_n`` rises, so a START, an MBIST
  start or a bank read in the first ring cycles after the reset ends is
  refused (a bank read ends with error set) or taken, depending on the phase
