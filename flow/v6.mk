@@ -14,7 +14,7 @@
 V6_NAME    = v6
 V6_DIR     = build/$(V6_NAME)
 V6_SRC     = $(V6_DIR)/src
-V6_PATCHES = $(V5_RELEASE) eco/v6/rtl.patch eco/v6/bench.patch eco/v6/design.patch eco/v6/doc.patch eco/v61/rtl.patch eco/v61/doc.patch
+V6_PATCHES = $(V5_RELEASE) eco/v6/rtl.patch eco/v6/bench.patch eco/v6/design.patch eco/v6/doc.patch eco/v61/rtl.patch eco/v61/bench.patch eco/v61/design.patch eco/v61/doc.patch
 V6_CONFIG  = signoff/razorbill_acq_v6.toml
 V6_FLOW    = build/flow/$(V6_NAME)
 V6_SPARES  = $(V6_NAME)-spares
