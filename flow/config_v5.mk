@@ -15,6 +15,13 @@ include $(dir $(V5_SETTINGS))config_v3.mk
 V5_STAGES = 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floorplan_pdn \
   3_1_place_gp_skip_io 3_3_place_gp 3_5_place_dp 4_1_cts 5_1_grt 5_2_route
 
+# Every clock leaf keeps one of the eight places that the library's fan-out
+# limit gives it, so that a metal-only change can hang a spare flip-flop on
+# the leaf nearest its island (design review R4-5). With leaves of eight,
+# the first layouts of releases 5.1 and 6.1 left islands 329.9 um (i02) and
+# 305.3 um (i34) from the nearest leaf with room, against 300 um.
+export CTS_CLUSTER_SIZE = 7
+
 $(foreach stage,$(V5_STAGES),$(eval $(RESULTS_DIR)/$(stage).odb: $(STAMP_DIR)/settings_v5.sha256))
 
 $(STAMP_DIR)/settings_v5.sha256: stage-scripts
