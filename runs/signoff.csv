@@ -118,38 +118,38 @@ razorbill_acq_v5,bench_mbist_cycles,19802
 razorbill_acq_v5,bench_mbist_end_ns,110941
 razorbill_acq_v5,bench_mbist_start_ns,991
 razorbill_acq_v5,bench_metrics_per_8_cycles,32
-razorbill_acq_v5,cell_area_um2,913304
+razorbill_acq_v5,cell_area_um2,921209
 razorbill_acq_v5,core_area_um2,2.32364e+06
 razorbill_acq_v5,die_area_um2,2.47269e+06
 razorbill_acq_v5,die_aspect_ratio,4
 razorbill_acq_v5,excepted_endpoints,1668
 razorbill_acq_v5,exceptions,11
-razorbill_acq_v5,hold_slack_ns,0.088335
+razorbill_acq_v5,hold_slack_ns,0.086455
 razorbill_acq_v5,max_delays_ns,5.55
 razorbill_acq_v5,multicycles,3
 razorbill_acq_v5,period_ns,5.55
-razorbill_acq_v5,power_mw,38.7119
-razorbill_acq_v5,setup_slack_ns,0.11401
-razorbill_acq_v5,synth_cells,37241
-razorbill_acq_v5,timed_endpoints,35455
-razorbill_acq_v5,wire_length_um,2.39233e+06
+razorbill_acq_v5,power_mw,39.9791
+razorbill_acq_v5,setup_slack_ns,0.138736
+razorbill_acq_v5,synth_cells,37229
+razorbill_acq_v5,timed_endpoints,35459
+razorbill_acq_v5,wire_length_um,2.45145e+06
 razorbill_acq_v6,bench_beam_latency_cycles,21
 razorbill_acq_v6,bench_mbist_cycles,78941
 razorbill_acq_v6,bench_mbist_end_ns,439166
 razorbill_acq_v6,bench_mbist_start_ns,991
 razorbill_acq_v6,bench_metrics_per_8_cycles,32
-razorbill_acq_v6,cell_area_um2,861466
+razorbill_acq_v6,cell_area_um2,866608
 razorbill_acq_v6,core_area_um2,2.03345e+06
 razorbill_acq_v6,die_area_um2,2.17309e+06
 razorbill_acq_v6,die_aspect_ratio,3.99967
 razorbill_acq_v6,excepted_endpoints,1084
 razorbill_acq_v6,exceptions,11
-razorbill_acq_v6,hold_slack_ns,0.075455
+razorbill_acq_v6,hold_slack_ns,0.084772
 razorbill_acq_v6,max_delays_ns,5.55
 razorbill_acq_v6,multicycles,3
 razorbill_acq_v6,period_ns,5.55
-razorbill_acq_v6,power_mw,35.0911
-razorbill_acq_v6,setup_slack_ns,0.049143
-razorbill_acq_v6,synth_cells,35037
-razorbill_acq_v6,timed_endpoints,33635
-razorbill_acq_v6,wire_length_um,2.27754e+06
+razorbill_acq_v6,power_mw,36.3578
+razorbill_acq_v6,setup_slack_ns,0.241308
+razorbill_acq_v6,synth_cells,35039
+razorbill_acq_v6,timed_endpoints,33639
+razorbill_acq_v6,wire_length_um,2.32905e+06
