@@ -180,7 +180,7 @@ v5-signoff:
 # ---------------------------------------------------------------- reports of release 5.0
 
 v5-views-agreement:
-	AGREEMENT_TITLE="Timing models and the flat design, release 5.0" \
+	AGREEMENT_TITLE="Timing models and the flat design, release 5.1" \
 	  $(MAKE) -f flow/flow.mk $(V5_CHECKS) views-agreement AGREEMENT_RST=doc/views_agreement_v5.rst
 
 v5-loop-slack:

@@ -234,7 +234,7 @@ v6-signoff:
 # ---------------------------------------------------------------- reports of release 6.0
 
 v6-views-agreement:
-	AGREEMENT_TITLE="Timing models and the flat design, release 6.0" \
+	AGREEMENT_TITLE="Timing models and the flat design, release 6.1" \
 	  $(MAKE) -f flow/flow.mk $(V6_CHECKS) views-agreement AGREEMENT_RST=doc/views_agreement_v6.rst
 
 v6-loop-slack:
