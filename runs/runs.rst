@@ -92,6 +92,14 @@ v6s-d   scratch   grid                     n/a       n/a       n/a     n/a      
 v6s-e   scratch   routed, sign-off timing  -0.006    n/a       n/a     n/a       n/a  n/a
 v6a     cd470e4-  GDS, spare stage, sign-  +0.049    0.00      +0.075  0         0    1,265,595
                   off (run v6-spares)
+v51a    07239b3-  GDS, spare stage, sign-  +0.217    0.00      +0.088  0         0    1,400,445
+                  off
+v61a    07239b3-  GDS, spare stage, sign-  +0.240    0.00      +0.054  0         0    1,264,889
+                  off
+v51b    5b70308-  GDS, spare stage, sign-  +0.139    0.00      +0.086  0         0    1,402,563
+                  off (run v5-spares)
+v61b    5b70308-  GDS, spare stage, sign-  +0.241    0.00      +0.085  0         0    1,270,737
+                  off (run v6-spares)
 ======  ========  =======================  ========  ========  ======  ========  ===  ==========
 
 Runs eco1a to eco1 are the ECO stage of release 1.1 on the routed database
@@ -277,6 +285,26 @@ fixed, the design, bench and gatesim checks alone passed on the same
 netlist. A later layout of v6a's files gave a routed DEF byte for byte that
 of the sign-off (SHA-256 b09fafb2 for run v6-spares).
 
+Runs v51a to v61b are trials of releases 5.1 and 6.1, which mend two
+faults at the ends of the ring and core resets, and run record R14 gives
+what each decided. Each ran the patched copy's synthesis, the whole layout
+flow in its release's strip, the spare stage and the whole sign-off of
+``signoff/razorbill_acq_v5.toml`` or ``signoff/razorbill_acq_v6.toml``.
+Trials v51a and v61a ran the mended RTL with clock leaves of eight and the
+bench of releases 5.0 and 6.0, from the files that commits 224daf9 and
+07239b3 took (marked 07239b3-). v61a's first layout stopped before the
+clock tree on a buffer that repair had put on a reset synchronizer's scan
+path, and the layout above followed the reset tree script's fix. Both
+whole sign-offs ended in SIGNOFF FAIL with 27 checks passed, failing the
+bench, coverage, mutants and gate simulation on the bench's ring agent, the
+gate simulation also on one start of ``mbist_report``, whose ring reset
+test met the same agent, and the record. Trials v51b and v61b ran clock leaves of at most seven and the
+bench of 3da6e3a, from the files that 5b70308 took, and their whole
+sign-offs with the record ended in SIGNOFF PASS with 31 checks passed. They
+are runs v5, v5-spares, v6 and v6-spares of releases 5.1 and 6.1. WNS and
+hold are the sign-off's at the slow and fast corners, overflow that of the
+last global routing, and DRC the sign-off's.
+
 Release 2.0 is commit 4867245. ``make v2-signoff`` from a clean checkout of
 it (``build/`` empty, ``HOME`` an empty folder, 8 threads) rebuilt release
 1.0's layout, release 1.3's patched copy, the layout of release 2.0 and its
@@ -356,3 +384,4 @@ Area is cells plus SRAMs.
 - v4a to v4-spares The 2:1 derivative, release 4.0 (R11)
 - v5a to v5-spares Memory self-test, release 5.0 (R12)
 - v6s-a to v6-spares Memory derivative, release 6.0 (R13)
+- v51a to v61b Reset boundaries, releases 5.1 and 6.1 (R14)
