@@ -163,10 +163,11 @@ R4-4   ECO 1 redone from the pool: 68 AND functions       moderate  The mix hold
        two flip-flops, and every ECO 1 register needed              all-layer change.
        one.
 R4-5   At the west end every ``clk`` leaf that clocks     minor     None in the pool. The spare check gives each        spare check of run ``spares``
-       flip-flops alone has 8 sinks. The nearest leaf               island's distance to the nearest leaf with room,    (leaf columns)
-       with room is 445 um from the westmost island's               and the integration notes state that the ECO that
-       flip-flops, where the clock slew is estimated at             takes such a spare times its clock branch.
-       144 ps against the 150 ps limit.
+       flip-flops alone has 8 sinks. The nearest leaf               island's distance to the nearest leaf with room,    (leaf columns); in releases
+       with room is 445 um from the westmost island's               and the integration notes state that the ECO that   5.1 and 6.1, spare checks of
+       flip-flops, where the clock slew is estimated at             takes such a spare times its clock branch.          runs ``v5-spares`` and
+       144 ps against the 150 ps limit.                             Releases 5.1 and 6.1 build leaves of at most seven  ``v6-spares``
+                                                                    flip-flops, so that every leaf has room.
 R4-6   The plan gave the pool's area as about 13,500      minor     The specification gives the figures of run          spare check of run ``spares``
        um2 (14,108 um2 by its own mix) and ECO 1's cells            ``spares`` (15,328 um2 with the changed mix) and
        as reaching x = 2,300 um (2,370 um).                         ECO 1's span from its run record.

@@ -605,14 +605,18 @@ integration sees differently is listed below.
 
 .. include:: views_agreement_v4.rst
 
-15 Release 5.0
-==============
+15 Releases 5.0 and 5.1
+=======================
 
 Release 5.0 is release 3.0 with a memory built-in self-test (BIST) of the
-eight SRAMs (specification, section 15, run ``v5-spares``, run record R12).
-Its ports, pins, pin order, outline, supply straps, clocks, modes, port
-budgets and timing constraints are release 3.0's, and section 13 holds for
-it except where this section says otherwise. What integration sees
+eight SRAMs (specification, section 15, run record R12). Release 5.1 is
+release 5.0 with the two reset mends of section 3, laid out anew with the
+same pins, outline and grid, and its views replace those of release 5.0
+(run record R14). Both have release 3.0's ports, pins, pin order,
+outline, supply straps, clocks, modes, port budgets and timing
+constraints, and section 13 holds for them except where this section says
+otherwise. The figures below are those of release 5.1, from run
+``v5-spares`` of commit 0bd5994 and its sign-off. What integration sees
 differently is listed below.
 
 - Registers. CONTROL bit 2 (MBIST) starts a test when it is written with
@@ -620,17 +624,19 @@ differently is listed below.
   start awaits the core's answer. MBIST_STATUS (0x015) gives running, done,
   fail, a count of accepted tests and the failed macros, and MBIST_FAIL
   (0x016) the address, macro and background of the first failing compare
-  (interface specification of release 5.0, section 5.6). Every other
-  register and every port behaves as in release 3.0 while no test runs.
+  (interface specification of releases 5.0 and 5.1, section 5.6). Every
+  other register and every port behaves as in release 3.0 while no test
+  runs, apart from the reset mends of section 3.
 - Test sequence. With the block in IDLE or DONE, firmware or the tester
   writes 0x0004 to CONTROL, polls STATUS until bit 6 is clear, and reads
   MBIST_STATUS. The test passed when done is set, fail is clear and count
   has advanced by one. It runs March C- with seven data backgrounds on all
   eight SRAMs at once at the core clock and takes 19,740 core cycles
-  (109.6 us at 5.55 ns), and the two crossings add at most 30 ring cycles. A
-  start is refused (STATUS refused set) while a sweep or a test runs, a
-  command crosses, a bank read is pending, the core is in reset, or before
-  the first status snapshot after a ring reset.
+  (109.6 us at 5.55 ns), and the two crossings add at most 30 ring cycles.
+  The bench's self-test run on release 5.1 saw 19,802 core cycles from the
+  ring. A start is refused (STATUS refused set) while a sweep or a test
+  runs, a command crosses, a bank read is pending, the core is in reset,
+  or before the first status snapshot after a ring reset.
 - Memories and results afterwards. A complete test leaves every SRAM word
   at zero, so a bank read returns 0 until a sweep writes that entry. The
   sweep's results, ``stat_*`` outputs and phase are unchanged. A core reset
@@ -638,74 +644,121 @@ differently is listed below.
   the SRAMs' contents undefined until a sweep or a complete test writes
   them. A ring reset does not stop a test.
 - Clock. Each SRAM's ``A_BIST_CLK`` is on the same ``clk`` net as its
-  ``A_CLK``, so the block's clock tree has 16 SRAM clock pins. The ``clk``
-  skew over 7,860 flip-flops and the 16 pins is 0.453, 0.289 and 0.198 ns
-  at the slow, typical and fast corners. The BIST adds no timing exception,
-  and its worst path keeps +0.166 ns of setup slack at the slow corner.
+  ``A_CLK``, so the block's clock tree has 16 SRAM clock pins. In run
+  v5-spares the ``clk`` skew over 7,861 flip-flops and the 16 pins is
+  0.403, 0.250 and 0.174 ns at the slow, typical and fast corners, and
+  every clock leaf clocks at most seven flip-flops. The BIST adds no timing
+  exception, and its worst path, from metric bank 2's port unit to
+  ``A_BIST_DIN[11]``, keeps +1.089 ns of setup slack at the slow corner.
+  The mean arrivals that the sign-off measured in mode ``func`` are listed
+  below, and the timing models and the hand-off constraints hold them as in
+  section 4.1.
+
+  ============  ========  ========  ========
+  Clock         slow      typ       fast
+  ============  ========  ========  ========
+  ``clk``       1.670 ns  1.059 ns  0.720 ns
+  ``ring_clk``  0.965 ns  0.625 ns  0.438 ns
+  ============  ========  ========  ========
+
 - Test mode. In scan mode (``scan_mode`` high) no SRAM is enabled on
   either port, so the SRAMs keep their contents through scan shift and
   capture. The BIST's flip-flops, about 408, are on the chains. No capture
   patterns are delivered.
 - Power. On the bench's workload with the BIST idle the block draws the
-  figures below, within the goal of 40.1 mW at the typical corner.
+  figures below. At the typical corner that is 39.98 mW, 0.12 mW below the
+  goal of 40.1 mW. Release 5.0 drew 38.71 mW, and most of the difference is
+  in the clock tree, which draws 12.10 mW with 2,193 cells against 11.01 mW
+  with 2,038 cells in release 5.0.
 
 .. include:: integration_power_v5.rst
 
 - Power during a test. All eight SRAMs work in ten of every eleven cycles.
-  From the bench's test run's own activity, with the Liberty's access
-  energies, the block draws 57.06, 70.09 and 90.27 mW at the slow, typical
-  and fast corners (52.8, 58.4 and 68.4 mA a rail), and at most 72.55,
-  90.10 and 110.67 mW with the datasheet's write-through energy for every
-  access. The sign-off's static drop at the test's activity is 0.158%
-  (1.90 mV) at the typical corner, and at most 0.207% scaled to the
-  datasheet's bound at the fast corner. The chip's supply must carry that
-  current for the 110 us of a test.
-- Supply. The straps are release 3.0's, fed at their ends as before.
+  From the bench's test run's own activity on the layout of run v5-spares
+  (run v5-bist), the block draws the figures below, with the Liberty's
+  access energies and, as the bound, with the datasheet's write-through
+  energy for every access. The sign-off's static drop at the test's
+  activity is 0.217% (2.60 mV) on VSS and 0.168% (2.01 mV) on VDD at the
+  typical corner, and at most 0.282% (3.72 mV) scaled to the bound at the
+  fast corner. The chip's supply must carry that current for the 110 us of
+  a test.
+
+  ================  ==========  ==========  ==========  ============  ==========  ============
+  Corner            Logic       SRAMs       Total       Current       Bound       Bound
+                    (mW)        (mW)        (mW)        (mA)          (mW)        (mA)
+  ================  ==========  ==========  ==========  ============  ==========  ============
+  slow_1p08V_125C   24.78       33.21       57.99       53.7          73.48       68.0
+  typ_1p20V_25C     30.72       40.53       71.25       59.4          91.26       76.1
+  fast_1p32V_m40C   37.38       54.32       91.70       69.5          112.10      84.9
+  ================  ==========  ==========  ==========  ============  ==========  ============
+
+- Supply. The straps are release 3.0's, fed at their ends as before. On
+  the workload the static drop is 0.216% (2.59 mV) on VSS and 0.167%
+  (2.01 mV) on VDD.
 
 .. include:: integration_supply_v5.rst
 
-- Scan. The chains are stitched anew by location; their lengths follow.
-  A full load takes 1,093 shift cycles (43.7 us at 25 MHz), against 1,072 in
-  release 3.0.
+- Scan. The chains are stitched anew by location, and their lengths
+  follow. A full load takes 1,121 shift cycles (44.8 us at 25 MHz),
+  against 1,093 in release 5.0.
 
 .. include:: integration_chains_v5.rst
 
 - Spare pool. The 48 islands of section 10 are in the new layout. Every
-  flip-flop has a spare of each kind within 264.3 um and a spare flip-flop
-  within 233.8 um, and every island has a ``clk`` leaf with room within
-  297.3 um, i02 included (215.1 um). The nearest ``ring_clk`` leaf with
-  room is up to 1,415.9 um away (29 islands over 300 um), so a metal-only
-  fix that takes a spare flip-flop there must time that branch. The
-  islands follow.
+  flip-flop has a spare of each kind within 264.0 um (the delay cell the
+  farthest) and a spare flip-flop within 236.9 um. Because no clock leaf
+  clocks more than seven flip-flops, every leaf that clocks flip-flops
+  alone has room for a spare flip-flop, and every island has such a
+  ``clk`` leaf within 287.9 um (i02 the farthest). The nearest ``ring_clk``
+  leaf is up to 1,438.7 um away (i47, 31 islands over 300 um). A
+  metal-only fix that takes a spare flip-flop at those islands must time
+  that branch. The islands follow.
 
 .. include:: integration_spares_v5.rst
 
-- Timing views. ``make v5-signoff`` writes the views of release 5.0 into
+- Open items. Beside those of section 8, the workload power meets its
+  goal by only 0.12 mW, the worst setup path is the port path from
+  ``beam_cmd_ready`` (+0.139 ns), and no capture patterns are delivered.
+  The power and drop during a test rest on the test run's activity at the
+  typical corner, scaled to the other corners, and on the kit's access
+  energies (estimates). The bench's tests of the reset mends do not cover
+  alignment after REPLAY with a front end that drops refused samples, four
+  lanes refused in one cycle, or a ring reset in a running sweep with a
+  header in the first ring cycle after it.
+- Timing views. ``make v5-signoff`` writes the views of release 5.1 into
   ``build/flow/v5-spares/views`` under the same names, checked the same
-  way, with ``clk`` at 5.55 ns. The GDS, netlist, SPEF and the three
-  Liberty models are new. The LEF abstract has release 3.0's pins, outline
-  and supply straps. The sign-off's setup slack at the slow corner is
-  +0.114 ns, on the port path from ``beam_cmd_ready``, and its hold slack
-  at the fast corner +0.088 ns. The models' agreement with the flat
-  netlist follows.
+  way (34 view checks), with ``clk`` at 5.55 ns. The GDS, netlist, SPEF,
+  the three Liberty models and the constraint files are new, and the LEF
+  abstract keeps release 3.0's pins, outline and supply straps. The
+  sign-off's setup slack at the slow corner is +0.139 ns, on the port path
+  from ``beam_cmd_ready`` to ``u_sched.dwell_armed``, and its hold slack at
+  the fast corner +0.086 ns, on the lane input ``lane3_tdata[1]``. The
+  running-best loop keeps +0.932 ns of setup at the slow corner and +0.309
+  ns of hold at the fast corner (running-best loop excerpt of run
+  v5-spares in the run records). The models' agreement with the flat
+  netlist of run v5-spares follows.
 
 .. include:: views_agreement_v5.rst
 
-16 Release 6.0
-==============
+16 Releases 6.0 and 6.1
+=======================
 
 Release 6.0 is release 5.0's function on two 1024-word SRAMs in the strip
-of a second SoC (specification, section 16, run ``v6-spares``, run record
-R13). Its register addresses, clocks, modes, port budgets and the order of
-the pins on each edge are release 5.0's, and section 15 holds for it except
-where this section says otherwise. What the integrator and firmware see
+of a second SoC (specification, section 16, run record R13). Release 6.1
+is release 6.0 with the two reset mends of section 3, laid out anew with
+the same pins, outline and grid, and its views replace those of release
+6.0 (run record R14). Both have the register addresses, clocks, modes,
+port budgets and order of the pins on each edge of releases 5.0 and 5.1,
+and section 15 holds for them except where this section says otherwise.
+The figures below are those of release 6.1, from run ``v6-spares`` of
+commit 0bd5994 and its sign-off. What the integrator and firmware see
 differently is listed below.
 
 - Outline and abstract. The macro is 2,948.16 x 737.10 um (2,173,089 um2,
   aspect 4.00), and its core is 2,907.84 x 699.30 um at (20.16, 18.90). The
-  LEF abstract is new, with 140 signal pins on Metal2 and Metal3, the
-  supply straps on TopMetal1 and obstructions on Metal1 to Metal5 over the
-  whole macro. TopMetal2 stays free for the chip.
+  LEF abstract has 140 signal pins on Metal2 and Metal3, the supply straps
+  on TopMetal1 and obstructions on Metal1 to Metal5 over the whole macro.
+  TopMetal2 stays free for the chip.
 - Pins. Every port of release 1.0 stays on its edge in the same order.
   Lanes 1 and 2 enter 20 um west and east of the capture memory's halo,
   lanes 0 and 3 at the middle of the outer quarters, each over its
@@ -728,13 +781,13 @@ differently is listed below.
 
 - Power grid. The supply pins are 38 TopMetal1 straps a net, 4 um wide at
   a pitch of 75.6 um over the core's height, VSS from x = 71.56 um and VDD
-  from x = 79.56 um, half a pitch east of release 5.0's, so that a VSS and
+  from x = 79.56 um, half a pitch east of release 5.1's, so that a VSS and
   VDD pair (x = 1,281.16 and 1,289.16 um) crosses the channel between the
   macros. Metal5 straps run across at the same pitch from y = 58.59 um, and
   each macro has Metal5 straps of its own over its supply bands. The chip
   feeds both ends of every TopMetal1 strap (y = 20.0 and 717.0 um), where
   the sign-off fed the IR analysis at 76 points a net. On the workload the
-  static drop is 0.197% (2.36 mV) on VDD and 0.164% (1.97 mV) on VSS, and
+  static drop is 0.177% (2.12 mV) on VSS and 0.162% (1.95 mV) on VDD, and
   the specification derives about 3.8 mV (0.35%) at the grid's sizing
   current, within the block's share of 0.4% (section 5.2).
 
@@ -756,31 +809,33 @@ differently is listed below.
                                                                                             zero
   ==========  =====================================  ====================  ===============  ==============================
 
-  Both macros keep release 5.0's connections: ``A_DLY`` tied high,
-  ``A_BM`` and ``A_BIST_BM`` tied to all ones, and a two-cycle read whose
-  ``A_DOUT`` drives only a read register beside the macro. In the
-  sign-off's timing of run v6-spares the capture memory's read path keeps
-  +2.705 ns of setup at the slow corner and +2.443 ns of hold at the fast
-  corner, and the metric memory's +3.027 and +2.431 ns. In scan mode
-  (``scan_mode`` high) no SRAM is enabled on either port, so both keep
-  their contents through scan shift and capture.
+  Both macros keep the connections of releases 5.0 and 5.1: ``A_DLY`` tied
+  high, ``A_BM`` and ``A_BIST_BM`` tied to all ones, and a two-cycle read
+  whose ``A_DOUT`` drives only a read register beside the macro. In the
+  timing of run v6-spares with the sign-off's parasitics and set-up, the
+  capture memory's read path keeps +2.626 ns of setup at the slow corner
+  and +2.421 ns of hold at the fast corner, and the metric memory's +2.639
+  and +2.451 ns. In scan mode (``scan_mode`` high) no SRAM is enabled on
+  either port, so both keep their contents through scan shift and capture.
 - Clocks. Each macro's ``A_BIST_CLK`` is on the same ``clk`` net as its
-  ``A_CLK``, so the clock tree has 4 SRAM clock pins beside 7,597
-  flip-flops. The ``clk`` skew over them is 0.338, 0.207 and 0.134 ns at the
-  slow, typical and fast corners. The mean arrivals that the sign-off
-  measured on run v6-spares in mode ``func`` are listed below, and the
-  timing models and the hand-off constraints hold them as in section 4.1.
+  ``A_CLK``, so the clock tree has 4 SRAM clock pins beside 7,598
+  flip-flops. The ``clk`` skew over them is 0.436, 0.272 and 0.178 ns at
+  the slow, typical and fast corners, and every clock leaf clocks at most
+  seven flip-flops. The mean arrivals that the sign-off measured on run
+  v6-spares in mode ``func`` are listed below, and the timing models and
+  the hand-off constraints hold them as in section 4.1.
 
   ============  ========  ========  ========
   Clock         slow      typ       fast
   ============  ========  ========  ========
-  ``clk``       1.715 ns  1.087 ns  0.737 ns
-  ``ring_clk``  0.865 ns  0.552 ns  0.379 ns
+  ``clk``       1.800 ns  1.138 ns  0.771 ns
+  ``ring_clk``  1.189 ns  0.740 ns  0.487 ns
   ============  ========  ========  ========
 
 - Registers. MBIST_STATUS (0x015) and MBIST_FAIL (0x016) are restated for
-  two macros (interface specification of release 6.0, section 5.6), and
-  every other register keeps its fields. MBIST_STATUS reads as below.
+  two macros (interface specification of releases 6.0 and 6.1, section
+  5.6), and every other register keeps its fields. MBIST_STATUS reads as
+  below.
 
   ======  ==========  ====================================================
   Bits    Name        Meaning
@@ -808,14 +863,14 @@ differently is listed below.
   15:14   reserved      read 0
   ======  ============  ==================================================
 
-  Bits 10:8 of MBIST_FAIL therefore read as release 5.0's macro number (0
+  Bits 10:8 of MBIST_FAIL therefore read as release 5.1's macro number (0
   to 3 capture buffer n, 4 to 7 metric bank n - 4) and bits 7:0 as its
   word address, and a test of MBIST_STATUS bits 11:8 or 15:12 as a whole
-  gives release 5.0's verdict. The first failure is the failing compare of
+  gives release 5.1's verdict. The first failure is the failing compare of
   the earliest cycle, the capture memory where both fail in the same
   cycle, so where two buffers or two banks fail it can name another one
-  than release 5.0.
-- Test sequence and duration. The sequence is release 5.0's: with the
+  than release 5.1.
+- Test sequence and duration. The sequence is that of section 15: with the
   block in IDLE or DONE, firmware or the tester writes 0x0004 to CONTROL,
   polls STATUS until bit 6 is clear, and reads MBIST_STATUS. The test
   passed when done is set, fail is clear and count has advanced by one. It
@@ -823,8 +878,8 @@ differently is listed below.
   backgrounds on the capture memory's 64 bits and six different ones on
   the metric memory's 32 bits, and takes 78,900 core cycles (437.9 us at
   5.55 ns) in the core. The two crossings add at most 30 ring cycles (136
-  core cycles), and the bench's self-test run saw 78,941 core cycles from
-  the ring. A start is refused in the cases of section 15.
+  core cycles), and the bench's self-test run on release 6.1 saw 78,941
+  core cycles from the ring. A start is refused in the cases of section 15.
 - Memories and results afterwards. A complete test leaves every word of
   both macros at zero, bits 63:48 of the capture memory included, so a
   bank read returns 0 until a sweep writes that entry. The capture memory
@@ -837,74 +892,79 @@ differently is listed below.
 - Bank reads. The four banks share the metric memory's port, and a dwell's
   32 entries are written in one burst of 32 cycles after its last metric. A
   bank read that reaches the core while a burst holds the port waits for
-  the whole burst, at most 34 core cycles (189 ns, 8 in release 5.0), and
+  the whole burst, at most 34 core cycles (189 ns, 8 in release 5.1), and
   returns the entry as the burst wrote it. Done then follows the request by
   at most 38 core cycles, against 12, and BANK_STATUS shows pending set
   meanwhile. The ring sets valid at most 8 ring cycles later than without a
   burst, so firmware that polls BANK_STATUS needs no change.
 - Power. On the bench's workload with the self-test idle the block draws
-  35.09 mW at the typical corner, 29.2 mA a rail, within the goal of 40.1
-  mW. The sign-off books the two macros at 0.09 mW, and the specification
-  estimates their accesses at up to 1.06 mW (section 16.12), which the
-  figures below leave out.
+  36.36 mW at the typical corner, 30.3 mA a rail, within the goal of 40.1
+  mW. Release 6.0 drew 35.09 mW, and most of the difference is in the
+  clock tree, which draws 10.88 mW with 2,224 cells against 9.65 mW with
+  2,018 cells in release 6.0. The sign-off books the two macros at 0.09
+  mW, and the specification estimates their accesses at up to 1.06 mW
+  (section 16.12), which the figures below leave out.
 
 .. include:: integration_power_v6.rst
 
 - Power during a test. Both macros work in ten of every eleven cycles.
-  From the bench's self-test run's own activity, with the Liberty's access
-  energies and with the datasheet's as the bound, the block draws the
-  figures below (run v6-bist). The sign-off's static drop at the test's
-  activity is 0.200% (2.40 mV) on VDD and 0.303% (3.64 mV) on VSS at the
-  typical corner, and at most 0.369% (4.87 mV) scaled to the bound at the
-  fast corner, against the limit of 3%. The chip's supply must carry that
-  current for the 438 us of a test.
+  From the bench's self-test run's own activity on the layout of run
+  v6-spares (run v6-bist), with the Liberty's access energies and with the
+  datasheet's as the bound, the block draws the figures below. The
+  sign-off's static drop at the test's activity is 0.289% (3.47 mV) on VSS
+  and 0.220% (2.64 mV) on VDD at the typical corner, and at most 0.350%
+  (4.62 mV) scaled to the bound at the fast corner, against the limit of
+  3%. The chip's supply must carry that current for the 438 us of a test.
 
   ================  ==========  ==========  ==========  ============  ==========  ============
   Corner            Logic       SRAMs       Total       Current       Bound       Bound
                     (mW)        (mW)        (mW)        (mA)          (mW)        (mA)
   ================  ==========  ==========  ==========  ============  ==========  ============
-  slow_1p08V_125C   19.82       15.61       35.43       32.8          43.27       40.1
-  typ_1p20V_25C     24.61       20.41       45.02       37.5          54.05       45.0
-  fast_1p32V_m40C   29.93       27.34       57.27       43.4          66.24       50.2
+  slow_1p08V_125C   20.77       15.61       36.38       33.7          44.22       40.9
+  typ_1p20V_25C     25.81       20.41       46.22       38.5          55.25       46.0
+  fast_1p32V_m40C   31.45       27.34       58.78       44.5          67.76       51.3
   ================  ==========  ==========  ==========  ============  ==========  ============
 
-- Scan. The 8,072 flip-flops stand on the nine chains below, stitched anew
-  by location, 7,597 on ``clk`` and 475 on ``ring_clk``. The chains on
-  ``clk`` are uneven (511 to 1,446), because the tap columns that cut them
-  are of equal width while the cells are not, so a full load takes 1,446
-  shift cycles (57.8 us at 25 MHz), against 1,093 in release 5.0.
+- Scan. The 8,073 flip-flops stand on the nine chains below, stitched anew
+  by location, 7,598 on ``clk`` and 475 on ``ring_clk``. The chains on
+  ``clk`` are uneven (518 to 1,445), because the tap columns that cut them
+  are of equal width while the cells are not. A full load takes 1,445
+  shift cycles (57.8 us at 25 MHz), against 1,121 in release 5.1.
 
 .. include:: integration_chains_v6.rst
 
 - Spare pool. The 48 islands sit on a grid of 13 x 4 cells, 1,056 cells in
   all (816 spare and 240 tie cells). Every flip-flop has a spare of each
   kind within 221.8 um (the delay cell the farthest) and a spare flip-flop
-  within 200.9 um, and every island has a ``clk`` leaf with room within
-  227.8 um. A ring-domain change takes its spare cells from the 21 ring
-  islands, those within 300 um of a ``ring_clk`` flip-flop, and each of
-  them has a ``ring_clk`` leaf with room within 287.5 um (specification,
-  section 16.11.9). The other islands lie up to 1,665.4 um from such a leaf
-  (i47), so a change there stays a change on ``clk``. The islands follow.
+  within 209.5 um, and every island has a ``clk`` leaf with room within
+  284.8 um (i34 the farthest). A ring-domain change takes its spare cells
+  from the 23 ring islands, those within 300 um of a ``ring_clk``
+  flip-flop, and each of them has a ``ring_clk`` leaf with room within
+  290.0 um (i02), inside the 300 um of the specification (section
+  16.11.9). The other islands lie up to 1,642.0 um from such a leaf (i47),
+  so a change there stays a change on ``clk``. The islands follow.
 
 .. include:: integration_spares_v6.rst
 
-- Open items. Beside those of section 8, the chains on ``clk`` are
-  uneven, the worst setup path (+0.049 ns at the slow corner) is the
-  self-test's path from the capture memory's port unit to
-  ``A_BIST_DIN[13]``, no capture patterns are delivered, and the power and
-  drop during a test rest on the test run's activity at the typical corner,
-  scaled to the other corners, and on the kit's access energies
-  (estimates).
-- Timing views. ``make v6-signoff`` writes the views of release 6.0 into
+- Open items. Beside those of sections 8 and 15, the chains on ``clk``
+  are uneven, and the worst setup path (+0.241 ns at the slow corner) runs
+  inside the metric memory unit, from ``select_index[4]`` to
+  ``memory_entry[9]``.
+- Timing views. ``make v6-signoff`` writes the views of release 6.1 into
   ``build/flow/v6-spares/views`` under the same names, checked the same
-  way (34 view checks), with ``clk`` at 5.55 ns. The GDS, LEF, netlist,
-  SPEF, the three Liberty models and the constraints of both modes at each
-  corner are new. The sign-off's setup slack at the slow corner is +0.049
-  ns, on the self-test's path from the capture memory's port unit to
-  ``A_BIST_DIN[13]``, and its hold slack at the fast corner +0.075 ns. The
-  port path from ``beam_cmd_ready`` keeps +0.109 ns against its 3.8 ns
-  budget. The running-best loop keeps +0.795 ns of setup at the slow corner
-  and +0.488 ns of hold at the fast corner. The models' agreement with the
-  flat netlist follows.
+  way (34 view checks), with ``clk`` at 5.55 ns. The GDS, netlist, SPEF,
+  the three Liberty models and the constraints of both modes at each corner
+  are new, and the LEF abstract keeps release 6.0's pins, outline and
+  supply straps. The sign-off's setup slack at the slow corner is +0.241
+  ns, on the path from ``u_metric_memory.select_index[4]`` to
+  ``u_metric_memory.memory_entry[9]``, and its hold slack at the fast
+  corner +0.085 ns, on the ring input ``ring_in_data[2]``. The port path
+  from ``beam_cmd_ready`` keeps +0.260 ns against its 3.8 ns budget. The
+  self-test's path from the capture memory's port unit to the macro, which
+  was release 6.0's worst at +0.049 ns, keeps +0.805 ns. The running-best
+  loop keeps +0.877 ns of setup at the slow corner and +0.301 ns of hold
+  at the fast corner (running-best loop excerpt of run v6-spares in the
+  run records). The models' agreement with the flat netlist of run
+  v6-spares follows.
 
 .. include:: views_agreement_v6.rst

@@ -2,10 +2,150 @@
 Razorbill acquisition engine release notes
 ===========================================
 
-1 Release 6.0
-=============
+1 Releases 5.1 and 6.1
+======================
 
 1.1 Change
+----------
+
+Releases 5.1 and 6.1 are releases 5.0 and 6.0 with two faults mended at the
+ends of the resets. Both faults are in the RTL of release 1.0 and in every
+release up to 6.0, so the delivered blocks of releases 5.0 and 6.0 have
+them. Each release keeps its function, ports, pin order, register
+addresses and outline. At the end of each reset the block now behaves as
+below (interface specification of releases 5.1 and 6.1, sections 3.2 and
+7.2).
+
+- A ring word that enters in the first ring cycle after ``ring_rst_n``
+  rises is handled normally. Releases 1.0 to 6.0 dropped that word. A
+  header sent then was lost and its data word passed on alone, so a read
+  was never answered and a write was not made. A word that enters while
+  ``ring_rst_n`` is low, or in the ring cycle in which it rises, is
+  dropped.
+- After a core reset the lane join counts as quiet only the cycles with no
+  transfer and ``tready`` high on at least one lane, and it pairs a
+  transfer once four such cycles have passed. ``tready`` rises on every
+  lane in the third cycle after the one in which ``rst_n`` rises. Releases
+  1.0 to 6.0 also counted the cycles before ``tready`` rose, so with a
+  front end that drops refused samples a skewed group cut by the reset
+  could be paired one sample apart, and subarray 1 then stayed one sample
+  late until REPLAY or the next core reset. The fault needs such a front
+  end.
+
+No port, register or pin is added, removed or moved, and firmware sees the
+same registers. The chip's integrator sees a new layout of each release in
+its own strip, with the pins and outline of releases 5.0 and 6.0 and new
+timing views and chain lengths. The clock tree now builds leaves of at most
+seven flip-flops, so that every spare island has a ``clk`` leaf with room
+within 300 um (design review, R4-5). The integration notes give the rules
+at the end of a reset (section 3).
+
+The interface specification of releases 5.1 and 6.1 also makes ten places
+exact where a reader had to guess, with no change of the RTL: when a lane's
+holding register empties, FINE_RESULT's beam index, the bits that a
+register's row does not list, when the results change after a START and
+after a core reset, an ABORT or MBIST start while core_ready is low, a bank
+read that ends with an error, the cycle in which ``stat_phase`` moves on, a
+slot not started when REPLAY is entered, and the STATUS copy in the ring
+cycle in which core_ready falls. The documents of releases 1.0 to 6.0 stay
+as released.
+
+1.2 How it is built
+-------------------
+
+``make v5-signoff`` now builds release 5.1, and ``make v6-signoff``
+release 6.1. Each applies release 5.0's or release 6.0's patches to a copy
+of the sources, then those of ``eco/v51/`` or ``eco/v61/``: the RTL mends
+of the ring node and the lane join, the bench with the tests
+``ring_reset_edge`` and ``core_reset_cut`` and the ring agent's model of
+the first word after a ring reset, the bench's run list, and the interface
+specification. The layout takes the release's settings and clock leaves of
+at most seven flip-flops (``flow/config_v5.mk``, which
+``flow/config_v6.mk`` includes), and the spare stage follows. The sign-off
+configurations ``signoff/razorbill_acq_v5.toml`` and
+``signoff/razorbill_acq_v6.toml``, with 17 and 19 faults, and the own
+checks are those of releases 5.0 and 6.0. The reset tree script now skips
+a repeater that repair puts on a reset synchronizer's scan path, and
+release 1.0's routed DEF is unchanged by it. Releases 5.0 and 6.0 build
+from their commits, 49c6ed7 and a89a1cc. The trials and figures are in run
+record R14.
+
+1.3 What changed
+----------------
+
+The figures of releases 5.1 and 6.1 (trials v51b and v61b, runs v5-spares
+and v6-spares) are listed below beside those of releases 5.0 and 6.0.
+
+==================================  ====================  ====================  ====================  ====================
+Figure                              Release 5.0           Release 5.1           Release 6.0           Release 6.1
+==================================  ====================  ====================  ====================  ====================
+setup, slow corner                  +0.114 ns             +0.139 ns             +0.049 ns             +0.241 ns
+hold, fast corner                   +0.088 ns             +0.086 ns             +0.075 ns             +0.085 ns
+running-best loop, setup and hold   +1.060, +0.245 ns     +0.932, +0.309 ns     +0.795, +0.488 ns     +0.877, +0.301 ns
+``clk`` skew, slow to fast          0.453 to 0.198 ns     0.403 to 0.174 ns     0.338 to 0.134 ns     0.436 to 0.178 ns
+power, typical                      38.71 mW              39.98 mW              35.09 mW              36.36 mW
+power during a test, typical        70.09 mW              71.25 mW              45.02 mW              46.22 mW
+static IR drop, workload            0.152% (1.82 mV)      0.216% (2.59 mV)      0.197% (2.36 mV)      0.177% (2.12 mV)
+cells at synthesis, placed          37,241, 46,426        37,229, 46,815        35,037, 42,658        35,039, 42,976
+utilization                         60.0%                 60.4%                 62.2%                 62.5%
+longest scan chain                  1,093                 1,121                 1,446                 1,445
+``clk`` leaf with room, farthest    297.3 um (i45)        287.9 um (i02)        227.8 um (i03)        284.8 um (i34)
+``ring_clk`` leaf with room         1,415.9 um (i47)      1,438.7 um (i47)      287.5 um (i15) for    290.0 um (i02) for
+                                                                                ring islands          ring islands
+==================================  ====================  ====================  ====================  ====================
+
+The worst setup path of release 5.1 is still the port path from
+``beam_cmd_ready``. In release 6.1 it runs inside the metric memory unit,
+and the self-test's path to the capture memory, release 6.0's worst, keeps
++0.805 ns (trial v61b). Workload power rose by 1.27 mW in both releases,
+1.09 and 1.23 mW of it in the clock tree, and release 5.1 draws 39.98 mW,
+0.12 mW below the goal of 40.1 mW.
+
+1.4 What was run
+----------------
+
+The checks run for releases 5.1 and 6.1, and their results, are listed
+below.
+
+============================================  ==============================================
+Run                                           Result
+============================================  ==============================================
+The tests ``ring_reset_edge`` and             both fail, in the simulator and in Verilator:
+``core_reset_cut`` on the RTL of releases     the header is lost at every release point and
+5.0 and 6.0 (bench of 3da6e3a)                for every packet, and the cut group is paired
+                                              as instants 13, 12, 13 and 13
+The same tests with the mends                 both pass, bench check 16 of 16 items (25.6 s
+                                              and 28.1 s of simulation)
+Whole sign-off of trial v51b with the record  SIGNOFF PASS, 31 checks, 17 of 17 faults
+(run v5-spares)                               caught, mutants 27 of 30 and 19 of 20
+Whole sign-off of trial v61b with the record  SIGNOFF PASS, 31 checks, 19 of 19 faults
+(run v6-spares)                               caught, mutants 29 of 30 and 20 of 20
+Clean sign-off targets of releases 5.1 and     SIGNOFF PASS, 32 checks each with the lock
+6.1 at 0bd5994, side by side                  and the record, and every own check, in 2,505
+                                              and 3,285 s, with the trials' routed DEFs
+Own checks on trials v51b and v61b            spare check (264.0 and 221.8 of 300 um, leaf
+                                              reach 287.9 and 284.8 um, 23 ring islands
+                                              within 290.0 um in release 6.1), skew 0.436 ns
+                                              at most, utilization 60.4% and 62.5%, scan 9
+                                              of 9 chains, four-state check, 34 view checks,
+                                              self-test power pass
+============================================  ==============================================
+
+1.5 What was not run
+--------------------
+
+- The new tests leave three cases out: the alignment after REPLAY with a
+  front end that drops refused samples, all four lanes refused together,
+  and a ring reset during a running sweep.
+- The items of section 3.5 hold for release 5.1 and those of section 2.5
+  for release 6.1, with the figures of section 1.3. The items of the
+  sign-off's pending list stay open, with 945 of 8,348 and 946 of 8,073
+  registers' next states sampled by the register check.
+
+2 Release 6.0
+=============
+
+2.1 Change
 ----------
 
 Release 6.0 is release 5.0's function, the 180 MHz grade with the memory
@@ -61,7 +201,7 @@ sees a new outline and abstract, new pin places, a new grid with 38
 TopMetal1 straps a net, new timing views and new chain lengths, which the
 integration notes give (section 16).
 
-1.2 How it is built
+2.2 How it is built
 -------------------
 
 ``make v6-signoff`` rebuilds release 1.0's layout, whose ports and pin order
@@ -88,12 +228,12 @@ memory faults, the ``A_BIST_EN`` reset fault and four read faults, one for
 each port of each macro) and feeds the IR analysis at the 76 strap ends of
 each net. The own checks follow, among them the spare check with the reach
 of a ring-domain change, the hand-off views are written into
-``build/flow/v6-spares/views`` with the same names as before (section 9.3),
+``build/flow/v6-spares/views`` with the same names as before (section 10.3),
 and ``make v6-bist-activity v6-bist-power`` gives the power and drop of a
 test. The plan is the specification's section 16, the review the design
 review's section 11, and the trials and figures are in run record R13.
 
-1.3 What changed
+2.3 What changed
 ----------------
 
 The area of release 6.0 is listed below beside release 5.0's (runs
@@ -151,7 +291,7 @@ model now counts no test there. The frozen check first stopped on release
 1.0's routed DEF, whose 256-word macros the configuration did not name, and
 the configuration now names them.
 
-1.4 What was run
+2.4 What was run
 ----------------
 
 The checks run for release 6.0, and their results, are listed below.
@@ -192,7 +332,7 @@ scripts' new settings and the record's rows)  v5 1,635 s (32 each); every routed
                                               for byte as released
 ============================================  ==============================================
 
-1.5 What was not run
+2.5 What was not run
 --------------------
 
 - No capture patterns were made, as in release 5.0.
@@ -209,12 +349,12 @@ scripts' new settings and the record's rows)  v5 1,635 s (32 each); every routed
   gives 34.
 - The items of the sign-off's pending list stay open, with 947 of 8,072
   registers' next states sampled by the register check, and the items of
-  section 2.5 hold for release 6.0 as well.
+  section 3.5 hold for release 6.0 as well.
 
-2 Release 5.0
+3 Release 5.0
 =============
 
-2.1 Change
+3.1 Change
 ----------
 
 Release 5.0 adds a memory built-in self-test (BIST) of the eight SRAMs to
@@ -267,7 +407,7 @@ datasheet's bound 72.55, 90.10 and 110.67 mW), with a static drop of
 0.158% (1.90 mV) measured at the typical corner and at most 0.207% on the
 bound. The timing views, abstract and chain lengths are new.
 
-2.2 How it is built
+3.2 How it is built
 -------------------
 
 ``make v5-signoff`` rebuilds release 1.0's layout, whose ports, pins, pin
@@ -286,12 +426,12 @@ release 5.0, sets the goals of 40.1 mW and of 65,536 cycles for
 SRAM models (the kit's behavioral core with a read fault that a plusarg
 places). The own checks follow, the hand-off views are written into
 ``build/flow/v5-spares/views`` with the same names as before (section
-9.3), and ``make v5-bist-activity v5-bist-power`` gives the power and drop
+10.3), and ``make v5-bist-activity v5-bist-power`` gives the power and drop
 of a test. The plan is the specification's section 15, the review the
 design review's section 10, and the trials and figures are in run record
 R12.
 
-2.3 What changed
+3.3 What changed
 ----------------
 
 The design's figures against release 3.0 are listed below (sign-off
@@ -321,7 +461,7 @@ survived the first bench (three tests were added), and the self-test's
 registers, clocked in every cycle, cost 2.85 mW (they now load only when
 used, 2.06 mW above release 3.0).
 
-2.4 What was run
+3.4 What was run
 ----------------
 
 The checks run for release 5.0, and their results, are listed below.
@@ -356,7 +496,7 @@ Releases 1.0 to 4.0, a clean checkout of      ``make signoff``, ``eco-signoff``,
 ``.ci/run``, clean clone of 49c6ed7           passed, 694 s, 6 threads
 ============================================  ==============================================
 
-2.5 What was not run
+3.5 What was not run
 --------------------
 
 - No capture patterns were made, as in release 3.0.
@@ -369,12 +509,12 @@ Releases 1.0 to 4.0, a clean checkout of      ``make signoff``, ``eco-signoff``,
   island (29 islands over 300 um, design review R6-6).
 - The items of the sign-off's pending list stay open, with 945 of 8,347
   registers' next states sampled by the register check, and the items of
-  section 4.5 hold for release 5.0 as well.
+  section 5.5 hold for release 5.0 as well.
 
-3 Release 4.0
+4 Release 4.0
 =============
 
-3.1 Change
+4.1 Change
 ----------
 
 Release 4.0 is release 3.0 in a second outline: the 2:1 slot of 2,116.80
@@ -399,7 +539,7 @@ draws 35.61 mW at the typical corner, within the goal of 40.1 mW, and
 hold 871, 871, 1,109, 1,109, 921, 921, 855 and 856 flip-flops, and chain 8
 on ``ring_clk`` 426.
 
-3.2 How it is built
+4.2 How it is built
 -------------------
 
 ``make v4-signoff`` rebuilds release 1.0's layout, whose ports and pin
@@ -417,10 +557,10 @@ pin order with release 1.0's routed DEF, sets the goal of at most 40.1 mW,
 feeds the IR analysis at the 54 strap ends, and keeps release 3.0's faults,
 crossings and equivalence references. The own checks follow, and the
 hand-off views are written into ``build/flow/v4-spares/views`` with the
-same names as before (section 9.3). The plan is the specification's
+same names as before (section 10.3). The plan is the specification's
 section 10.5, and the trials and figures are in run record R11.
 
-3.3 What changed
+4.3 What changed
 ----------------
 
 The SRAMs and channels of the derivative are listed below (lower-left
@@ -465,7 +605,7 @@ abstract, which stopped on strap pieces that the grid generator put into
 the lane channel (the straps now stand half a pitch east, so that a pair
 crosses the channel's rows).
 
-3.4 What was run
+4.4 What was run
 ----------------
 
 The checks run for release 4.0, and their results, are listed below.
@@ -500,7 +640,7 @@ checkout of 453ff33, one after another        ``spares-signoff``, ``eco2-signoff
 ``.ci/run``, clean clone of 4f985df           passed, 582 s, 6 threads
 ============================================  ==============================================
 
-3.5 What was not run
+4.5 What was not run
 --------------------
 
 - No capture patterns were made, as in release 3.0.
@@ -512,13 +652,13 @@ checkout of 453ff33, one after another        ``spares-signoff``, ``eco2-signoff
 - The SRAM access power is the sign-off's 0.04 mW for eight macros, as in
   release 3.0.
 - The items of the sign-off's pending list stay open, with 947 of 25,350
-  compare points sampled, and the items of section 4.5 hold for release
+  compare points sampled, and the items of section 5.5 hold for release
   4.0 as well.
 
-4 Release 3.0
+5 Release 3.0
 =============
 
-4.1 Change
+5.1 Change
 ----------
 
 Release 3.0 is the 180 MHz grade of the block: release 1.3's function, laid
@@ -547,7 +687,7 @@ model and both modes' constraints for each corner. The chains on ``clk``
 hold 859, 859, 1,063, 1,063, 1,071, 1,072, 763 and 763 flip-flops (release
 2.0: up to 1,094), and chain 8 on ``ring_clk`` 426.
 
-4.2 How it is built
+5.2 How it is built
 -------------------
 
 ``make v3-signoff`` rebuilds release 1.0's layout, whose pins and outline
@@ -574,10 +714,10 @@ configuration issue every SRAM read twice, and only the assertion
 ``read_spacing`` can fail the bench on them. The own checks follow, the
 spare check among them. The hand-off views of release 3.0 are written into
 ``build/flow/v3-spares/views``, with the same names as before (section
-9.3). The analysis of release 2.0 at 5.55 ns, the trials and the figures
+10.3). The analysis of release 2.0 at 5.55 ns, the trials and the figures
 before and after are in run record R10.
 
-4.3 What changed
+5.3 What changed
 ----------------
 
 Release 2.0's routed layout, timed at 5.55 ns with its sign-off's
@@ -658,7 +798,7 @@ IR drop 0.153% (1.83 mV). Every flip-flop has a spare of each kind within
 269.7 um (the delay cell the farthest) and a spare flip-flop within 247.0
 um.
 
-4.4 What was run
+5.4 What was run
 ----------------
 
 The checks run for release 3.0, and their results, are listed below.
@@ -715,7 +855,7 @@ runs of ``make v3-signoff`` at 117af50, the release commit, and at d06180d
 117af50 differs from d06180d in documents, reports, the period analysis
 script and one comment of the RTL patch (design review, R7-2).
 
-4.5 What was not run
+5.5 What was not run
 --------------------
 
 - No capture patterns were made, so capture through the inferred gates and
@@ -738,13 +878,13 @@ script and one comment of the RTL patch (design review, R7-2).
 - Release 2.0's netlist at 5.55 ns was timed at each corner, but its power
   was measured at the typical corner only.
 - The items of the sign-off's pending list stay open, with 948 of 25,350
-  compare points sampled, and the items of sections 5.5 and 9.6 hold for
+  compare points sampled, and the items of sections 6.5 and 10.6 hold for
   release 3.0 as well.
 
-5 Release 2.0
+6 Release 2.0
 =============
 
-5.1 Change
+6.1 Change
 ----------
 
 Release 2.0 is release 1.3's function in a new layout. Its RTL, register
@@ -765,7 +905,7 @@ release 1.3, so the longest chain and the shift of a pattern grow by 16%.
 Chain 8 on ``ring_clk`` keeps 426 flip-flops, and the 96 spare flip-flops
 are on no chain.
 
-5.2 How it is built
+6.2 How it is built
 -------------------
 
 ``make v2-signoff`` rebuilds release 1.0's layout, whose pins and outline
@@ -789,11 +929,11 @@ routed DEF, sets a goal of at most 32.39 mW on the workload power, proves
 the routed netlist equal to release 2.0's synthesis and checks the registers
 against release 1.3's RTL. The own checks follow, the spare check among
 them. The hand-off views of release 2.0 are written into
-``build/flow/v2-spares/views``, with the same names as before (section 9.3).
+``build/flow/v2-spares/views``, with the same names as before (section 10.3).
 The analysis of release 1.3's power, the trials and the figures before and
 after are in run record R09.
 
-5.3 What changed in the layout
+6.3 What changed in the layout
 ------------------------------
 
 Every cell was placed and routed anew in the floorplan of the earlier
@@ -834,7 +974,7 @@ utilization. Every flip-flop has a spare of each kind within 250.4 um
 has a ``clk`` leaf with room within 294.8 um, which closes the west end's
 reach (design review, R4-5).
 
-5.4 What was run
+6.4 What was run
 ----------------
 
 The checks run for release 2.0, and their results, are listed below.
@@ -876,7 +1016,7 @@ Run v2-spares was made from the files of commit 92d961c. Release 2.0 is
 commit 4867245, whose clean ``make v2-signoff`` rebuilt both runs' routed
 DEFs byte for byte.
 
-5.5 What was not run
+6.5 What was not run
 --------------------
 
 - No capture patterns were made, so capture through the inferred gates is
@@ -902,14 +1042,14 @@ DEFs byte for byte.
   of the cross-subarray sum, eight mutants that no port test can kill, the
   register check's 952 of 25,311 compare points on random cycles and the IR
   share at the grid's sizing current.
-- The bench's gaps of release 1.3 (section 6.6, first two items) and the
-  items of section 9.6 hold for release 2.0 as well.
+- The bench's gaps of release 1.3 (section 7.6, first two items) and the
+  items of section 10.6 hold for release 2.0 as well.
 
 
-6 Release 1.3
+7 Release 1.3
 =============
 
-6.1 Change
+7.1 Change
 ----------
 
 Release 1.3 adds the CONFIG_LOCK register at address 0x014 (interface,
@@ -924,7 +1064,7 @@ unchanged as long as it does not write 0x014. After a ring reset, firmware
 writes the settings, reads STATUS, and then writes 0x0001 to CONFIG_LOCK;
 a core reset keeps the lock.
 
-6.2 How it is built
+7.2 How it is built
 -------------------
 
 The RTL, model, bench and documents of release 1.3 are patches in
@@ -939,11 +1079,11 @@ includes the block's limits under its own name, freezes the ports, pins,
 pin order, outline and base layers of release 1.2 and the layers TopVia1 to
 TopMetal2, and allows no cell to be added, removed, moved or resized. The
 hand-off views of release 1.3 are written into ``build/flow/eco2/views``,
-with the same names and contents as before (section 9.3). The change, its
+with the same names and contents as before (section 10.3). The change, its
 mapping onto the spare cells and its figures before and after are in run
 record R08.
 
-6.3 What changed in the layout
+7.3 What changed in the layout
 ------------------------------
 
 The stage connected 22 spare cells of islands i23, i25 and i28 and routed 57
@@ -956,7 +1096,7 @@ and supply grid are unchanged, so the abstract's pins and the integration
 notes' tables still hold. The pool keeps 794 spare cells, and every kind
 still reaches every flip-flop within 300 um.
 
-6.4 What was run
+7.4 What was run
 ----------------
 
 The checks run for release 1.3, and their results, are listed below.
@@ -990,7 +1130,7 @@ Release 1.3 is commit 75327ea, and the commits after it change only the
 documents that report these runs. The summary lines of its ``--release``
 run are kept in the run records as the sign-off excerpt of release 1.3.
 
-6.5 Sign-off
+7.5 Sign-off
 ------------
 
 ``make eco2-signoff`` from a clean checkout of 75327ea, with ``build/``
@@ -1017,7 +1157,7 @@ and left them in place. A first clean run of candidate 79927ab had passed
 the same way. Commit 41b32dd then shared the ECO stages' queries and copy
 targets, which left every routed DEF and netlist byte for byte as it was.
 
-6.6 What was not run
+7.6 What was not run
 --------------------
 
 - The bench runs at S = 4 only, and does not test a refused START or bank
@@ -1029,14 +1169,14 @@ targets, which left every routed DEF and netlist byte for byte as it was.
   whole and three of the nets that gained a load ran on Metal5.
 - The west end's ``clk`` leaf reach stays as in release 1.2 (design review,
   R4-5), since this change took a ``ring_clk`` flip-flop.
-- The items of section 7.6 after its first, which this release closes,
-  and those of sections 8.6 and 9.6 hold for release 1.3 as well.
+- The items of section 8.6 after its first, which this release closes,
+  and those of sections 9.6 and 10.6 hold for release 1.3 as well.
 
 
-7 Release 1.2
+8 Release 1.2
 =============
 
-7.1 Change
+8.1 Change
 ----------
 
 Release 1.2 is release 1.1 with a pool of spare cells in its base layers
@@ -1045,7 +1185,7 @@ in the metal and via layers alone. The function, RTL, register map, pins,
 outline, supply grid, clocks and scan chains are those of release 1.1, and
 a driver of release 1.1 runs unchanged.
 
-7.2 How it is built
+8.2 How it is built
 -------------------
 
 The pool is a stage on release 1.1's routed database
@@ -1058,10 +1198,10 @@ name, freezes the ports, pins, pin order, outline and placement of release
 1.1, and bounds the cells that the stage adds, moves and removes. The
 hand-off views of release 1.2 are written into
 ``build/flow/spares/views``, with the same names and contents as before
-(section 9.3). How the pool was derived and placed, and its figures before
+(section 10.3). How the pool was derived and placed, and its figures before
 and after, are in run record R07.
 
-7.3 What changed in the layout
+8.3 What changed in the layout
 ------------------------------
 
 The stage added 48 islands of 17 spare cells and 5 tie cells, 1,056 cells in
@@ -1078,7 +1218,7 @@ change as wide as ECO 1's gating of 56 metric bits stays an all-layer change
 leaf with room is up to 694 um away, and the ECO that takes it must time
 that branch (R4-5).
 
-7.4 What was run
+8.4 What was run
 ----------------
 
 The checks run for release 1.2, and their results, are listed below.
@@ -1109,7 +1249,7 @@ Release 1.2 is commit 9cb4259, and the commits after it change only the
 documents that report these runs. The summary lines of its ``--release``
 run are kept in the run records as the sign-off excerpt of release 1.2.
 
-7.5 Sign-off
+8.5 Sign-off
 ------------
 
 ``make spares-signoff`` from a clean checkout of 9cb4259, with ``build/``
@@ -1128,7 +1268,7 @@ its own and 34 view checks passing, and ``make signoff`` of release 1.0
 ended in SIGNOFF PASS with 30 checks passed and its own and 34 view checks
 passing.
 
-7.6 What was not run
+8.6 What was not run
 --------------------
 
 - No ECO has used the pool yet, so no metal-only change has been made or
@@ -1137,13 +1277,13 @@ passing.
   does not test them until an ECO takes them into a chain.
 - The clock slew of a long branch to a spare flip-flop at the west end was
   estimated in the review, not measured (design review, R4-5).
-- The items of sections 8.6 and 9.6 hold for release 1.2 as well.
+- The items of sections 9.6 and 10.6 hold for release 1.2 as well.
 
 
-8 Release 1.1
+9 Release 1.1
 =============
 
-8.1 Change
+9.1 Change
 ----------
 
 Release 1.1 adds the SUBARRAY_MASK register at address 0x007 (interface,
@@ -1160,7 +1300,7 @@ mask. THRESHOLD is compared with the masked sum as it stands, so firmware
 scales it with the number of subarrays in the mask, and after a ring reset
 firmware writes the mask again (interface, section 7.2).
 
-8.2 How it is built
+9.2 How it is built
 -------------------
 
 The change is ECO 1 on the routed database of release 1.0, whose RTL and
@@ -1175,10 +1315,10 @@ includes the block's limits under its own name, freezes the ports, pins, pin
 order, outline and placement of release 1.0, and bounds the cells that the
 ECO adds, moves and removes. The hand-off views of release 1.1 are written
 into ``build/flow/eco1/views``, with the same names and contents as those of
-release 1.0 (section 9.3). How the ECO was made, and its figures before and
+release 1.0 (section 10.3). How the ECO was made, and its figures before and
 after, are in run record R06.
 
-8.3 What changed in the layout
+9.3 What changed in the layout
 ------------------------------
 
 The ECO added 138 cells, moved none and removed none, and routed 291 nets
@@ -1189,7 +1329,7 @@ the integration notes' pin table still hold. The timing models of release
 1.1 agree with the flat netlist as closely as those of release 1.0 (Timing
 models and the flat design, release 1.1).
 
-8.4 What was run
+9.4 What was run
 ----------------
 
 The checks run for release 1.1, and their results, are listed below.
@@ -1217,7 +1357,7 @@ the list of RTL files of the ECO sign-off's four-state check, which a clean
 checkout left empty (the check failed there). The sign-off run's summary
 lines are kept in the run records as the sign-off excerpt of release 1.1.
 
-8.5 Sign-off
+9.5 Sign-off
 ------------
 
 ``make eco-signoff`` from a clean checkout of 08f8e75, with ``build/`` empty
@@ -1233,20 +1373,20 @@ release 1.0 in the same checkout then ended in SIGNOFF PASS with 30 checks
 passed, its own checks and 34 view checks passing, so release 1.0 still
 rebuilds and signs off as before.
 
-8.6 What was not run
+9.6 What was not run
 --------------------
 
 - The bench runs at S = 4 only. The model checks the masked sums at S = 2
   and 8.
 - No capture patterns were run on the new registers. The scan shift check
   shifts every chain at its new length.
-- The items of section 9.6 hold for release 1.1 as well.
+- The items of section 10.6 hold for release 1.1 as well.
 
-9 Release 1.0
-=============
+10 Release 1.0
+==============
 
-9.1 Release
------------
+10.1 Release
+------------
 
 Release 1.0 of ``razorbill_acq`` is commit 29e3be0, whose clean rebuild (run
 main) equals the routed block of run be7 in every recorded figure. The
@@ -1257,10 +1397,10 @@ freeze (specification, section 13), the frozen outline of
 and repair scripts. In run be7 the four correlators fill the middle band,
 and the sum, scheduler and register ring sit at mid-length above the beam
 command and status pins. The runs behind each figure are named in section
-10.
+11.
 
-9.2 Contents
-------------
+10.2 Contents
+-------------
 
 The release contains the items below. The layout views are not stored in
 the repository and are built from it.
@@ -1279,8 +1419,8 @@ Run table and records        ``runs/``
 Hand-off views               built by ``make signoff`` or ``make views``
 ===========================  =====================================================
 
-9.3 Building the views
-----------------------
+10.3 Building the views
+-----------------------
 
 ``make signoff`` rebuilds the block from the RTL to GDS in
 ``build/flow/main``, runs the sign-off and the project's own checks, and
@@ -1304,8 +1444,8 @@ The tables and the picture of the integration notes are written by
 by ``make views-agreement`` and the running-best loop excerpt by
 ``make loop-slack``, each from a finished run.
 
-9.4 What was run
-----------------
+10.4 What was run
+-----------------
 
 The checks that were run for the release, and their results, are listed
 below.
@@ -1329,8 +1469,8 @@ Own checks in the same run                      skew, utilization, scan, four-st
 ``.ci/run`` on a clean clone of 29e3be0         passed, 5 minutes on 6 threads
 ==============================================  ==========================================
 
-9.5 Sign-off
-------------
+10.5 Sign-off
+-------------
 
 ``make signoff`` from a clean checkout of 29e3be0, with ``build/`` empty and
 8 threads, rebuilt the design equal to be7 in every recorded figure in 17
@@ -1339,13 +1479,13 @@ project's own clock skew, utilization, scan shift, four-state and 34 view
 checks passed in the same run. ``signoff run --release`` on the same
 database ended in SIGNOFF PASS with 30 checks passed, and ``.ci/run`` passed
 on a clean clone of the commit. The block is signed off at the targets of
-section 10 inside the frozen outline. The RTL is frozen at commit f4c867c,
+section 11 inside the frozen outline. The RTL is frozen at commit f4c867c,
 and its one change since, the partial correlator's register arrays, is
 proved equal to it. Its RTL and scripts stay as they are, and
 ``make signoff`` still rebuilds and signs off its database.
 
-9.6 What was not run
---------------------
+10.6 What was not run
+---------------------
 
 - No capture test patterns were generated or simulated. The scan shift
   check covers the chains only.
@@ -1358,8 +1498,8 @@ proved equal to it. Its RTL and scripts stay as they are, and
 - The IR drop was measured with ideal sources at the ends of the TopMetal1
   straps, not with the chip's own grid.
 
-9.7 Known limits
-----------------
+10.7 Known limits
+-----------------
 
 The open items stand in the sign-off's pending list with their reasons, and
 in the integration notes (section 8). In short:
@@ -1372,7 +1512,7 @@ in the integration notes (section 8). In short:
   The equivalence check of the placed netlist proves them.
 - The SRAM inputs keep 696 hold buffers, which the macros' hold time needs.
 
-10 Figures of releases 1.0 to 1.3
+11 Figures of releases 1.0 to 1.3
 =================================
 
 The table below compares the specification's targets with the measured
