@@ -373,6 +373,10 @@ Release 1.0's DEF (frozen)      67bba959              67bba959
 Own checks                      all pass              all pass
 ==============================  ====================  ====================
 
+``signoff run`` with ``--release`` on each clean database then gave
+SIGNOFF PASS with 32 checks (``runs/signoff_excerpt_v51.txt`` and
+``runs/signoff_excerpt_v61.txt``).
+
 The own checks are the spare check, clock skew, utilization, scan shift
 through 9 of 9 chains, the four-state check, the views with their
 agreement table and the self-test run's power and drop. The DEFs are given
