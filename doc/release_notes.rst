@@ -40,15 +40,16 @@ seven flip-flops, so that every spare island has a ``clk`` leaf with room
 within 300 um (design review, R4-5). The integration notes give the rules
 at the end of a reset (section 3).
 
-The interface specification of releases 5.1 and 6.1 also makes ten places
-exact where a reader had to guess, with no change of the RTL: when a lane's
-holding register empties, FINE_RESULT's beam index, the bits that a
-register's row does not list, when the results change after a START and
-after a core reset, an ABORT or MBIST start while core_ready is low, a bank
-read that ends with an error, the cycle in which ``stat_phase`` moves on, a
-slot not started when REPLAY is entered, and the STATUS copy in the ring
-cycle in which core_ready falls. The documents of releases 1.0 to 6.0 stay
-as released.
+The interface specification of releases 5.1 and 6.1 also makes twelve
+places exact, with no change of the RTL: when a lane's holding register
+empties, when a lane is ready again after a transfer that the join
+discards, FINE_RESULT's beam index, the bits that a register's row does not
+list, when the results change after a START and after a core reset, an
+ABORT or MBIST start while core_ready is low, a bank read that ends with an
+error, the cycle in which ``stat_phase`` moves on, a slot not started when
+REPLAY is entered, the REPLAY slot in the first IDLE cycle after an ABORT,
+and the STATUS copy in the ring cycle in which core_ready falls. The
+documents of releases 1.0 to 6.0 stay as released.
 
 1.2 How it is built
 -------------------

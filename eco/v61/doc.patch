@@ -1,6 +1,6 @@
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -55,8 +55,10 @@
+@@ -55,8 +55,13 @@
  cycle in which ``laneN_tvalid`` and ``laneN_tready`` are both high.
  ``laneN_tready`` is high exactly when the core is out of reset and the lane's
  holding register is empty. The holding register fills in the cycle after a
@@ -8,12 +8,24 @@
 -that transfers in cycle t is not ready in cycles t+1 and t+2 at least.
 +transfer and is emptied when its slot starts, so ``tready`` is high again in
 +the cycle after the slot start: three cycles after the slot's last transfer,
-+or later when the join delays the slot (section 3.1). A lane that transfers
-+in cycle t is therefore not ready in cycles t+1 and t+2 at least.
++or later when the join delays the slot (section 3.1). A lane whose sample is
++paired is therefore not ready in cycles t+1 and t+2 after its transfer in
++cycle t. After a transfer that the join discards (section 3.2), the lane is
++ready again in cycle t+3, or in cycle t+2 when a REPLAY slot starts in
++cycle t+1.
  
  The four samples of one instant must transfer within four consecutive cycles
  (a lane skew of at most three cycles, jitter included), and the first
-@@ -74,12 +76,27 @@
+@@ -68,18 +73,35 @@
+ A slot starts when all four holding registers are full and at least 8 cycles
+ have passed since the previous slot start, two cycles after the last of the
+ four transfers. A late sample therefore delays its slot but never shortens
+-the next one.
++the next one. After an ABORT in REPLAY, a REPLAY slot that falls in the
++first cycle in which ``stat_phase`` shows IDLE still starts, and the next
++lane slot starts at least 8 cycles after it.
+ 
+ 3.2 Alignment
  -------------
  
  After a core reset, and after REPLAY, the join accepts and discards lane
@@ -47,7 +59,7 @@
  
  4 Beam command link
  ===================
-@@ -105,7 +122,13 @@
+@@ -105,7 +127,13 @@
  ``stat_busy``      a sweep is running (phases 1 to 4)
  ``stat_done``      the last sweep ended in DONE; cleared by the next start
  ``stat_found``     the CONFIRM winner's sum reached THRESHOLD
@@ -62,7 +74,7 @@
  =================  ======================================================
  
  5 Register ring
-@@ -140,7 +163,9 @@
+@@ -140,7 +168,9 @@
  -------------
  
  All registers are 16 bits wide and live in the ring domain. Reads of
@@ -73,7 +85,7 @@
  
  =======  ==============  ======  ========  ===============================================
  Address  Name            Access  Reset     Contents
-@@ -157,7 +182,8 @@
+@@ -157,7 +187,8 @@
                                             (section 5.4)
  0x008    STATUS          R       see 5.3   status bits
  0x009    COARSE_RESULT   R       0         bits 6:4 hypothesis, bits 3:0 wide beam
@@ -83,7 +95,7 @@
  0x00B    CONFIRM_SUM     R       0         CONFIRM winner's sum
  0x00C    CONFIRM_OFFSET  R       0         bits 9:0 CONFIRM winner's offset
  0x00D    REPLAY_RESULT   R       0         bits 2:0 REPLAY winner's hypothesis
-@@ -340,16 +366,18 @@
+@@ -340,16 +371,18 @@
  - A STATUS read after a START write shows busy set and done and found clear,
    because the START write sets the copy so at once. Snapshots requested before
    the core has answered the START are discarded.
@@ -107,7 +119,7 @@
  - A firmware bank read that reaches the core from the cycle of a dwell's
    last metric to the last load of its burst's write register (specification,
    section 16.6) waits for the write burst to finish and returns the entry as
-@@ -357,7 +385,8 @@
+@@ -357,7 +390,8 @@
    the whole burst of 32 entries, at most 34 core cycles (eight in release
    5.0), and BANK_STATUS shows pending meanwhile. A read that reaches the
    core first is performed before the burst (specification, section 16.6).
@@ -117,7 +129,7 @@
  - Writes to DWELL, SETTLE, THRESHOLD, HEADER and SUBARRAY_MASK during a
    sweep take effect at the next START. A START takes the values that the
    registers hold when its CONTROL write is accepted. A later write, even one
-@@ -412,6 +441,10 @@
+@@ -412,6 +446,10 @@
  release 3.0. The ring's two-stage release already holds its signals for more
  than three core periods.
  
@@ -128,7 +140,7 @@
  Snapshots run continuously, one about every 10 ring cycles. The ring ignores
  snapshots while a command is crossing, and afterwards uses a snapshot only
  when its answer flag matches the command just answered. The core changes that
-@@ -425,9 +458,13 @@
+@@ -425,9 +463,13 @@
  asserted, not at once. ``rst_n`` low abandons the sweep and clears the sweep tag, so the first START
  accepted after it gives tag 1. ``laneN_tready``, ``beam_cmd_valid`` and
  the status outputs fall at the next ``clk`` edge. The ring domain sees
@@ -145,7 +157,7 @@
  their values, so the first START after the reset takes the mask as written
  and locked settings stay locked. A memory self-test in progress is
  abandoned. No SRAM is enabled in the reset's first cycle, the SRAMs'
-@@ -437,30 +474,35 @@
+@@ -437,30 +479,35 @@
  core cycles and two ring cycles after ``rst_n`` rises, so a START, an MBIST
  start or a bank read in the first ring cycles after the reset ends is
  refused (a bank read ends with error set) or taken, depending on the phase
